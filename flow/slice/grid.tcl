@@ -57,6 +57,64 @@ add_pdn_connect -grid band_sram -layers {M4 M5}
 pdngen
 odb::dbObstruction_destroy $keepout
 
+# SRAM PIN EDGE
+# Each SRAM's M4 supply stripes start 24 nm inside its signal pins' edge. Where a core M5 strap crosses that
+# end, pdngen's M4 to M5 via puts M4 24 nm from the routed wire that lands on the pin beside it, under the
+# deck's 40 nm M4 spacing (M4.S.2, found by the top's whole run in the slice's third SRAM column). The vias
+# whose cut lies within SRAM_PIN_EDGE_CLEARANCE of the pin edge are taken out; each stripe keeps its
+# other straps' vias.
+set SRAM_PIN_EDGE_CLEARANCE 0.2
+proc via_bottom_layer {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($SRAM_PIN_EDGE_CLEARANCE * $dbu)}]
+set zones {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  }
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set right [expr {[tcl::mathfunc::min {*}$pin_x] > $middle}]
+  set left [expr {[tcl::mathfunc::max {*}$pin_x] < $middle}]
+  if {$right == $left} {
+    error "[$inst getName]: its signal pins are not all on one side"
+  }
+  if {$right} {
+    lappend zones [list [expr {[$box xMax] - $clearance}] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend zones [list [$box xMin] [$box yMin] [expr {[$box xMin] + $clearance}] [$box yMax]]
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [via_bottom_layer $sbox] ne "M4"} continue
+      set cx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set cy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach zone $zones {
+        lassign $zone x0 y0 x1 y1
+        if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "SRAM pin edge: removed $removed M4 to M5 vias within $SRAM_PIN_EDGE_CLEARANCE um of [llength $zones] SRAMs' pin edges"
+
 # GRID CHECK
 foreach net {VDD VSS} {
   check_power_grid -net $net
