@@ -84,13 +84,16 @@ sim:
 # SIGN-OFF
 .PHONY: signoff-rdt_slice signoff-plaster_rdt
 
-signoff: signoff-rdt_slice signoff-plaster_rdt
+signoff: signoff-plaster_rdt
 
-signoff-rdt_slice: slice-final
+# Every slice stage is built before the slice's run, and none after it, so the top merges and its check of levels
+# finds exactly the GDS that the slice's run judged. The slice GDS is written without time stamps, so a rebuild
+# from the same database gives the same file.
+signoff-rdt_slice: slice-final slice-views
 	signoff run signoff/rdt_slice.toml -j $(SIGNOFF_JOBS)
 
-# The slice is signed off first, since the top's check of its levels reads the slice's report.
-signoff-plaster_rdt: top-final signoff-rdt_slice
+signoff-plaster_rdt: signoff-rdt_slice
+	$(MAKE) --no-print-directory top-final
 	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS)
 
 # CONTINUOUS INTEGRATION

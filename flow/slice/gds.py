@@ -40,5 +40,9 @@ empty = sorted(cell.name for cell in layout.each_cell()
 if empty:
     raise SystemExit("cells without a drawing: %s" % " ".join(empty))
 
-layout.write(os.environ["GDS_FILE"])
+# The stream is a function of the layout alone: no time stamps in the library and cell headers, so that
+# the same database always gives the same bytes, and the top merges the very file that the slice's run judged.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.environ["GDS_FILE"], save_options)
 print("wrote %s: %d cells, top %s" % (os.environ["GDS_FILE"], layout.cells(), tops[0].name))

@@ -54,5 +54,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(output)
+# No time stamps in the library and cell headers: the same layouts always give the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print("wrote %s: %d cells, top %s" % (output, layout.cells(), top.name))
