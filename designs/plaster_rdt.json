@@ -28,7 +28,7 @@
       "+test=review +seed=7",
       "+test=cases +seed=8",
       "+test=mixed +seed=9",
-      "+test=hazards +seed=10",
+      "+test=directed +seed=10",
       "+test=mixed +seed=11"
     ]
   },

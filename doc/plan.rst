@@ -400,3 +400,5 @@ Verification
 - Own scripts cover what the sign-off command does not measure: scan shift
   through every chain, a four-state reset simulation, flat timing across both
   levels, verdict latency on the routed netlists, and the floorplan targets.
+- The bench runs, the answers to the surviving mutants and the coverage
+  exclusions are listed in the test plan (doc/test_plan.rst).

@@ -1,0 +1,252 @@
+Plaster-RDT test plan
+=====================
+
+The testbench (tb/plaster_rdt_tb.sv) drives ``plaster_rdt`` at its ports and
+checks every verdict and acknowledgment against the reference model
+(model/rdt_ref_pkg.sv). Both sign-off levels use the same bench: the top level
+as a whole, and the slice partition where it stands, as ``dut.u_slice1``. On
+top of the model's checks, the bench holds the port rules of the interface
+note in every cycle (handshake outputs low in reset, no unknown control
+output, ``vrd_data`` and ``ack_data`` held while their valid is low, an
+offered acknowledgment kept until taken), and the design's own assertions are
+live in every run. A run passes when its last line is ``BENCH PASS``.
+
+Bench runs
+----------
+
+We run twelve, the most that sign-off takes. Both designs/rdt_slice.json and
+designs/plaster_rdt.json list the same runs. The cycle counts come from one
+pass of all twelve in the simulator on the frozen RTL, as ``make sim`` runs
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Run
+     - Cycles
+     - What it covers
+   * - ``+test=workload +seed=1``
+     - 7,865
+     - Sustained traffic from 4,096 sources with ``hdr_valid`` held high,
+       reordering and duplicates. Header rate over 6,000 cycles (goal 995 per
+       1,000) and the activity for power.
+   * - ``+test=latency +seed=1``
+     - 3,817
+     - Single headers on every slice with nothing else in flight: new
+       contexts, hits, duplicates, stale and beyond-window packets, full sets.
+       Latency bound of 15 cycles and the figure of each slice.
+   * - ``+test=resets +seed=2``
+     - 9,048
+     - Resets of the minimum 16 cycles in mid-traffic at 16 offsets from a
+       marked header, with ``ack_ready`` high, low and random, and two resets
+       in a row. First header after each reset within the bound,
+       configuration back at its reset values.
+   * - ``+test=backpressure +seed=3``
+     - 8,593
+     - ``ack_ready`` low until the tables fill and intake stops. Count and
+       timeout release on every coalescing entry, full request queues with
+       their pointers at every place.
+   * - ``+test=window +seed=4``
+     - 3,640
+     - Eviction with a pending acknowledgment, window edges at 127, 128 and
+       2\ :sup:`23`, whole-window slides, a run that wraps the bitmap, PSN
+       wraparound at 2\ :sup:`24`.
+   * - ``+test=hazards +seed=5``
+     - 5,635
+     - One source at distances 1 to 3 around other headers, two new sources
+       of one set, gaps of 1 to 5 cycles, merged runs of 1 to 8, then a
+       random mix over a few sets.
+   * - ``+test=config +seed=6``
+     - 7,404
+     - Configuration writes between packets, writes to addresses without a
+       register, a packet whose key equals the data of the write ahead of it,
+       a count of 1, timeouts of 7 to 150 cycles, hot source at a count of 1.
+   * - ``+test=review +seed=7``
+     - 5,838
+     - Design-review cases: restart after an eviction and a lost PSN, stale
+       resend after a lost acknowledgment, a full table, early release order
+       under pressure, single-packet sources at line rate.
+   * - ``+test=cases +seed=8``
+     - 5,889
+     - Counterexamples and collisions of the protocol models on every slice,
+       reservations with a full table and ``ack_ready`` low, an entry released
+       in the cycle the next packet of its source arrives.
+   * - ``+test=mixed +seed=9``
+     - 4,481
+     - Random gaps, ``ack_ready``, kinds and configuration over a small key
+       pool, for the hold rules and wide coverage.
+   * - ``+test=directed +seed=10``
+     - 11,145
+     - Interlock rate and release order (below), then the hazard mix of
+       ``hazards`` with this seed.
+   * - ``+test=mixed +seed=11``
+     - 4,233
+     - As ``mixed``, another seed.
+
+The directed run starts with two cases written for mutants that the other
+runs let through:
+
+- Interlock rate. Each slice in turn gets every header, in a repeating group
+  of four requests with one new context in it: the rest are packets of one
+  hot source, which merge, and configuration writes, which broadcast to all
+  slices. A slice takes a new context every second cycle and the same context
+  every cycle, so such a stream must be taken at one header a cycle. The run
+  measures 200 cycles of each pattern against the workload's goal of 995
+  headers per 1,000. The three patterns put the new context at the queue head
+  while a configuration write of its own set sits two requests ahead (in C),
+  three requests ahead (in U), or while the hot source sits in U in the set
+  that differs from the new context's in bit 5 only, with its write-back
+  cancelled by a merge.
+- Release order. On every slice, entries 0 to n are taken in turn at an
+  ``ACK_COUNT`` of 2, all but entry n are released by a second packet, and a
+  new source takes entry 0 again. A write of ``ACK_COUNT`` = 1 then releases
+  both entries in one cycle, so entry n, taken first, must leave first and on
+  its own. The case runs for n from 1 to 14, the most entries that can be held
+  without an early release.
+
+Mutant survivors
+----------------
+
+The survivors below are those of the last whole sign-off runs of both levels,
+with sign-off's own draw. Each one was applied by hand to a copy of the RTL
+(the patches are in tests/cases/mutants/) and simulated there. For a kill,
+the named run fails on the patched copy and passes on the frozen RTL. Each
+equivalent mutant passes all twelve runs on its patched copy, as expected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 16 20 12 40
+
+   * - Level
+     - Mutant
+     - File:line
+     - Change
+     - Verdict
+     - Argument
+   * - slice
+     - 22
+     - rtl/rdt_slice_pipeline.sv:147
+     - ``u_config`` stuck at 0 in ``!u_config`` of ``set_busy``
+     - killed by ``+test=directed``
+     - A configuration write in U now holds back a new context of its set for
+       a cycle. The interlock pattern with the write three requests ahead
+       drops ``u_slice1`` to 800 headers per 1,000.
+   * - slice
+     - 107
+     - rtl/rdt_slice_pipeline.sv:146
+     - ``c_config`` stuck at 0 in ``!c_config`` of ``set_busy``
+     - killed by ``+test=directed``
+     - As mutant 22, for a write in C. The pattern with the write two requests
+       ahead drops ``u_slice1`` to 800 headers per 1,000.
+   * - slice
+     - 93
+     - rtl/rdt_slice_coalesce.sv:176
+     - bit 6 of the saturated arm of ``count_next`` stuck at 0, entry 11
+     - equivalent
+     - The arm is used only at a count of 255 while the entry's field clock is
+       enabled. ``ACK_COUNT`` has eight bits, so the update that brings a held
+       entry to 255 also sets its count flag, and the entry is released in
+       the next cycle and takes no more updates (interface note, sections
+       "Configuration registers" and "Acknowledgment coalescing"). The other
+       enabled cycles are reset cycles, and a take reloads the count to 1
+       before it is read. No input sequence reaches a different output.
+   * - slice
+     - 99
+     - rtl/rdt_slice.sv:193
+     - ``result_valid`` stuck at 1 as the load enable of ``result_word``
+     - equivalent
+     - ``res_data`` now changes while ``res_valid`` is low. It still holds
+       the right result in every cycle that ``res_valid`` is high, because
+       both registers load from stage U at the same edge. The interface note
+       defines ``res_data`` only as the verdict of a packet under
+       ``res_valid`` (section "Slice partition ports") and gives a hold rule
+       only for ``vrd_data`` and ``ack_data``. The spine pushes ``res_data``
+       into its verdict FIFO only with ``res_valid``, so no top-level port
+       changes.
+   * - slice
+     - 104
+     - rtl/rdt_slice_coalesce.sv:158
+     - ``reset`` stuck at 0 in ``field_enable`` of entry 19
+     - equivalent
+     - The gated field registers (key, set, way, count, ``cum_psn``, selective
+       map) have no reset value. Without reset in the enable they hold in
+       reset instead of loading. Every one of them is loaded at the entry's
+       next take, and before that the entry is neither held nor released, so
+       no match, release or acknowledgment word reads them (section "Reset":
+       the reset empties every coalescing entry). No input sequence reaches a
+       different output.
+   * - top
+     - 14
+     - rtl/rdt_spine_arbiter.sv:23
+     - bit 3 of ``upper_mask`` (register output) inverted in the verdict
+       arbiter
+     - equivalent
+     - In a cycle with a grant, the next mask comes from the grant and not
+       from the register, so the mutant acts only on the first choice after
+       one or more cycles without a verdict. That choice picks among verdicts
+       of different sources that arrive together, and the next grant restores
+       the round-robin mask. It changes only the order of verdicts of
+       different slices and of the spine, which the interface note leaves
+       free (sections "Flow control and ordering" and "Where requests
+       meet"), and delays no verdict by more than the other sources' verdicts
+       waiting with it. The patched copy passes all twelve runs.
+   * - top
+     - 24
+     - rtl/rdt_slice_pipeline.sv:147
+     - ``u_set[5]`` stuck at 1 in ``u_set == head_set``, ``u_slice2``
+     - killed by ``+test=directed``
+     - A request in U of a set s with bit 5 clear now holds back a new
+       context of set s + 32. When the U request's write-back was cancelled
+       by a merge, the read slot is free and the stall is real. The third
+       interlock pattern drops ``u_slice2`` to 570 headers per 1,000. The
+       other half of the change, a missed match of a set in U, shows nowhere:
+       a request in U with a pending write-back already blocks every read
+       through the write-slot scoreboard, and one whose write-back was
+       cancelled has the merging request of its set in R or C.
+   * - top
+     - 28
+     - rtl/rdt_slice_coalesce.sv:91
+     - ``frozen[4] & older[4][0]`` stuck at 0 in ``oldest_frozen[0]``,
+       ``u_slice3``
+     - killed by ``+test=directed``
+     - With entries 4 and 0 released together and entry 4 taken first, both
+       count as the oldest, so one acknowledgment leaves with the two entries'
+       fields ORed and both are freed. The release-order case at n = 4 sends
+       it, and the model finds a key with no packets (``ERROR cycle 4538:
+       acknowledgment for a key with no packet since reset``) and two sources
+       never acknowledged.
+
+A slice-level sign-off run of bench, coverage and mutants with this bench
+(``signoff run signoff/rdt_slice.toml --only bench,coverage,mutants``, output
+in build/signoff/rdt_slice.tp) caught 30 of 30 mutants over all modules and 17
+of 20 in control logic, with mutants 22 and 107 caught by
+``test=directed,seed=10``. The three survivors are the equivalent mutants 93,
+99 and 104. All twelve runs took 4.0 s together in that run. The top level has
+not been run through sign-off again with this bench, so mutants 24 and 28 are
+shown caught only on the hand-applied copies.
+
+Coverage exclusions
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Line
+     - Branch
+     - Reason
+   * - rtl/rdt_slice_coalesce.sv:177, ``timer_next``
+     - saturated arm (``timer == '1``)
+     - The timer reaches 65,535 only when an entry stays held for 65,535
+       cycles, with ``ACK_TIMEOUT`` at its largest value (0xFFFF) and no
+       count, eviction or early release in between, or when a reset lasts
+       that long. This is six times the longest bench run, and gate-level
+       simulation repeats every run from four start states on two netlists,
+       so the bench leaves it out. The branch can be reached: a scratch run
+       with one packet per slice at ``ACK_TIMEOUT`` = 0xFFFF and
+       ``ACK_COUNT`` = 255 released all four entries after the timeout
+       (65,883 cycles, about one second in the simulator), and the model
+       accepted the acknowledgments. The branch stays uncovered in the
+       sign-off figure: 97 of 98 branches and 311 of 311 lines at the slice
+       level in the run above, against a bar of 90%.
