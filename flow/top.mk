@@ -7,7 +7,7 @@ SLICE_TIMING_VIEW := $(wildcard $(SLICE_DIR)/views/rdt_slice_SS.lib)
 SLICE_CORNER_VIEWS := $(wildcard $(SLICE_DIR)/views/rdt_slice_SS.lib $(SLICE_DIR)/views/rdt_slice_FF.lib)
 TOP_LATE_SCRIPTS := flow/top/settings.tcl flow/top/corners.tcl flow/common/scan.tcl flow/common/timing.tcl $(TOP_SDC) constraints/plaster_rdt.drivers.sdc
 
-.PHONY: top-floorplan top-grid top-place top-cts top-route top-final top-picture check-floorplan-top
+.PHONY: top-floorplan top-grid top-place top-cts top-route top-eco top-final top-picture check-floorplan-top
 
 $(TOP_DIR)/%: PNR_THREADS = 4
 
@@ -71,12 +71,24 @@ $(TOP_DIR)/route/plaster_rdt.odb: $(TOP_DIR)/route/inputs.sha $(TOP_DIR)/cts/pla
 
 top-route: $(TOP_DIR)/route/plaster_rdt.odb
 
+# ECO
+# Repairs the routed database where extracted setup misses or hold is under the ECO margin, and passes it on
+# unchanged where neither is so.
+$(TOP_DIR)/eco/inputs.sha: $(call stamp,$(TOP_DIR)/eco/inputs.sha,\
+    $(TOP_LATE_SCRIPTS) flow/top/eco.tcl $(SLICE_CORNER_VIEWS),$(DONT_USE_CELLS))
+
+$(TOP_DIR)/eco/plaster_rdt.odb: $(TOP_DIR)/eco/inputs.sha $(TOP_DIR)/route/plaster_rdt.odb
+	$(call top_stage,eco,INPUT_DB=$(TOP_DIR)/route/plaster_rdt.odb SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_DIR)/views)
+	cat $(@D)/timing.txt
+
+top-eco: $(TOP_DIR)/eco/plaster_rdt.odb
+
 # FILL, NETLIST AND GDS
 $(TOP_DIR)/final/inputs.sha: $(call stamp,$(TOP_DIR)/final/inputs.sha,\
     $(TOP_LATE_SCRIPTS) flow/top/final.tcl $(SLICE_CORNER_VIEWS),$(DONT_USE_CELLS))
 
-$(TOP_DIR)/final/plaster_rdt.odb: $(TOP_DIR)/final/inputs.sha $(TOP_DIR)/route/plaster_rdt.odb
-	$(call top_stage,final,INPUT_DB=$(TOP_DIR)/route/plaster_rdt.odb SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_DIR)/views)
+$(TOP_DIR)/final/plaster_rdt.odb: $(TOP_DIR)/final/inputs.sha $(TOP_DIR)/eco/plaster_rdt.odb
+	$(call top_stage,final,INPUT_DB=$(TOP_DIR)/eco/plaster_rdt.odb SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_DIR)/views)
 	head -4 $(@D)/final.rpt
 
 $(TOP_DIR)/final/plaster_rdt.def $(TOP_DIR)/final/plaster_rdt.v: $(TOP_DIR)/final/plaster_rdt.odb ;

@@ -39,3 +39,7 @@ set MAX_ROUTING_LAYER M7
 set MIN_CLK_ROUTING_LAYER M4
 set ROUTING_ADJUSTMENT 0.25
 set SLEW_MARGIN 10
+
+# ECO
+# Flat timing reads the top's hold a few ps apart from the top alone, so the routed top keeps 8 ps of its own.
+set ECO_HOLD_MARGIN 8
