@@ -28,6 +28,34 @@ read_constraints_on_tree $view_sdc [list read_spef $::env(SPEF_FILE)]
 # TIMING VIEW
 write_timing_model -library_name plaster_rdt_$corner -cell_name plaster_rdt $results/plaster_rdt_$corner.lib
 
+# MINIMUM PERIOD
+# The model's minimum period covers only the top's own registers, since the slices' views hold no paths between
+# their registers. The slice view's minimum period is the larger one, so the top's is raised to it.
+proc minimum_period {text} {
+  if {![regexp {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "no minimum_period arc found"
+  }
+  return $value
+}
+set file [open [file join $::env(SLICE_VIEWS) rdt_slice_$corner.lib]]
+set slice_period [minimum_period [read $file]]
+close $file
+set file [open $results/plaster_rdt_$corner.lib]
+set model [read $file]
+close $file
+set top_period [minimum_period $model]
+if {$slice_period > $top_period} {
+  set start [string first "timing_type : minimum_period;" $model]
+  set end [string first "timing()" $model $start]
+  set arc [string range $model $start [expr {$end - 1}]]
+  regsub -all {values\("[0-9.]+"\)} $arc "values(\"$slice_period\")" arc
+  set model [string replace $model $start [expr {$end - 1}] $arc]
+  set file [open $results/plaster_rdt_$corner.lib w]
+  puts -nonewline $file $model
+  close $file
+}
+puts "minimum period $corner: top registers $top_period ps, slice $slice_period ps, view [expr {max($slice_period, $top_period)}] ps"
+
 # ABSTRACT
 # Every layer in use becomes one obstruction over the whole block, except the reserved band on M6, which the
 # chip routes its own traffic through. The band is the floorplan's M6 obstruction across the full die width,
