@@ -6,8 +6,8 @@ CHECK_CASES := tests/cases
     flat-timing-placed flat-timing-selftest check-floorplan-routed
 
 checks: sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
-    latency-routed flat-timing
-checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest
+    latency-routed flat-timing model-check
+checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest
 
 flat-extract flat-timing flat-timing-placed flat-timing-selftest: PNR_THREADS = 4
 
@@ -273,3 +273,79 @@ check-floorplan-routed:
 	python3 scripts/check_floorplan.py build/rdt_slice/final/rdt_slice.def
 	python3 scripts/check_floorplan.py --level plaster_rdt --settings flow/top/settings.tcl --slice-lef $(SLICE_ABSTRACT) \
 	    build/plaster_rdt/final/plaster_rdt.def
+
+# TIMING MODELS
+# Each level's Liberty views against its own layout, both timed from one driver into one load at the slow and fast
+# corner: the model as the one cell of a wrapper, the layout flat with the flow's extraction (the one the views
+# were written from). The top's views are another run's output and may not exist yet, which fails.
+MODEL_DIR := $(CHECKS_DIR)/model
+SLICE_VIEWS := build/rdt_slice/views
+SLICE_FINAL_SPEF := build/rdt_slice/final/rdt_slice.spef
+TOP_FINAL_SPEF := build/plaster_rdt/final/plaster_rdt.spef
+TOP_VIEWS = $(firstword $(foreach folder,build/handoff/plaster_rdt build/handoff build/plaster_rdt/views,\
+    $(if $(wildcard $(folder)/plaster_rdt_SS.lib),$(folder))) build/plaster_rdt/views)
+
+.PHONY: model-check model-check-selftest
+
+model-check model-check-selftest: PNR_THREADS = 4
+
+# $(call model_check,level,netlists,SPEF,block SPEFs,model folder,corners,SDC,output folder,more options)
+model_check = PNR="$(PNR)" python3 scripts/model_check.py --level $(1) $(addprefix --netlist ,$(2)) --spef $(3) \
+    $(addprefix --block-spef ,$(4)) $(foreach corner,$(6),--model $(corner)=$(5)/$(1)_$(corner).lib) \
+    --corners $(6) --sdc $(7) --derate-sdc constraints/plaster_rdt.func.sdc --out $(8) $(9)
+
+model-check:
+	@status=0; \
+	$(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(SLICE_VIEWS),SS FF,\
+	    constraints/rdt_slice.func.sdc,$(MODEL_DIR)/rdt_slice) || status=1; \
+	echo; \
+	$(call model_check,plaster_rdt,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST),$(TOP_FINAL_SPEF),\
+	    $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3,$(instance)=$(SLICE_FINAL_SPEF)),$(TOP_VIEWS),SS FF,\
+	    constraints/plaster_rdt.func.sdc,$(MODEL_DIR)/plaster_rdt) || status=1; \
+	exit $$status
+
+# The slice's SS view must pass, and two copies of it must fail: one without the setup check of req_data[5], and
+# one whose late clock-to-output of res_data[3] is 10 ps slow. The copies reuse the first run's layout session.
+MODEL_SELFTEST := $(MODEL_DIR)/selftest
+
+model-check-selftest:
+	@passed=0; failed=0; \
+	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$3"; echo "$$5" | grep FAIL; fi; }; \
+	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(SLICE_VIEWS),SS,\
+	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/good)); \
+	expect $$? 0 "slice SS view passes" "^0 failed" "$$output"; \
+	mkdir -p $(MODEL_SELFTEST)/dropped $(MODEL_SELFTEST)/shifted; \
+	python3 $(CHECK_CASES)/model/break_model.py $(SLICE_VIEWS)/rdt_slice_SS.lib $(MODEL_SELFTEST)/dropped/rdt_slice_SS.lib \
+	    --drop 'req_data[5]:setup_rising' || exit 1; \
+	python3 $(CHECK_CASES)/model/break_model.py $(SLICE_VIEWS)/rdt_slice_SS.lib $(MODEL_SELFTEST)/shifted/rdt_slice_SS.lib \
+	    --shift 'res_data[3]:10' || exit 1; \
+	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/dropped,SS,\
+	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/dropped,--layout-results $(MODEL_SELFTEST)/good)); \
+	expect $$? 1 "view without a setup check fails" "^FAIL SS: req_data\[5\] setup has an arc in the layout only" "$$output"; \
+	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/shifted,SS,\
+	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/shifted,--layout-results $(MODEL_SELFTEST)/good)); \
+	expect $$? 1 "view with a slow clock-to-output fails" "^FAIL SS: res_data\[3\] max c2q differs by +" "$$output"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# PORT BUDGETS
+# The slice's partition budgets against flat timing of both levels in each of the four copies, written as a note.
+# It reads the flows' final netlists and extractions, the same ones the slice's views come from.
+.PHONY: port-budgets
+
+port-budgets: PNR_THREADS = 4
+
+port-budgets:
+	PNR="$(PNR)" python3 scripts/port_budgets.py --top-netlist $(TOP_FINAL_NETLIST) --block-netlist $(SLICE_FINAL_NETLIST) \
+	    --top-spef $(TOP_FINAL_SPEF) --block-spef $(SLICE_FINAL_SPEF) --out $(CHECKS_DIR)/budgets --document doc/port_budgets.rst
+
+# BUS LAYERS
+# The measured tables of the bus plan, from the top's final DEF and a flat timing run, written into the plan
+# between its two marker lines. Run flat-timing first: its table is read, not made here.
+BUS_FLAT ?= $(FLAT_DIR)/route/flat_timing.csv
+
+.PHONY: bus-layers
+
+bus-layers:
+	python3 scripts/bus_layers.py --def build/plaster_rdt/final/plaster_rdt.def --slice-lef $(SLICE_ABSTRACT) \
+	    --flat $(BUS_FLAT) --document doc/bus_plan.rst
