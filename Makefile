@@ -81,6 +81,45 @@ equiv-top-final: build/plaster_rdt/final/plaster_rdt.v
 sim:
 	$(call simulate_bench,designs/plaster_rdt.json,tb/models,build/sim)
 
+# Coalescing timer saturation, with a held entry 65,535 cycles old on every slice. It is too long for the bench runs
+# of sign-off, which repeat at gate level. Its watch reads the timers in the RTL hierarchy, so it is compiled in here
+# only, and the run fails unless every slice released an entry whose timer was loaded at all ones.
+TIMER_DIR := build/checks/timer
+TIMER_NAME ?= saturation
+TIMER_PLUSARGS ?=
+TIMER_FILES = $(TOP_RTL) $(wildcard tb/models/*.sv) model/rdt_ref_pkg.sv tb/plaster_rdt_tb.sv
+
+.PHONY: sim-timer sim-timer-selftest
+
+sim-timer:
+	$(call need_files,$(TIMER_FILES))
+	mkdir -p $(TIMER_DIR)
+	printf '%s\n' $(TIMER_FILES) > $(TIMER_DIR)/$(TIMER_NAME).f
+	$(call simulate_files,$(TIMER_DIR)/$(TIMER_NAME).f,plaster_rdt_tb,$(TIMER_DIR)/$(TIMER_NAME).log,\
+	    +define+TIMER_WATCH +test=timer_saturation +seed=12 $(TIMER_PLUSARGS))
+	@log=$(TIMER_DIR)/$(TIMER_NAME).log; failed=0; \
+	grep -E '^(timer case|timer watch|FIGURE timer|headers [0-9])' $$log; \
+	grep -E '^(ERROR|BENCH FAIL|%Error)' $$log | head -3 | sed 's/^/FAIL /' | grep . && failed=1; \
+	[ "$$(cat $$log.status)" = 0 ] || { echo "FAIL the simulator ended with exit $$(cat $$log.status)"; failed=1; }; \
+	[ "$$(grep -v '^$$' $$log | tail -1)" = "BENCH PASS" ] || { echo "FAIL the last line is not BENCH PASS"; failed=1; }; \
+	grep -q '^FIGURE timer_saturated_releases 4$$' $$log || { echo "FAIL a slice released no saturated entry"; failed=1; }; \
+	[ $$failed = 0 ] && echo "PASS timer" || { echo "FAIL timer (see $$log)"; exit 1; }
+
+# Two smaller timeouts must fail: at 0xFFFE the timer reaches all ones only at the release, once the entry is no
+# longer held, and at 1,000 it never does.
+sim-timer-selftest:
+	@passed=0; failed=0; \
+	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$3"; echo "$$5" | grep FAIL; fi; }; \
+	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-timer 2>&1); \
+	expect $$? 0 "timeout 0xFFFF passes" "^PASS timer" "$$output"; \
+	for timeout in 65534 1000; do \
+	    output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-timer TIMER_NAME=timeout_$$timeout \
+	        TIMER_PLUSARGS=+timer_timeout=$$timeout 2>&1); \
+	    expect $$? 2 "timeout $$timeout fails" "^FAIL ERROR cycle [0-9]*: timer never saturated: 0 of 4 slices" "$$output"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
 # SIGN-OFF
 .PHONY: signoff-rdt_slice signoff-plaster_rdt
 

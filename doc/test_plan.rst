@@ -241,12 +241,59 @@ Coverage exclusions
      - The timer reaches 65,535 only when an entry stays held for 65,535
        cycles, with ``ACK_TIMEOUT`` at its largest value (0xFFFF) and no
        count, eviction or early release in between, or when a reset lasts
-       that long. This is six times the longest bench run, and gate-level
+       that long. That is six times the longest bench run, and gate-level
        simulation repeats every run from four start states on two netlists,
-       so the bench leaves it out. The branch can be reached: a scratch run
-       with one packet per slice at ``ACK_TIMEOUT`` = 0xFFFF and
-       ``ACK_COUNT`` = 255 released all four entries after the timeout
-       (65,883 cycles, about one second in the simulator), and the model
-       accepted the acknowledgments. The branch stays uncovered in the
-       sign-off figure: 97 of 98 branches and 311 of 311 lines at the slice
-       level in the run above, against a bar of 90%.
+       so the twelve bench runs leave it out. ``make sim-timer`` reaches it
+       instead (below). The branch stays uncovered in the sign-off figure:
+       97 of 98 branches and 311 of 311 lines at the slice level in the run
+       above, against a bar of 90%.
+
+Timer saturation
+----------------
+
+``make sim-timer`` runs the bench with ``+test=timer_saturation +seed=12``.
+The case is in no bench list of designs/, so sign-off never runs it. It goes
+as follows:
+
+- With ``ack_ready`` low and ``ACK_COUNT`` at 1, acknowledgments are parked
+  in the spine until every slice has used up its credits.
+- ``ACK_COUNT`` is set to 255 and ``ACK_TIMEOUT`` to 0xFFFF. One source per
+  slice then sends two packets with a hole between them, and each takes an
+  entry.
+- 65,535 cycles after the take, each timer reaches all ones and flags the
+  timeout. In the next cycle the entry is still held, so the saturated arm
+  is loaded, and the entry is released at that edge. With no credit left,
+  the released entry then waits in the table for about 40 cycles with its
+  timer at all ones.
+- ``ack_ready`` rises, and every source must be acknowledged within 200
+  cycles. The model checks each acknowledgment's sequence number, selective
+  map and count, and that its timeout had passed.
+
+The timers are read through the RTL hierarchy (``dut.u_sliceN.u_coalesce``),
+which a netlist does not have. The watch is therefore compiled in only with
+``TIMER_WATCH``, which the target defines, and the case fails at once
+without it. The watch fails the run unless every slice released an entry
+whose timer was loaded with all ones while held and read all ones for at
+least 2 cycles before the entry left the table. It also fails the run if an
+entry is still held in the cycle after its saturated timer was loaded.
+
+Note that the saturated arm is loaded in one cycle per entry only, and never
+for longer. No timeout lies above all ones, so the cycle that loads it is the
+one in which the entry is released. The cycles at all ones before the entry
+leaves come from the wait in the table after the release.
+
+In ``make sim-timer`` on the frozen RTL the case ran for 66,046 cycles
+(under 6 s with compilation). Each slice released one saturated entry, which
+left the table after 53 to 60 cycles at all ones, and all 38
+acknowledgments of the run matched the model.
+
+``make sim-timer-selftest`` repeats the run and two runs that must fail with
+``timer never saturated``:
+
+- ``+timer_timeout=65534``. The entry is released while its timer reads
+  0xFFFE, and the timer steps to all ones at that edge. It then reads all
+  ones only while the entry is no longer held, so the saturated arm is never
+  loaded.
+- ``+timer_timeout=1000``. The timer never gets near all ones.
+
+Both bad runs failed as expected, and the good run passed.
