@@ -16,6 +16,8 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 
 SIGNOFF_JOBS ?= 4
+# --record on the closing runs renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 # RTL FILES
 # The design JSON files of sign-off are the one list of each level's RTL.
@@ -129,11 +131,11 @@ signoff: signoff-plaster_rdt
 # finds exactly the GDS that the slice's run judged. The slice GDS is written without time stamps, so a rebuild
 # from the same database gives the same file.
 signoff-rdt_slice: slice-final slice-views
-	signoff run signoff/rdt_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rdt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-plaster_rdt: signoff-rdt_slice
 	$(MAKE) --no-print-directory top-final
-	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 SLICE_PLACED_DEF ?= build/rdt_slice/place/rdt_slice.def
