@@ -6,8 +6,9 @@ CHECK_CASES := tests/cases
     flat-timing-placed flat-timing-selftest check-floorplan-routed
 
 checks: sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
-    latency-routed flat-timing model-check
-checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest
+    latency-routed flat-timing model-check sim-timer ir-top
+checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
+    sim-timer-selftest ir-top-selftest
 
 flat-extract flat-timing flat-timing-placed flat-timing-selftest: PNR_THREADS = 4
 
@@ -349,3 +350,52 @@ BUS_FLAT ?= $(FLAT_DIR)/route/flat_timing.csv
 bus-layers:
 	python3 scripts/bus_layers.py --def build/plaster_rdt/final/plaster_rdt.def --slice-lef $(SLICE_ABSTRACT) \
 	    --flat $(BUS_FLAT) --document doc/bus_plan.rst
+
+# TOP IR DROP
+# The top's static drop with each slice's current drawn all along its M6 pins, where the slice's M5 straps reach
+# them. Sign-off's solver puts a slice's whole current on its centre line instead, which IR_TOP_LOADS=centre
+# repeats. The slice's own run judges the drop inside the slice, with its pins taken as ideal.
+IR_TOP_DIR := $(CHECKS_DIR)/ir_top
+IR_TOP_DEF := build/plaster_rdt/final/plaster_rdt.def
+IR_TOP_SOURCES := build/plaster_rdt/grid/power_sources.toml
+IR_TOP_SLICE_REPORT := $(SIGNOFF_SLICE_DIR)/report.json
+IR_TOP_CELL_POWER ?= $(firstword $(shell ls -t $(wildcard $(SIGNOFF_TOP_DIR)/power/instances.tsv \
+    $(SIGNOFF_TOP_DIR).ir/power/instances.tsv) 2> /dev/null))
+IR_TOP_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/plaster_rdt.limits.toml)
+IR_TOP_LOADS ?= spread
+IR_TOP_SLICE_SCALE ?= 1
+IR_TOP_NAME ?= $(IR_TOP_LOADS)
+
+.PHONY: ir-top ir-top-selftest
+
+ir-top:
+	$(call need_files,$(IR_TOP_DEF) $(SLICE_ABSTRACT) $(IR_TOP_SOURCES) $(IR_TOP_SLICE_REPORT))
+	@test -n "$(IR_TOP_CELL_POWER)" || { echo "FAIL missing input: power/instances.tsv of a top sign-off run"; exit 1; }
+	@test -n "$(IR_TOP_LIMIT)" || { echo "FAIL no ir_drop_pct in signoff/plaster_rdt.limits.toml"; exit 1; }
+	@echo "cell power: $(IR_TOP_CELL_POWER)"
+	@out=$(IR_TOP_DIR)/$(IR_TOP_NAME); mkdir -p $$out; rm -f $$out/ir_top.txt; \
+	DEF_FILE=$(IR_TOP_DEF) SLICE_LEF=$(SLICE_ABSTRACT) SOURCES_FILE=$(IR_TOP_SOURCES) \
+	    SLICE_REPORT=$(IR_TOP_SLICE_REPORT) CELL_POWER=$(IR_TOP_CELL_POWER) LIMIT_PCT=$(IR_TOP_LIMIT) \
+	    LOADS=$(IR_TOP_LOADS) SLICE_POWER_SCALE=$(IR_TOP_SLICE_SCALE) OUT_DIR=$$out \
+	    timeout 1800 openroad -no_splash -no_init -threads 4 -exit -log $$out/ir_top.log scripts/ir_top.tcl \
+	    > $$out/output.txt 2>&1; status=$$?; \
+	grep "^loads\|^top cells" $$out/output.txt; \
+	if [ -f $$out/ir_top.txt ]; then cat $$out/ir_top.txt; \
+	else grep -m1 "Error" $$out/output.txt; echo "FAIL the run stopped early (status $$status), see $$out/output.txt"; fi; \
+	[ $$status -eq 0 ] && [ -f $$out/ir_top.txt ] && ! grep -q "^FAIL" $$out/ir_top.txt
+
+# Both must fail: the slices at four times their power, and each slice's current on its centre line as sign-off's
+# solver places it.
+ir-top-selftest:
+	@passed=0; failed=0; \
+	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$3"; echo "$$5" | grep FAIL; fi; }; \
+	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-top IR_TOP_NAME=selftest/power_x4 \
+	    IR_TOP_SLICE_SCALE=4 2>&1); \
+	expect $$? 2 "slices at four times their power fail" "^FAIL VDD drop" "$$output"; \
+	echo "$$output" | grep "drop"; \
+	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-top IR_TOP_NAME=selftest/centre \
+	    IR_TOP_LOADS=centre 2>&1); \
+	expect $$? 2 "slice current on the centre line fails" "^FAIL VDD drop" "$$output"; \
+	echo "$$output" | grep "drop"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
