@@ -37,11 +37,15 @@ lines = [
     "",
     "CHECKS",
 ]
+# Power, IR and levels print every item and note, since they show how the hardened blocks were counted.
+SHOWN_WHOLE = ("power", "ir", "levels")
 for name, check in report["checks"].items():
-    failed = [item for item in check["items"] if item["status"] not in ("pass", "n/a")]
+    shown = [item for item in check["items"] if name in SHOWN_WHOLE or item["status"] not in ("pass", "n/a")]
     lines.append(f"{check['status']:<6} {name}")
-    for item in failed:
+    for item in shown:
         lines.append(f"         {item['status']} {item['name']}: {item.get('text', '')}")
+    if name in SHOWN_WHOLE:
+        lines += [f"         note: {note}" for note in check.get("notes", [])]
 if report.get("not_run"):
     lines.append(f"not run: {', '.join(report['not_run'])}")
 
@@ -53,7 +57,7 @@ for name in FIGURES:
         lines.append(f"{name:<28} {value:.6g}" if isinstance(value, float) else f"{name:<28} {value}")
 
 # The worst path of each timing report that decides the slack figures.
-for mode, corner, kind in (("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "FF", "hold")):
+for mode, corner, kind in (("func", "SS", "setup"), ("func", "FF", "hold"), ("shift", "SS", "setup"), ("shift", "FF", "hold")):
     report_file = run / "timing" / mode / corner / f"{kind}.rpt"
     if not report_file.exists():
         lines += ["", f"WORST {kind.upper()} PATH, {mode} {corner}: no report"]
