@@ -303,7 +303,19 @@ Power grid and IR drop
   The block is fed from the chip's upper grid at one VDD and one VSS point
   every 50 um along each M9 strap; these points are the sources of the IR run.
 - Static IR drop within 3% per rail is shared out as 1.5% for the slice and
-  1.5% for the top, because the drops of the two levels add.
+  1.5% for the top, because the drops of the two levels add. The top's figure
+  counts each slice at its own run's power (about 29 mW, 118.5 mW for the
+  block).
+- No supply via between M4 and M5 lies within 0.2 um of an SRAM's pin edge.
+  There the via's M4 came 24 nm from the wire on the pin beside it, under
+  the 40 nm of rule M4.S.2 (runs/top_drc_m4s2.rst).
+- Sign-off's solver puts a hardened block's whole current on the block's
+  centre line, one node on each of its M6 pins, 4.4 to 6.4 um along a
+  0.288 um strap from the nearest stack, and reads 2.06% (VDD) and 2.09%
+  (VSS) at the top. In the layout each slice feeds its M6 pins every 5.4 um
+  through its M5 straps, and ``make ir-top`` spreads the current so: 0.68% on
+  both rails, of which 0.51% at the slice pins. The top's IR item is
+  therefore listed as a tool item in signoff/pending.
 - SRAM power: the specification takes 2.0 mW per 256x128 and 1.2 mW per 256x64
   macro. The power run takes the macro Liberty's clock energy instead (about
   2.7 mW a macro at 1 GHz for both sizes) and adds nothing to it, and the SRAM
