@@ -37,3 +37,9 @@ slice_band_edge,b00aecf+,rdt_slice,route,64.0,0.0,11.0,0,0,4433,53.4,M6 tracks b
 slice_band_edge,b00aecf+,rdt_slice,final,64.0,0.0,10.0,0,0,4433,53.4,ECO stage found nothing under its 8 ps hold margin; final netlist proved equal to the RTL
 top_grid_m7,b00aecf+,plaster_rdt,signoff slack,135.2,0.0,5.8,0,0,,,scratch build with M6-M9 stacks of two columns (M7.W.2) on the slice views of 09:12; route 0 violations; EQUIVALENT; slack and electrical PASS
 slice_band_edge,b00aecf+,rdt_slice,signoff whole,80.4,0.0,10.4,0,0,4293,53.4,SIGNOFF PASS with 27 checks; IR 0.98%; power 29.0 mW; cell area as sign-off counts it (no taps)
+slice_sram_edge,6ddd069+,rdt_slice,final,64.0,0.0,9.5,0,0,,53.4,grid without M4-M5 supply vias within 0.2 um of an SRAM pin edge (165 removed); GDS byte-identical on rebuild
+slice_sram_edge,e6709b4,rdt_slice,signoff whole,80.4,0.0,10.2,0,0,4293,53.4,SIGNOFF PASS (exploratory run on the grid fix); levels at the top then passed on this GDS
+top_ir_slices,e6709b4,plaster_rdt,signoff levels power ir,,,,,,,,levels PASS; power 118.5 mW with each slice at 29.03 mW; IR 2.06% VDD 2.09% VSS at the slices' centre lines (runs/top_ir_slices.rst)
+top_eco,8bff0cc,plaster_rdt,eco,130.2,0.0,11.1,0,0,,,route stage left hold -5.5 ps on scan_in[16]; ECO on extracted wires with 8 ps margin
+closing,90cb570,rdt_slice,signoff whole,80.4,0.0,10.2,0,0,4293,53.4,SIGNOFF PASS from a clean checkout with --record; IR 0.98%; power 29.03 mW
+release_slice,6c5b644,rdt_slice,signoff release,80.4,0.0,10.2,0,0,4293,53.4,signoff run --release SIGNOFF PASS on the same layouts
