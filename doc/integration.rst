@@ -1,134 +1,468 @@
 Plaster-RDT integration notes
 =============================
 
-Plaster-RDT is delivered as one hard macro, ``plaster_rdt``, that holds a
-spine and four copies of the hardened slice ``rdt_slice``. These notes give
-what the chip needs to place, power, clock and route over it. Ports and
-protocols are in the interface note (doc/interface.rst); structure and
-budgets are in the plan (doc/plan.rst). Figures below are from the layouts
-named in the README's results table.
+Plaster-RDT is delivered to the NIC as one hard macro, ``plaster_rdt``, with a
+spine and four copies of the hardened slice ``rdt_slice`` inside it. The NIC
+places two of them, one per 800 GbE port, and routes its own port traffic
+over them on M6. Ports and protocols are in the interface note
+(doc/interface.rst), and the structure and budgets behind them in the plan
+(doc/plan.rst).
 
-Outline
--------
+Unless a figure names another run, it comes from the hand-off built by ``make
+handoff`` on the layouts of the closing sign-off runs (commit 90cb570). The tables at the end are generated from the top's
+final DEF and from sign-off's IR run, and say which.
+
+Outline and placement
+---------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ``plaster_rdt``
-     - ``rdt_slice``
-   * - Die (um)
+     - ``rdt_slice`` (inside it)
+   * - Size (um)
      - 712.368 x 180.650
      - 158.274 x 160.650
-   * - Core (um)
-     - rows from y 0.270 to 180.380, full width
-     - 153.954 x 156.330 at (2.160, 2.160)
+   * - Origin
+     - lower left corner, ``FOREIGN plaster_rdt 0 0``
+     - lower left corner
+   * - Class
+     - ``BLOCK``
+     - ``BLOCK``
    * - Signal layers
      - M2 to M7
-     - M2 to M6, none in the reserved band on M6
+     - M2 to M6, none on M6 in the band
    * - Supply layers
-     - M8 and M9 straps to the chip, M5 and M6 below
-     - M5 over the full height, M6 outside the band
-   * - Orientation
-     - as drawn
-     - ``u_slice0`` and ``u_slice1`` R0, ``u_slice2`` and ``u_slice3`` MY
+     - M9 and M8 straps, M6 and M5 below
+     - M5, and M6 outside the band
 
-The four slices stand in one row, 10 um from the south and north die edges,
-with 6.5 um channels between them and a 40 um spine region in the middle.
-The outer slices keep a 6.5 um strip at the east and west die edges for the
-ties of their unused pass-through inputs.
+The four slices stand in one row, 10.032 um above the south edge, with 6.5 um
+channels between them and a spine region of about 40 um in the middle. Their
+positions and orientations are in the generated tables below.
+
+The macro may be placed in R0 or MY:
+
+- R0 is the orientation in which the macro was built and checked.
+- MY keeps the band in the north third, the rows horizontal and every pin on
+  its edge. A point at x moves to 712.368 - x, so the M9 straps then lie at
+  x = 8.368 + 10.8k um for VDD and 2.968 + 10.8k um for VSS. The slices
+  inside are already placed both ways (``u_slice0`` and ``u_slice1`` R0,
+  ``u_slice2`` and ``u_slice3`` MY).
+- MX and R180 would move the band to the south third and put the header and
+  verdict pins on the north edge, against the specification's floorplan.
+- A rotation by 90 degrees would turn the band and every layer across the
+  chip's preferred directions.
+
+The abstract declares no ``SYMMETRY``, so the chip's floorplan must give the
+orientation explicitly.
 
 Reserved M6 band
 ----------------
 
-The NIC's own port traffic crosses the block on M6 in the north third of the
-slice row. No shape of ``plaster_rdt`` or ``rdt_slice`` is drawn on M6 there.
+The NIC routes its own port traffic over the macro on M6, in the north third
+of the slice row. The band runs across the whole width, from y = 117.132 to
+170.682 um, which is the north third of the slices (107.100 to 160.650 um in
+slice coordinates). No shape of ``plaster_rdt`` or ``rdt_slice`` is drawn on
+M6 there.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Layer
-     - x (um)
-     - y (um)
-   * - ``plaster_rdt``
-     - M6
-     - 0 to 712.368
-     - 117.100 to 170.650
-   * - ``rdt_slice``
-     - M6
-     - 0 to 158.274
-     - 107.100 to 160.650
-
-The band is an M6 obstruction at both levels, and the floorplan check
-(``make check-floorplan-routed``) fails on any M6 wire, via or pin inside it.
+In the abstract (plaster_rdt.lef) every layer that the macro uses is one
+obstruction over the whole die, except M6, whose obstruction is cut into the
+parts below and above the band. The chip's router therefore sees the band as
+free M6 and nothing else. ``make check-floorplan-routed`` fails on any M6
+wire, via or pin inside the band at either level.
 
 Pins
 ----
 
-Header in (``hdr_*``), verdict out (``vrd_*``), ``clk``, ``rst_n`` and the scan
-ports sit on the south edge within the spine's x range. The acknowledgment
-port (``ack_*``) sits on the north edge at the spine. Pins are on M4 and M5.
-Every output is driven by a register through one port buffer, and every input
-meets one port buffer, then a register, except ``scan_en``, which feeds a
-buffer tree.
+All 304 signal pins sit on the south and north edges, on the vertical layers
+M3 and M5. Each reaches the die edge.
 
-Clock and reset
----------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` enters at the south edge. Inside the block the spine has its own tree,
-and each slice's clock pin is fed by a chain of ``BUFx12f`` buffers along the
-south margin, padded so that each slice's registers are clocked within about
-15 ps of the spine's mean register arrival (runs/top_clock_balance.rst). The
-chip sees one clock pin with the insertion delay of the block's timing
-model.
+   * - Edge
+     - Pins
+     - x (um)
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``hdr_valid``, ``hdr_data[95:0]``,
+       ``hdr_ready``, ``vrd_valid``, ``vrd_data[31:0]``
+     - 336.105 to 363.564, at the spine
+   * - south
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - 349.857 to 376.281, at the spine
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 4k to 4k+3 of ``u_slice``\ k
+     - under each slice, 83.148 to 629.217
+   * - north
+     - ``ack_valid``, ``ack_ready``, ``ack_data[127:0]``
+     - 346.257 to 376.281, at the spine
 
-``rst_n`` is synchronous and active low, at least 16 cycles. It is
-registered at the pin, so the chip's reset tree needs no special handling
-beyond meeting the input budget.
+Every input meets one port buffer (BUFx4) and then registers, and every output
+is driven by a register through one port buffer. ``scan_en`` feeds a buffer
+tree to every scan flop and clock gate of both levels. The coordinates of
+each pin are in the generated tables below.
 
 Power
 -----
 
-VDD and VSS reach the block on M9 straps (1.6 um wide, one pair every 10.8 um,
-VDD at x = 2.0 + 10.8k and VSS at x = 7.4 + 10.8k um). The chip's grid must
-land on them from above. The IR run of sign-off feeds each strap at one point
-every 50 um (y = 15.325, 65.325, 115.325 and 165.325 um). The list is written
-by the grid stage to ``build/plaster_rdt/grid/power_sources.toml`` and copied
-into signoff/plaster_rdt.toml. The specification's IR limit of 3% per rail is
-shared as 1.5% in the slice and 1.5% at the top.
+The macro has one supply, VDD at 0.7 V (0.63 V at SS), and ground VSS, with no
+power domains. Its power pins are the M9 straps, 1.6 um wide across the full
+height: VDD at x = 2.000 + 10.8k um and VSS at x = 7.400 + 10.8k um, for k = 0
+to 65. The chip's grid must land on them from above. The M8 straps below run
+along x, and the M6 straps join them outside the band only.
+
+Sign-off feeds each strap at one point every 50 um, at y = 15.325, 65.325,
+115.325 and 165.325 um, each a 1.6 um square. These are the sources of the IR
+run. The grid stage writes the list to
+build/plaster_rdt/grid/power_sources.toml, and signoff/plaster_rdt.toml holds
+a copy. The specification's limit of 3% per rail is shared as 1.5% in the
+slice and 1.5% at the top, since the drops of the two levels add.
+
+The current at each feed point, in the generated tables below, comes from the
+IR run of the top's closing sign-off (commit 90cb570), which counts each slice
+copy at its own run's power. Both rails carry 169.3 mA over their 264 points:
+four slices at 29.0 mW each and the top's own 2.4 mW, 118.5 mW in all at
+0.7 V. These are estimates, since the SRAM power (22.6 mW of each slice's
+29.0 mW) rests on the typical-only SRAM views.
+
+Sign-off's solver puts each slice's whole current on the slice's centre line,
+so the feed points next to those lines carry up to 9.7 mA in that run, and it
+reads 2.06% (VDD) and 2.09% (VSS), over the top's 1.5%. In the layout each
+slice draws its current all along its M6 pins through its M5 straps, and
+``make ir-top`` models that: 0.68% on both rails, of which 0.51% at the slice
+pins (runs/top_ir_slices.rst). The chip should take the per-point currents of
+the tables as an upper bound for the points nearest the slice centres and
+plan its grid for the macro's 169 mA per rail. The top's IR item stays open
+in sign-off as a tool item.
+
+Clock
+-----
+
+``clk`` is one pin on the south edge (x = 356.697 um, M3), with about 19.5 fF
+of input capacitance at SS. Inside the macro the spine has its own tree, and
+each slice's clock pin is fed by a chain of BUFx12f along the south margin,
+padded so that the slices' registers are clocked with the spine's. The clock
+stage's estimate at SS put the slices' registers between 413.0 and 426.1 ps
+against the spine's mean of 421.8 ps (runs/top_clock_balance.rst describes the
+method).
+
+The insertion delay that the chip balances against is the timing views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. They count
+from the pin, without a driver in front of it, so the chip adds its own
+driver's delay. The spread is the difference of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register (ps)
+     - Latest register (ps)
+     - Spread (ps)
+     - Earliest, latest at 40 ps input transition (ps)
+   * - SS
+     - 334.5
+     - 400.5
+     - 66.0
+     - 344.0, 411.2
+   * - TT
+     - 253.7
+     - 301.5
+     - 47.8
+     - 261.0, 308.9
+   * - FF
+     - 207.6
+     - 244.7
+     - 37.2
+     - 213.0, 250.1
+
+Port budgets
+------------
+
+Every budget counts from the clock edge at the macro's own registers, taken at
+the register nearest their mean clock arrival, and not from the ``clk`` pin.
+When the chip clocks its registers at the macro's ports with that arrival (the
+pin plus the insertion delay above), each budget is the time that the chip's
+side of the path may take. Outputs are loaded with 10 fF and inputs driven by
+a BUFx4 in the block's own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode ``func`` (1.0 GHz)
+     - Mode ``shift`` (100 MHz)
+   * - ``hdr_valid``, ``hdr_data`` in
+     - 450 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``hdr_ready`` out
+     - 500 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``vrd_valid``, ``vrd_data`` out
+     - 500 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``ack_valid``, ``ack_data`` out
+     - 550 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``ack_ready`` in
+     - 550 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``rst_n``, ``scan_in`` in
+     - 450 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``scan_out`` out
+     - 500 ps max, 0 min
+     - 4 ns max, 0 min
+   * - ``scan_en`` in
+     - held at 0, not timed
+     - held at 1, not timed
+
+Both modes use 30 ps of setup and 8 ps of hold uncertainty and a derate of 5%
+early and late (10% on the SRAMs). ``scan_en`` must change only between shift
+and capture, with idle tester cycles around the change, because its tree to
+every scan flop cannot meet a budget at 1 GHz.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and must be held low for at least 16
+cycles of ``clk``. The macro has no reset synchronizer: its first register
+samples the pin, so the chip must assert and release ``rst_n`` synchronously
+to ``clk``, within the 450 ps input budget.
+
+While ``rst_n`` is low, ``hdr_ready``, ``vrd_valid`` and ``ack_valid`` are low
+from the first edge at which it is sampled low. Headers, verdicts and
+acknowledgments in flight are discarded, and the configuration registers
+return to their reset values. After ``rst_n`` rises each slice clears its 256
+sets, one a cycle, and ``hdr_ready`` rises about 270 cycles later, once all
+four have finished. The first header accepted then meets the latency bound of
+15 cycles. doc/interface.rst (Reset) gives the full behaviour.
 
 Scan
 ----
 
-``scan_en`` high shifts all 20 chains at once (``scan_in[19:0]`` to
-``scan_out[19:0]``), at 100 MHz. Chains 0 to 15 run through the slices (four
-each, in slice order), chains 16 to 19 through the spine. Chain lengths and
-polarity are printed by ``make scan-shift-top``. The clock gates' test enable
-is ``scan_en``.
+``scan_en`` high shifts all 20 chains at once, from ``scan_in[19:0]`` to
+``scan_out[19:0]``, at up to 100 MHz. It also opens every clock gate. The
+scan flops have only an inverted output, so most chains invert. The lengths
+below were traced from the final netlists, and every chain shifted its
+pattern through in the simulator (``make scan-shift-top``, 20 passed, 0
+failed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Flops per chain
+     - Inverting
+   * - 0 to 3
+     - ``u_slice0``
+     - 1,656, 1,657, 1,657, 1,657
+     - 1, 2, 3
+   * - 4 to 7
+     - ``u_slice1``
+     - 1,656, 1,657, 1,657, 1,657
+     - 5, 6, 7
+   * - 8 to 11
+     - ``u_slice2``
+     - 1,656, 1,657, 1,657, 1,657
+     - 9, 10, 11
+   * - 12 to 15
+     - ``u_slice3``
+     - 1,656, 1,657, 1,657, 1,657
+     - 13, 14, 15
+   * - 16 to 19
+     - spine
+     - 1,602, 1,603, 1,603, 1,603
+     - 17, 18, 19
+
+All 32,919 flops are on a chain. One load takes 1,657 shift cycles, or
+16.6 us at 100 MHz.
 
 Hand-off views
 --------------
 
-``make signoff`` builds every view from a clean checkout.
+``make handoff`` builds build/handoff/ from the layouts as their flows left
+them, and never rebuilds a layout. It fails when a view is older than the
+layout that it is made from, or when a layout changes while it is copied.
+build/handoff/MANIFEST.txt lists every file with its sha256 and source, the
+commit at hand-off and whether the work tree was clean. The hand-off of these
+notes was built on the layouts of commit 90cb570.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - GDS (slice merged in)
-     - build/plaster_rdt/final/plaster_rdt.gds
-   * - Final netlist and DEF
-     - build/plaster_rdt/final/plaster_rdt.v, .def
-   * - Slice GDS, LEF abstract, Liberty SS/TT/FF
-     - build/rdt_slice/final/rdt_slice.gds, build/rdt_slice/views/
-   * - Parasitics (SPEF), per corner
-     - build/signoff/plaster_rdt/parasitics/, build/signoff/rdt_slice/parasitics/
-   * - Constraints
-     - constraints/plaster_rdt.func.sdc, constraints/plaster_rdt.shift.sdc
+     - ``plaster_rdt/``
+     - ``rdt_slice/``
+   * - GDS
+     - plaster_rdt.gds, with the slice GDS merged in
+     - rdt_slice.gds
+   * - LEF abstract
+     - plaster_rdt.lef
+     - rdt_slice.lef
+   * - Liberty at SS, TT and FF
+     - plaster_rdt_SS.lib, _TT.lib, _FF.lib
+     - rdt_slice_SS.lib, _TT.lib, _FF.lib
+   * - Final netlist
+     - plaster_rdt.v
+     - rdt_slice.v
+   * - SPEF at SS, TT and FF
+     - plaster_rdt_SS.spef, _TT.spef, _FF.spef
+     - rdt_slice_SS.spef, _TT.spef, _FF.spef
+   * - SDC of each mode
+     - plaster_rdt.func.sdc, plaster_rdt.shift.sdc
+     - rdt_slice.func.sdc, rdt_slice.shift.sdc
 
-Each slice timing view is written in a session with one corner loaded and
-from the functional SDC without its driving cell, so the view's arcs do not
-carry the clock port's driver and the fast view keeps its own clock-to-output
-delay.
+Note the following about the views:
+
+- Each Liberty view is written in a session that has only its own corner
+  loaded, with the slice view of the same corner, from the functional SDC
+  without its port drivers. With several corners loaded every view would get
+  the slow corner's clock-to-output delay, and a driver on ``clk`` would add
+  its delay to every arc.
+- The flow extracts each level once, with the platform's RC rules. The three
+  SPEF files of a level are that one extraction, so every corner has the same
+  RC and only the cells differ. Sign-off extracts again from the same DEF,
+  with the rule deck's via resistances added, and also uses one RC for every
+  corner. That extraction is not handed off.
+- The SDC files are the modes' constraints from constraints/, with the
+  drivers file written in. They still source the sign-off installation's
+  sdc.tcl, which picks the reference register of the budgets on the loaded
+  layout.
+- The netlist and SPEF are of the same layout, and a flat run reads the top's
+  SPEF and each slice copy's SPEF with ``read_spef -path``.
+
+What the timing model leaves out
+--------------------------------
+
+The top's Liberty view holds the input checks, the clock-to-output arcs, the
+clock tree paths, pin loads and limits, and nothing else. In particular:
+
+- Only the functional mode is modelled. Scan shift is timed on the netlist
+  and SPEF with the shift SDC, and ``scan_en`` has no arcs, since it is held
+  by case analysis.
+- Paths between registers inside the macro are not in the model. The macro's
+  own sign-off runs time them (the top's last whole run, before the current
+  rebuild, gave setup +141.6 ps at SS and hold +5.8 ps at FF, and failed on
+  DRC alone).
+- Ports without a path have no arcs: the fifteen reserved header bits
+  ``hdr_data[95:81]``, which are not read, and the ten verdict bits
+  ``vrd_data[31:22]``, which are tied low. The view has 104 input checks and
+  173 timed outputs.
+- The clock tree paths cover the spine's registers only, and the slices'
+  clock pins (about 110 to 155 ps at SS) are not among them. The slices'
+  registers behind those pins are balanced to the spine's (see Clock).
+- No port driver is in the arcs. The chip times its own drivers and loads.
+- The model was made from the flow's own extraction, without sign-off's via
+  resistances. Its clock tree paths carry no derate.
+- There is no power or leakage data.
+- Paths through the SRAMs rest on their typical-only views at every corner,
+  with a 10% derate. No port arc passes through an SRAM, since every port is
+  registered.
+
+Timing model accuracy
+---------------------
+
+``make model-check`` times every port of each level twice at SS and FF: once
+with the level's Liberty view as the one cell of a wrapper, and once flat on
+the level's final netlist with the flow's extraction (the one the views are
+written from), each slice copy with the slice's netlist and SPEF. Both sides
+get a BUFx4 at every input and 10 fF at every output, as in the blocks' own
+sign-off, and the ideal clock edge at ``clk``. The check compares, pin by
+pin, the setup and hold requirement of each input, the latest and earliest
+clock-to-output of each output, the clock tree paths against the latency of
+the registers, and the minimum period. It fails where a pin has an arc on
+one side only, or where the two differ by more than the bound below.
+
+The views are consistent with the flat timing in how they carry derates,
+and the wrapper is timed to match:
+
+- Setup and hold checks in a view already hold the SDC's 5% derates, and the
+  timer applies no derate to checks, so the level above adds nothing there.
+- Clock-to-output arcs are written without derates. The level above applies
+  its global 5% to the whole arc, as the flat timing does cell by cell, so
+  the wrapper is timed with the top SDC's global derates. No port path runs
+  through an SRAM, whose derate differs.
+- Clock tree paths are written without derates, and are compared with the
+  flat latency taken without derates.
+- The minimum period holds the setup uncertainty, so the flat figure is
+  taken with the SDC's uncertainty.
+
+The bound at a pin is the sum of three terms.
+
+Table interpolation
+  A view samples each arc at a few slews and loads, and the timer
+  interpolates linearly between them. Between samples *a* and *b* the error
+  is at most (x - a)(b - x)/2 times the largest second derivative, which we
+  take from the second divided differences of the view's own tables. The
+  clock-to-output tables sample the load at 2.88 and 23.04 fF around the
+  10 fF load, which gives at most 2.2 ps at SS and 1.3 ps at FF over all
+  arcs. Along the input slew the terms are 0.4 ps and 0.2 ps, and the check
+  tables, sampled every 5 to 20 ps, stay below 0.1 ps. We take 3.0 ps at SS
+  and 1.5 ps at FF. A view of the top was written from a timer that read the
+  slices' views, so it gets this term twice.
+
+SPEF reduction at the driver
+  A view holds a port net, wire and pins, as one pin capacitance. The
+  outside driver then charges all of it at once, where the flat timing sees
+  the wire's resistance shield its far part. The driver's delay differs by
+  at most its resistance times the wire capacitance. A BUFx4 adds 1.63 ps/fF
+  (rise) and 1.51 ps/fF (fall) between 2.88 and 5.76 fF at SS, and
+  0.78 ps/fF at FF, so we take 1.7 and 0.8 ps/fF. The term applies to the
+  input's own net and, because every check and arc is timed from ``clk``,
+  to the clock port's net.
+
+Output loads
+  The clock-to-output tables include the slice's own output wire, and the
+  10 fF load is a lumped capacitance on both sides, so outputs get no
+  reduction term of their own.
+
+The bound is therefore, with C\ :sub:`clk` and C\ :sub:`pin` the wire
+capacitance of the clock port's net and of the input's net in the level's
+SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound at SS (ps)
+     - Bound at FF (ps)
+   * - input setup and hold requirement
+     - 3.0 + 1.7 (C\ :sub:`clk` + C\ :sub:`pin`)
+     - 1.5 + 0.8 (C\ :sub:`clk` + C\ :sub:`pin`)
+   * - clock-to-output, clock latency, minimum period
+     - 3.0 + 1.7 C\ :sub:`clk`
+     - 1.5 + 0.8 C\ :sub:`clk`
+
+For the slice the clock port's net is 0.88 fF and most port nets are below
+1 fF, so most bounds are 4.5 to 5 ps at SS and 2.2 to 2.5 ps at FF. The
+longest pass-through nets reach 11.9 fF and 25 ps at SS. At the top the
+clock port's net alone adds about 18 ps at SS.
+
+On the layouts of commit 8bff0cc (``make model-check`` after ``make
+handoff``) the views of both levels pass at both corners. On the slice, pins
+on nets below 2 fF differ by at most 0.7 ps at SS and 0.4 ps at FF, and the
+longest pass-through net (``thru_spine_req_data[17]``, 11.9 fF) differs by
+6.8 ps at SS against a bound of 24.7 ps, which is the reduction term at work.
+The top's port arcs and checks agree within 3 ps.
+
+The top's own model gives a minimum period for the spine's registers alone
+(800.3 ps at SS, 442.5 ps at FF), because the slices' views hold no paths
+between their registers. The top's view is therefore written with the
+slice view's minimum period where that is larger (936.0 ps at SS, 720.6 ps
+at TT, 619.0 ps at FF), which equals the flat figure.
+
+The check was seen to fail on two copies of the slice's SS view made by
+``make model-check-selftest``: one without the setup check of
+``req_data[5]`` (an arc in the layout only) and one with the late
+clock-to-output of ``res_data[3]`` moved by 10 ps (10.9 ps against a bound
+of 4.5 ps).
+
+Not covered: ``scan_en``, which is held by case analysis and has no arc on
+either side; the shift mode, which the views do not model; and the TT view.
+
+Pin and feed point tables
+-------------------------
+
+.. include:: integration_pins.rst
