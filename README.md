@@ -4,37 +4,54 @@ Plaster-RDT is the reliable-datagram receive tracker of one 800 GbE port of a sc
 one transport header descriptor per cycle from the receive parser, keeps a 128-packet receive window for each of
 4,096 sources in 32 SRAMs, returns a deliver or drop verdict to the receive buffer within 15 cycles, and sends
 coalesced acknowledgments to the transmit scheduler. It is built in ASAP7 at 1.0 GHz as a top level,
-`plaster_rdt`, holding a spine and four mirrored copies of one hardened partition, `rdt_slice`.
+`plaster_rdt` (712.368 x 180.650 um), holding a spine and four mirrored copies of one hardened partition,
+`rdt_slice` (158.274 x 160.650 um).
 
-![plaster_rdt routed: four slices in one row around the spine](doc/images/plaster_rdt_routed.png)
+![The merged top GDS: four slices in one row around the spine, each with its SRAM columns; u_slice2 and u_slice3 are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
 
-The slice is signed off: its whole `signoff run` gives SIGNOFF PASS (doc/signoff/rdt_slice.txt). The top is
-**not signed off**: its whole run gives SIGNOFF FAIL on one check, drc (64 markers of rule M4.S.2 inside the mirrored
-`u_slice3`), with `levels` open because the slice GDS inside the top was merged again after the slice's own run
-(doc/signoff/plaster_rdt.txt, signoff/pending). Every other check at the top passes. The RTL is frozen at commit
-34d9319, with two later changes that sign-off called for (doc/plan.rst, RTL freeze). Figures below come from the
-layouts built on the tree of commit 426f5b1.
+## Status
+
+The closing runs, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 90cb570, gave:
+
+- `rdt_slice`: **SIGNOFF PASS** (28 checks pass, doc/signoff/rdt_slice.txt). `signoff run --release` on the same
+  layouts also gives SIGNOFF PASS (run at commit 6c5b644, whose slice inputs are those of 90cb570).
+- `plaster_rdt`: **SIGNOFF OPEN, not signed off.** 28 checks pass, drc and levels among them. The one open item is
+  ir, listed in signoff/pending with a reason that starts with 'tool:'. Sign-off's solver puts each slice's whole
+  current (29.0 mW from the slice's own run) on the slice's centre line and reads 2.06% (VDD) and 2.09% (VSS) against
+  the top's 1.5%. In the layout each slice feeds its M6 pins every 5.4 um along their length. The own check
+  `make ir-top`, which spreads the slices' current so, stands in for it and gives 0.68% on both rails
+  (runs/top_ir_slices.rst). With that item open, `signoff run --release` can't pass at the top, and it was not run.
+
+Release 1.0 is therefore not signed off: the top's sign-off verdict is OPEN. `make checks` passed on the same layouts
+(`make checks`, exit 0, in the closing clone at commit c6e919d after `make handoff`; no layout input changed since 90cb570). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for (doc/plan.rst,
+RTL freeze).
 
 ## Targets and results
 
+Every figure comes from the closing runs on commit 90cb570 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout, doc/signoff/) or from the own checks named beside it, run on the same layouts at commit c6e919d.
+
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.0 GHz at SS, slice | setup +80.4 ps (SS), hold +10.4 ps (FF) | slice whole sign-off |
-| 1.0 GHz at SS, top | setup +141.6 ps (SS), hold +5.8 ps (FF) | top whole sign-off |
-| Flat timing, both levels | setup +64.0 ps (SS), hold +5.6 ps (FF), every bus hop positive | `make flat-timing` (doc/bus_plan.rst) |
-| Scan shift at 100 MHz | slice setup +5.67 ns, hold +10.4 ps; 20 chains, every flop shifts | sign-off shift mode, `make scan-shift-top` |
+| 1.0 GHz at SS, slice | setup +80.4 ps (SS), hold +10.2 ps (FF) | slice closing run |
+| 1.0 GHz at SS, top | setup +146.1 ps (SS), hold +10.5 ps (FF), on the slice's views | top closing run |
+| Flat timing, both levels | setup +70.6 ps (SS), hold +10.5 ps (FF), every bus hop positive | `make flat-timing` on the closing parasitics (doc/bus_plan.rst) |
+| Scan shift at 100 MHz | setup +5.60 ns (top), hold +10.5 ps; 20 chains of 1,602 to 1,657 flops, every flop shifts | sign-off shift mode, `make scan-shift-top` |
 | One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
 | Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make latency-routed` |
-| Slice near-square at 52% | core 153.954 x 156.330 um, 53.4% final | slice whole sign-off |
+| Slice near-square at 52% | core 153.954 x 156.330 um, 53.4% final | slice closing run |
+| Die area goals (locked) | slice 25,427 um2 (goal 25,430), top 128,689 um2 (goal 128,700) | closing runs, goals |
 | Slice on M1 to M6, reserved band clear | M2 to M6, no M6 in the band | sign-off routing, `make check-floorplan-routed` |
-| Top channels at most 10 um | 6.5 um | `make check-floorplan-routed` |
-| Top signals up to M7, power on M8 and M9 | as stated, routing check passes | top whole sign-off |
-| SLVT at most 35% of cells | slice 1.2%, top 0.4% | `make check-floorplan-routed` |
-| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.98%, top 0.71% | whole sign-off runs |
-| About 24,000 cells a slice, 14,000 spine | slice 23,914 placed (25,290 final), top 13,827 placed | runs/coalesce_entries.rst, sign-off |
-| Slice power on u_slice1's workload | 29.0 mW, of it 22.6 mW in 8 SRAMs (about 2.83 mW each, against 2.0 and 1.2 mW; estimate from the typical-only SRAM view) | slice whole sign-off |
-| Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3% | sign-off coverage |
-| DRC and LVS | slice clean; top 64 M4.S.2 markers, LVS clean | whole sign-off runs |
+| Top channels at most 10 um | 6.50 to 6.55 um | `make check-floorplan-routed` |
+| SLVT at most 35% of cells | slice 0.7%, top 0.6% | `make check-floorplan-routed` |
+| Top signals up to M7, power on M8 and M9 | as stated, routing check passes | top closing run |
+| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.98%; top 0.68% with the slices' current spread along their pins (`make ir-top`), 2.09% in sign-off's solver (open, tool item) | closing runs, runs/top_ir_slices.rst |
+| Block power | 118.5 mW: four slices at 29.0 mW (22.6 mW of each in 8 SRAMs, estimate from the typical-only SRAM view) and the top's 2.4 mW | closing runs |
+| About 24,000 cells a slice, 14,000 spine | slice 25,290 placed with taps and repair, top 14,169; 115,329 in the block | closing runs, runs/coalesce_entries.rst |
+| Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | closing runs, doc/test_plan.rst |
+| Mutants | slice 30 of 30 (control 17 of 20), top 29 of 30 (control 20 of 20); each survivor argued in doc/test_plan.rst | closing runs |
+| DRC and LVS | clean at both levels (the deck samples 10 um windows) | closing runs |
+| Timing views against the layout | both levels within the derived bound at SS and FF | `make model-check` (doc/integration.rst) |
 
 ## Building and testing
 
@@ -42,20 +59,26 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the slice flow through
-placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan check on
-the placed slice with its self-test, and the four-state reset run with its self-test. Other targets:
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
+through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan
+check on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone
+with an empty HOME it printed "10 passed, 0 failed" in 16 minutes (commit 315637b). Other targets:
 
 | Target | What it does |
 |---|---|
 | `make sim` | every testbench run in the simulator |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
-| `make top-final` | the top from synthesis to the merged GDS |
+| `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
+| `make signoff` | both levels built, then `signoff run` on the slice and then the top, with no slice stage rebuilt between |
+| `make handoff` | the hand-off views of both levels into build/handoff/ with a manifest (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
-| `make checks` | own checks: reset runs, scan shift through every chain, latency on the routed netlists, flat timing |
+| `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with the slices' current spread |
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on the slice and then the top |
+| `make port-budgets bus-layers integration-pins` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst and doc/integration_pins.rst |
+
+The GDS of both levels is written without time stamps, so a rebuild from the same database gives the same file. The
+closing clone rebuilt both levels to the same bytes as the working tree.
 
 Required tools: the installed `signoff` command (the sign-off; only SIGNOFF PASS is signed off), the team's
 synthesis, place-and-route, simulation and equivalence tools (tools/README.rst gives versions and which tool runs each
@@ -65,9 +88,12 @@ step), OpenROAD, KLayout with Python, Verilator, and rumur for `make model`. `bu
 
 - doc/plan.rst: the specification with its pipeline, memories, floorplan, clocking, power and budgets
 - doc/interface.rst: every port and register of both levels
-- doc/integration.rst: outline, reserved band, pins, clock, power feed points and hand-off views
+- doc/integration.rst: outline, orientations, reserved band, pins, power feed points, clock, scan, views and the
+  timing model's accuracy, for the NIC team
 - doc/bus_plan.rst: each top-level bus with its width, layers, stations, route and per-hop slack
+- doc/port_budgets.rst: the slice's port budgets against flat slack in each placed copy
+- doc/test_plan.rst: the bench runs, the mutant survivors and the coverage exclusions
 - doc/design_review.rst: the review findings with their fixes and the tests that cover them
 - doc/models.rst: the Murphi models and what they decided
-- doc/signoff/: excerpts of the sign-off reports
+- doc/signoff/: excerpts of the closing sign-off reports
 - runs/: the table of runs (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something
