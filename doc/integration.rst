@@ -327,9 +327,14 @@ Note the following about the views:
   with the rule deck's via resistances added, and also uses one RC for every
   corner. That extraction is not handed off.
 - The SDC files are the modes' constraints from constraints/, with the
-  drivers file written in. They still source the sign-off installation's
-  sdc.tcl, which picks the reference register of the budgets on the loaded
-  layout.
+  drivers file written in, and they load in any SDC reader. The sources pick
+  the reference register of the port budgets with a helper of the sign-off
+  installation. The handed-off copies name that register's clock pin instead,
+  as the helper picks it on this layout (``u_spine.u_ack.g_slice[0].u_fifo.
+  g_entry[7].value[83]$_DFF_P_/CLK`` at the top). ``make handoff`` times each
+  level with the source and with the copy and fails unless the worst setup
+  and hold slack agree, and its self-test sees a copy without the reference
+  pin time the top differently.
 - The netlist and SPEF are of the same layout, and a flat run reads the top's
   SPEF and each slice copy's SPEF with ``read_spef -path``.
 

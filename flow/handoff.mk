@@ -31,12 +31,26 @@ for earlier in $(2); do \
 done
 endef
 
-# $(call mode_sdc,level,mode,output): the mode's SDC with its port drivers written in, because it sources them by a
-# path inside the checkout
+# $(call mode_sdc,level,mode,output,layout folder,macro views): the mode's SDC as it loads outside this checkout.
+# Its port drivers are written in, since it sources them by a path inside the checkout, and the budget reference
+# is written out as the register pin that the sign-off helper picks on this layout. The layout is then timed with
+# the source and with the copy, and the worst setup and hold slack must agree.
 define mode_sdc
+mkdir -p $(HANDOFF_DIR)/work
 sed -e '/^ *source constraints\/$(1)\.drivers\.sdc/{r constraints/$(1).drivers.sdc' -e 'd}' \
-    constraints/$(1).$(2).sdc > $(3)
-grep -q set_driving_cell $(3) || { echo "FAIL $(3) has no port drivers"; exit 1; }
+    constraints/$(1).$(2).sdc > $(HANDOFF_DIR)/work/$(1).$(2).source.sdc
+grep -q set_driving_cell $(HANDOFF_DIR)/work/$(1).$(2).source.sdc || { echo "FAIL $(3) has no port drivers"; exit 1; }
+INPUT_DB=$(4)/final/$(1).odb SPEF_FILE=$(4)/final/$(1).spef MACRO_LIBS="$(5)" \
+SDC_FILE=$(HANDOFF_DIR)/work/$(1).$(2).source.sdc PORTABLE_SDC=$(3) SLACK_FILE=$(HANDOFF_DIR)/work/$(1).$(2).source.slack \
+    $(PNR) -log $(HANDOFF_DIR)/work/$(1).$(2).source.log flow/common/handoff_sdc.tcl > /dev/null \
+    || { tail -20 $(HANDOFF_DIR)/work/$(1).$(2).source.log; exit 1; }
+INPUT_DB=$(4)/final/$(1).odb SPEF_FILE=$(4)/final/$(1).spef MACRO_LIBS="$(5)" \
+SDC_FILE=$(3) SLACK_FILE=$(HANDOFF_DIR)/work/$(1).$(2).portable.slack \
+    $(PNR) -log $(HANDOFF_DIR)/work/$(1).$(2).portable.log flow/common/handoff_sdc.tcl > /dev/null \
+    || { tail -20 $(HANDOFF_DIR)/work/$(1).$(2).portable.log; exit 1; }
+cmp -s $(HANDOFF_DIR)/work/$(1).$(2).source.slack $(HANDOFF_DIR)/work/$(1).$(2).portable.slack \
+    || { echo "FAIL $(3) times the layout differently:"; cat $(HANDOFF_DIR)/work/$(1).$(2).*.slack; exit 1; }
+echo "$(3): $$(cat $(HANDOFF_DIR)/work/$(1).$(2).portable.slack) ps with either SDC"
 endef
 
 # TOP TIMING VIEWS AND ABSTRACT
@@ -64,7 +78,8 @@ SLICE_HANDOFF_FILES := $(addprefix $(SLICE_HANDOFF)/rdt_slice.,gds lef v) \
     $(foreach mode,$(HANDOFF_MODES),$(SLICE_HANDOFF)/rdt_slice.$(mode).sdc)
 
 $(SLICE_HANDOFF_FILES) &: $(HANDOFF_DIR)/stamps/rdt_slice.sha flow/handoff.mk \
-    $(foreach mode,$(HANDOFF_MODES),constraints/rdt_slice.$(mode).sdc) constraints/rdt_slice.drivers.sdc
+    $(foreach mode,$(HANDOFF_MODES),constraints/rdt_slice.$(mode).sdc) constraints/rdt_slice.drivers.sdc \
+    flow/common/handoff_sdc.tcl
 	@$(call made_after,$(SLICE_DIR)/final/rdt_slice.gds,$(SLICE_DIR)/final/rdt_slice.def)
 	@$(call made_after,$(SLICE_DIR)/final/rdt_slice.def,$(SLICE_DIR)/final/rdt_slice.odb)
 	@for view in $(SLICE_VIEW_FILES); do $(call made_after,$$view,$(SLICE_DIR)/final/rdt_slice.odb); done
@@ -75,8 +90,8 @@ $(SLICE_HANDOFF_FILES) &: $(HANDOFF_DIR)/stamps/rdt_slice.sha flow/handoff.mk \
 	    cp $(SLICE_DIR)/views/rdt_slice_$$corner.lib $(SLICE_HANDOFF)/ && \
 	    cp $(SLICE_DIR)/final/rdt_slice.spef $(SLICE_HANDOFF)/rdt_slice_$$corner.spef || exit 1; \
 	done
-	$(call mode_sdc,rdt_slice,func,$(SLICE_HANDOFF)/rdt_slice.func.sdc)
-	$(call mode_sdc,rdt_slice,shift,$(SLICE_HANDOFF)/rdt_slice.shift.sdc)
+	$(call mode_sdc,rdt_slice,func,$(SLICE_HANDOFF)/rdt_slice.func.sdc,$(SLICE_DIR),)
+	$(call mode_sdc,rdt_slice,shift,$(SLICE_HANDOFF)/rdt_slice.shift.sdc,$(SLICE_DIR),)
 
 # TOP HAND-OFF
 # The top's GDS is the merged one, with the slice GDS in it.
@@ -88,7 +103,8 @@ TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/plaster_rdt.,gds lef v) \
     $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/plaster_rdt.$(mode).sdc)
 
 $(TOP_HANDOFF_FILES) &: $(HANDOFF_DIR)/stamps/plaster_rdt.sha $(TOP_VIEW_FILES) flow/handoff.mk \
-    $(foreach mode,$(HANDOFF_MODES),constraints/plaster_rdt.$(mode).sdc) constraints/plaster_rdt.drivers.sdc
+    $(foreach mode,$(HANDOFF_MODES),constraints/plaster_rdt.$(mode).sdc) constraints/plaster_rdt.drivers.sdc \
+    flow/common/handoff_sdc.tcl
 	@$(call made_after,$(TOP_DIR)/final/plaster_rdt.gds,$(TOP_DIR)/final/plaster_rdt.def $(SLICE_DIR)/final/rdt_slice.gds)
 	@$(call made_after,$(TOP_DIR)/final/plaster_rdt.def,$(TOP_DIR)/final/plaster_rdt.odb)
 	@for view in $(TOP_VIEW_FILES); do $(call made_after,$$view,$(TOP_DIR)/final/plaster_rdt.odb); done
@@ -98,8 +114,25 @@ $(TOP_HANDOFF_FILES) &: $(HANDOFF_DIR)/stamps/plaster_rdt.sha $(TOP_VIEW_FILES) 
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(TOP_DIR)/final/plaster_rdt.spef $(TOP_HANDOFF)/plaster_rdt_$$corner.spef || exit 1; \
 	done
-	$(call mode_sdc,plaster_rdt,func,$(TOP_HANDOFF)/plaster_rdt.func.sdc)
-	$(call mode_sdc,plaster_rdt,shift,$(TOP_HANDOFF)/plaster_rdt.shift.sdc)
+	$(call mode_sdc,plaster_rdt,func,$(TOP_HANDOFF)/plaster_rdt.func.sdc,$(TOP_DIR),$(SLICE_DIR)/views/rdt_slice_SS.lib)
+	$(call mode_sdc,plaster_rdt,shift,$(TOP_HANDOFF)/plaster_rdt.shift.sdc,$(TOP_DIR),$(SLICE_DIR)/views/rdt_slice_SS.lib)
+
+# PORTABLE SDC SELF-TEST
+# A copy that loses the reference pin, as the helper answers before the tree is built, must time the top
+# differently from its source.
+.PHONY: handoff-sdc-selftest
+handoff-sdc-selftest: $(TOP_HANDOFF)/plaster_rdt.func.sdc
+	sed 's/^set outside .*/set outside [list -clock clk]/' $< > $(HANDOFF_DIR)/work/selftest.func.sdc
+	grep -q '^set outside \[list -clock clk\]$$' $(HANDOFF_DIR)/work/selftest.func.sdc
+	INPUT_DB=$(TOP_DIR)/final/plaster_rdt.odb SPEF_FILE=$(TOP_DIR)/final/plaster_rdt.spef \
+	MACRO_LIBS=$(SLICE_DIR)/views/rdt_slice_SS.lib SDC_FILE=$(HANDOFF_DIR)/work/selftest.func.sdc \
+	SLACK_FILE=$(HANDOFF_DIR)/work/selftest.func.slack \
+	    $(PNR) -log $(HANDOFF_DIR)/work/selftest.func.log flow/common/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/work/selftest.func.log; exit 1; }
+	@if cmp -s $(HANDOFF_DIR)/work/plaster_rdt.func.source.slack $(HANDOFF_DIR)/work/selftest.func.slack; then \
+	    echo "FAIL a copy without the reference pin times the top as the source does"; exit 1; \
+	else echo "ok   a copy without the reference pin is told apart: $$(cat $(HANDOFF_DIR)/work/selftest.func.slack)" \
+	    "against $$(cat $(HANDOFF_DIR)/work/plaster_rdt.func.source.slack)"; fi
 
 # MANIFEST
 # Written on every call, since the commit and the state of the work tree can change while the files do not. It
@@ -111,7 +144,7 @@ handoff_sources = --copy $(3)/$(1).gds=$(2)/final/$(1).gds --copy $(3)/$(1).v=$(
     --copy $(3)/$(1)_$(corner).spef=$(2)/final/$(1).spef) \
     $(foreach mode,$(HANDOFF_MODES),--made $(3)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 
-handoff: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+handoff: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) handoff-sdc-selftest
 	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.txt \
 	    $(call handoff_sources,rdt_slice,$(SLICE_DIR),$(SLICE_HANDOFF)) \
 	    $(call handoff_sources,plaster_rdt,$(TOP_DIR),$(TOP_HANDOFF))

@@ -62,7 +62,7 @@ def main():
     root = os.path.normpath(args.root)
     present = set()
     for folder, _, names in os.walk(root):
-        if os.path.relpath(folder, root).split(os.sep)[0] == "stamps":
+        if os.path.relpath(folder, root).split(os.sep)[0] in ("stamps", "work"):
             continue
         for name in names:
             path = os.path.join(folder, name)
