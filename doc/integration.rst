@@ -330,11 +330,11 @@ Note the following about the views:
   drivers file written in, and they load in any SDC reader. The sources pick
   the reference register of the port budgets with a helper of the sign-off
   installation. The handed-off copies name that register's clock pin instead,
-  as the helper picks it on this layout (``u_spine.u_ack.g_slice[0].u_fifo.
-  g_entry[7].value[83]$_DFF_P_/CLK`` at the top). ``make handoff`` times each
-  level with the source and with the copy and fails unless the worst setup
-  and hold slack agree, and its self-test sees a copy without the reference
-  pin time the top differently.
+  as the helper picks it on this layout. At the top that is
+  ``u_spine.u_ack.g_slice[0].u_fifo.g_entry[7].value[83]$_DFF_P_/CLK``.
+  ``make handoff`` times each level with the source and with the copy and
+  fails unless the worst setup and hold slack agree, and its self-test sees a
+  copy without the reference pin time the top differently.
 - The netlist and SPEF are of the same layout, and a flat run reads the top's
   SPEF and each slice copy's SPEF with ``read_spef -path``.
 
