@@ -362,27 +362,52 @@ IR_TOP_SLICE_REPORT := $(SIGNOFF_SLICE_DIR)/report.json
 IR_TOP_CELL_POWER ?= $(firstword $(shell ls -t $(wildcard $(SIGNOFF_TOP_DIR)/power/instances.tsv \
     $(SIGNOFF_TOP_DIR).ir/power/instances.tsv) 2> /dev/null))
 IR_TOP_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/plaster_rdt.limits.toml)
-IR_TOP_LOADS ?= spread
+IR_TOP_LOADS ?= map
+IR_TOP_POWER_MAP := $(IR_TOP_DIR)/slice_power_map.txt
+IR_TOP_MAP_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram_256x64.lef fakeram_256x128.lef)
 IR_TOP_SLICE_SCALE ?= 1
 IR_TOP_NAME ?= $(IR_TOP_LOADS)
+IR_TOP_ABSTRACT ?= $(SLICE_ABSTRACT)
+IR_TOP_SEGMENTED := $(IR_TOP_DIR)/rdt_slice_segmented.lef
 
-.PHONY: ir-top ir-top-selftest
+.PHONY: ir-top ir-top-selftest ir-top-abstract
 
+# The slice's power by place comes from its final layout and the instance table of its own sign-off run.
 ir-top:
-	$(call need_files,$(IR_TOP_DEF) $(SLICE_ABSTRACT) $(IR_TOP_SOURCES) $(IR_TOP_SLICE_REPORT))
+	$(call need_files,$(IR_TOP_DEF) $(IR_TOP_ABSTRACT) $(IR_TOP_SOURCES) $(IR_TOP_SLICE_REPORT) \
+	    $(SLICE_DIR)/final/rdt_slice.def $(SIGNOFF_SLICE_DIR)/power/instances.tsv)
+	@mkdir -p $(IR_TOP_DIR)
+	@python3 scripts/slice_power_map.py --def $(SLICE_DIR)/final/rdt_slice.def \
+	    --power $(SIGNOFF_SLICE_DIR)/power/instances.tsv $(addprefix --lef ,$(IR_TOP_MAP_LEFS)) --out $(IR_TOP_POWER_MAP)
 	@test -n "$(IR_TOP_CELL_POWER)" || { echo "FAIL missing input: power/instances.tsv of a top sign-off run"; exit 1; }
 	@test -n "$(IR_TOP_LIMIT)" || { echo "FAIL no ir_drop_pct in signoff/plaster_rdt.limits.toml"; exit 1; }
 	@echo "cell power: $(IR_TOP_CELL_POWER)"
 	@out=$(IR_TOP_DIR)/$(IR_TOP_NAME); mkdir -p $$out; rm -f $$out/ir_top.txt; \
-	DEF_FILE=$(IR_TOP_DEF) SLICE_LEF=$(SLICE_ABSTRACT) SOURCES_FILE=$(IR_TOP_SOURCES) \
+	DEF_FILE=$(IR_TOP_DEF) SLICE_LEF=$(IR_TOP_ABSTRACT) SOURCES_FILE=$(IR_TOP_SOURCES) \
 	    SLICE_REPORT=$(IR_TOP_SLICE_REPORT) CELL_POWER=$(IR_TOP_CELL_POWER) LIMIT_PCT=$(IR_TOP_LIMIT) \
-	    LOADS=$(IR_TOP_LOADS) SLICE_POWER_SCALE=$(IR_TOP_SLICE_SCALE) OUT_DIR=$$out \
+	    LOADS=$(IR_TOP_LOADS) POWER_MAP=$(IR_TOP_POWER_MAP) SLICE_POWER_SCALE=$(IR_TOP_SLICE_SCALE) OUT_DIR=$$out \
 	    timeout 1800 openroad -no_splash -no_init -threads 4 -exit -log $$out/ir_top.log scripts/ir_top.tcl \
 	    > $$out/output.txt 2>&1; status=$$?; \
-	grep "^loads\|^top cells" $$out/output.txt; \
+	grep "^loads\|^power map\|^top cells" $$out/output.txt; \
 	if [ -f $$out/ir_top.txt ]; then cat $$out/ir_top.txt; \
 	else grep -m1 "Error" $$out/output.txt; echo "FAIL the run stopped early (status $$status), see $$out/output.txt"; fi; \
 	[ $$status -eq 0 ] && [ -f $$out/ir_top.txt ] && ! grep -q "^FAIL" $$out/ir_top.txt
+
+# ABSTRACT DIAGNOSTIC
+# The slices keep their instances and the solver draws each one's current at the pin shapes of its abstract, once
+# with the abstract as the flow writes it and once with each M6 supply pin cut into pieces centred on the M5 to M6
+# vias. Only the figures are reported, since the first is expected to read over the limit.
+ir-top-abstract:
+	$(call need_files,$(SLICE_ABSTRACT) $(SLICE_DIR)/final/rdt_slice.def)
+	@mkdir -p $(IR_TOP_DIR)
+	@python3 scripts/segment_abstract.py --lef $(SLICE_ABSTRACT) --def $(SLICE_DIR)/final/rdt_slice.def \
+	    --out $(IR_TOP_SEGMENTED)
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-top IR_TOP_LOADS=abstract \
+	    IR_TOP_NAME=abstract
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-top IR_TOP_LOADS=abstract \
+	    IR_TOP_NAME=abstract_segmented IR_TOP_ABSTRACT=$(IR_TOP_SEGMENTED)
+	@test -f $(IR_TOP_DIR)/abstract/ir_top.txt && test -f $(IR_TOP_DIR)/abstract_segmented/ir_top.txt
 
 # Both must fail: the slices at four times their power, and each slice's current on its centre line as sign-off's
 # solver places it.

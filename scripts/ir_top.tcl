@@ -130,8 +130,15 @@ foreach inst [$block getInsts] {
 if {[llength $slices] != 4} {
   error "found [llength $slices] rdt_slice instances, not 4"
 }
+if {$::env(LOADS) ni {spread map centre abstract}} {
+  error "LOADS must be spread, map, centre or abstract"
+}
+
+# In abstract mode the slices stay, and the solver draws each one's current at the pin shapes of the abstract that
+# it reads, as the sign-off run does.
+set converted [expr {$::env(LOADS) eq "abstract" ? {} : $slices}]
 set straps {}
-foreach inst $slices {
+foreach inst $converted {
   set bbox [$inst getBBox]
   set orient [$inst getOrient]
   if {$orient ni {R0 MY MX R180}} {
@@ -163,8 +170,9 @@ foreach inst $slices {
 }
 
 # LOADS
-# In spread mode the slice's M5 straps, 5.4 um apart, carry its current up into the M6 pins, so a load sits at every
-# such spacing along each pair and draws an equal share. In centre mode each slice gets one load on its centre line.
+# The slice's M5 straps, 5.4 um apart, carry its current up into the M6 pins, so in spread and map modes a load sits
+# at every such spacing along each pair. Spread mode gives each load an equal share. Map mode gives it the power
+# that the slice's own run found in the bins nearest to it. In centre mode each slice gets one load on its centre line.
 proc add_load {master name x y orient} {
   global block nets loads
   set load [odb::dbInst_create $block $master $name]
@@ -178,7 +186,8 @@ proc add_load {master name x y orient} {
 }
 set load_pitch [expr {round(5.4 * $dbu)}]
 set loads {}
-foreach inst $slices {
+set load_rows {}
+foreach inst $converted {
   set slice_name [$inst getName]
   set bbox [$inst getBBox]
   if {$::env(LOADS) eq "centre"} {
@@ -186,8 +195,6 @@ foreach inst $slices {
     add_load [$db findMaster load_centre] slice_load_$slice_name [expr {($x0 + $x1 - $load_width) / 2}] [$bbox yMin] \
       [expr {[$inst getOrient] in {MX R180} ? "MX" : "R0"}]
     continue
-  } elseif {$::env(LOADS) ne "spread"} {
-    error "LOADS must be spread or centre"
   }
   set vss_boxes [dict get $straps $slice_name VSS]
   set row 0
@@ -204,16 +211,77 @@ foreach inst $slices {
     set master [$db findMaster [load_name [expr {[lindex $partner 1] - $y0}] [expr {$y1 - $y0}]]]
     set count [expr {($x1 - $x0) / $load_pitch}]
     set first [expr {$x0 + ($x1 - $x0 - ($count - 1) * $load_pitch) / 2}]
+    set bottom [expr {min($y0, [lindex $partner 1])}]
+    set top [expr {max($y1, [lindex $partner 3])}]
+    set row_loads {}
     for {set column 0} {$column < $count} {incr column} {
       add_load $master slice_load_${slice_name}_${row}_$column [expr {$first + $column * $load_pitch - $load_width / 2}] \
-        [expr {min($y0, [lindex $partner 1])}] R0
+        $bottom R0
+      lappend row_loads [lindex $loads end]
     }
+    dict lappend load_rows $slice_name [list [expr {($bottom + $top) / 2}] $first $row_loads]
     incr row
   }
 }
+if {$::env(LOADS) eq "abstract"} {
+  set loads $slices
+}
 set per_slice [expr {[llength $loads] / [llength $slices]}]
 puts "loads: $per_slice per slice, [format %.4f [expr {$slice_mw / $per_slice}]] mW each of [format %.3f $slice_mw] mW"
-foreach inst $slices {
+
+# POWER MAP
+# Each bin of the slice's power goes to the nearest load, with the bin mirrored as the copy is.
+set load_watts {}
+if {$::env(LOADS) eq "map"} {
+  set map_file [open $::env(POWER_MAP)]
+  set bins {}
+  set map_w 0.0
+  while {[gets $map_file line] >= 0} {
+    if {[string match #* $line]} continue
+    lassign $line x y watts
+    lappend bins [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $watts
+    set map_w [expr {$map_w + $watts}]
+  }
+  close $map_file
+  if {$map_w <= 0} {
+    error "$::env(POWER_MAP) holds no power"
+  }
+  foreach inst $slices {
+    set bbox [$inst getBBox]
+    set flip_x [expr {[$inst getOrient] in {MY R180}}]
+    set flip_y [expr {[$inst getOrient] in {MX R180}}]
+    set rows [dict get $load_rows [$inst getName]]
+    foreach {x y watts} $bins {
+      set x [expr {$flip_x ? [$bbox xMax] - $x : [$bbox xMin] + $x}]
+      set y [expr {$flip_y ? [$bbox yMax] - $y : [$bbox yMin] + $y}]
+      set nearest {}
+      foreach row $rows {
+        set distance [expr {abs([lindex $row 0] - $y)}]
+        if {$nearest eq {} || $distance < $best} {
+          set nearest $row
+          set best $distance
+        }
+      }
+      lassign $nearest - first row_loads
+      set column [expr {max(0, min([llength $row_loads] - 1, round(double($x - $first) / $load_pitch)))}]
+      set load [lindex $row_loads $column]
+      set share [expr {$watts / $map_w * $slice_mw * 1e-3}]
+      if {[dict exists $load_watts $load]} {
+        set share [expr {$share + [dict get $load_watts $load]}]
+      }
+      dict set load_watts $load $share
+    }
+  }
+  set assigned [tcl::mathop::+ {*}[dict values $load_watts]]
+  if {abs($assigned - [llength $slices] * $slice_mw * 1e-3) > 1e-6 * $assigned} {
+    error [format "the power map gave the loads %.4f mW, not %d times %.4f mW" [expr {$assigned * 1e3}] \
+      [llength $slices] $slice_mw]
+  }
+  set heaviest [tcl::mathfunc::max {*}[dict values $load_watts]]
+  puts [format "power map: %d bins, heaviest load %.4f mW, %.1f times the even share" [expr {[llength $bins] / 3}] \
+    [expr {$heaviest * 1e3}] [expr {$heaviest * 1e3 / ($slice_mw / $per_slice)}]]
+}
+foreach inst $converted {
   odb::dbInst_destroy $inst
 }
 
@@ -223,7 +291,13 @@ foreach net_name $nets {
   set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
 }
 foreach load $loads {
-  psm::set_inst_power $load $corner [expr {$slice_mw * 1e-3 / $per_slice}]
+  if {$::env(LOADS) eq "map"} {
+    if {[dict exists $load_watts $load]} {
+      psm::set_inst_power $load $corner [dict get $load_watts $load]
+    }
+  } else {
+    psm::set_inst_power $load $corner [expr {$slice_mw * 1e-3 / $per_slice}]
+  }
 }
 set cell_file [open $::env(CELL_POWER)]
 gets $cell_file header
@@ -312,6 +386,10 @@ foreach net_name $nets {
 }
 
 # ANALYSIS
+set load_names {}
+foreach load $loads {
+  dict set load_names [$load getName] 1
+}
 set failed 0
 set lines {}
 foreach net_name $nets {
@@ -329,7 +407,7 @@ foreach net_name $nets {
       set worst $drop
       set where "$name at ($x, $y) um"
     }
-    if {[string match slice_load_* $name] && $drop > $worst_load} {
+    if {[dict exists $load_names $name] && $drop > $worst_load} {
       set worst_load $drop
       set where_load "$name at ($x, $y) um"
     }
