@@ -130,11 +130,12 @@ Sign-off's solver puts each slice's whole current on the slice's centre line,
 so the feed points next to those lines carry up to 9.7 mA in that run, and it
 reads 2.06% (VDD) and 2.09% (VSS), over the top's 1.5%. In the layout each
 slice draws its current all along its M6 pins through its M5 straps, and
-``make ir-top`` models that: 0.68% on both rails, of which 0.51% at the slice
-pins (runs/top_ir_slices.rst). The chip should take the per-point currents of
-the tables as an upper bound for the points nearest the slice centres and
-plan its grid for the macro's 169 mA per rail. The top's IR item stays open
-in sign-off as a tool item.
+``make ir-top`` models that with each slice's current placed by the slice's
+own power map: 0.92% (VDD) and 1.05% (VSS), worst at the slice pins beside the
+bitmap SRAMs (runs/top_ir_retry.rst). The chip should take the per-point
+currents of the tables as an upper bound for the points nearest the slice
+centres and plan its grid for the macro's 169 mA per rail. The top's IR item
+stays open in sign-off as a tool item.
 
 Clock
 -----

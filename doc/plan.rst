@@ -312,10 +312,13 @@ Power grid and IR drop
 - Sign-off's solver puts a hardened block's whole current on the block's
   centre line, one node on each of its M6 pins, 4.4 to 6.4 um along a
   0.288 um strap from the nearest stack, and reads 2.06% (VDD) and 2.09%
-  (VSS) at the top. In the layout each slice feeds its M6 pins every 5.4 um
-  through its M5 straps, and ``make ir-top`` spreads the current so: 0.68% on
-  both rails, of which 0.51% at the slice pins. The top's IR item is
-  therefore listed as a tool item in signoff/pending.
+  (VSS) at the top. With the pins cut at the slice's M5 to M6 vias, the same
+  solver reads 0.68%. In the layout each slice feeds its M6 pins every 5.4 um
+  through its M5 straps, and ``make ir-top`` places each slice's current
+  along them by the slice's own power map: 0.92% (VDD) and 1.05% (VSS),
+  worst beside the bitmap SRAMs (runs/top_ir_retry.rst). With the slice's
+  0.98% the levels add to 2.03%. The top's IR item is therefore listed as a
+  tool item in signoff/pending.
 - SRAM power: the specification takes 2.0 mW per 256x128 and 1.2 mW per 256x64
   macro. The power run takes the macro Liberty's clock energy instead (about
   2.7 mW a macro at 1 GHz for both sizes) and adds nothing to it, and the SRAM

@@ -43,3 +43,6 @@ top_ir_slices,e6709b4,plaster_rdt,signoff levels power ir,,,,,,,,levels PASS; po
 top_eco,8bff0cc,plaster_rdt,eco,130.2,0.0,11.1,0,0,,,route stage left hold -5.5 ps on scan_in[16]; ECO on extracted wires with 8 ps margin
 closing,90cb570,rdt_slice,signoff whole,80.4,0.0,10.2,0,0,4293,53.4,SIGNOFF PASS from a clean checkout with --record; IR 0.98%; power 29.03 mW
 release_slice,6c5b644,rdt_slice,signoff release,80.4,0.0,10.2,0,0,4293,53.4,signoff run --release SIGNOFF PASS on the same layouts
+top_ir_retry,418e6b1,plaster_rdt,signoff levels power ir,,,,,,,,same layouts as the closing runs; IR 2.06% VDD 2.09% VSS unchanged (runs/top_ir_retry.rst)
+ir_top_abstract,5baaa74,plaster_rdt,own ir-top abstract,,,,,,,,slices as instances: flow abstract 2.059/2.086%; pins cut at the M5 to M6 vias 0.683/0.680%
+ir_top_map,5baaa74,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.921% VDD 1.052% VSS; even spread 0.683/0.680%

@@ -18,9 +18,12 @@ The closing runs, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 
 - `plaster_rdt`: **SIGNOFF OPEN, not signed off.** 28 checks pass, drc and levels among them. The one open item is
   ir, listed in signoff/pending with a reason that starts with 'tool:'. Sign-off's solver puts each slice's whole
   current (29.0 mW from the slice's own run) on the slice's centre line and reads 2.06% (VDD) and 2.09% (VSS) against
-  the top's 1.5%. In the layout each slice feeds its M6 pins every 5.4 um along their length. The own check
-  `make ir-top`, which spreads the slices' current so, stands in for it and gives 0.68% on both rails
-  (runs/top_ir_slices.rst). With that item open, `signoff run --release` can't pass at the top, and it was not run.
+  the top's 1.5%. In the layout each slice feeds its M6 pins every 5.4 um along their length. Run again on the same
+  layouts (commit 418e6b1), sign-off read the same figures. With the slice abstract's M6 pins cut at the slice's M5 to
+  M6 vias, the same solver reads 0.68%, so the excess lies in where it puts a block's current. The own check
+  `make ir-top` stands in for the item. It places each slice's current by the slice's own power map and gives 0.92%
+  (VDD) and 1.05% (VSS) (commit 5baaa74, runs/top_ir_retry.rst). With that item open, `signoff run --release` can't
+  pass at the top, and it was not run.
 
 Release 1.0 is therefore not signed off: the top's sign-off verdict is OPEN. `make checks` passed on the same layouts
 (`make checks`, exit 0, in the closing clone at commit c6e919d after `make handoff`; no layout input changed since 90cb570). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for (doc/plan.rst,
@@ -45,7 +48,7 @@ checkout, doc/signoff/) or from the own checks named beside it, run on the same 
 | Top channels at most 10 um | 6.50 to 6.55 um | `make check-floorplan-routed` |
 | SLVT at most 35% of cells | slice 0.7%, top 0.6% | `make check-floorplan-routed` |
 | Top signals up to M7, power on M8 and M9 | as stated, routing check passes | top closing run |
-| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.98%; top 0.68% with the slices' current spread along their pins (`make ir-top`), 2.09% in sign-off's solver (open, tool item) | closing runs, runs/top_ir_slices.rst |
+| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.98%; top 1.05% with each slice's current placed by its power map (`make ir-top`), 2.09% in sign-off's solver (open, tool item) | closing runs; `make ir-top` at 5baaa74, runs/top_ir_retry.rst |
 | Block power | 118.5 mW: four slices at 29.0 mW (22.6 mW of each in 8 SRAMs, estimate from the typical-only SRAM view) and the top's 2.4 mW | closing runs |
 | About 24,000 cells a slice, 14,000 spine | slice 25,290 placed with taps and repair, top 14,169; 115,329 in the block | closing runs, runs/coalesce_entries.rst |
 | Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | closing runs, doc/test_plan.rst |
@@ -71,9 +74,9 @@ with an empty HOME it printed "10 passed, 0 failed" in 16 minutes (commit 315637
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
 | `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
 | `make signoff` | both levels built, then `signoff run` on the slice and then the top, with no slice stage rebuilt between |
-| `make handoff` | the hand-off views of both levels into build/handoff/ with a manifest (doc/integration.rst) |
+| `make handoff` | the hand-off views of both levels into build/handoff/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
-| `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with the slices' current spread |
+| `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map |
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail |
 | `make port-budgets bus-layers integration-pins` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst and doc/integration_pins.rst |
 
