@@ -44,15 +44,16 @@ to M6 vias (scripts/segment_abstract.py), the same layout reads 0.68%:
 The whole excess over 1.5% therefore comes from where the solver puts a
 hardened block's current, which is one node at the centre of each pin shape.
 
-We did not change the abstract. The solver joins all shapes of a pin through
-1 milliohm links, so with the pieces it lets each slice's current move to the
+We did not change the abstract. The solver joins all shapes of a pin through 1
+milliohm links, so with the pieces it lets each slice's current move to the
 pieces under the stacks and reads 0.23% at the slices, where the power map
 below gives up to 1.05%. Sign-off would then pass on a figure that is kinder
 than our own model, reached by shaping an input around the solver. The top
 grid was built once on the cut abstract (floorplan and grid stages in a
-scratch folder): pdngen then lands 566 of the 2,936 stacks on one piece each,
-with 0.874 or 0.918 um landings in place of 1.6 um and the same cut arrays
-(3 x 2, 3 x 2 and 2 x 2), so the grid itself would be unchanged in strength.
+scratch folder): pdngen then lands 566 of the 2,936 full-width stacks on one
+piece each, with 0.874 or 0.918 um landings in place of 1.6 um and the same
+cut arrays (3 x 2, 3 x 2 and 2 x 2), so the grid itself would be unchanged in
+strength.
 
 Own check with the slices' power map
 ------------------------------------
