@@ -46,3 +46,4 @@ release_slice,6c5b644,rdt_slice,signoff release,80.4,0.0,10.2,0,0,4293,53.4,sign
 top_ir_retry,418e6b1,plaster_rdt,signoff levels power ir,,,,,,,,same layouts as the closing runs; IR 2.06% VDD 2.09% VSS unchanged (runs/top_ir_retry.rst)
 ir_top_abstract,5baaa74,plaster_rdt,own ir-top abstract,,,,,,,,slices as instances: flow abstract 2.059/2.086%; pins cut at the M5 to M6 vias 0.683/0.680%
 ir_top_map,5baaa74,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.921% VDD 1.052% VSS; even spread 0.683/0.680%
+top_release,7ac1e3c,plaster_rdt,signoff release,146.1,0.0,10.5,0,0,,,closing layouts of 90cb570; SIGNOFF FAIL on ir alone (the pending tool item), 29 checks pass (runs/top_release.rst)

@@ -22,17 +22,18 @@ The closing runs, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 
   layouts (commit 418e6b1), sign-off read the same figures. With the slice abstract's M6 pins cut at the slice's M5 to
   M6 vias, the same solver reads 0.68%, so the excess lies in where it puts a block's current. The own check
   `make ir-top` stands in for the item. It places each slice's current by the slice's own power map and gives 0.92%
-  (VDD) and 1.05% (VSS) (commit 5baaa74, runs/top_ir_retry.rst). With that item open, `signoff run --release` can't
-  pass at the top, and it was not run.
+  (VDD) and 1.05% (VSS) (commit 5baaa74, runs/top_ir_retry.rst). `signoff run --release` on the same layouts
+  fails on that item alone; the other 29 checks pass (runs/top_release.rst).
 
-Release 1.0 is therefore not signed off: the top's sign-off verdict is OPEN. `make checks` passed on the same layouts
-(`make checks`, exit 0, in the closing clone at commit c6e919d after `make handoff`; no layout input changed since 90cb570). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for (doc/plan.rst,
+Release 1.0 is therefore not signed off: the top's sign-off verdict is OPEN. `make handoff`, `make checks` and
+`make checks-selftest` passed on the same layouts in the closing clone at commit 7ac1e3c (no layout input changed
+since 90cb570). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for (doc/plan.rst,
 RTL freeze).
 
 ## Targets and results
 
 Every figure comes from the closing runs on commit 90cb570 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout, doc/signoff/) or from the own checks named beside it, run on the same layouts at commit c6e919d.
+checkout, doc/signoff/) or from the own checks named beside it, run on the same layouts at commit 7ac1e3c.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
