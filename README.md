@@ -66,7 +66,7 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan
 check on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone
-with an empty HOME it printed "10 passed, 0 failed" in 16 minutes (commit 315637b). Other targets:
+with an empty HOME it printed "10 passed, 0 failed" in 15 min 35 s (commit 4ef4b3f). Other targets:
 
 | Target | What it does |
 |---|---|
