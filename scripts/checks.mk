@@ -409,6 +409,24 @@ ir-top-abstract:
 	    IR_TOP_NAME=abstract_segmented IR_TOP_ABSTRACT=$(IR_TOP_SEGMENTED)
 	@test -f $(IR_TOP_DIR)/abstract/ir_top.txt && test -f $(IR_TOP_DIR)/abstract_segmented/ir_top.txt
 
+# GRID TRIALS
+# The top grid built again with other M8 and M9 straps, each judged as sign-off's solver judges it, with the slices
+# kept as instances. The trials start from the floorplan, before any standard cell is placed, so the spine's own
+# cells draw nothing; the shipped grid still reads sign-off's figures, since the worst nodes lie in the slices.
+IR_GRID_TRIALS_DIR := $(IR_TOP_DIR)/grid_trials
+
+.PHONY: ir-top-grid-trials
+
+ir-top-grid-trials: PNR_THREADS = 4
+
+ir-top-grid-trials:
+	$(call need_files,$(TOP_DIR)/floorplan/plaster_rdt.odb $(SLICE_ABSTRACT) $(IR_TOP_SLICE_REPORT))
+	@mkdir -p $(IR_GRID_TRIALS_DIR)
+	@printf 'instance\tmaster\t-\t-\t-\ttotal_w\n' > $(IR_GRID_TRIALS_DIR)/no_cells.tsv
+	PNR="$(PNR)" python3 scripts/grid_trials.py --floorplan $(TOP_DIR)/floorplan/plaster_rdt.odb \
+	    --out $(IR_GRID_TRIALS_DIR) --ir-env SLICE_LEF=$(SLICE_ABSTRACT) --ir-env SLICE_REPORT=$(IR_TOP_SLICE_REPORT) \
+	    --ir-env CELL_POWER=$(IR_GRID_TRIALS_DIR)/no_cells.tsv --ir-env LIMIT_PCT=$(IR_TOP_LIMIT) $(IR_GRID_TRIALS)
+
 # Both must fail: the slices at four times their power, and each slice's current on its centre line as sign-off's
 # solver places it.
 ir-top-selftest:
