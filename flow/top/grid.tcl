@@ -86,10 +86,9 @@ add_pdn_stripe -grid core -layer M9 -width $UPPER_STRAP_WIDTH \
   -pitch $upper_pitch -offset 2.0 -extend_to_boundary
 
 # The cut pitches keep the V6, V7 and V8 arrays at the spacing that the rule
-# deck wants, which is wider than the technology LEF's. V6 cuts are 0.288 um
-# long along x, so the stack needs 0.34 um there. Two columns keep the stack's
-# M7 landing within M7's largest width of 0.64 um (deck rule M7.W.2), where the
-# full M9 strap width gave 1.39 um.
+# deck wants, which is wider than the technology LEF's. Two columns 0.34 um
+# apart keep the stack's M7 landing within M7's largest width of 0.64 um (deck
+# rule M7.W.2), where the full M9 strap width gave 1.39 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
