@@ -427,8 +427,9 @@ ir-top-grid-trials:
 	    --out $(IR_GRID_TRIALS_DIR) --ir-env SLICE_LEF=$(SLICE_ABSTRACT) --ir-env SLICE_REPORT=$(IR_TOP_SLICE_REPORT) \
 	    --ir-env CELL_POWER=$(IR_GRID_TRIALS_DIR)/no_cells.tsv --ir-env LIMIT_PCT=$(IR_TOP_LIMIT) $(IR_GRID_TRIALS)
 
-# Both must fail: the slices at four times their power, and each slice's current on its centre line as sign-off's
-# solver places it.
+# The slices at four times their power must fail. The centre case, each slice's current on its centre line as
+# sign-off's solver places it, failed with the 0.288 um slice straps and passes since they are 0.608 um wide, so it
+# is no longer among the bad inputs.
 ir-top-selftest:
 	@passed=0; failed=0; \
 	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
@@ -436,9 +437,5 @@ ir-top-selftest:
 	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-top IR_TOP_NAME=selftest/power_x4 \
 	    IR_TOP_SLICE_SCALE=4 2>&1); \
 	expect $$? 2 "slices at four times their power fail" "^FAIL VDD drop" "$$output"; \
-	echo "$$output" | grep "drop"; \
-	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-top IR_TOP_NAME=selftest/centre \
-	    IR_TOP_LOADS=centre 2>&1); \
-	expect $$? 2 "slice current on the centre line fails" "^FAIL VDD drop" "$$output"; \
 	echo "$$output" | grep "drop"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
