@@ -9,7 +9,7 @@ over them on M6. Ports and protocols are in the interface note
 (doc/plan.rst).
 
 Unless a figure names another run, it comes from the hand-off built by ``make
-handoff`` on the layouts of the closing sign-off runs (commit 90cb570). The tables at the end are generated from the top's
+handoff`` on the layouts of the closing sign-off runs (commit 421f5af). The tables at the end are generated from the top's
 final DEF and from sign-off's IR run, and say which.
 
 Outline and placement
@@ -120,32 +120,32 @@ a copy. The specification's limit of 3% per rail is shared as 1.5% in the
 slice and 1.5% at the top, since the drops of the two levels add.
 
 The current at each feed point, in the generated tables below, comes from the
-IR run of the top's closing sign-off (commit 90cb570), which counts each slice
-copy at its own run's power. Both rails carry 169.3 mA over their 264 points:
-four slices at 29.0 mW each and the top's own 2.4 mW, 118.5 mW in all at
+IR run of the top's closing sign-off (commit 421f5af), which counts each slice
+copy at its own run's power. Both rails carry 169.6 mA over their 264 points:
+four slices at 29.1 mW each and the top's own 2.5 mW, 118.7 mW in all at
 0.7 V. These are estimates, since the SRAM power (22.6 mW of each slice's
-29.0 mW) rests on the typical-only SRAM views.
+29.1 mW) rests on the typical-only SRAM views.
 
-Sign-off's solver puts each slice's whole current on the slice's centre line,
-so the feed points next to those lines carry up to 9.7 mA in that run, and it
-reads 2.06% (VDD) and 2.09% (VSS), over the top's 1.5%. In the layout each
-slice draws its current all along its M6 pins through its M5 straps, and
-``make ir-top`` models that with each slice's current placed by the slice's
-own power map: 0.92% (VDD) and 1.05% (VSS), worst at the slice pins beside the
-bitmap SRAMs (runs/top_ir_retry.rst). The chip should take the per-point
-currents of the tables as an upper bound for the points nearest the slice
-centres and plan its grid for the macro's 169 mA per rail. The top's IR item
-stays open in sign-off as a tool item.
+Sign-off's solver draws each slice's whole current at the middle of the
+slice's M6 pins, on its centre line, so the feed points next to those lines
+carry up to 7.7 mA in that run. It reads 1.23% (VDD) and 1.24% (VSS), within
+the top's 1.5%. In the layout each slice draws its current all along its M6
+pins through its M5 straps, and ``make ir-top`` models that with each slice's
+current placed by the slice's own power map: 0.74% (VDD) and 0.83% (VSS),
+worst at the slice pins beside the bitmap SRAMs (runs/top_ir_slice_straps.rst).
+The chip should take the per-point currents of the tables as an upper bound
+for the points nearest the slice centres and plan its grid for the macro's
+170 mA per rail.
 
 Clock
 -----
 
-``clk`` is one pin on the south edge (x = 356.697 um, M3), with about 19.5 fF
+``clk`` is one pin on the south edge (x = 356.697 um, M3), with about 20.9 fF
 of input capacitance at SS. Inside the macro the spine has its own tree, and
 each slice's clock pin is fed by a chain of BUFx12f along the south margin,
 padded so that the slices' registers are clocked with the spine's. The clock
-stage's estimate at SS put the slices' registers between 413.0 and 426.1 ps
-against the spine's mean of 421.8 ps (runs/top_clock_balance.rst describes the
+stage's estimate at SS put the slices' registers between 425.9 and 439.6 ps
+against the spine's 428.2 ps (runs/top_clock_balance.rst describes the
 method).
 
 The insertion delay that the chip balances against is the timing views'
@@ -162,20 +162,20 @@ driver's delay. The spread is the difference of the two.
      - Spread (ps)
      - Earliest, latest at 40 ps input transition (ps)
    * - SS
-     - 334.5
-     - 400.5
-     - 66.0
-     - 344.0, 411.2
+     - 348.4
+     - 404.8
+     - 56.3
+     - 358.5, 414.8
    * - TT
-     - 253.7
-     - 301.5
-     - 47.8
-     - 261.0, 308.9
+     - 264.4
+     - 303.3
+     - 38.9
+     - 272.3, 311.2
    * - FF
-     - 207.6
-     - 244.7
-     - 37.2
-     - 213.0, 250.1
+     - 213.6
+     - 246.5
+     - 32.9
+     - 219.6, 252.4
 
 Port budgets
 ------------
@@ -288,7 +288,7 @@ them, and never rebuilds a layout. It fails when a view is older than the
 layout that it is made from, or when a layout changes while it is copied.
 build/handoff/MANIFEST.txt lists every file with its sha256 and source, the
 commit at hand-off and whether the work tree was clean. The hand-off of these
-notes was built on the layouts of commit 90cb570.
+notes was built on the layouts of commit 421f5af.
 
 .. list-table::
    :header-rows: 1
@@ -349,15 +349,14 @@ clock tree paths, pin loads and limits, and nothing else. In particular:
   and SPEF with the shift SDC, and ``scan_en`` has no arcs, since it is held
   by case analysis.
 - Paths between registers inside the macro are not in the model. The macro's
-  own sign-off runs time them (the top's last whole run, before the current
-  rebuild, gave setup +141.6 ps at SS and hold +5.8 ps at FF, and failed on
-  DRC alone).
+  own sign-off runs time them (the top's closing run gave setup +168.3 ps at
+  SS and hold +10.9 ps at FF).
 - Ports without a path have no arcs: the fifteen reserved header bits
   ``hdr_data[95:81]``, which are not read, and the ten verdict bits
   ``vrd_data[31:22]``, which are tied low. The view has 104 input checks and
   173 timed outputs.
 - The clock tree paths cover the spine's registers only, and the slices'
-  clock pins (about 110 to 155 ps at SS) are not among them. The slices'
+  clock pins are not among them. The slices'
   registers behind those pins are balanced to the spine's (see Clock).
 - No port driver is in the arcs. The chip times its own drivers and loads.
 - The model was made from the flow's own extraction, without sign-off's via
@@ -441,23 +440,23 @@ SPEF:
      - 3.0 + 1.7 C\ :sub:`clk`
      - 1.5 + 0.8 C\ :sub:`clk`
 
-For the slice the clock port's net is 0.88 fF and most port nets are below
-1 fF, so most bounds are 4.5 to 5 ps at SS and 2.2 to 2.5 ps at FF. The
-longest pass-through nets reach 11.9 fF and 25 ps at SS. At the top the
-clock port's net alone adds about 18 ps at SS.
+For the slice the clock port's net is 0.27 fF and most port nets are below
+1 fF, so most bounds are 3.5 to 4.1 ps at SS and 1.7 to 2.0 ps at FF. The
+longest pass-through nets reach 28.5 fF and 51.9 ps at SS. At the top the
+clock port's net alone adds about 19 ps at SS.
 
-On the layouts of commit 8bff0cc (``make model-check`` after ``make
-handoff``) the views of both levels pass at both corners. On the slice, pins
-on nets below 2 fF differ by at most 0.7 ps at SS and 0.4 ps at FF, and the
-longest pass-through net (``thru_spine_req_data[17]``, 11.9 fF) differs by
-6.8 ps at SS against a bound of 24.7 ps, which is the reduction term at work.
-The top's port arcs and checks agree within 3 ps.
+On the layouts of commit 421f5af (``make model-check`` after ``make
+handoff``) the views of both levels pass at both corners. On the slice, the
+request, result and acknowledgment pins differ by at most 0.7 ps at SS and
+0.4 ps at FF, and the longest pass-through net (``thru_spine_req_data[52]``,
+28.5 fF) differs by 10.6 ps at SS against a bound of 51.9 ps, which is the
+reduction term at work. The top's port arcs and checks agree within 2.2 ps.
 
 The top's own model gives a minimum period for the spine's registers alone
-(800.3 ps at SS, 442.5 ps at FF), because the slices' views hold no paths
-between their registers. The top's view is therefore written with the
-slice view's minimum period where that is larger (936.0 ps at SS, 720.6 ps
-at TT, 619.0 ps at FF), which equals the flat figure.
+(785.4 ps at SS, 558.9 ps at TT, 433.8 ps at FF), because the slices' views
+hold no paths between their registers. The top's view is therefore written
+with the slice view's minimum period where that is larger (881.4 ps at SS,
+671.6 ps at TT, 583.4 ps at FF), which equals the flat figure.
 
 The check was seen to fail on two copies of the slice's SS view made by
 ``make model-check-selftest``: one without the setup check of

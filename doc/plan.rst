@@ -309,16 +309,19 @@ Power grid and IR drop
 - No supply via between M4 and M5 lies within 0.2 um of an SRAM's pin edge.
   There the via's M4 came 24 nm from the wire on the pin beside it, under
   the 40 nm of rule M4.S.2 (runs/top_drc_m4s2.rst).
-- Sign-off's solver puts a hardened block's whole current on the block's
-  centre line, one node on each of its M6 pins, 4.4 to 6.4 um along a
-  0.288 um strap from the nearest stack, and reads 2.06% (VDD) and 2.09%
-  (VSS) at the top. With the pins cut at the slice's M5 to M6 vias, the same
-  solver reads 0.68%. In the layout each slice feeds its M6 pins every 5.4 um
-  through its M5 straps, and ``make ir-top`` places each slice's current
-  along them by the slice's own power map: 0.92% (VDD) and 1.05% (VSS),
-  worst beside the bitmap SRAMs (runs/top_ir_retry.rst). With the slice's
-  0.98% the levels add to 2.03%. The top's IR item is therefore listed as a
-  tool item in signoff/pending.
+- The slice's M6 straps are 0.608 um wide, the widest odd multiple of M6's
+  32 nm minimum width under its 0.64 um limit, because they carry the slice's
+  current sideways to the top's stacks,
+  which stand 10.8 um apart on each net. Sign-off's solver draws a hardened
+  block's whole current at the middle of each of its pin shapes, so with
+  0.288 um straps it read 2.06% (VDD) and 2.09% (VSS) at the top, most of it
+  along the straps. With 0.608 um straps it reads 1.23% and 1.24%
+  (runs/top_ir_slice_straps.rst). Stronger M8 and M9 straps alone reached
+  1.91% at best.
+- ``make ir-top`` places each slice's current along its pins by the slice's
+  own power map, as the slice's M5 straps feed them every 5.4 um, and gives
+  0.74% (VDD) and 0.83% (VSS), worst beside the bitmap SRAMs. With the
+  slice's 0.99% the levels add to at most 2.23%, taking sign-off's top figure.
 - SRAM power: the specification takes 2.0 mW per 256x128 and 1.2 mW per 256x64
   macro. The power run takes the macro Liberty's clock energy instead (about
   2.7 mW a macro at 1 GHz for both sizes) and adds nothing to it, and the SRAM

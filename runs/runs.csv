@@ -47,3 +47,8 @@ top_ir_retry,418e6b1,plaster_rdt,signoff levels power ir,,,,,,,,same layouts as 
 ir_top_abstract,5baaa74,plaster_rdt,own ir-top abstract,,,,,,,,slices as instances: flow abstract 2.059/2.086%; pins cut at the M5 to M6 vias 0.683/0.680%
 ir_top_map,5baaa74,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.921% VDD 1.052% VSS; even spread 0.683/0.680%
 top_release,7ac1e3c,plaster_rdt,signoff release,146.1,0.0,10.5,0,0,,,closing layouts of 90cb570; SIGNOFF FAIL on ir alone (the pending tool item), 29 checks pass (runs/top_release.rst)
+top_grid_trials,2ed0e02,plaster_rdt,own ir-top-grid-trials,,,,,,,,sign-off's solver with slices as instances: shipped 2.059/2.086%; M9 at strap pitch 1.946/1.933%; M8 M9 2.0 um 1.950/1.977%; both 1.920/1.906% (runs/top_ir_slice_straps.rst)
+closing_straps,421f5af,rdt_slice,signoff whole,127.6,0.0,10.0,0,0,4295,53.4,SIGNOFF PASS from a clean checkout with --record; M6 supply straps 0.608 um; IR 0.99%; power 29.07 mW
+closing_straps,421f5af,plaster_rdt,signoff whole,168.3,0.0,10.9,0,0,3260,,SIGNOFF PASS from a clean checkout with --record; IR 1.23% VDD 1.24% VSS with each slice at 29.07 mW; power 118.75 mW
+ir_top_map,421f5af,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.743% VDD 0.825% VSS; centre loads 1.230/1.236% as sign-off
+release_slice,421f5af,rdt_slice,signoff release,127.6,0.0,10.0,0,0,4295,53.4,signoff run --release SIGNOFF PASS on the closing layouts (29 checks)
