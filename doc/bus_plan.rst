@@ -93,7 +93,7 @@ Layer shares
 ~~~~~~~~~~~~
 
 Share of each bus's routed wire length on each layer, from the top's final DEF
-(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-23 15:00 UTC). A
+(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-23 23:17 UTC). A
 bus counts every net from its register to the slice pin or port, repeaters and
 hold buffers included. Wires inside the slices are not in the top's layout and
 are left out.
@@ -113,74 +113,74 @@ are left out.
      - M7 %
    * - header in
      - 98
-     - 2926
-     - 30
+     - 3030
+     - 31
      - 7
-     - 33
-     - 5
-     - 49
-     - 1
-     - 5
+     - 30
+     - 4
+     - 46
+     - 0
+     - 12
    * - verdict out
      - 33
-     - 1178
-     - 36
-     - 4
-     - 14
-     - 4
-     - 34
-     - 1
-     - 45
-   * - acknowledgment out
-     - 130
-     - 2282
-     - 18
-     - 11
-     - 29
-     - 10
-     - 48
-     - 1
-     - 1
-   * - ``u_slice1`` request
-     - 90
-     - 1888
-     - 21
-     - 26
-     - 11
-     - 52
-     - 10
-     - 1
-     - 0
-   * - ``u_slice1`` result
-     - 20
-     - 2836
-     - 142
-     - 2
-     - 15
-     - 15
-     - 48
-     - 4
-     - 16
-   * - ``u_slice1`` acknowledgment
-     - 130
-     - 7260
-     - 56
-     - 7
-     - 12
-     - 40
-     - 35
-     - 5
-     - 2
-   * - ``u_slice0`` request, spine hop
-     - 90
-     - 1476
-     - 16
-     - 48
-     - 10
+     - 1235
      - 37
      - 4
-     - 1
+     - 15
+     - 3
+     - 36
      - 0
+     - 42
+   * - acknowledgment out
+     - 130
+     - 1631
+     - 13
+     - 15
+     - 28
+     - 13
+     - 37
+     - 1
+     - 6
+   * - ``u_slice1`` request
+     - 90
+     - 2019
+     - 22
+     - 28
+     - 13
+     - 49
+     - 8
+     - 0
+     - 2
+   * - ``u_slice1`` result
+     - 20
+     - 2806
+     - 140
+     - 2
+     - 15
+     - 13
+     - 34
+     - 6
+     - 30
+   * - ``u_slice1`` acknowledgment
+     - 130
+     - 7488
+     - 58
+     - 7
+     - 16
+     - 40
+     - 32
+     - 4
+     - 1
+   * - ``u_slice0`` request, spine hop
+     - 90
+     - 1693
+     - 19
+     - 41
+     - 9
+     - 40
+     - 6
+     - 4
+     - 
    * - ``u_slice0`` request, channel hop
      - 90
      - 592
@@ -193,14 +193,14 @@ are left out.
      - 
    * - ``u_slice0`` result, spine hop
      - 20
-     - 1217
-     - 61
+     - 1266
+     - 63
      - 5
+     - 12
+     - 32
+     - 29
      - 14
-     - 34
-     - 33
-     - 9
-     - 5
+     - 7
    * - ``u_slice0`` result, channel hop
      - 20
      - 132
@@ -213,14 +213,14 @@ are left out.
      - 
    * - ``u_slice0`` acknowledgment, spine hop
      - 130
-     - 7489
-     - 58
-     - 3
-     - 14
-     - 31
-     - 43
-     - 5
-     - 3
+     - 7737
+     - 60
+     - 4
+     - 15
+     - 28
+     - 41
+     - 8
+     - 4
    * - ``u_slice0`` acknowledgment, channel hop
      - 130
      - 855
@@ -233,43 +233,43 @@ are left out.
      - 
    * - ``u_slice2`` request
      - 90
-     - 1307
+     - 1333
      - 15
-     - 41
-     - 15
-     - 34
-     - 7
+     - 39
+     - 14
+     - 35
+     - 9
      - 0
-     - 2
+     - 3
    * - ``u_slice2`` result
      - 20
-     - 3020
-     - 151
+     - 2855
+     - 143
      - 2
+     - 18
      - 16
-     - 18
-     - 41
-     - 5
-     - 18
+     - 44
+     - 7
+     - 13
    * - ``u_slice2`` acknowledgment
      - 130
-     - 7218
-     - 56
+     - 7886
+     - 61
      - 6
-     - 17
-     - 44
-     - 29
-     - 3
+     - 14
+     - 43
+     - 31
+     - 5
      - 0
    * - ``u_slice3`` request, spine hop
      - 90
-     - 1083
-     - 12
-     - 68
-     - 11
-     - 14
+     - 1127
+     - 13
+     - 61
+     - 13
+     - 19
      - 5
-     - 2
+     - 3
      - 
    * - ``u_slice3`` request, channel hop
      - 90
@@ -283,14 +283,14 @@ are left out.
      - 
    * - ``u_slice3`` result, spine hop
      - 20
-     - 1486
-     - 74
+     - 1383
+     - 69
      - 3
-     - 15
-     - 35
-     - 29
-     - 14
-     - 3
+     - 17
+     - 32
+     - 25
+     - 21
+     - 1
    * - ``u_slice3`` result, channel hop
      - 20
      - 131
@@ -303,14 +303,14 @@ are left out.
      - 
    * - ``u_slice3`` acknowledgment, spine hop
      - 130
-     - 8632
-     - 66
+     - 8049
+     - 62
      - 3
-     - 12
-     - 31
-     - 40
-     - 10
-     - 5
+     - 15
+     - 32
+     - 37
+     - 9
+     - 4
    * - ``u_slice3`` acknowledgment, channel hop
      - 130
      - 854
@@ -323,20 +323,20 @@ are left out.
      - 
    * - configuration broadcast (the four request buses, both hops)
      - 360
-     - 6938
-     - 19
-     - 36
-     - 9
-     - 47
+     - 7355
+     - 20
+     - 34
+     - 10
+     - 48
      - 6
-     - 1
+     - 2
      - 1
 
 Per-hop slack
 ~~~~~~~~~~~~~
 
 Worst slack of each hop in ps, over both modes, from flat timing of both
-levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-23 17:09
+levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-24 00:26
 UTC). A station is the pass-through register inside an inner slice.
 
 .. list-table::
@@ -354,282 +354,282 @@ UTC). A station is the pass-through register inside an inner slice.
      - ``header``
      - port to spine
      - none
-     - 168.6
-     - 23.5
-     - 317.1
-     - 11.3
+     - 213.9
+     - 25.9
+     - 347.4
+     - 13.1
    * - header in
      - ``header_ready``
      - spine to port
      - none
-     - 185.0
-     - 89.5
-     - 325.9
-     - 42.0
+     - 165.8
+     - 99.5
+     - 316.9
+     - 39.0
    * - verdict out
      - ``verdict``
      - spine to port
      - none
-     - 233.4
-     - 61.1
-     - 353.2
-     - 20.4
+     - 226.9
+     - 66.1
+     - 348.1
+     - 23.7
    * - acknowledgment out
      - ``ack``
      - spine to port
      - none
-     - 181.6
-     - 36.3
-     - 296.2
-     - 11.7
+     - 175.3
+     - 40.2
+     - 293.4
+     - 11.5
    * - acknowledgment out
      - ``ack_ready``
      - port to spine
      - none
-     - 158.8
-     - 42.7
-     - 282.3
-     - 20.8
+     - 183.0
+     - 30.5
+     - 282.9
+     - 14.9
    * - ``u_slice1`` request
      - ``req``
      - spine to u_slice1
      - none
-     - 594.5
-     - 85.8
-     - 779.0
-     - 40.0
+     - 549.0
+     - 109.4
+     - 755.3
+     - 55.3
    * - ``u_slice1`` request
      - ``req_credit``
      - u_slice1 to spine
      - none
-     - 365.7
-     - 201.0
-     - 648.7
-     - 97.0
+     - 429.9
+     - 140.1
+     - 679.6
+     - 69.7
    * - ``u_slice1`` result
      - ``res``
      - u_slice1 to spine
      - none
-     - 249.1
-     - 73.7
-     - 576.2
-     - 37.7
+     - 218.3
+     - 56.3
+     - 567.9
+     - 34.9
    * - ``u_slice1`` acknowledgment
      - ``ack``
      - u_slice1 to spine
      - none
-     - 355.2
-     - 64.8
-     - 641.3
-     - 28.4
+     - 335.3
+     - 56.1
+     - 630.9
+     - 27.5
    * - ``u_slice1`` acknowledgment
      - ``ack_credit``
      - spine to u_slice1
      - none
-     - 590.3
-     - 180.6
-     - 767.3
-     - 88.2
+     - 601.4
+     - 168.1
+     - 783.4
+     - 77.6
    * - ``u_slice0`` request, spine hop
      - ``req``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 560.5
-     - 82.0
-     - 752.7
-     - 36.3
+     - 553.6
+     - 100.2
+     - 750.1
+     - 53.0
    * - ``u_slice0`` request, spine hop
      - ``req_credit``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 371.4
-     - 195.1
-     - 647.7
-     - 98.4
+     - 418.5
+     - 151.5
+     - 671.9
+     - 78.9
    * - ``u_slice0`` request, channel hop
      - ``req``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 490.3
-     - 168.7
-     - 708.2
-     - 82.9
+     - 458.4
+     - 168.0
+     - 703.4
+     - 83.9
    * - ``u_slice0`` request, channel hop
      - ``req_credit``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 585.8
-     - 180.8
-     - 769.7
-     - 89.3
+     - 616.1
+     - 152.1
+     - 779.6
+     - 82.2
    * - ``u_slice0`` result, spine hop
      - ``res``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 218.4
-     - 74.3
-     - 572.1
-     - 36.2
+     - 252.4
+     - 66.9
+     - 586.5
+     - 36.0
    * - ``u_slice0`` result, channel hop
      - ``res``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 560.7
-     - 72.9
-     - 750.6
-     - 36.2
+     - 563.2
+     - 92.3
+     - 739.8
+     - 53.4
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 330.2
-     - 69.4
-     - 629.1
-     - 31.0
+     - 305.4
+     - 63.0
+     - 607.2
+     - 30.9
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 563.0
-     - 207.2
-     - 759.8
-     - 97.3
+     - 616.1
+     - 156.3
+     - 790.1
+     - 75.6
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 523.7
-     - 81.1
-     - 730.0
-     - 43.2
+     - 513.2
+     - 100.8
+     - 732.4
+     - 58.8
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 512.1
-     - 256.2
-     - 728.5
-     - 123.7
+     - 588.2
+     - 185.6
+     - 772.8
+     - 86.4
    * - ``u_slice2`` request
      - ``req``
      - spine to u_slice2
      - none
-     - 620.5
-     - 81.2
-     - 786.7
-     - 38.1
+     - 568.2
+     - 103.2
+     - 765.1
+     - 50.4
    * - ``u_slice2`` request
      - ``req_credit``
      - u_slice2 to spine
      - none
-     - 366.8
-     - 202.8
-     - 649.1
-     - 97.6
+     - 419.1
+     - 148.9
+     - 673.5
+     - 74.4
    * - ``u_slice2`` result
      - ``res``
      - u_slice2 to spine
      - none
-     - 201.2
-     - 75.6
-     - 557.0
-     - 39.3
+     - 283.2
+     - 68.3
+     - 604.0
+     - 42.5
    * - ``u_slice2`` acknowledgment
      - ``ack``
      - u_slice2 to spine
      - none
-     - 300.3
-     - 70.8
-     - 617.2
-     - 32.0
+     - 372.9
+     - 63.5
+     - 642.4
+     - 26.9
    * - ``u_slice2`` acknowledgment
      - ``ack_credit``
      - spine to u_slice2
      - none
-     - 600.6
-     - 171.1
-     - 776.2
-     - 82.3
+     - 553.0
+     - 214.3
+     - 761.1
+     - 98.3
    * - ``u_slice3`` request, spine hop
      - ``req``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 567.2
-     - 78.5
-     - 756.3
-     - 33.8
+     - 568.3
+     - 98.3
+     - 755.8
+     - 50.5
    * - ``u_slice3`` request, spine hop
      - ``req_credit``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 372.6
-     - 197.7
-     - 648.2
-     - 100.3
+     - 420.7
+     - 148.2
+     - 673.0
+     - 77.5
    * - ``u_slice3`` request, channel hop
      - ``req``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 484.9
-     - 174.2
-     - 705.4
-     - 85.9
+     - 459.0
+     - 167.4
+     - 703.6
+     - 83.6
    * - ``u_slice3`` request, channel hop
      - ``req_credit``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 591.2
-     - 175.5
-     - 772.7
-     - 86.5
+     - 615.5
+     - 152.8
+     - 779.3
+     - 82.4
    * - ``u_slice3`` result, spine hop
      - ``res``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 285.9
-     - 80.9
-     - 604.9
-     - 39.6
+     - 247.6
+     - 65.0
+     - 584.6
+     - 35.5
    * - ``u_slice3`` result, channel hop
      - ``res``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 566.2
-     - 67.6
-     - 753.6
-     - 33.4
+     - 562.6
+     - 93.0
+     - 739.6
+     - 53.7
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 255.2
-     - 78.5
-     - 592.9
-     - 35.6
+     - 359.2
+     - 68.6
+     - 636.6
+     - 34.8
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 593.3
-     - 178.6
-     - 775.5
-     - 83.6
+     - 599.4
+     - 171.6
+     - 783.4
+     - 82.2
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 529.2
-     - 75.8
-     - 733.0
-     - 40.4
+     - 512.6
+     - 101.5
+     - 732.1
+     - 59.1
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 506.7
-     - 261.8
-     - 725.6
-     - 126.7
+     - 588.8
+     - 185.1
+     - 773.0
+     - 86.2
 
 .. End of the written tables.
 
