@@ -633,12 +633,11 @@ UTC). A station is the pass-through register inside an inner slice.
 
 .. End of the written tables.
 
-These tables are from the layouts of the closing runs (commit 90cb570, whose
-clean rebuild gave the same bytes as the build measured here), with the
-parasitics of those sign-off runs. The tightest hop for setup is
-``ack_ready`` from its port into the spine, at +158.8 ps, and among the
-slices' buses the result of ``u_slice2`` into the spine, at +201.2 ps. The
-tightest hold is the header into the spine, at +11.3 ps. The longest wire per bit is on the
-result buses, about 140 to 150 um, because each result bit fans out to every
-entry of its verdict FIFO in the spine. The whole flat run meets setup by
-+70.6 ps at SS and hold by +10.5 ps at FF.
+These tables are from the layouts of the closing runs (commit 421f5af), with
+the parasitics of those sign-off runs. The tightest hop for setup is
+``hdr_ready`` from the spine to its port, at +165.8 ps, and among the slices'
+buses the result of ``u_slice1`` into the spine, at +218.3 ps. The tightest
+hold is the acknowledgment from the spine to its port, at +11.5 ps. The
+longest wire per bit is on the result buses, about 140 to 145 um, because
+each result bit fans out to every entry of its verdict FIFO in the spine. The
+whole flat run meets setup by +127.1 ps at SS and hold by +10.5 ps at FF.

@@ -168,13 +168,17 @@ through the layouts instead.
      - Result
    * - M6 tracks below the band over the SRAM columns, about 1,010 usable
        against 650 to 1,000 crossing wires
-     - The routed slice uses 49,400 um of M6 below the band, with global
-       routing overflow 0 and no router violation. The pass-through also
+     - With the 0.608 um supply straps of commit 421f5af, the routed slice
+       uses 49,900 um of M6 below the band (26.5% of the M6 that global
+       routing counts), with global routing overflow 0 and no router
+       violation. The pass-through also
        uses M2 to M5 above the SRAM columns. The M6 tracks just under the
        band edge are closed to signals (runs/slice_band_edge.rst).
    * - The U stage with the window slide estimated near 1.0 ns
      - The merge loop holds only the bitmap and base update, without carry
-       chains (runs/merge_loop.rst). At sign-off its worst path
-       (``u_bitmap`` to ``u_base``) has +82.9 ps at SS, next to the slice's
-       worst path, a coalescing-table timer compare at +80.4 ps
+       chains (runs/merge_loop.rst). At the sign-off run of 90cb570 its
+       worst path (``u_bitmap`` to ``u_base``) had +82.9 ps at SS, next to
+       the slice's worst path, a coalescing-table timer compare at
+       +80.4 ps. At the closing run of 421f5af the slice's worst path, from
+       ``u_psn_bit`` into ``u_base``, has +127.6 ps
        (doc/signoff/rdt_slice.txt).

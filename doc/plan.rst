@@ -304,7 +304,7 @@ Power grid and IR drop
   every 50 um along each M9 strap; these points are the sources of the IR run.
 - Static IR drop within 3% per rail is shared out as 1.5% for the slice and
   1.5% for the top, because the drops of the two levels add. The top's figure
-  counts each slice at its own run's power (about 29 mW, 118.5 mW for the
+  counts each slice at its own run's power (about 29 mW, 118.7 mW for the
   block).
 - No supply via between M4 and M5 lies within 0.2 um of an SRAM's pin edge.
   There the via's M4 came 24 nm from the wire on the pin beside it, under
