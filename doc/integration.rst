@@ -461,8 +461,8 @@ with the slice view's minimum period where that is larger (881.4 ps at SS,
 The check was seen to fail on two copies of the slice's SS view made by
 ``make model-check-selftest``: one without the setup check of
 ``req_data[5]`` (an arc in the layout only) and one with the late
-clock-to-output of ``res_data[3]`` moved by 10 ps (10.9 ps against a bound
-of 4.5 ps).
+clock-to-output of ``res_data[3]`` moved by 10 ps (10.8 ps against a bound
+of 3.5 ps), both at commit c2bc9cf on the layouts of 421f5af.
 
 Not covered: ``scan_en``, which is held by case analysis and has no arc on
 either side; the shift mode, which the views do not model; and the TT view.

@@ -52,3 +52,4 @@ closing_straps,421f5af,rdt_slice,signoff whole,127.6,0.0,10.0,0,0,4295,53.4,SIGN
 closing_straps,421f5af,plaster_rdt,signoff whole,168.3,0.0,10.9,0,0,3260,,SIGNOFF PASS from a clean checkout with --record; IR 1.23% VDD 1.24% VSS with each slice at 29.07 mW; power 118.75 mW
 ir_top_map,421f5af,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.743% VDD 0.825% VSS; centre loads 1.230/1.236% as sign-off
 release_slice,421f5af,rdt_slice,signoff release,127.6,0.0,10.0,0,0,4295,53.4,signoff run --release SIGNOFF PASS on the closing layouts (29 checks)
+release_top,421f5af,plaster_rdt,signoff release,168.3,0.0,10.9,0,0,3260,,signoff run --release SIGNOFF PASS on the closing layouts (30 checks; runs/closing_release.rst)

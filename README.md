@@ -11,47 +11,42 @@ coalesced acknowledgments to the transmit scheduler. It is built in ASAP7 at 1.0
 
 ## Status
 
-The closing runs, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 90cb570, gave:
+Release 1.0 is commit 421f5af, and it is signed off. From a clean clone of that commit with build/ empty:
 
-- `rdt_slice`: **SIGNOFF PASS** (28 checks pass, doc/signoff/rdt_slice.txt). `signoff run --release` on the same
-  layouts also gives SIGNOFF PASS (run at commit 6c5b644, whose slice inputs are those of 90cb570).
-- `plaster_rdt`: **SIGNOFF OPEN, not signed off.** 28 checks pass, drc and levels among them. The one open item is
-  ir, listed in signoff/pending with a reason that starts with 'tool:'. Sign-off's solver puts each slice's whole
-  current (29.0 mW from the slice's own run) on the slice's centre line and reads 2.06% (VDD) and 2.09% (VSS) against
-  the top's 1.5%. In the layout each slice feeds its M6 pins every 5.4 um along their length. Run again on the same
-  layouts (commit 418e6b1), sign-off read the same figures. With the slice abstract's M6 pins cut at the slice's M5 to
-  M6 vias, the same solver reads 0.68%, so the excess lies in where it puts a block's current. The own check
-  `make ir-top` stands in for the item. It places each slice's current by the slice's own power map and gives 0.92%
-  (VDD) and 1.05% (VSS) (commit 5baaa74, runs/top_ir_retry.rst). `signoff run --release` on the same layouts
-  fails on that item alone; the other 29 checks pass (runs/top_release.rst).
+- `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** at `rdt_slice` (28 checks pass) and at `plaster_rdt`
+  (29 checks pass, drc, levels and ir among them), doc/signoff/.
+- `signoff run --release` gave **SIGNOFF PASS** at both levels on the same layouts (runs/closing_release.rst).
+- `make handoff` and `make checks` passed on the same layouts. At commit c2bc9cf, whose changes from 421f5af are in
+  the own checks' self-test and the documents alone, `make handoff` ran again with a clean tree in its manifest and
+  `make checks-selftest` passed.
 
-Release 1.0 is therefore not signed off: the top's sign-off verdict is OPEN. `make handoff`, `make checks` and
-`make checks-selftest` passed on the same layouts in the closing clone at commit 7ac1e3c (no layout input changed
-since 90cb570). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for (doc/plan.rst,
-RTL freeze).
+signoff/pending is empty. The top's IR drop, which sign-off read as 2.06% (VDD) and 2.09% (VSS) with the slices
+counted, is 1.23% and 1.24% since the slice's M6 supply straps were widened from 0.288 to 0.608 um
+(runs/top_ir_slice_straps.rst). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for
+(doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-Every figure comes from the closing runs on commit 90cb570 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout, doc/signoff/) or from the own checks named beside it, run on the same layouts at commit 7ac1e3c.
+Every figure comes from the closing runs on commit 421f5af (doc/signoff/) or from the own checks named beside it, run
+on the same layouts.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.0 GHz at SS, slice | setup +80.4 ps (SS), hold +10.2 ps (FF) | slice closing run |
-| 1.0 GHz at SS, top | setup +146.1 ps (SS), hold +10.5 ps (FF), on the slice's views | top closing run |
-| Flat timing, both levels | setup +70.6 ps (SS), hold +10.5 ps (FF), every bus hop positive | `make flat-timing` on the closing parasitics (doc/bus_plan.rst) |
-| Scan shift at 100 MHz | setup +5.60 ns (top), hold +10.5 ps; 20 chains of 1,602 to 1,657 flops, every flop shifts | sign-off shift mode, `make scan-shift-top` |
+| 1.0 GHz at SS, slice | setup +127.6 ps (SS), hold +10.0 ps (FF) | slice closing run |
+| 1.0 GHz at SS, top | setup +168.3 ps (SS), hold +10.9 ps (FF), on the slice's views | top closing run |
+| Flat timing, both levels | setup +127.1 ps (SS), hold +10.5 ps (FF), every bus hop positive | `make flat-timing` on the closing parasitics (doc/bus_plan.rst) |
+| Scan shift at 100 MHz | setup +5.62 ns (top), hold +10.9 ps; 20 chains of 1,602 to 1,657 flops, every flop shifts | sign-off shift mode, `make scan-shift-top` |
 | One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
 | Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make latency-routed` |
 | Slice near-square at 52% | core 153.954 x 156.330 um, 53.4% final | slice closing run |
 | Die area goals (locked) | slice 25,427 um2 (goal 25,430), top 128,689 um2 (goal 128,700) | closing runs, goals |
 | Slice on M1 to M6, reserved band clear | M2 to M6, no M6 in the band | sign-off routing, `make check-floorplan-routed` |
 | Top channels at most 10 um | 6.50 to 6.55 um | `make check-floorplan-routed` |
-| SLVT at most 35% of cells | slice 0.7%, top 0.6% | `make check-floorplan-routed` |
+| SLVT at most 35% of cells | slice 1.5%, top 0.7% | `make check-floorplan-routed` |
 | Top signals up to M7, power on M8 and M9 | as stated, routing check passes | top closing run |
-| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.98%; top 1.05% with each slice's current placed by its power map (`make ir-top`), 2.09% in sign-off's solver (open, tool item) | closing runs; `make ir-top` at 5baaa74, runs/top_ir_retry.rst |
-| Block power | 118.5 mW: four slices at 29.0 mW (22.6 mW of each in 8 SRAMs, estimate from the typical-only SRAM view) and the top's 2.4 mW | closing runs |
-| About 24,000 cells a slice, 14,000 spine | slice 25,290 placed with taps and repair, top 14,169; 115,329 in the block | closing runs, runs/coalesce_entries.rst |
+| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.99%; top 1.24% with each slice counted at its own run's power; 0.83% with each slice's current placed by its power map (`make ir-top`) | closing runs; `make ir-top` |
+| Block power | 118.7 mW: four slices at 29.1 mW (22.6 mW of each in 8 SRAMs, estimate from the typical-only SRAM view) and the top's 2.5 mW | closing runs |
+| About 24,000 cells a slice, 14,000 spine | slice 25,278 placed with taps and repair, top 14,552; 115,664 in the block | closing runs, runs/coalesce_entries.rst |
 | Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | closing runs, doc/test_plan.rst |
 | Mutants | slice 30 of 30 (control 17 of 20), top 29 of 30 (control 20 of 20); each survivor argued in doc/test_plan.rst | closing runs |
 | DRC and LVS | clean at both levels (the deck samples 10 um windows) | closing runs |
@@ -66,7 +61,8 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan
 check on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone
-with an empty HOME it printed "10 passed, 0 failed" in 15 min 35 s (commit 4ef4b3f). Other targets:
+with an empty HOME and only PATH set it printed "10 passed, 0 failed" in 12 min 29 s (commit 3a3f281). Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -79,6 +75,7 @@ with an empty HOME it printed "10 passed, 0 failed" in 15 min 35 s (commit 4ef4b
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
 | `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map |
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail |
+| `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst and doc/integration_pins.rst |
 
 The GDS of both levels is written without time stamps, so a rebuild from the same database gives the same file. The
