@@ -23,8 +23,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 # The M6 straps are the slice's supply pins, and the top's IR run draws the
 # slice's current at the middle of each, so they carry it sideways to the top's
-# stacks. 0.608 um is the widest under M6's 0.64 um limit that is no even
-# multiple of 64 nm (deck rules M6.W.2 and M6.W.3).
+# stacks. 0.608 um is 19 times M6's 32 nm minimum width, the widest odd
+# multiple under the 0.64 um limit (deck rules M6.W.2 and M6.W.3).
 add_pdn_stripe -grid core -layer M6 -width 0.608 -spacing 0.096 -pitch 5.4 -offset 1.19
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
