@@ -20,8 +20,8 @@ Release 1.0 is commit 421f5af, and it is signed off. From a clean clone of that 
   the own checks' self-test and the documents alone, `make handoff` ran again with a clean tree in its manifest and
   `make checks-selftest` passed.
 
-No item stands in signoff/pending. The top's IR drop, which sign-off read as 2.06% (VDD) and 2.09% (VSS) with the slices
-counted, is 1.23% and 1.24% since the slice's M6 supply straps were widened from 0.288 to 0.608 um
+No item stands in signoff/pending. The top's IR drop, which sign-off read as 2.06% (VDD) and 2.09% (VSS) with the
+slices counted, is 1.23% and 1.24% since the slice's M6 supply straps were widened from 0.288 to 0.608 um
 (runs/top_ir_slice_straps.rst). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for
 (doc/plan.rst, RTL freeze).
 
