@@ -61,7 +61,7 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan
 check on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone
-with an empty HOME and only PATH set it printed "10 passed, 0 failed" in 12 min 29 s (commit 3a3f281). Other
+with an empty HOME and only PATH set it printed "10 passed, 0 failed" in 11 min 47 s (commit 18c6b2b). Other
 targets:
 
 | Target | What it does |
