@@ -63,6 +63,10 @@ checks-selftest`` passed there (3 minutes).
      - 0
      - 0
 
-Not checked here: the deck's windows outside its sample (55 of 272 at the
-slice, 274 of 1,368 at the top), and the rules that sign-off leaves to stock
-blocks (27,656 and 113,147 markers).
+The deck runs on a sample of 10 um windows (55 of 272 at the slice, 274 of
+1,368 at the top). To see more of the new supply vias, drc alone ran again
+on the same layouts with other draws, ``signoff run ... --only drc --seed N``
+with its own output folder: the slice with seeds 2, 3 and 4 and the top with
+seed 2. All four passed with no judged marker. Windows that no draw reached
+were not checked, nor were the rules that sign-off leaves to stock blocks
+(27,656 markers at the slice and 113,147 at the top in the closing runs).

@@ -53,3 +53,5 @@ closing_straps,421f5af,plaster_rdt,signoff whole,168.3,0.0,10.9,0,0,3260,,SIGNOF
 ir_top_map,421f5af,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.743% VDD 0.825% VSS; centre loads 1.230/1.236% as sign-off
 release_slice,421f5af,rdt_slice,signoff release,127.6,0.0,10.0,0,0,4295,53.4,signoff run --release SIGNOFF PASS on the closing layouts (29 checks)
 release_top,421f5af,plaster_rdt,signoff release,168.3,0.0,10.9,0,0,3260,,signoff run --release SIGNOFF PASS on the closing layouts (30 checks; runs/closing_release.rst)
+drc_seeds,421f5af,rdt_slice,signoff drc seeds 2 3 4,,,,,0,,,three more draws of 55 windows each on the closing layouts; drc passes (runs/closing_release.rst)
+drc_seeds,421f5af,plaster_rdt,signoff drc seed 2,,,,,0,,,another draw of 274 windows on the closing layouts; drc passes (runs/closing_release.rst)
