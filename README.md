@@ -78,6 +78,17 @@ targets:
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst and doc/integration_pins.rst |
 
+Releasing a commit takes these steps, in this order:
+
+1. From a clean clone with build/ empty, run `make signoff SIGNOFF_ARGS=--record`. The `--record` run writes the
+   run's figures into runs/signoff.csv instead of comparing with it. Commit runs/signoff.csv.
+2. From a fresh clone of the commit that holds that record, with build/ empty, run `make signoff` without
+   `SIGNOFF_ARGS`. Sign-off's own record check then judges the committed file against the rebuilt layouts. On the
+   same layouts, run `signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME.release` at each level,
+   the top's only after the slice's `make signoff` run has finished, since the top's levels check reads that run's
+   folder.
+3. Name as a release only a commit that passed both runs at both levels, and keep short excerpts of both in runs/.
+
 The GDS of both levels is written without time stamps, so a rebuild from the same database gives the same file. The
 closing clone rebuilt both levels to the same bytes as the working tree.
 
