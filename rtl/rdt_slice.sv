@@ -82,6 +82,14 @@ module rdt_slice
   logic                 ack_send;
   logic [ACK_W-1:0]     ack_word;
 
+  // STATION CLOCKS
+  logic                 request_clk;
+  logic                 result_clk;
+  logic                 ack_clk;
+  logic                 thru_request_clk;
+  logic                 thru_result_clk;
+  logic                 thru_ack_clk;
+
   // RESET
   always_ff @(posedge clk) begin
     reset <= !rst_n;
@@ -98,7 +106,29 @@ module rdt_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STATION CLOCK GATES
+  // Data registers load only with their valid. A gate enabled from a port has the port's budget and the
+  // gate's setup in one cycle, and its registers sit next to the port.
+  rdt_clock_gate u_request_gate (
+    .clk(clk), .enable(req_valid), .test_enable(scan_en), .gated_clk(request_clk)
+  );
+  rdt_clock_gate u_result_gate (
+    .clk(clk), .enable(result_valid), .test_enable(scan_en), .gated_clk(result_clk)
+  );
+  rdt_clock_gate u_ack_gate (
+    .clk(clk), .enable(ack_send), .test_enable(scan_en), .gated_clk(ack_clk)
+  );
+  rdt_clock_gate u_thru_request_gate (
+    .clk(clk), .enable(thru_spine_req_valid), .test_enable(scan_en), .gated_clk(thru_request_clk)
+  );
+  rdt_clock_gate u_thru_result_gate (
+    .clk(clk), .enable(thru_outer_res_valid), .test_enable(scan_en), .gated_clk(thru_result_clk)
+  );
+  rdt_clock_gate u_thru_ack_gate (
+    .clk(clk), .enable(thru_outer_ack_valid), .test_enable(scan_en), .gated_clk(thru_ack_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     req_data_q <= req_data;
   end
 
@@ -120,6 +150,7 @@ module rdt_slice
   rdt_slice_pipeline u_pipeline (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .issue         (issue),
@@ -188,13 +219,12 @@ module rdt_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      result_word <= result_data;
-    end
-    if (ack_send) begin
-      ack_data <= ack_word;
-    end
+  always_ff @(posedge result_clk) begin
+    result_word <= result_data;
+  end
+
+  always_ff @(posedge ack_clk) begin
+    ack_data <= ack_word;
   end
 
   assign res_data = result_word;
@@ -216,9 +246,15 @@ module rdt_slice
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge thru_request_clk) begin
     thru_outer_req_data <= thru_spine_req_data;
+  end
+
+  always_ff @(posedge thru_result_clk) begin
     thru_spine_res_data <= thru_outer_res_data;
+  end
+
+  always_ff @(posedge thru_ack_clk) begin
     thru_spine_ack_data <= thru_outer_ack_data;
   end
 

@@ -4,6 +4,7 @@ module rdt_slice_pipeline
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   input  logic              head_valid,
   input  logic [REQ_W-1:0]  head_data,
@@ -124,6 +125,11 @@ module rdt_slice_pipeline
   logic                     w_evict;
   logic                     write_back;
 
+  // STAGE CLOCKS
+  logic                     u_window_clk;
+  logic                     u_mask_clk;
+  logic                     read_previous;     // checks only
+
   // QUEUE HEAD
   assign head_key = head_data[REQ_KEY_LSB +: KEY_W];
   assign head_psn = head_data[REQ_PSN_LSB +: PSN_W];
@@ -183,6 +189,16 @@ module rdt_slice_pipeline
 
   assign table_ready = !clearing;
 
+  // STAGE CLOCK GATES
+  // Only the U banks that load through logic are gated. A register copied straight from a bank on another
+  // branch of the tree needed hold cells on every bit, which cost more area than the gate saved power.
+  rdt_clock_gate u_u_window_gate (
+    .clk(clk), .enable(c_valid), .test_enable(scan_en), .gated_clk(u_window_clk)
+  );
+  rdt_clock_gate u_u_mask_gate (
+    .clk(clk), .enable(c_valid), .test_enable(scan_en), .gated_clk(u_mask_clk)
+  );
+
   // STAGE R
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -222,6 +238,7 @@ module rdt_slice_pipeline
 
     rdt_sram_256x64 u_tag (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (r_read),
       .read_address (r_set),
       .write_enable (clearing | write_back),
@@ -232,6 +249,7 @@ module rdt_slice_pipeline
 
     rdt_sram_256x128 u_bitmap (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (r_read),
       .read_address (r_set),
       .write_enable (bitmap_write),
@@ -268,6 +286,16 @@ module rdt_slice_pipeline
     c_forward_bitmap <= w_bitmap;
   end
 
+  // READ DATA CHECK
+  // A gated macro keeps its last read data instead of turning it to X, so a lookup that took the data a cycle
+  // late would still pass the bench. The data is taken only in the cycle after its read.
+  always_ff @(posedge clk) begin
+    read_previous <= r_read;
+    if (!reset & c_valid & !c_config & !(|c_merge)) begin
+      assert (read_previous);
+    end
+  end
+
   rdt_slice_lookup u_lookup (
     .key        (c_key),
     .psn        (c_psn),
@@ -298,6 +326,9 @@ module rdt_slice_pipeline
     u_previous_page <= c_psn[PSN_W-1 -: PAGE_W] - PAGE_W'(1);
     u_handle <= c_handle;
     u_set <= c_set;
+  end
+
+  always_ff @(posedge u_mask_clk) begin
     u_psn_bit <= WINDOW'(1) << c_psn[$clog2(WINDOW)-1:0];
     u_upper_mask <= (WINDOW-1)'({WINDOW{1'b1}} << c_psn[$clog2(WINDOW)-1:0]);
   end
@@ -338,7 +369,7 @@ module rdt_slice_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge u_window_clk) begin
     if (c_merge[1]) begin
       u_base <= next_base;
       u_bitmap <= next_bitmap;

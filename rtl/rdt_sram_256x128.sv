@@ -1,6 +1,7 @@
 // Single-port 256x128 SRAM wrapper that turns separate read and write requests into macro pins.
 module rdt_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read_enable,
   input  logic [7:0]   read_address,
   input  logic         write_enable,
@@ -11,6 +12,7 @@ module rdt_sram_256x128 (
 
   logic       chip_enable;
   logic [7:0] address;
+  logic       macro_clk;
 
   assign chip_enable = read_enable | write_enable;
   assign address = write_enable ? write_address : read_address;
@@ -21,8 +23,17 @@ module rdt_sram_256x128 (
     assert (!(read_enable === 1'b1 && write_enable === 1'b1));
   end
 
+  // MACRO CLOCK GATE
+  // The macro's view charges every clock edge, so an idle macro gets no edge at all.
+  rdt_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (chip_enable),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable),
     .we_in  (write_enable),
     .addr_in(address),
