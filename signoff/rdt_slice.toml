@@ -43,6 +43,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# POWER
+# The specification's IR figure takes 2.0 mW for each 256x128 and 1.2 mW for each 256x64 macro. With their clocks
+# gated the SRAM views give far less, so that much is added to each macro's own figure.
+[power]
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 1.2
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -20,15 +20,19 @@ set results $::env(RESULTS_DIR)
 # The platform prices clock wires at about 51 ohm/um, while the tree is routed on M5 at about 19.
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, with an insertion delay unlike the registers'.
-# Their clock pins are taken off before the tree and hung on its register branches after it.
-set sram_pins {}
+# SRAM CLOCK GATES
+# The tree builder would give each SRAM's clock gate a tree of its own, with an insertion delay unlike the
+# registers'. The gates' clock pins are taken off before the tree and hung on its register branches after it.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend sram_pins $pin
-    $pin disconnect
+    set macro_pin [$inst findITerm clk]
+    set gate [[[$macro_pin getNet] getFirstOutput] getInst]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      error "[$inst getName] is clocked by [$gate getName], not by a clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend sram_gates [list $macro_pin $gate]
   }
 }
 
@@ -69,13 +73,15 @@ if {![llength $leaves]} {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, a copy of the leaf buffer nearest the pin and fed
-# from the same net, so that its clock arrives with the registers' at that depth. Hung on a leaf net itself,
-# its 25 fF pin slowed that leaf's edges to 134 ps at TT.
+# Each SRAM's gate sits beside the macro's clock pin with a buffer behind it, a copy of the leaf buffer nearest
+# the pin. The gate is fed from a net some buffer levels above that leaf buffer, so that the macro's clock comes
+# ahead of the registers' and the 50 ps hold of its inputs takes fewer delay cells. Hung on a leaf net itself, the
+# macro's 25 fF pin slowed that leaf's edges to 134 ps at TT.
 set halo_x [lindex $MACRO_PLACE_HALO 0]
 set index 0
-foreach pin $sram_pins {
-  lassign [$pin getAvgXY] found pin_x pin_y
+foreach pair $sram_gates {
+  lassign $pair macro_pin gate
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach net $leaves {
     foreach iterm [$net getITerms] {
@@ -89,17 +95,30 @@ foreach pin $sram_pins {
       }
     }
   }
-  set parent [[$best findITerm A] getNet]
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < $SRAM_GATE_FEED_LEVELS} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $feed
+  set gated_net [$macro_pin getNet]
   set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
-  [$buffer findITerm A] connect $parent
+  $macro_pin disconnect
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {$pin_x + [ord::microns_to_dbu [expr {$halo_x + 0.5}]]}] $pin_y
+  $macro_pin connect $net
+  set pitch [ord::microns_to_dbu [expr {$halo_x + 0.5}]]
+  $buffer setLocation [expr {$pin_x + $pitch}] $pin_y
   $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$pin_x + 2 * $pitch}] $pin_y
+  $gate setPlacementStatus PLACED
   set_dont_touch [get_cells sram_clock_buffer_$index]
-  puts [format "%s clocked by sram_clock_buffer_%d from %s, a copy of %s" [[$pin getInst] getName] $index \
-    [$parent getName] [$best getName]]
+  puts [format "%s clocked by %s and sram_clock_buffer_%d from %s, a copy of %s" [[$macro_pin getInst] getName] \
+    [$gate getName] $index [$feed getName] [$best getName]]
   incr index
 }
 
@@ -120,9 +139,10 @@ file rename -force $results/setup_paths.rpt $results/tree_setup_paths.rpt
 file rename -force $results/hold_paths.rpt $results/tree_hold_paths.rpt
 
 # REPAIR
+# Hold waits for the global routes. Placement estimates put the branches behind the clock gates up to 25 ps
+# early, and hold repair here padded paths that the routed tree never needed.
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN
 
 # LEGALIZATION
 detailed_placement

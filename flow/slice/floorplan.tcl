@@ -93,6 +93,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set column_rows [expr {$column_height / $row_height}]
   set tap_count [expr {$rows * ($core_width / $TAPCELL_DISTANCE / 2 + 2) + $column_rows * 6}]
 }
+puts [format "core for %s%% utilization: %.3f x %.3f um" $CORE_UTILIZATION $core_width $core_height]
+
+# The top places the slice by its outline, so a fixed core size takes the place of the estimate.
+if {[llength $CORE_SIZE]} {
+  lassign $CORE_SIZE core_width core_height
+}
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set aspect [expr {$core_height / $core_width}]
