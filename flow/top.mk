@@ -110,8 +110,8 @@ doc/images/plaster_rdt_routed.png: $(TOP_DIR)/final/plaster_rdt.def $(SLICE_ABST
 	PICTURE_DEF=$< PICTURE_FILE=$@ SLICE_LEF=$(SLICE_ABSTRACT) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	    flow/top/routed_picture.tcl > $(TOP_DIR)/final/picture.log 2>&1 || { tail -20 $(TOP_DIR)/final/picture.log; exit 1; }
 
-# The merged GDS, small, for the README: the SRAM columns and the mirrored pairs show among the rows.
-doc/images/plaster_rdt_gds.png: $(TOP_DIR)/final/plaster_rdt.gds flow/top/gds_picture.py
+# The merged GDS, small, for the README
+doc/images/plaster_rdt_gds.png: $(TOP_DIR)/final/plaster_rdt.gds flow/top/gds_picture.py flow/common/drawing.py
 	mkdir -p $(@D)
 	GDS_FILE=$< IMAGE=$@ IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/top/gds_picture.py
 
