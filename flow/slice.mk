@@ -118,7 +118,7 @@ $(SLICE_DIR)/views/rdt_slice.lef: $(SLICE_DIR)/views/rdt_slice_SS.lib ;
 slice-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/views/rdt_slice_$(corner).lib)
 
 # PICTURES
-doc/images/rdt_slice_placed.png: $(SLICE_DIR)/place/rdt_slice.def flow/slice/picture.py
+doc/images/rdt_slice_placed.png: $(SLICE_DIR)/place/rdt_slice.def flow/slice/picture.py flow/common/drawing.py
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(PYTHON_EXE) flow/slice/picture.py
 

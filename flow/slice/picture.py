@@ -1,17 +1,17 @@
 import glob
 import os
 import re
+import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import drawing
 
 # MASTER SIZES
 platform = os.environ["PLATFORM_DIR"]
-sizes = {}
-for path in glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef") + glob.glob(platform + "/lef/fakeram_256x*.lef"):
-    with open(path) as lef:
-        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s+SIZE ([\d.]+) BY ([\d.]+)", lef.read(), re.S | re.M):
-            sizes[name] = (float(width), float(height))
+sizes = drawing.macro_sizes(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef")
+                            + glob.glob(platform + "/lef/fakeram_256x*.lef"))
 
 # PLACED SLICE
 with open(os.environ["PICTURE_DEF"]) as placed:
@@ -25,40 +25,54 @@ if band is None or not components:
 
 layout = db.Layout()
 layout.dbu = 1.0 / dbu
+layers = drawing.create_layers(layout)
 slice_cell = layout.create_cell("rdt_slice")
-layers = {name: layout.layer(db.LayerInfo(name)) for name in ("die", "band", "sram", "tap", "cell", "label")}
-slice_cell.shapes(layers["die"]).insert(db.Box(*die))
+slice_cell.shapes(layers["slice"]).insert(db.Box(*die))
 slice_cell.shapes(layers["band"]).insert(db.Box(*(int(value) for value in band.groups())))
-for name, master, x, y, orient in components:
-    width, height = (round(value * dbu) for value in sizes[master])
-    box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
-    if master.startswith("fakeram"):
-        slice_cell.shapes(layers["sram"]).insert(box)
-        way = re.search(r"g_way\[(\d)\]\.u_(tag|bitmap)\.", name.replace("\\", ""))
-        label = db.Text("way %s %s" % way.groups() if way else master, box.center().x, box.center().y)
-        label.halign = db.HAlign.HAlignCenter
-        slice_cell.shapes(layers["label"]).insert(label)
-    elif master.startswith("TAPCELL"):
-        slice_cell.shapes(layers["tap"]).insert(box)
-    else:
-        slice_cell.shapes(layers["cell"]).insert(box)
 
-# DRAWING
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("default-text-size", "4")
-index = view.show_layout(layout, False)
-view.clear_layers()
-for name, fill, frame, pattern in [("sram", 0xd9d9d9, 0x505050, 0), ("band", 0x3c8dbc, 0x3c8dbc, 9),
-                                   ("tap", 0xa0a0a0, 0xa0a0a0, 0), ("cell", 0xc0392b, 0xc0392b, 0),
-                                   ("die", 0xffffff, 0x000000, 1), ("label", 0x000000, 0x000000, 0)]:
-    node = lay.LayerPropertiesNode()
-    node.source = "%s@%d" % (name, index + 1)
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = pattern
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-view.save_image(os.environ["PICTURE_FILE"], 620, 640)
+# DEF orientations of the placements in a slice
+orientations = {"N": db.DTrans.R0, "S": db.DTrans.R180, "FN": db.DTrans.M90, "FS": db.DTrans.M0}
+
+cells = db.Region()
+edges = {}
+srams = 0
+for name, master, x, y, orient in components:
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    if orient not in orientations:
+        raise SystemExit("%s is placed %s, which this picture does not draw" % (name, orient))
+    outline = db.DBox(0, 0, *sizes[master])
+    trans = db.DTrans(orientations[orient])
+    trans = db.DTrans(db.DPoint(int(x) / dbu, int(y) / dbu) - (trans * outline).p1) * trans
+    box = trans * outline
+    if not master.startswith("fakeram"):
+        cells.insert(box.to_itype(layout.dbu))
+        continue
+
+    if master not in edges:
+        lef = "%s/lef/%s.lef" % (platform, master)
+        edges[master] = drawing.pin_edge(sizes[master], drawing.signal_pin_box(lef, master), 1.6)
+    slice_cell.shapes(layers["sram"]).insert(box)
+    slice_cell.shapes(layers["pin_edge"]).insert(trans * edges[master])
+    srams += 1
+
+    way = re.search(r"g_way\[(\d)\]\.u_(tag|bitmap)\.", name.replace("\\", ""))
+    label = "way %s %s" % way.groups() if way else master
+    drawing.text(slice_cell, layers["text"], label, box.center().x, box.center().y, 6.0, angle=90)
+slice_cell.shapes(layers["cell"]).insert(cells.merged())
+
+# LEGEND
+outline = slice_cell.dbbox()
+entries = [
+    (["sram", "pin_edge"], "SRAM macro, pin edge in red"),
+    (["cell"], "standard cells"),
+    (["band"], "M6 band kept for the NIC's port traffic"),
+]
+bottom = drawing.legend(slice_cell, layers, entries, outline.left, outline.bottom - 10, 5.0, outline.width())
+
+# IMAGE
+margin = 3
+box = db.DBox(outline.left - margin, bottom - margin, outline.right + margin, outline.top + margin)
+width = int(os.environ.get("IMAGE_WIDTH", "640"))
+height = drawing.save(layout, box, os.environ["PICTURE_FILE"], width)
+print("wrote %s (%d x %d), %d SRAMs" % (os.environ["PICTURE_FILE"], width, height, srams))
