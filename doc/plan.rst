@@ -401,6 +401,31 @@ correctly, and b00aecf drives the verdict word's reserved bits from ties
 instead of flops that only loaded zero. Any further RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
 
+Release 1.1 changes the RTL for power, with its reason in release 1.0's
+power report (29.07 mW a slice, 22.64 mW of it in the SRAMs, whose view
+charges 1.345 pJ on every clock edge whether the macro is enabled or not):
+
+- Each SRAM wrapper gates its macro's clock with the kit's integrated clock
+  gate, enabled in the cycles in which the macro is read or written (the chip
+  enable, from ``r_read``, ``write_back`` and ``clearing``), with ``scan_en``
+  as its test enable.
+- The input request station, the result and acknowledgment words, the three
+  pass-through data stations and the U stage's window (``u_base``,
+  ``u_bitmap``) and mask (``u_psn_bit``, ``u_upper_mask``) banks load only
+  behind their valids, each bank on a gate of its own.
+- Gates on the R, C, U request, U tag, W and forwarding banks were tried and
+  taken out again. Every one of those banks is copied straight from or into a
+  bank on another branch of the clock tree, and the routed slice then needed
+  1,200 to 1,900 more hold cells and left no room for the spare cells within the
+  utilization band.
+- The pipeline asserts that the lookup takes the SRAMs' read data only in the
+  cycle after their read, because a gated macro keeps its last data instead of
+  turning it to X (``make sim-read-late-selftest`` fires it on a copy that
+  reads a cycle early).
+
+doc/power.rst gives what each gate saved, and runs/slice_clock_gates.rst the
+runs that decided which banks are gated.
+
 Verification
 ------------
 

@@ -361,6 +361,15 @@ port-budgets:
 	PNR="$(PNR)" python3 scripts/port_budgets.py --top-netlist $(TOP_FINAL_NETLIST) --block-netlist $(SLICE_FINAL_NETLIST) \
 	    --top-spef $(TOP_FINAL_SPEF) --block-spef $(SLICE_FINAL_SPEF) --out $(CHECKS_DIR)/budgets --document doc/port_budgets.rst
 
+# POWER BY GROUP
+# Sign-off's power figures of the closing runs by group and gated bank, beside release 1.0's in runs/power_1.0.csv,
+# which 'power_groups.py save' wrote from the 1.0 closing runs.
+.PHONY: power-groups
+
+power-groups:
+	python3 scripts/power_groups.py report --slice build/signoff/rdt_slice --top build/signoff/plaster_rdt \
+	    --baseline runs/power_1.0.csv --out doc/power.rst
+
 # BUS LAYERS
 # The measured tables of the bus plan, from the top's final DEF and a flat timing run, written into the plan
 # between its two marker lines. Run flat-timing first: its table is read, not made here.
