@@ -42,7 +42,7 @@ slice-grid: $(SLICE_DIR)/grid/rdt_slice.odb
 
 # PLACEMENT
 $(SLICE_DIR)/place/inputs.sha: $(call stamp,$(SLICE_DIR)/place/inputs.sha,\
-    $(SLICE_SCRIPTS) flow/slice/place.tcl $(SLICE_SDC) constraints/rdt_slice.drivers.sdc,$(DONT_USE_CELLS))
+    $(SLICE_SCRIPTS) flow/common/spares.tcl flow/slice/place.tcl $(SLICE_SDC) constraints/rdt_slice.drivers.sdc,$(DONT_USE_CELLS))
 
 $(SLICE_DIR)/place/rdt_slice.odb: $(SLICE_DIR)/place/inputs.sha $(SLICE_DIR)/grid/rdt_slice.odb
 	$(call slice_stage,place,INPUT_DB=$(SLICE_DIR)/grid/rdt_slice.odb SDC_FILE=$(SLICE_SDC))

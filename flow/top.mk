@@ -37,7 +37,7 @@ top-grid: $(TOP_DIR)/grid/plaster_rdt.odb
 
 # PLACEMENT
 $(TOP_DIR)/place/inputs.sha: $(call stamp,$(TOP_DIR)/place/inputs.sha,\
-    $(TOP_SCRIPTS) flow/top/place.tcl $(TOP_SDC) constraints/plaster_rdt.drivers.sdc,$(DONT_USE_CELLS) $(SLICE_TIMING_VIEW))
+    $(TOP_SCRIPTS) flow/common/spares.tcl flow/top/place.tcl $(TOP_SDC) constraints/plaster_rdt.drivers.sdc,$(DONT_USE_CELLS) $(SLICE_TIMING_VIEW))
 
 $(TOP_DIR)/place/plaster_rdt.odb: $(TOP_DIR)/place/inputs.sha $(TOP_DIR)/grid/plaster_rdt.odb $(SLICE_TIMING_VIEW)
 	$(call top_stage,place,INPUT_DB=$(TOP_DIR)/grid/plaster_rdt.odb SDC_FILE=$(TOP_SDC) SLICE_LIB=$(SLICE_TIMING_VIEW))

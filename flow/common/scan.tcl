@@ -290,13 +290,14 @@ proc snake_order {entries strip} {
   return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 }
 
-# Buffers and inverters left driving nothing once the chains are restitched, removed until none is left.
+# Buffers and inverters left driving nothing once the chains are restitched, removed until none is left. Spare
+# buffers and inverters drive nothing either and are dont_touch, which keeps them.
 proc remove_unloaded_buffers {block} {
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![regexp $::buffer_pattern [[$inst getMaster] getName]]} {
+      if {![regexp $::buffer_pattern [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       foreach iterm [$inst getITerms] {

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/slice/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
@@ -36,6 +37,12 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # repair_design would leave its 5,000 loads alone. It still switches between shift and
 # capture, so it gets its port buffer here and its tree from -case_ports.
 insert_buffer -buffer_cell $PORT_BUFFER_CELL -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+
+# SPARE CELLS
+# Placed once the scan chains are stitched, so that no spare flop joins a chain, and after the ties of the
+# function, which would otherwise get one tie cell for each spare input.
+set core [$block getCoreArea]
+insert_spare_cells [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $MACRO_PLACE_HALO
 
 # DESIGN REPAIR
 repair_design -case_ports

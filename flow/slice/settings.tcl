@@ -16,6 +16,17 @@ set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 set SCAN_CHAINS 4
 set SCAN_STRIP_WIDTH 3.0
 
+# SPARE CELLS
+# A cluster of 16 cells at each point of a 25.6 um grid outside the SRAM columns, their halos and the channels
+# between them: 16 clusters, about 1% of the placed cells. Each TIELO cell ties at most 12 of their inputs.
+set SPARE_MIX {NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2
+  SDFHx1_ASAP7_75t_L 1}
+set SPARE_PITCH {25.6 25.6}
+set SPARE_CLUSTERS 16
+set SPARE_CHANNEL_MAX 20.0
+set SPARE_TIE_CELL TIELOx1_ASAP7_75t_L
+set SPARE_TIE_FANOUT 12
+
 # CLOCK TREE
 set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set CLOCK_ROOT_BUFFER BUFx12_ASAP7_75t_L

@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/top/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 # DESIGN
 read_db $::env(INPUT_DB)
@@ -115,6 +116,21 @@ foreach bit {16 17 18 19} {
   lappend scan_outputs "scan_out\[$bit\]"
 }
 puts "scan chains: [stitch_scan_chains $scan_inputs $scan_outputs $SCAN_STRIP_WIDTH] flops"
+
+# SPARE CELLS
+# Over the spine's rows between the inner slices. The slices' halo is the channel, so no cluster lands in one.
+# Placed once the scan chains are stitched, so that no spare flop joins a chain.
+set slice_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rdt_slice"} {
+    set box [$inst getBBox]
+    lappend slice_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set slice_boxes [lsort -integer -index 0 $slice_boxes]
+set core [[ord::get_db_block] getCoreArea]
+set spine [list [lindex $slice_boxes 1 1] [$core yMin] [lindex $slice_boxes 2 0] [$core yMax]]
+insert_spare_cells $spine [list $SLICE_CHANNEL $ROW_HALO_Y]
 
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
