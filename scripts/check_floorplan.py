@@ -11,6 +11,7 @@ OWN_PREFIXES = ("req_", "res_", "ack_")
 SOUTH_PINS = re.compile(r"^(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 FLOP_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL)")
 PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
+SPARE_PREFIX = "spare_"
 CLOCK_TOLERANCE = 1.0
 WEST_SHARE = 0.75
 BALANCE = 0.01
@@ -587,7 +588,9 @@ def check_scan(design, masters, settings):
                         queue.append(net_of[(owner, output[0])])
         return [f for f in found if f[0] != "PIN" or f[1].startswith("scan_out")]
 
-    flops = {name for name, component in design.components.items() if FLOP_MASTERS.match(component["master"])}
+    # Spare flops stay off the chains, with their clocks tied low.
+    flops = {name for name, component in design.components.items()
+             if FLOP_MASTERS.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
     results = []
     visited = set()
     lengths = []

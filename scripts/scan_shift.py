@@ -132,10 +132,11 @@ class Chains:
     def flop_count(self, name):
         level = self.level(name)
         count = 0
-        for master, _, _ in level.module.instances:
+        # Spare flops stay off the chains, with their clocks tied low.
+        for master, name, _ in level.module.instances:
             if master in self.modules:
                 count += self.flop_count(master)
-            elif level.is_flop(master):
+            elif level.is_flop(master) and not name.startswith("spare_"):
                 count += 1
         return count
 
