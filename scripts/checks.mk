@@ -8,7 +8,7 @@ CHECK_CASES := tests/cases
 checks: sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
     latency-routed flat-timing model-check sim-timer ir-top
 checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
-    sim-timer-selftest ir-top-selftest
+    sim-timer-selftest ir-top-selftest spares-table-selftest
 
 flat-extract flat-timing flat-timing-placed flat-timing-selftest: PNR_THREADS = 4
 
@@ -350,6 +350,37 @@ BUS_FLAT ?= $(FLAT_DIR)/route/flat_timing.csv
 bus-layers:
 	python3 scripts/bus_layers.py --def build/plaster_rdt/final/plaster_rdt.def --slice-lef $(SLICE_ABSTRACT) \
 	    --flat $(BUS_FLAT) --document doc/bus_plan.rst
+
+# SPARE CELLS
+# The spares of both levels from the final DEFs and netlists, written as doc/spares.rst. Nothing is written if a
+# level has no spare, lost one against its settings, has one missing from its netlist or an input not tied.
+SPARES_LEF := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SPARES_CASES := tests/cases/spares
+
+.PHONY: spares-table spares-table-selftest
+
+spares-table:
+	$(call need_files,build/rdt_slice/final/rdt_slice.def $(SLICE_FINAL_NETLIST) \
+	    build/plaster_rdt/final/plaster_rdt.def $(TOP_FINAL_NETLIST))
+	python3 scripts/spares_table.py $(addprefix --lef ,$(SPARES_LEF)) \
+	    --level rdt_slice build/rdt_slice/final/rdt_slice.def $(SLICE_FINAL_NETLIST) flow/slice/settings.tcl \
+	    --level plaster_rdt build/plaster_rdt/final/plaster_rdt.def $(TOP_FINAL_NETLIST) flow/top/settings.tcl \
+	    --out doc/spares.rst
+
+# Each line of cases.txt names a DEF and a netlist, the exit status and the start of a line that the output
+# must hold.
+spares-table-selftest:
+	@passed=0; failed=0; \
+	while read def netlist status pattern; do \
+	    output=$$(python3 scripts/spares_table.py $(addprefix --lef ,$(SPARES_LEF)) \
+	        --level case $(SPARES_CASES)/$$def $(SPARES_CASES)/$$netlist $(SPARES_CASES)/settings.tcl 2>&1); \
+	    if [[ $$? == $$status ]] && grep -q "$$pattern" <<< "$$output"; then \
+	        passed=$$((passed + 1)); echo "ok   $$def $$netlist"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$def $$netlist: expected exit $$status and '$$pattern'"; echo "$$output"; \
+	    fi; \
+	done < $(SPARES_CASES)/cases.txt; \
+	echo "$$passed passed, $$failed failed"; [[ $$failed == 0 && $$passed -gt 0 ]]
 
 # TOP IR DROP
 # The top's static drop with each slice's current drawn all along its M6 pins, where the slice's M5 straps reach
