@@ -277,8 +277,9 @@ failed).
      - 1,602, 1,603, 1,603, 1,603
      - 17, 18, 19
 
-All 32,919 flops are on a chain. One load takes 1,657 shift cycles, or
-16.6 us at 100 MHz.
+All 32,919 flops of the function are on a chain. The 74 spare flops (16 in
+each slice and 10 in the spine, see Spare cells) are on none. One load takes
+1,657 shift cycles, or 16.6 us at 100 MHz.
 
 Hand-off views
 --------------
@@ -466,6 +467,78 @@ of 3.5 ps), both at commit c2bc9cf on the layouts of 421f5af.
 
 Not covered: ``scan_en``, which is held by case analysis and has no arc on
 either side; the shift mode, which the views do not model; and the TT view.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes on the base layers. They
+are placed in clusters on a regular grid, and every cluster holds the same 16
+LVT cells:
+
+- four ``NAND2x1``, four ``NOR2x1``, three ``INVx2`` and two ``BUFx2``;
+- two ``AO22x1``, each a 2:1 mux with one of the inverters on its select,
+  because the kit's LVT and RVT libraries have no MUX2 cell;
+- one ``SDFHx1``, the scan flop that the flow's scan swap uses.
+
+A small fix to control logic is most often a missing qualifier on an enable
+or valid term, a wrong select, or a strobe or state bit that must move by a
+cycle. One cluster covers such a fix with a decode of up to four terms, a
+mux, a register and a buffer for the longer wire, so a fix rarely needs cells
+from two clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area covered
+     - Grid pitch
+     - Clusters
+     - Spare cells
+   * - ``rdt_slice``
+     - the core outside the SRAM columns, their halos and the channels
+       between them (the east part and the strip above the columns)
+     - 25.6 x 25.6 um
+     - 16
+     - 256, 1.0% of 25,429 placed cells
+   * - ``plaster_rdt``
+     - the spine's rows between the inner slices
+     - 20 x 36 um
+     - 10
+     - 160, 1.0% of 15,369 placed cells
+
+Every spare input is tied low by ``TIELOx1`` cells of its own cluster, at
+most 12 inputs a tie, and this includes the flop's ``CLK``, ``D``, ``SE`` and
+``SI``, so the spare flops are not on the clock tree. Outputs are left open.
+The counts, mix and pitch are in each level's settings.tcl, and
+flow/common/spares.tcl creates the cells (named ``spare_CLUSTER_TYPE_N``).
+
+The spares are created in placement, after the timing-driven global
+placement and after the scan chains are stitched, so that no spare flop joins
+a chain. They must then survive every later stage:
+
+- The combinational spares, the ties and the tie nets are dont_touch, so
+  repair neither removes nor resizes them.
+- The spare flops are left free, because the tree builder stops on a
+  dont_touch flop (ODB-0370). Their clock pins are on a tie net, so they are
+  no sinks, and no timing path starts or ends at them, so repair leaves them
+  alone too.
+- The scan reorder after the tree removes buffers and inverters that drive
+  nothing. It skips dont_touch cells, or it would remove the spare buffers
+  and inverters.
+- Legalization moves a spare by a few sites at most. The tables below give
+  the cluster boxes as routed.
+
+``make spares-table`` reads both final DEFs and netlists and writes the
+tables below. It fails, and writes nothing, when a level has no spare, holds
+a count of a spare cell other than its settings give, has a spare that is
+missing from its final netlist, or has a spare input that no tie cell drives. Its inputs
+that must fail are in tests/cases/spares (``make spares-table-selftest``).
+
+To use a spare in a metal-only change, clear dont_touch on the spare and on
+its tie net first, because an instance takes no new connection while it is
+dont_touch (ODB-0369). A spare flop is hung on a leaf net of the tree near it.
+
+.. include:: spares.rst
 
 Pin and feed point tables
 -------------------------

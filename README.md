@@ -77,6 +77,7 @@ targets:
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail |
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst and doc/integration_pins.rst |
+| `make spares-table spares-table-selftest` | the spare cell tables of doc/spares.rst from both final layouts, and the generator on inputs that must fail |
 
 Releasing a commit takes these steps, in this order:
 
