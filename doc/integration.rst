@@ -472,12 +472,12 @@ Spare cells
 -----------
 
 Both levels carry spare cells for metal-only changes on the base layers. They
-are placed in clusters on a regular grid, and every cluster holds the same 16
+are placed in clusters on a regular grid, and each cluster holds the same 16
 LVT cells:
 
 - four ``NAND2x1``, four ``NOR2x1``, three ``INVx2`` and two ``BUFx2``;
 - two ``AO22x1``, each a 2:1 mux with one of the inverters on its select,
-  because the kit's LVT and RVT libraries have no MUX2 cell;
+  because none of the kit's libraries has a MUX2 cell;
 - one ``SDFHx1``, the scan flop that the flow's scan swap uses.
 
 A small fix to control logic is most often a missing qualifier on an enable
@@ -499,14 +499,17 @@ from two clusters.
        between them (the east part and the strip above the columns)
      - 25.6 x 25.6 um
      - 16
-     - 256, 1.0% of 25,429 placed cells
+     - 256, 1.0% of the 25,429 standard cells
    * - ``plaster_rdt``
      - the spine's rows between the inner slices
      - 20 x 36 um
      - 10
-     - 160, 1.0% of 15,369 placed cells
+     - 160, 1.0% of the 15,369 standard cells
 
-Every spare input is tied low by ``TIELOx1`` cells of its own cluster, at
+The standard cell counts are those of the final layouts, taps and fill left
+out (``make check-floorplan-routed``).
+
+Each spare input is tied low by ``TIELOx1`` cells of its own cluster, at
 most 12 inputs a tie, and this includes the flop's ``CLK``, ``D``, ``SE`` and
 ``SI``, so the spare flops are not on the clock tree. Outputs are left open.
 The counts, mix and pitch are in each level's settings.tcl, and
@@ -514,7 +517,7 @@ flow/common/spares.tcl creates the cells (named ``spare_CLUSTER_TYPE_N``).
 
 The spares are created in placement, after the timing-driven global
 placement and after the scan chains are stitched, so that no spare flop joins
-a chain. They must then survive every later stage:
+a chain. They must then survive the later stages:
 
 - The combinational spares, the ties and the tie nets are dont_touch, so
   repair neither removes nor resizes them.
@@ -525,14 +528,16 @@ a chain. They must then survive every later stage:
 - The scan reorder after the tree removes buffers and inverters that drive
   nothing. It skips dont_touch cells, or it would remove the spare buffers
   and inverters.
-- Legalization moves a spare by a few sites at most. The tables below give
-  the cluster boxes as routed.
+- A cluster is created on two rows, about 3.4 um wide, and legalization
+  spreads it over at most six rows and 4.0 um. The tables below give the
+  cluster boxes as routed.
 
 ``make spares-table`` reads both final DEFs and netlists and writes the
 tables below. It fails, and writes nothing, when a level has no spare, holds
 a count of a spare cell other than its settings give, has a spare that is
-missing from its final netlist, or has a spare input that no tie cell drives. Its inputs
-that must fail are in tests/cases/spares (``make spares-table-selftest``).
+missing from its final netlist, or has a spare input that no tie cell
+drives. Its inputs that must fail are in tests/cases/spares (``make
+spares-table-selftest``).
 
 To use a spare in a metal-only change, clear dont_touch on the spare and on
 its tie net first, because an instance takes no new connection while it is

@@ -55,3 +55,9 @@ release_slice,421f5af,rdt_slice,signoff release,127.6,0.0,10.0,0,0,4295,53.4,sig
 release_top,421f5af,plaster_rdt,signoff release,168.3,0.0,10.9,0,0,3260,,signoff run --release SIGNOFF PASS on the closing layouts (30 checks; runs/closing_release.rst)
 drc_seeds,421f5af,rdt_slice,signoff drc seeds 2 3 4,,,,,0,,,three more draws of 55 windows each on the closing layouts; drc passes (runs/closing_release.rst)
 drc_seeds,421f5af,plaster_rdt,signoff drc seed 2,,,,,0,,,another draw of 274 windows on the closing layouts; drc passes (runs/closing_release.rst)
+spares_baseline,1fc74e8,rdt_slice,final,118.6,0.0,10.3,,0,4435,53.4,flow figures; built without spares from the same netlist for comparison; hold is FF (runs/spares.rst)
+spares,4610bc4,rdt_slice,final,97.3,0.0,12.0,,0,4436,53.4,flow figures; 256 spares and 48 ties in 16 clusters; hold is FF (runs/spares.rst)
+spares,4610bc4,plaster_rdt,final,153.4,0.0,12.1,,0,,,flow figures; 160 spares and 30 ties in 10 clusters; spine region use 41.1% at placement
+spares,4610bc4,rdt_slice,signoff structure equiv placement routing lvs electrical constrained clocks slack,105.8,0.0,11.7,,,4295,53.4,SIGNOFF PARTIAL with all 9 checks passed (runs/spares.rst)
+spares,4610bc4,plaster_rdt,signoff structure equiv placement routing lvs electrical,,,,,,3318,,SIGNOFF PARTIAL with all 6 checks passed; 17.8 um2 of spares and ties
+spares,4610bc4,rdt_slice,signoff drc,,,,,0,,,55 of 272 windows (default draw); drc passes (runs/spares.rst)
