@@ -63,6 +63,9 @@ Checks on these layouts
 
 - ``make equiv-slice-final equiv-top-final``: both EQUIVALENT (exit 0).
 - ``make check-floorplan-routed``: 0 failed at both levels.
+- ``make ci-early-rdt_slice ci-equiv-rdt_slice`` on the placed slice, which
+  holds the spares from that stage on: SIGNOFF PARTIAL with lock, placement,
+  exceptions, constrained and sdc passed, and EQUIVALENT.
 - ``make scan-shift-slice scan-shift-top``: 4 and 20 chains pass, 6,627 of
   6,627 and 32,919 of 32,919 scan flops on a chain (the spare flops are
   counted apart). ``make scan-shift-selftest`` still fails all three broken
