@@ -13,9 +13,8 @@ The place stage reported::
    top:   spare cells: 160 in 10 clusters, with 30 ties
 
 and ``make spares-table`` found every one of them in the final DEFs and
-netlists with all inputs tied. Repair warns about the ties (RSZ-9918, 48
-constant outputs hold too many pins) and leaves them alone, since they are
-dont_touch.
+netlists with all inputs tied. Repair reports the 48 tie nets of the slice
+as held and leaves them alone, since they are dont_touch.
 
 The first version set dont_touch on each spare before tying its inputs, and
 placement stopped with ODB-0369 (no connection to a dont_touch instance).
