@@ -83,12 +83,8 @@ module rdt_slice
   logic [ACK_W-1:0]     ack_word;
 
   // STATION CLOCKS
-  logic                 request_clk;
   logic                 result_clk;
   logic                 ack_clk;
-  logic                 thru_request_clk;
-  logic                 thru_result_clk;
-  logic                 thru_ack_clk;
 
   // RESET
   always_ff @(posedge clk) begin
@@ -107,28 +103,16 @@ module rdt_slice
   end
 
   // STATION CLOCK GATES
-  // Data registers load only with their valid. A gate enabled from a port has the port's budget and the
-  // gate's setup in one cycle, and its registers sit next to the port.
-  rdt_clock_gate u_request_gate (
-    .clk(clk), .enable(req_valid), .test_enable(scan_en), .gated_clk(request_clk)
-  );
+  // The stations fed from ports stay ungated. Enabled from a port, a gate's clock was built up to 75 ps late to
+  // give the enable setup time, and the port data then needed hold cells on every bit.
   rdt_clock_gate u_result_gate (
     .clk(clk), .enable(result_valid), .test_enable(scan_en), .gated_clk(result_clk)
   );
   rdt_clock_gate u_ack_gate (
     .clk(clk), .enable(ack_send), .test_enable(scan_en), .gated_clk(ack_clk)
   );
-  rdt_clock_gate u_thru_request_gate (
-    .clk(clk), .enable(thru_spine_req_valid), .test_enable(scan_en), .gated_clk(thru_request_clk)
-  );
-  rdt_clock_gate u_thru_result_gate (
-    .clk(clk), .enable(thru_outer_res_valid), .test_enable(scan_en), .gated_clk(thru_result_clk)
-  );
-  rdt_clock_gate u_thru_ack_gate (
-    .clk(clk), .enable(thru_outer_ack_valid), .test_enable(scan_en), .gated_clk(thru_ack_clk)
-  );
 
-  always_ff @(posedge request_clk) begin
+  always_ff @(posedge clk) begin
     req_data_q <= req_data;
   end
 
@@ -246,15 +230,9 @@ module rdt_slice
     end
   end
 
-  always_ff @(posedge thru_request_clk) begin
+  always_ff @(posedge clk) begin
     thru_outer_req_data <= thru_spine_req_data;
-  end
-
-  always_ff @(posedge thru_result_clk) begin
     thru_spine_res_data <= thru_outer_res_data;
-  end
-
-  always_ff @(posedge thru_ack_clk) begin
     thru_spine_ack_data <= thru_outer_ack_data;
   end
 
