@@ -409,10 +409,13 @@ charges 1.345 pJ on every clock edge whether the macro is enabled or not):
   gate, enabled in the cycles in which the macro is read or written (the chip
   enable, from ``r_read``, ``write_back`` and ``clearing``), with ``scan_en``
   as its test enable.
-- The input request station, the result and acknowledgment words, the three
-  pass-through data stations and the U stage's window (``u_base``,
+- The result and acknowledgment words and the U stage's window (``u_base``,
   ``u_bitmap``) and mask (``u_psn_bit``, ``u_upper_mask``) banks load only
   behind their valids, each bank on a gate of its own.
+- Gates on the input and pass-through stations, enabled by the port valids,
+  were tried and taken out again. The tree builder gave their branches up to
+  75 ps of extra latency to meet the enables' setup, and the port data then
+  needed hold cells on every bit.
 - Gates on the R, C, U request, U tag, W and forwarding banks were tried and
   taken out again. Every one of those banks is copied straight from or into a
   bank on another branch of the clock tree, and the routed slice then needed

@@ -62,6 +62,26 @@ DEF (``HB*`` cells).
      - 210
      - 53.24%
      - +99.2
+   * - the same with spare cells (commit 4368c57)
+     - as above
+     - 3,557
+     - 436
+     - 54.12%
+     - +40.2
+   * - kept, port-fed stations ungated (dc91f23)
+     - eight SRAMs, two U banks, result and acknowledgment words
+     - 1,378
+     -
+     - 53.29%
+     - +111.6
+
+With the spare cells placed, the four station gates enabled from port valids
+(``req_valid`` and the three pass-through valids) got branches 75 to 80 ps
+later than the registers' mean at FF (``thru_outer_req_data`` 239.7 ps
+against about 160), because the tree builder delayed them for the enables'
+setup from the ports. Port data then arrives with a hold budget of 0 ps, and
+each of those bits needed delay cells (358 on ``thru_spine_ack_data`` alone).
+Those four gates were taken out in dc91f23.
 
 Two runs changed only a setting and are left out of the table: the SRAM gate
 three levels up (2,997 hold cells) and a hold margin of 5 ps at global route
@@ -81,7 +101,7 @@ the clock's derates on both branches. A one-cell path of 44 ps then misses
 the hold margin, and so does almost every bit. The gates of the W, forwarding
 and C banks were each such a copy at one end or both, and taking only two of
 them out did not help. Only the banks that load through logic (the U window
-and mask banks) and the stations at the ports kept their gates.
+and mask banks) and the result and acknowledgment words kept their gates.
 
 The SRAM clock gate is fed two buffer levels above the leaf buffer nearest
 the macro's clock pin, with a copy of that buffer behind it. On the kept
