@@ -8,7 +8,7 @@ CHECK_CASES := tests/cases
 checks: sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
     latency-routed flat-timing model-check sim-timer ir-top
 checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
-    sim-timer-selftest ir-top-selftest
+    sim-timer-selftest ir-top-selftest port-budgets-selftest
 
 flat-extract flat-timing flat-timing-placed flat-timing-selftest: PNR_THREADS = 4
 
@@ -332,13 +332,32 @@ model-check-selftest:
 # PORT BUDGETS
 # The slice's partition budgets against flat timing of both levels in each of the four copies, written as a note.
 # It reads the flows' final netlists and extractions, the same ones the slice's views come from.
-.PHONY: port-budgets
+.PHONY: port-budgets port-budgets-selftest
 
 port-budgets: PNR_THREADS = 4
 
 port-budgets:
 	PNR="$(PNR)" python3 scripts/port_budgets.py --top-netlist $(TOP_FINAL_NETLIST) --block-netlist $(SLICE_FINAL_NETLIST) \
 	    --top-spef $(TOP_FINAL_SPEF) --block-spef $(SLICE_FINAL_SPEF) --out $(CHECKS_DIR)/budgets --document doc/port_budgets.rst
+
+# The budgets as read from the slice SDC, on written sessions: the committed SDC passes, and one that leaves a port
+# without a budget or names ports in a way the script does not read must fail.
+BUDGET_CASES := $(CHECK_CASES)/budgets
+
+port-budgets-selftest:
+	@passed=0; failed=0; \
+	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$3"; echo "$$5" | grep FAIL; fi; }; \
+	sessions=$(BUDGET_CASES)/sessions; session=$$sessions/SS_max.txt; \
+	for sdc in $(SLICE_SDC) $(BUDGET_CASES)/*.sdc; do \
+	    name=$$(basename $$sdc .func.sdc); \
+	    output=$$(python3 scripts/port_budgets.py --results $$sessions --top-netlist $$session --block-netlist $$session \
+	        --top-spef $$session --block-spef $$session --slice-sdc $$sdc --out $(CHECKS_DIR)/budgets/selftest \
+	        --document $(CHECKS_DIR)/budgets/selftest/$$name.rst); status=$$?; \
+	    if [ $$sdc = $(SLICE_SDC) ]; then expect $$status 0 "committed budgets are read" "^wrote" "$$output"; \
+	    else expect $$status 1 "$$name fails" "$$(head -1 $$sdc | sed 's/^# expect //')" "$$output"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # BUS LAYERS
 # The measured tables of the bus plan, from the top's final DEF and a flat timing run, written into the plan

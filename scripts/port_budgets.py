@@ -38,15 +38,81 @@ def sdc_value(path, pattern, what):
     return float(values.pop())
 
 
-def budgets(slice_sdc, top_sdc):
-    found = {}
-    for direction, command in (("input", "set_input_delay"), ("output", "set_output_delay")):
-        for bound in ("max", "min"):
-            found[(direction, bound)] = sdc_value(slice_sdc, r"^%s\s.*-%s\s+(-?[\d.]+)\s+\$slice_\w+" % (command, bound),
-                                                  "%s -%s on the slice ports" % (command, bound))
-    for check in ("setup", "hold"):
-        found[check] = sdc_value(top_sdc, r"^set_clock_uncertainty\s+-%s\s+([\d.]+)" % check, "%s uncertainty" % check)
-    return found
+def clock_uncertainty(top_sdc):
+    return {check: sdc_value(top_sdc, r"^set_clock_uncertainty\s+-%s\s+([\d.]+)" % check, "%s uncertainty" % check)
+            for check in ("setup", "hold")}
+
+
+def sdc_commands(path):
+    commands = []
+    pending = ""
+    depth = 0
+    with open(path) as handle:
+        for line in handle:
+            if not pending and line.lstrip().startswith("#"):
+                continue
+            pending += " " + line.strip()
+            depth += line.count("{") + line.count("[") - line.count("}") - line.count("]")
+            if depth <= 0:
+                if pending.strip():
+                    commands.append(" ".join(pending.split()))
+                pending = ""
+                depth = 0
+    return commands
+
+
+# A port selection as (direction or None, compiled name patterns). Brackets in a get_ports pattern are bus indices,
+# not character classes, so only * and ? are wild.
+def port_selection(text):
+    match = re.match(r"^\[get_ports (?:\{([^}]*)\}|(\S+))\]$", text)
+    if match:
+        names = (match.group(1) or match.group(2)).split()
+        patterns = [re.compile(re.escape(name).replace(r"\*", ".*").replace(r"\?", ".") + "$") for name in names]
+        return (None, patterns)
+    match = re.match(r"^\[all_(inputs|outputs)(?: -no_clocks)?\]$", text)
+    if match:
+        return (match.group(1)[:-1], [re.compile(".*$")])
+    return None
+
+
+def slice_budgets(path):
+    variables = {}
+    delays = []
+    for command in sdc_commands(path):
+        match = re.match(r"^set (\w+) (\[.*\])$", command)
+        if match and port_selection(match.group(2)):
+            variables[match.group(1)] = port_selection(match.group(2))
+            continue
+        match = re.match(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[\d.]+) (.+)$", command)
+        if not match:
+            if command.startswith(("set_input_delay", "set_output_delay")):
+                raise BudgetError("%s: unread port delay: %s" % (path, command[:80]))
+            continue
+        target = match.group(4)
+        if target.startswith("$"):
+            if target[1:] not in variables:
+                raise BudgetError("%s: %s names no port set" % (path, target))
+            selection = variables[target[1:]]
+        else:
+            selection = port_selection(target)
+            if selection is None:
+                raise BudgetError("%s: unread port set %s" % (path, target))
+        delays.append((match.group(1), match.group(2), float(match.group(3)), selection))
+    if not delays:
+        raise BudgetError("%s: no port delay" % path)
+
+    # As in the timer, a later delay of the same kind replaces an earlier one on the same port.
+    def budget_of(name, direction, bound):
+        found = None
+        for kind, delay_bound, value, (selected_direction, patterns) in delays:
+            if kind != direction or delay_bound != bound or selected_direction not in (None, direction):
+                continue
+            if any(pattern.match(name) for pattern in patterns):
+                found = value
+        if found is None:
+            raise BudgetError("%s: slice pin %s has no -%s %s delay" % (path, name, bound, direction))
+        return found
+    return budget_of
 
 
 # SESSIONS
@@ -122,7 +188,7 @@ def pin_delays(session, instance, direction, arrival, required, uncertainty):
     return mean + uncertainty["hold"] - required, mean + uncertainty["hold"] - arrival
 
 
-def group_rows(args, sessions, limits):
+def group_rows(args, sessions, uncertainty, budget_of):
     patterns = [(group, re.compile(r"(%s)$" % pattern)) for group, pattern in GROUPS["rdt_slice"] if group != "clock"]
     rows = []
     failures = []
@@ -140,9 +206,9 @@ def group_rows(args, sessions, limits):
                 continue
             entry["timed"] += 1
             entry["directions"].add(direction)
-            used, allowed = pin_delays(session, instance, direction, arrival, required, limits)
+            used, allowed = pin_delays(session, instance, direction, arrival, required, uncertainty)
             slack = allowed - used if delay == "max" else used - allowed
-            budget = limits[(direction, delay)]
+            budget = budget_of(name, direction, delay)
             for key, value, worse in (("used", used, max if delay == "max" else min),
                                       ("allowed", allowed, min if delay == "max" else max)):
                 entry[key] = value if key not in entry else worse(entry[key], value)
@@ -157,7 +223,7 @@ def group_rows(args, sessions, limits):
 
 
 # FINDINGS
-def findings(rows, limits):
+def findings(rows):
     notes = []
     for corner, delay in SESSIONS:
         for group in dict.fromkeys(row["group"] for row in rows):
@@ -210,25 +276,32 @@ def figure(value):
     return "%.0f" % value
 
 
-def write_document(args, rows, notes, limits, sources, sessions):
-    def both(bound):
-        values = {figure(limits[(direction, bound)]) for direction in ("input", "output")}
-        if len(values) == 1:
-            return "%s ps" % values.pop()
-        return "%s ps on inputs and %s ps on outputs" % (figure(limits[("input", bound)]), figure(limits[("output", bound)]))
-
+def write_document(args, rows, notes, sources, sessions):
     lines = [
         "Slice port budgets in context",
         "=============================",
         "",
         "Every data port of ``rdt_slice`` is registered inside the slice, and its",
         "partition budget is a port delay from the mean clock arrival of the slice's",
-        "registers: %s for setup and %s for hold in" % (both("max"), both("min")),
-        "``func`` (the plan, section Partition port budgets). The four copies in",
-        "``plaster_rdt`` see four contexts, because the spine and the pass-through",
-        "stations sit at different distances and the halves are mirrored. Here each",
-        "budget is held against flat timing of both levels in every copy.",
+        "registers in ``func`` (the plan, section Partition port budgets). The four",
+        "copies in ``plaster_rdt`` see four contexts, because the spine and the",
+        "pass-through stations sit at different distances and the halves are",
+        "mirrored. Here each budget is held against flat timing of both levels in",
+        "every copy.",
         "",
+    ]
+    lines += textwrap.fill("The budgets below are read from ``%s``, which sets them for the slice flow and "
+                           "sign-off." % args.slice_sdc, 78).split("\n") + [""]
+    body = []
+    for group in dict.fromkeys(row["group"] for row in rows):
+        cells = []
+        for delay in ("max", "min"):
+            values = set().union(*(row.get("budgets", set()) for row in rows
+                                   if row["group"] == group and row["delay"] == delay))
+            cells.append("/".join(figure(value) for value in sorted(values)) or "no path")
+        body.append([group] + cells)
+    lines += table(["Group", "Setup (ps)", "Hold (ps)"], body)
+    lines += [
         "This note is generated by ``scripts/port_budgets.py`` (``make",
         "port-budgets``) from the layouts below, and is written again by that",
         "command after any layout change.",
@@ -266,7 +339,7 @@ def write_document(args, rows, notes, limits, sources, sessions):
         "The budget leaves the top its part when *top* stays within it, and the slice",
         "its part when *slice* does. A pin that no path crosses is left out, such as",
         "the unused pass-through of an outer slice. ``scan_en`` is held by case",
-        "analysis in ``func`` and has no budget.",
+        "analysis in ``func``, so no path crosses it.",
         "",
     ]
     for corner, delay, title in (("SS", "max", "Setup at SS"), ("FF", "min", "Hold at FF")):
@@ -368,7 +441,8 @@ def main():
             raise BudgetError("missing input: %s" % ", ".join(missing))
         if not args.results and "PNR" not in os.environ:
             raise BudgetError("PNR names no router command")
-        limits = budgets(args.slice_sdc, args.sdc)
+        uncertainty = clock_uncertainty(args.sdc)
+        budget_of = slice_budgets(args.slice_sdc)
         sources = [(label, path, time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path))))
                    for label, path in inputs[:4]]
 
@@ -384,10 +458,10 @@ def main():
                 raise BudgetError("missing input: %s" % path)
             sessions[key] = read_session(path)
 
-        rows, found = group_rows(args, sessions, limits)
+        rows, found = group_rows(args, sessions, uncertainty, budget_of)
         failures += found
-        notes = findings(rows, limits)
-        write_document(args, rows, notes, limits, sources, sessions)
+        notes = findings(rows)
+        write_document(args, rows, notes, sources, sessions)
         for group, delay, verdict, budget, detail in notes:
             if verdict == "mixed":
                 print("%-22s %-5s %s" % (group, delay, budget))
