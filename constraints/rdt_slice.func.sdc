@@ -21,20 +21,76 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # PORT LOADS AND DRIVERS
 set_load 10 [all_outputs]
 
+# Hold at the outputs is timed with a light load, near what the top puts on a pin. At 10 fF the hold cells before
+# the pins counted up to 25 ps more delay than they gave at the top, where ack_data[6] sees 1.6 fF.
+set_load -min 1 [all_outputs]
+
 # Timing views are written with ::timing_view set, so that the clock port's driver is not counted into every arc of the view.
 if {![info exists ::timing_view]} {
     source constraints/rdt_slice.drivers.sdc
 }
 
 # PORT BUDGETS
-# Every slice port meets a register inside the slice. The 550 ps each way is the partition budget of the plan (section
-# Partition port budgets), which leaves about 400 ps for the path from the pin to its register.
+# Every slice port meets a register inside the slice. The figures are the partition budgets of the plan (section
+# Partition port budgets): 550 ps for setup and 0 ps for hold, except for the groups below whose copies at the top
+# take more. Each such figure was set about 20 ps beyond the worst copy, because the slice repairs to it and the top
+# does not.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set slice_inputs [all_inputs -no_clocks]
-set slice_outputs [all_outputs]
 
-set_input_delay {*}$outside -max 550 $slice_inputs
-set_input_delay {*}$outside -min 0 $slice_inputs
-set_output_delay {*}$outside -max 550 $slice_outputs
-set_output_delay {*}$outside -min 0 $slice_outputs
+# REQUEST
+set_input_delay {*}$outside -max 550 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
+
+# PASS-THROUGH TO OUTER
+# The hops from an inner to an outer slice got as little as 12 ps of hold at the top.
+set outer_inputs [get_ports {thru_spine_req_valid thru_spine_req_data[*] thru_spine_ack_credit}]
+set outer_outputs [get_ports {thru_outer_req_valid thru_outer_req_data[*] thru_outer_ack_credit}]
+set_input_delay {*}$outside -max 550 $outer_inputs
+set_input_delay {*}$outside -min -10 $outer_inputs
+set_output_delay {*}$outside -max 550 $outer_outputs
+set_output_delay {*}$outside -min -10 $outer_outputs
+
+# RESULT
+# res_valid fans out across the spine, and its path there from an inner slice takes about 600 ps. The top gives
+# the result bits as little as 6 ps of hold in the same copies.
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max 635 $result_outputs
+set_output_delay {*}$outside -min -15 $result_outputs
+
+# ACKNOWLEDGMENT
+# The spine's acknowledgment registers are clocked about 30 ps after the inner slices' mean, so the top gives as
+# little as -30 ps of hold there.
+set ack_inputs [get_ports ack_credit]
+set ack_outputs [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$outside -max 550 $ack_inputs
+set_input_delay {*}$outside -min -50 $ack_inputs
+set_output_delay {*}$outside -max 550 $ack_outputs
+set_output_delay {*}$outside -min -50 $ack_outputs
+
+# PASS-THROUGH TO SPINE
+# The same late spine registers give as little as -35 ps of hold in the inner slices.
+set spine_inputs [get_ports {thru_outer_res_valid thru_outer_res_data[*] thru_outer_ack_valid thru_outer_ack_data[*]
+    thru_outer_req_credit}]
+set spine_outputs [get_ports {thru_spine_res_valid thru_spine_res_data[*] thru_spine_ack_valid thru_spine_ack_data[*]
+    thru_spine_req_credit}]
+set_input_delay {*}$outside -max 565 $spine_inputs
+set_input_delay {*}$outside -min -55 $spine_inputs
+set_output_delay {*}$outside -max 565 $spine_outputs
+set_output_delay {*}$outside -min -55 $spine_outputs
+
+# RESET AND SCAN ENABLE
+set control_inputs [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max 550 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# SCAN CHAINS
+# In func the chains run between the top's scan ports and the slice's end flops, whose budgets at the top are the
+# specification's 450 ps in and 500 ps out. The way between those ports and the slice adds up to 90 ps on scan_in
+# and 190 ps on scan_out.
+set_input_delay {*}$outside -max 560 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 705 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -25 [get_ports {scan_out[*]}]

@@ -25,7 +25,43 @@ name = "shift"
 sdc = ["constraints/rdt_slice.shift.sdc"]
 
 # PARTITION BUDGETS
-# The partition budget of the plan (section Partition port budgets), as the SDC gives it.
+# The partition budgets of the plan (section Partition port budgets), as the SDC gives them. The groups that some copy
+# at the top needs more of come first, then 550 ps and 0 ps for every other port.
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [-0.015, 0.635]
+
+[[timing.port]]
+name = ["ack_*"]
+modes = ["func"]
+input_ns = [-0.05, 0.55]
+output_ns = [-0.05, 0.55]
+
+[[timing.port]]
+name = ["thru_outer_res_*", "thru_outer_ack_valid", "thru_outer_ack_data*", "thru_outer_req_credit", "thru_spine_res_*",
+    "thru_spine_ack_valid", "thru_spine_ack_data*", "thru_spine_req_credit"]
+modes = ["func"]
+input_ns = [-0.055, 0.565]
+output_ns = [-0.055, 0.565]
+
+[[timing.port]]
+name = ["thru_spine_req_valid", "thru_spine_req_data*", "thru_spine_ack_credit", "thru_outer_req_valid",
+    "thru_outer_req_data*", "thru_outer_ack_credit"]
+modes = ["func"]
+input_ns = [-0.01, 0.55]
+output_ns = [-0.01, 0.55]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.035, 0.56]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.705]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
