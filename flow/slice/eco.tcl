@@ -16,14 +16,21 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 # EXTRACTED TIMING
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set slew_violations [sta::max_slew_violation_count]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup_slack $hold_slack $slew_violations]
 
 # REPAIR
-# Cells are sized and buffered on the extracted wires, and only the nets that this touched are routed again.
-if {$setup_slack < 0 || $hold_slack < $ECO_HOLD_MARGIN} {
+# Cells are sized and buffered on the extracted wires, and only the nets that this touched are routed again. A slew
+# miss starts it too, since sign-off fails on one.
+if {$setup_slack < 0 || $hold_slack < $ECO_HOLD_MARGIN || $slew_violations > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+
+  # The hold cells come in after the slew repair, and a weak one on a long net can miss the slew limit. Slew is
+  # repaired once more, and hold after it for the driver that this sized up.
+  repair_design
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   detailed_placement
   check_placement -verbose
@@ -42,3 +49,4 @@ write_def $results/rdt_slice.def
 # REPORTS
 extract_for_timing $results/rdt_slice.spef
 report_stage_timing $results
+puts "slew violations [sta::max_slew_violation_count]"
