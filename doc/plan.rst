@@ -331,13 +331,100 @@ Power grid and IR drop
 Partition port budgets
 ----------------------
 
-Every slice data port is registered inside the slice. The partition budget is
-an input and output delay of 550 ps in ``func``, which leaves the path from a
-pin to its register inside the slice about 400 ps after setup time and
-uncertainty, and leaves the top 550 ps for the register in the spine or the
-neighbour and the wire across the channel. In ``shift`` every port has 4 ns.
-The top's own port budgets are the specification's (header inputs 450 ps,
-verdict outputs 500 ps, acknowledgment outputs 550 ps).
+Every slice data port is registered inside the slice. The base partition
+budget is an input and output delay of 550 ps in ``func``, with a hold delay
+of 0 ps. It leaves the path from a pin to its register inside the slice about
+400 ps after setup time and uncertainty, and leaves the top 550 ps for the
+register in the spine or the neighbour and the wire across the channel. In
+``shift`` every port has 4 ns. The top's own port budgets are the
+specification's (header inputs 450 ps, verdict outputs 500 ps, acknowledgment
+outputs 550 ps).
+
+All four copies are one partition, so a budget must hold in every placed and
+mirrored copy, as the specification requires of those paths. Flat timing of
+both levels on the release 1.0 layouts showed that the base figures did not
+hold (doc/port_budgets.rst). The top used more than 550 ps on the result and
+scan outputs, and gave less than 0 ps of hold on the acknowledgment,
+pass-through to spine and scan ports, so those paths closed only on spare time
+inside the slice. We set each such group's budget to what every copy supports
+instead, and the slice flow repairs to it. The result hold and the
+pass-through to outer moved too, because the top's margin on them fell under
+15 ps in the rebuilt layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup (ps)
+     - Hold (ps)
+     - Reason
+   * - request, reset
+     - 550
+     - 0
+     - base budget
+   * - result
+     - 635
+     - -15
+     - ``res_valid`` fans out across the spine and took up to 617 ps from
+       an inner slice, where the top gave as little as 6 ps of hold
+   * - acknowledgment
+     - 550
+     - -50
+     - the spine's acknowledgment registers are clocked about 30 ps after
+       the inner slices' mean
+   * - pass-through to outer
+     - 550
+     - -10
+     - the hops from an inner to an outer slice got 12 to 19 ps of hold at
+       the top over the builds
+   * - pass-through to spine
+     - 565
+     - -55
+     - the same late spine registers, up to 35 ps; the top's setup figure
+       varied from 444 to 543 ps over the builds
+   * - scan in
+     - 560
+     - -35
+     - 450 ps at the top's port plus up to 90 ps to the slice; the top gave
+       as little as -14 ps of hold
+   * - scan out
+     - 705
+     - -25
+     - 500 ps at the top's port plus up to 190 ps from the slice; the top
+       gave as little as -5 ps of hold
+
+We did not move these paths on the top's side. The scan ports keep the
+specification's 450 and 500 ps, which are locked, and the way between them
+and a slice cannot be shorter than the wire. The top's hold repair works from
+the slice's timing views, which show the slice's real margin, not its budget,
+so it adds no delay where the slice already covers the path.
+
+Each budget was set about 20 ps beyond the worst copy of the layout that we
+had at the time, on the top's side, because that side is not repaired to the
+budget. The slice side is repaired, so it needs no margin of its own. The
+top's figures moved by up to 100 ps between rebuilds, since every change in
+the slice changes its views and so the top's repair. The margins must be
+checked again with ``make port-budgets`` after each rebuild.
+
+Every figure asks more of the slice than the base budget (a larger setup
+delay, a lower hold delay), so none of them relaxes the slice. The locked
+limits of the top are untouched, and ``signoff/rdt_slice.toml`` states the
+same figures as the SDC for sign-off's sdc check.
+
+Hold at the slice outputs is timed with a load of 1 fF (``set_load -min``),
+while setup keeps 10 fF. With 10 fF on both, the hold cells in front of the
+pins counted up to 25 ps more delay than they gave at the top, where
+``ack_data[6]`` sees 1.6 fF, and the acknowledgment group missed its budget in
+flat timing by 11 ps.
+
+The flat method counts the net that crosses a pin to the top, including its
+part inside the slice. Where the slice's first cell sits far from an input
+pin, the slice's figure loses that wire. On the layouts of
+doc/port_budgets.rst (commit def6ea4), ``thru_spine_req_data[44]`` in the
+inner slices has 30 ps of wire at FF between the pin and its first cell, so
+flat timing reads the slice as needing -6 ps of hold against a budget of
+-10 ps. The slice alone meets -10 ps at that pin with 26 ps of slack, and the
+flat slack there is 76 ps.
 
 Sizes
 -----

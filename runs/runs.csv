@@ -55,3 +55,5 @@ release_slice,421f5af,rdt_slice,signoff release,127.6,0.0,10.0,0,0,4295,53.4,sig
 release_top,421f5af,plaster_rdt,signoff release,168.3,0.0,10.9,0,0,3260,,signoff run --release SIGNOFF PASS on the closing layouts (30 checks; runs/closing_release.rst)
 drc_seeds,421f5af,rdt_slice,signoff drc seeds 2 3 4,,,,,0,,,three more draws of 55 windows each on the closing layouts; drc passes (runs/closing_release.rst)
 drc_seeds,421f5af,plaster_rdt,signoff drc seed 2,,,,,0,,,another draw of 274 windows on the closing layouts; drc passes (runs/closing_release.rst)
+budgets_by_group,def6ea4,rdt_slice,signoff sdc slack clocks electrical,14.0,0.0,10.2,,,4521,54,slice port budgets by group; the four checks pass (SIGNOFF PARTIAL); worst setup on a pass-through to spine input (runs/slice_port_budgets.rst)
+budgets_by_group,def6ea4,plaster_rdt,signoff sdc slack clocks electrical,123.7,0.0,8.8,,,,,the four checks pass (SIGNOFF PARTIAL) on the slice's views of the same build
