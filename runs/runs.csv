@@ -61,3 +61,5 @@ spares,4610bc4,plaster_rdt,final,153.4,0.0,12.1,,0,,,flow figures; 160 spares an
 spares,4610bc4,rdt_slice,signoff structure equiv placement routing lvs electrical constrained clocks slack,105.8,0.0,11.7,,,4295,53.4,SIGNOFF PARTIAL with all 9 checks passed (runs/spares.rst)
 spares,4610bc4,plaster_rdt,signoff structure equiv placement routing lvs electrical,,,,,,3318,,SIGNOFF PARTIAL with all 6 checks passed; 17.8 um2 of spares and ties
 spares,4610bc4,rdt_slice,signoff drc,,,,,0,,,55 of 272 windows (default draw); drc passes (runs/spares.rst)
+budgets_by_group,def6ea4,rdt_slice,signoff sdc slack clocks electrical,14.0,0.0,10.2,,,4521,54,slice port budgets by group; the four checks pass (SIGNOFF PARTIAL); worst setup on a pass-through to spine input (runs/slice_port_budgets.rst)
+budgets_by_group,def6ea4,plaster_rdt,signoff sdc slack clocks electrical,123.7,0.0,8.8,,,,,the four checks pass (SIGNOFF PARTIAL) on the slice's views of the same build
