@@ -154,6 +154,72 @@ Second review of the plan
        updates a coalescing entry with the current figures.
      - ``review`` (stale resend gets a fresh acknowledgment), message model
 
+Review of the release 1.1 clock gates
+-------------------------------------
+
+The gates of release 1.1 (doc/plan.rst, RTL freeze) were worked through the
+same way, case by case. G-4 and G-5 were found in the layout trials, not
+ahead of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - A gated macro keeps its last read data. A pipeline that took the tag
+       and bitmap words a cycle after they were read would still see the
+       right data in most cycles, where the ungated model had turned them to
+       X, so the bench could pass on a wrong pipeline.
+     - serious
+     - The pipeline asserts that the lookup takes the read data only in the
+       cycle after a read.
+     - ``make sim-read-late-selftest`` (a copy that reads a cycle early
+       fires the assertion); the assertion is live in every bench run
+   * - G-2
+     - The macro's gate is a latch open while the clock is low. An enable
+       that settled late in the cycle would pass or block the macro's edge
+       at random.
+     - serious
+     - The enable is the macro's chip enable, two gates from registers
+       (``r_read``, ``write_back``, ``clearing``), and the gate is placed
+       beside the macro on the register tree.
+     - sign-off's slack check (gating setup and hold at SS and FF)
+   * - G-3
+     - In shift mode a gated bank that never clocked would leave its flops
+       out of the chains' shift.
+     - serious
+     - Every gate takes ``scan_en`` as its test enable.
+     - ``make scan-shift-slice scan-shift-top`` (every flop shifts)
+   * - G-4
+     - A register copied straight from a bank behind another gate has no
+       common clock path with it, so the copy pays the derates on both
+       branches and needs hold cells on every bit; with every bank gated the
+       slice left the utilization band.
+     - moderate
+     - Only banks that load through logic, and the result and
+       acknowledgment words, are gated.
+     - runs/slice_clock_gates.rst, ``make check-floorplan-routed``
+   * - G-5
+     - A gate enabled from a port valid has the port's 550 ps budget ahead of
+       its setup, and the tree builder delayed its branch by up to 75 ps,
+       so port data needed hold cells on every bit.
+     - moderate
+     - The stations fed from ports are not gated.
+     - runs/slice_clock_gates.rst
+   * - G-6
+     - A gated bank holds X from power-up until its first valid load, so the
+       result and acknowledgment words leave the slice unknown after reset.
+     - minor
+     - Their valids are reset and the words are read only with them; the
+       specification asks for known control outputs only.
+     - ``make sim-reset sim-reset-netlist`` (no control output unknown
+       after the minimum reset)
+
 Watched items
 -------------
 
