@@ -114,6 +114,7 @@ $(SLICE_DIR)/views/rdt_slice_%.lib: $(SLICE_DIR)/views/inputs.sha $(SLICE_DIR)/f
 	    SDC_FILE=$(SLICE_SDC) VIEW_CORNER=$*,views_$*)
 
 $(SLICE_DIR)/views/rdt_slice.lef: $(SLICE_DIR)/views/rdt_slice_SS.lib ;
+$(SLICE_DIR)/views/rdt_slice_%.insertion: $(SLICE_DIR)/views/rdt_slice_%.lib ;
 
 slice-views: $(foreach corner,$(SLICE_CORNERS),$(SLICE_DIR)/views/rdt_slice_$(corner).lib)
 

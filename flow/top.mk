@@ -53,7 +53,8 @@ top-place: $(TOP_DIR)/place/plaster_rdt.odb
 # CLOCK TREE
 # Balanced against the slices' insertion delay, so it is built again when their views change.
 $(TOP_DIR)/cts/inputs.sha: $(call stamp,$(TOP_DIR)/cts/inputs.sha,\
-    $(TOP_LATE_SCRIPTS) flow/top/cts.tcl $(SLICE_CORNER_VIEWS),$(DONT_USE_CELLS))
+    $(TOP_LATE_SCRIPTS) flow/top/cts.tcl $(SLICE_CORNER_VIEWS) $(wildcard $(SLICE_DIR)/views/rdt_slice_SS.insertion),\
+    $(DONT_USE_CELLS))
 
 $(TOP_DIR)/cts/plaster_rdt.odb: $(TOP_DIR)/cts/inputs.sha $(TOP_DIR)/place/plaster_rdt.odb
 	$(call top_stage,cts,INPUT_DB=$(TOP_DIR)/place/plaster_rdt.odb SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_DIR)/views)

@@ -87,20 +87,19 @@ foreach slice $slices {
 detailed_placement
 
 # BALANCE
-# A slice's registers are taken to sit midway between its earliest and latest
-# register after the pin, as its SS view gives them. Branches and the spine are
-# balanced at SS by buffers in front of the later side.
-proc slice_insertion {view} {
-  set handle [open $view]
-  set text [read $handle]
-  close $handle
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(\\w+\\) \\x7b\\s*values\\(\"(\[0-9.\]+)" \
-      $text -> delay($kind)]} {
-      error "$view has no ${kind}_clock_tree_path on its clock pin"
-    }
+# A slice's registers are taken to sit at their mean arrival after the clock pin, which the slice's views stage
+# writes for SS. Branches and the spine are balanced at SS by buffers in front of the later side.
+proc slice_insertion {file} {
+  if {![file exists $file]} {
+    error "no register insertion delay of the slice at $file"
   }
-  return [expr {($delay(min) + $delay(max)) / 2}]
+  set handle [open $file]
+  set delay [string trim [read $handle]]
+  close $handle
+  if {![string is double -strict $delay] || $delay <= 0} {
+    error "$file holds no insertion delay: $delay"
+  }
+  return $delay
 }
 
 proc pin_arrival {pin} {
@@ -111,7 +110,7 @@ proc pin_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-set insertion [slice_insertion [file join $::env(SLICE_VIEWS) rdt_slice_SS.lib]]
+set insertion [slice_insertion [file join $::env(SLICE_VIEWS) rdt_slice_SS.insertion]]
 set pad_count 0
 proc balance_report {slices insertion} {
   estimate_parasitics -placement
