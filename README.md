@@ -85,9 +85,9 @@ Releasing a commit takes these steps, in this order:
    run's figures into runs/signoff.csv instead of comparing with it. Commit runs/signoff.csv.
 2. From a fresh clone of the commit that holds that record, with build/ empty, run `make signoff` without
    `SIGNOFF_ARGS`. Sign-off's own record check then judges the committed file against the rebuilt layouts. On the
-   same layouts, run `signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME.release` at each level,
-   the top's only after the slice's `make signoff` run has finished, since the top's levels check reads that run's
-   folder.
+   same layouts, run `signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME.release` at each level.
+   Start the top's only once `make signoff` has begun the top's own run: its levels check reads the slice run's
+   folder, and `make signoff` builds the top's layout between the two runs.
 3. Name as a release only a commit that passed both runs at both levels, and keep short excerpts of both in runs/.
 
 The GDS of both levels is written without time stamps, so a rebuild from the same database gives the same file. The
