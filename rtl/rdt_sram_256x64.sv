@@ -13,6 +13,7 @@ module rdt_sram_256x64 (
   logic       chip_enable;
   logic [7:0] address;
   logic       macro_clk;
+  logic       accessed;    // checks only
 
   assign chip_enable = read_enable | write_enable;
   assign address = write_enable ? write_address : read_address;
@@ -21,6 +22,18 @@ module rdt_sram_256x64 (
   // holds from the first reset on, since a random start state may raise both enables before it.
   always_ff @(posedge clk) begin
     assert (!(read_enable === 1'b1 && write_enable === 1'b1));
+  end
+
+  // IDLE MACRO CHECK
+  // A macro that is neither read nor written must see no clock edge, or its gate saves nothing.
+  always_ff @(posedge clk) begin
+    accessed <= read_enable | write_enable;
+  end
+
+  always @(negedge macro_clk) begin
+    if (!scan_en) begin
+      assert (accessed !== 1'b0);
+    end
   end
 
   // MACRO CLOCK GATE

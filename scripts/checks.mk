@@ -8,7 +8,7 @@ CHECK_CASES := tests/cases
 checks: sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
     latency-routed flat-timing model-check sim-timer ir-top
 checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
-    sim-timer-selftest ir-top-selftest sim-read-late-selftest spares-table-selftest port-budgets-selftest
+    sim-timer-selftest ir-top-selftest sim-read-late-selftest sim-idle-edge-selftest spares-table-selftest port-budgets-selftest
 
 flat-extract flat-timing flat-timing-placed flat-timing-selftest: PNR_THREADS = 4
 
@@ -100,26 +100,33 @@ sim-reset-selftest:
 	expect $$? 2 "reset of two cycles fails" "^FAIL a control output was unknown" "$$output"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# LATE READ DATA
-# A gated macro holds its read data, so the pipeline's read data check is what catches data taken late. The bad
-# case reads the tables a cycle early, on a copy of the RTL, and the check must fire on the workload run.
-READ_LATE_DIR := $(CHECKS_DIR)/read_late
+# BAD RTL COPIES
+# A gated macro holds its read data, and an idle one must see no clock edge. Each bad case is a copy of the RTL with
+# one patch from tests/cases/, and its design assertion must fire on the workload run: the tables read a cycle early
+# (read_late.patch), and a tag macro's chip enable tied high, which opens its gate in every cycle (idle_edge.patch).
+.PHONY: sim-read-late-selftest sim-idle-edge-selftest
 
-.PHONY: sim-read-late-selftest
+# $(call bad_rtl_run,name,file of the assertion,text of the assertion,what is said on a pass)
+define bad_rtl_run
+rm -rf $(CHECKS_DIR)/$(1) && mkdir -p $(CHECKS_DIR)/$(1) && cp -r rtl $(CHECKS_DIR)/$(1)/
+patch -s -p1 -d $(CHECKS_DIR)/$(1) < $(CHECK_CASES)/$(1).patch
+python3 -c 'import glob, json, sys; d = json.load(open("designs/plaster_rdt.json")); \
+    names = [n for p in d["files"] + ["tb/models/*.sv"] + d["bench"]["files"] for n in sorted(glob.glob(p))]; \
+    print("\n".join(dict.fromkeys(sys.argv[1] + "/" + n if n.startswith("rtl/") else n for n in names)))' \
+    $(CHECKS_DIR)/$(1) > $(CHECKS_DIR)/$(1)/files.f
+$(call simulate_files,$(CHECKS_DIR)/$(1)/files.f,plaster_rdt_tb,$(CHECKS_DIR)/$(1)/workload.log,+test=workload +seed=1 +period_ns=1.0)
+@line=$$(grep -n '$(3)' $(CHECKS_DIR)/$(1)/rtl/$(2) | head -1 | cut -d: -f1); \
+status=$$(cat $(CHECKS_DIR)/$(1)/workload.log.status); \
+if [ -n "$$line" ] && [ "$$status" != 0 ] && grep -q "$(2):$$line: .*assertion failed" $(CHECKS_DIR)/$(1)/workload.log; \
+then echo "ok   $(4) (exit $$status)"; \
+else echo "FAIL $(1): the assertion at $(2) line '$$line' did not fire (exit $$status)"; exit 1; fi
+endef
 
 sim-read-late-selftest:
-	rm -rf $(READ_LATE_DIR) && mkdir -p $(READ_LATE_DIR) && cp -r rtl $(READ_LATE_DIR)/
-	patch -s -p1 -d $(READ_LATE_DIR) < $(CHECK_CASES)/read_late.patch
-	python3 -c 'import glob, json, sys; d = json.load(open("designs/plaster_rdt.json")); \
-	    names = [n for p in d["files"] + ["tb/models/*.sv"] + d["bench"]["files"] for n in sorted(glob.glob(p))]; \
-	    print("\n".join(dict.fromkeys(sys.argv[1] + "/" + n if n.startswith("rtl/") else n for n in names)))' \
-	    $(READ_LATE_DIR) > $(READ_LATE_DIR)/files.f
-	$(call simulate_files,$(READ_LATE_DIR)/files.f,plaster_rdt_tb,$(READ_LATE_DIR)/workload.log,+test=workload +seed=1 +period_ns=1.0)
-	@line=$$(grep -n 'assert (read_previous);' $(READ_LATE_DIR)/rtl/rdt_slice_pipeline.sv | cut -d: -f1); \
-	status=$$(cat $(READ_LATE_DIR)/workload.log.status); \
-	if [ -n "$$line" ] && [ "$$status" != 0 ] && grep -q "rdt_slice_pipeline.sv:$$line: .*assertion failed" $(READ_LATE_DIR)/workload.log; \
-	then echo "ok   read a cycle early fails the read data check (exit $$status)"; \
-	else echo "FAIL the read data check did not fire on the early read (exit $$status, line '$$line')"; exit 1; fi
+	$(call bad_rtl_run,read_late,rdt_slice_pipeline.sv,assert (read_previous);,read a cycle early fails the read data check)
+
+sim-idle-edge-selftest:
+	$(call bad_rtl_run,idle_edge,rdt_sram_256x64.sv,accessed !== 1,tag chip enable tied high fails the idle macro check)
 
 # SCAN SHIFT
 # Every chain of the netlist is shifted with scan_en high. Its length and polarity are traced from the netlist, and
