@@ -7,18 +7,18 @@ plaster_rdt,bench_verdict_latency_slice0,12
 plaster_rdt,bench_verdict_latency_slice1,10
 plaster_rdt,bench_verdict_latency_slice2,10
 plaster_rdt,bench_verdict_latency_slice3,12
-plaster_rdt,cell_area_um2,3260.38
+plaster_rdt,cell_area_um2,3275.92
 plaster_rdt,core_area_um2,128290
 plaster_rdt,die_area_um2,128689
 plaster_rdt,excepted_endpoints,0
 plaster_rdt,exceptions,2
-plaster_rdt,hold_slack_ns,0.01088
+plaster_rdt,hold_slack_ns,0.008769
 plaster_rdt,period_ns,1
-plaster_rdt,power_mw,118.75
-plaster_rdt,setup_slack_ns,0.168332
-plaster_rdt,synth_cells,10910
+plaster_rdt,power_mw,88.2087
+plaster_rdt,setup_slack_ns,0.126969
+plaster_rdt,synth_cells,10942
 plaster_rdt,timed_endpoints,27918
-plaster_rdt,wire_length_um,167253
+plaster_rdt,wire_length_um,173808
 rdt_slice,bench_headers_per_kcycle,998
 rdt_slice,bench_hot_source_count1_headers_per_kcycle,1000
 rdt_slice,bench_single_packet_headers_per_kcycle,1000
@@ -27,15 +27,15 @@ rdt_slice,bench_verdict_latency_slice0,12
 rdt_slice,bench_verdict_latency_slice1,10
 rdt_slice,bench_verdict_latency_slice2,10
 rdt_slice,bench_verdict_latency_slice3,12
-rdt_slice,cell_area_um2,4294.85
+rdt_slice,cell_area_um2,4350.61
 rdt_slice,core_area_um2,24067.6
 rdt_slice,die_area_um2,25426.7
 rdt_slice,excepted_endpoints,0
 rdt_slice,exceptions,2
-rdt_slice,hold_slack_ns,0.010018
+rdt_slice,hold_slack_ns,0.012222
 rdt_slice,period_ns,1
-rdt_slice,power_mw,29.0735
-rdt_slice,setup_slack_ns,0.127571
-rdt_slice,synth_cells,20572
-rdt_slice,timed_endpoints,29096
-rdt_slice,wire_length_um,312177
+rdt_slice,power_mw,21.4073
+rdt_slice,setup_slack_ns,0.056613
+rdt_slice,synth_cells,20240
+rdt_slice,timed_endpoints,29120
+rdt_slice,wire_length_um,321978
