@@ -93,7 +93,7 @@ Layer shares
 ~~~~~~~~~~~~
 
 Share of each bus's routed wire length on each layer, from the top's final DEF
-(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-23 23:17 UTC). A
+(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-24 04:04 UTC). A
 bus counts every net from its register to the slice pin or port, repeaters and
 hold buffers included. Wires inside the slices are not in the top's layout and
 are left out.
@@ -113,74 +113,74 @@ are left out.
      - M7 %
    * - header in
      - 98
-     - 3030
+     - 3200
+     - 33
+     - 8
      - 31
-     - 7
-     - 30
-     - 4
-     - 46
+     - 5
+     - 52
      - 0
-     - 12
+     - 4
    * - verdict out
      - 33
-     - 1235
-     - 37
-     - 4
-     - 15
+     - 1254
+     - 38
      - 3
-     - 36
-     - 0
-     - 42
+     - 11
+     - 3
+     - 38
+     - 1
+     - 44
    * - acknowledgment out
      - 130
-     - 1631
-     - 13
-     - 15
-     - 28
-     - 13
-     - 37
-     - 1
-     - 6
+     - 2766
+     - 21
+     - 8
+     - 22
+     - 11
+     - 54
+     - 0
+     - 3
    * - ``u_slice1`` request
      - 90
-     - 2019
-     - 22
-     - 28
-     - 13
-     - 49
+     - 1875
+     - 21
+     - 30
+     - 12
+     - 48
      - 8
+     - 1
      - 0
-     - 2
    * - ``u_slice1`` result
      - 20
-     - 2806
-     - 140
-     - 2
-     - 15
-     - 13
-     - 34
-     - 6
-     - 30
+     - 3005
+     - 150
+     - 3
+     - 19
+     - 16
+     - 45
+     - 4
+     - 14
    * - ``u_slice1`` acknowledgment
      - 130
-     - 7488
-     - 58
+     - 7316
+     - 56
+     - 9
+     - 18
+     - 34
+     - 30
      - 7
-     - 16
-     - 40
-     - 32
-     - 4
-     - 1
+     - 2
    * - ``u_slice0`` request, spine hop
      - 90
-     - 1693
+     - 1675
      - 19
-     - 41
+     - 39
      - 9
-     - 40
-     - 6
-     - 4
-     - 
+     - 38
+     - 9
+     - 5
+     - 1
    * - ``u_slice0`` request, channel hop
      - 90
      - 592
@@ -193,84 +193,84 @@ are left out.
      - 
    * - ``u_slice0`` result, spine hop
      - 20
-     - 1266
-     - 63
-     - 5
-     - 12
-     - 32
-     - 29
-     - 14
-     - 7
+     - 1312
+     - 66
+     - 6
+     - 21
+     - 35
+     - 21
+     - 10
+     - 6
    * - ``u_slice0`` result, channel hop
      - 20
-     - 132
-     - 7
-     - 
-     - 
-     - 100
-     - 
+     - 170
+     - 9
+     - 0
+     - 12
+     - 77
+     - 11
      - 
      - 
    * - ``u_slice0`` acknowledgment, spine hop
      - 130
-     - 7737
+     - 7792
      - 60
-     - 4
-     - 15
-     - 28
-     - 41
-     - 8
-     - 4
+     - 9
+     - 16
+     - 26
+     - 38
+     - 6
+     - 5
    * - ``u_slice0`` acknowledgment, channel hop
      - 130
-     - 855
-     - 7
-     - 
-     - 
-     - 100
-     - 
-     - 
-     - 
+     - 2225
+     - 17
+     - 1
+     - 29
+     - 38
+     - 31
+     - 1
+     - 0
    * - ``u_slice2`` request
      - 90
-     - 1333
-     - 15
-     - 39
+     - 1304
      - 14
-     - 35
-     - 9
-     - 0
-     - 3
+     - 39
+     - 16
+     - 34
+     - 11
+     - 
+     - 
    * - ``u_slice2`` result
      - 20
-     - 2855
-     - 143
+     - 3033
+     - 152
      - 2
      - 18
-     - 16
-     - 44
-     - 7
-     - 13
+     - 18
+     - 45
+     - 4
+     - 12
    * - ``u_slice2`` acknowledgment
      - 130
-     - 7886
-     - 61
-     - 6
-     - 14
-     - 43
-     - 31
-     - 5
-     - 0
+     - 7435
+     - 57
+     - 8
+     - 15
+     - 38
+     - 30
+     - 7
+     - 1
    * - ``u_slice3`` request, spine hop
      - 90
-     - 1127
-     - 13
-     - 61
-     - 13
-     - 19
+     - 1064
+     - 12
+     - 64
+     - 11
+     - 20
      - 5
-     - 3
-     - 
+     - 0
+     - 0
    * - ``u_slice3`` request, channel hop
      - 90
      - 592
@@ -283,60 +283,60 @@ are left out.
      - 
    * - ``u_slice3`` result, spine hop
      - 20
-     - 1383
-     - 69
-     - 3
-     - 17
-     - 32
-     - 25
+     - 1414
+     - 71
+     - 4
+     - 13
+     - 31
+     - 29
      - 21
-     - 1
+     - 3
    * - ``u_slice3`` result, channel hop
      - 20
-     - 131
-     - 7
-     - 
-     - 
-     - 100
-     - 
+     - 171
+     - 9
+     - 1
+     - 14
+     - 76
+     - 9
      - 
      - 
    * - ``u_slice3`` acknowledgment, spine hop
      - 130
-     - 8049
-     - 62
-     - 3
-     - 15
-     - 32
-     - 37
+     - 8374
+     - 64
+     - 8
+     - 19
+     - 29
+     - 31
      - 9
      - 4
    * - ``u_slice3`` acknowledgment, channel hop
      - 130
-     - 854
-     - 7
-     - 
-     - 
-     - 100
-     - 
-     - 
-     - 
+     - 2234
+     - 17
+     - 2
+     - 31
+     - 37
+     - 28
+     - 1
+     - 0
    * - configuration broadcast (the four request buses, both hops)
      - 360
-     - 7355
+     - 7101
      - 20
      - 34
      - 10
      - 48
-     - 6
-     - 2
+     - 7
      - 1
+     - 0
 
 Per-hop slack
 ~~~~~~~~~~~~~
 
 Worst slack of each hop in ps, over both modes, from flat timing of both
-levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-24 00:26
+levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-24 04:07
 UTC). A station is the pass-through register inside an inner slice.
 
 .. list-table::
@@ -354,282 +354,282 @@ UTC). A station is the pass-through register inside an inner slice.
      - ``header``
      - port to spine
      - none
-     - 213.9
-     - 25.9
-     - 347.4
-     - 13.1
+     - 170.8
+     - 29.2
+     - 329.1
+     - 15.2
    * - header in
      - ``header_ready``
      - spine to port
      - none
-     - 165.8
-     - 99.5
-     - 316.9
-     - 39.0
+     - 201.6
+     - 113.8
+     - 304.7
+     - 28.7
    * - verdict out
      - ``verdict``
      - spine to port
      - none
-     - 226.9
-     - 66.1
-     - 348.1
-     - 23.7
+     - 252.2
+     - 84.2
+     - 345.1
+     - 14.3
    * - acknowledgment out
      - ``ack``
      - spine to port
      - none
-     - 175.3
-     - 40.2
-     - 293.4
-     - 11.5
+     - 183.8
+     - 69.5
+     - 285.5
+     - 10.9
    * - acknowledgment out
      - ``ack_ready``
      - port to spine
      - none
-     - 183.0
-     - 30.5
-     - 282.9
-     - 14.9
+     - 140.9
+     - 42.7
+     - 262.8
+     - 18.6
    * - ``u_slice1`` request
      - ``req``
      - spine to u_slice1
      - none
-     - 549.0
-     - 109.4
-     - 755.3
-     - 55.3
+     - 558.8
+     - 91.7
+     - 757.8
+     - 53.8
    * - ``u_slice1`` request
      - ``req_credit``
      - u_slice1 to spine
      - none
-     - 429.9
-     - 140.1
-     - 679.6
-     - 69.7
+     - 313.5
+     - 248.9
+     - 619.3
+     - 125.7
    * - ``u_slice1`` result
      - ``res``
      - u_slice1 to spine
      - none
-     - 218.3
-     - 56.3
-     - 567.9
-     - 34.9
+     - 200.7
+     - 142.1
+     - 549.1
+     - 77.1
    * - ``u_slice1`` acknowledgment
      - ``ack``
      - u_slice1 to spine
      - none
-     - 335.3
-     - 56.1
-     - 630.9
-     - 27.5
+     - 171.1
+     - 148.7
+     - 540.7
+     - 62.4
    * - ``u_slice1`` acknowledgment
      - ``ack_credit``
      - spine to u_slice1
      - none
-     - 601.4
-     - 168.1
-     - 783.4
-     - 77.6
+     - 482.5
+     - 272.1
+     - 718.8
+     - 134.8
    * - ``u_slice0`` request, spine hop
      - ``req``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 553.6
-     - 100.2
-     - 750.1
-     - 53.0
+     - 546.4
+     - 108.7
+     - 747.4
+     - 53.8
    * - ``u_slice0`` request, spine hop
      - ``req_credit``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 418.5
-     - 151.5
-     - 671.9
-     - 78.9
+     - 310.1
+     - 252.5
+     - 620.3
+     - 126.1
    * - ``u_slice0`` request, channel hop
      - ``req``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
      - 458.4
-     - 168.0
-     - 703.4
-     - 83.9
+     - 180.2
+     - 691.2
+     - 88.5
    * - ``u_slice0`` request, channel hop
      - ``req_credit``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 616.1
-     - 152.1
-     - 779.6
-     - 82.2
+     - 486.2
+     - 280.3
+     - 702.2
+     - 148.6
    * - ``u_slice0`` result, spine hop
      - ``res``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 252.4
-     - 66.9
-     - 586.5
-     - 36.0
+     - 165.9
+     - 167.7
+     - 537.3
+     - 88.9
    * - ``u_slice0`` result, channel hop
      - ``res``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 563.2
-     - 92.3
-     - 739.8
-     - 53.4
+     - 403.2
+     - 242.0
+     - 665.6
+     - 136.9
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 305.4
-     - 63.0
-     - 607.2
-     - 30.9
+     - 178.1
+     - 126.2
+     - 546.3
+     - 72.3
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 616.1
-     - 156.3
-     - 790.1
-     - 75.6
+     - 598.1
+     - 165.1
+     - 775.7
+     - 83.9
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 513.2
-     - 100.8
-     - 732.4
-     - 58.8
+     - 302.4
+     - 301.4
+     - 615.0
+     - 166.7
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 588.2
-     - 185.6
-     - 772.8
-     - 86.4
+     - 387.3
+     - 366.1
+     - 671.9
+     - 175.9
    * - ``u_slice2`` request
      - ``req``
      - spine to u_slice2
      - none
-     - 568.2
-     - 103.2
-     - 765.1
-     - 50.4
+     - 595.9
+     - 85.8
+     - 771.7
+     - 49.8
    * - ``u_slice2`` request
      - ``req_credit``
      - u_slice2 to spine
      - none
-     - 419.1
-     - 148.9
-     - 673.5
-     - 74.4
+     - 319.9
+     - 241.9
+     - 623.0
+     - 122.4
    * - ``u_slice2`` result
      - ``res``
      - u_slice2 to spine
      - none
-     - 283.2
-     - 68.3
-     - 604.0
-     - 42.5
+     - 184.0
+     - 134.8
+     - 544.0
+     - 79.3
    * - ``u_slice2`` acknowledgment
      - ``ack``
      - u_slice2 to spine
      - none
-     - 372.9
-     - 63.5
-     - 642.4
-     - 26.9
+     - 207.7
+     - 148.0
+     - 562.4
+     - 67.7
    * - ``u_slice2`` acknowledgment
      - ``ack_credit``
      - spine to u_slice2
      - none
-     - 553.0
-     - 214.3
-     - 761.1
-     - 98.3
+     - 515.0
+     - 244.8
+     - 733.1
+     - 121.4
    * - ``u_slice3`` request, spine hop
      - ``req``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 568.3
-     - 98.3
-     - 755.8
-     - 50.5
+     - 544.9
+     - 107.0
+     - 759.7
+     - 55.7
    * - ``u_slice3`` request, spine hop
      - ``req_credit``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 420.7
-     - 148.2
-     - 673.0
-     - 77.5
+     - 312.6
+     - 248.2
+     - 621.4
+     - 124.3
    * - ``u_slice3`` request, channel hop
      - ``req``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 459.0
-     - 167.4
-     - 703.6
-     - 83.6
+     - 458.4
+     - 180.5
+     - 691.0
+     - 88.8
    * - ``u_slice3`` request, channel hop
      - ``req_credit``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 615.5
-     - 152.8
-     - 779.3
-     - 82.4
+     - 486.4
+     - 280.4
+     - 702.5
+     - 148.4
    * - ``u_slice3`` result, spine hop
      - ``res``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 247.6
-     - 65.0
-     - 584.6
-     - 35.5
+     - 178.8
+     - 172.6
+     - 543.9
+     - 90.5
    * - ``u_slice3`` result, channel hop
      - ``res``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 562.6
-     - 93.0
-     - 739.6
-     - 53.7
+     - 412.6
+     - 242.0
+     - 669.5
+     - 136.8
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 359.2
-     - 68.6
-     - 636.6
-     - 34.8
+     - 210.1
+     - 129.6
+     - 564.0
+     - 74.6
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 599.4
-     - 171.6
-     - 783.4
-     - 82.2
+     - 611.4
+     - 152.9
+     - 782.4
+     - 78.2
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 512.6
-     - 101.5
-     - 732.1
-     - 59.1
+     - 306.8
+     - 301.5
+     - 615.0
+     - 166.5
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 588.8
-     - 185.1
-     - 773.0
-     - 86.2
+     - 387.2
+     - 366.4
+     - 671.6
+     - 176.3
 
 .. End of the written tables.
 

@@ -169,7 +169,9 @@ def report(args):
               f"     - {old('plaster_rdt', 'figure', 'power_mw'):.2f}", f"     - {top_workload:.2f}"]
     lines += ["", "Gated banks of the slice", "------------------------", "",
               "Each bank's registers and gate, from the instance tables (mW). The SRAM",
-              "rows hold each macro's own power from its view, without the IR allowance.", "",
+              "rows hold each macro's own power from its view, without the IR allowance.",
+              "The request input and the three pass-through stations stay ungated",
+              "(doc/plan.rst, RTL freeze) and are listed for comparison.", "",
               ".. list-table::", "   :header-rows: 1", "",
               "   * - Bank", "     - Release 1.0", "     - Release 1.1", "     - Saved"]
     for bank, _ in BANKS:
