@@ -633,11 +633,12 @@ UTC). A station is the pass-through register inside an inner slice.
 
 .. End of the written tables.
 
-These tables are from the layouts of the closing runs (commit 421f5af), with
-the parasitics of those sign-off runs. The tightest hop for setup is
-``hdr_ready`` from the spine to its port, at +165.8 ps, and among the slices'
-buses the result of ``u_slice1`` into the spine, at +218.3 ps. The tightest
-hold is the acknowledgment from the spine to its port, at +11.5 ps. The
-longest wire per bit is on the result buses, about 140 to 145 um, because
-each result bit fans out to every entry of its verdict FIFO in the spine. The
-whole flat run meets setup by +127.1 ps at SS and hold by +10.5 ps at FF.
+These tables are from the layouts of release 1.1 (commit 33e7322, rebuilt
+byte for byte in the record run of 44bd968), extracted by scripts/parasitics.tcl. The
+tightest hop for setup is ``ack_ready`` from its port to the spine, at
++144.3 ps, and among the slices' buses the result of ``u_slice1``'s station
+into the spine, at +175.2 ps. The tightest hold is the header from its port
+into the spine, at +13.7 ps. The longest wire per bit is on the result buses,
+150 to 152 um, because each result bit fans out to every entry of its
+verdict FIFO in the spine. The whole flat run meets setup by +93.7 ps at SS
+and hold by +8.8 ps at FF.

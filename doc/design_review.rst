@@ -237,6 +237,7 @@ through the layouts instead.
      - With the 0.608 um supply straps of commit 421f5af, the routed slice
        uses 49,900 um of M6 below the band (26.5% of the M6 that global
        routing counts), with global routing overflow 0 and no router
+       violation. In release 1.1 it uses 49,100 um, again with no router
        violation. The pass-through also
        uses M2 to M5 above the SRAM columns. The M6 tracks just under the
        band edge are closed to signals (runs/slice_band_edge.rst).
@@ -246,5 +247,7 @@ through the layouts instead.
        worst path (``u_bitmap`` to ``u_base``) had +82.9 ps at SS, next to
        the slice's worst path, a coalescing-table timer compare at
        +80.4 ps. At the closing run of 421f5af the slice's worst path, from
-       ``u_psn_bit`` into ``u_base``, has +127.6 ps
-       (doc/signoff/rdt_slice.txt).
+       ``u_psn_bit`` into ``u_base``, had +127.6 ps. In release 1.1 the five
+       worst setup paths of the slice are pass-through inputs under their
+       565 ps budget, the worst at +56.6 ps (doc/signoff/rdt_slice.txt), and
+       no U-stage path is among them.

@@ -304,8 +304,8 @@ Power grid and IR drop
   every 50 um along each M9 strap; these points are the sources of the IR run.
 - Static IR drop within 3% per rail is shared out as 1.5% for the slice and
   1.5% for the top, because the drops of the two levels add. The top's figure
-  counts each slice at its own run's power (about 29 mW, 118.7 mW for the
-  block).
+  counts each slice at its own run's power, SRAM allowance included (21.4 mW,
+  88.2 mW for the block in release 1.1).
 - No supply via between M4 and M5 lies within 0.2 um of an SRAM's pin edge.
   There the via's M4 came 24 nm from the wire on the pin beside it, under
   the 40 nm of rule M4.S.2 (runs/top_drc_m4s2.rst).
@@ -315,18 +315,21 @@ Power grid and IR drop
   which stand 10.8 um apart on each net. Sign-off's solver draws a hardened
   block's whole current at the middle of each of its pin shapes, so with
   0.288 um straps it read 2.06% (VDD) and 2.09% (VSS) at the top, most of it
-  along the straps. With 0.608 um straps it reads 1.23% and 1.24%
-  (runs/top_ir_slice_straps.rst). Stronger M8 and M9 straps alone reached
-  1.91% at best.
+  along the straps. With 0.608 um straps it read 1.23% and 1.24% in release
+  1.0 (runs/top_ir_slice_straps.rst), and it reads 0.91% on both rails in
+  release 1.1. Stronger M8 and M9 straps alone reached 1.91% at best.
 - ``make ir-top`` places each slice's current along its pins by the slice's
   own power map, as the slice's M5 straps feed them every 5.4 um, and gives
-  0.74% (VDD) and 0.83% (VSS), worst beside the bitmap SRAMs. With the
-  slice's 0.99% the levels add to at most 2.23%, taking sign-off's top figure.
+  0.71% (VDD) and 0.73% (VSS) in release 1.1. With the slice's 0.70% the
+  levels add to at most 1.61%, taking sign-off's top figure.
 - SRAM power: the specification takes 2.0 mW per 256x128 and 1.2 mW per 256x64
-  macro. The power run takes the macro Liberty's clock energy instead (about
-  2.7 mW a macro at 1 GHz for both sizes) and adds nothing to it, and the SRAM
-  clocks are not gated, so the IR figure is conservative against the
-  specification (design-review DR-8).
+  macro. The power run charges each macro the clock energy of its Liberty view
+  for every edge at its clock pin. Up to release 1.0 the SRAM clocks ran
+  free, about 2.7 mW a macro, above the specification's figures
+  (design-review DR-8). Since release 1.1 they are gated to the macro's
+  accesses and draw 0.26 to 0.49 mW, so the slice's sign-off configuration
+  adds the specification's figure to each macro (``macro_mw``), and the IR
+  run counts at least that much.
 
 Partition port budgets
 ----------------------
