@@ -63,3 +63,15 @@ spares,4610bc4,plaster_rdt,signoff structure equiv placement routing lvs electri
 spares,4610bc4,rdt_slice,signoff drc,,,,,0,,,55 of 272 windows (default draw); drc passes (runs/spares.rst)
 budgets_by_group,def6ea4,rdt_slice,signoff sdc slack clocks electrical,14.0,0.0,10.2,,,4521,54,slice port budgets by group; the four checks pass (SIGNOFF PARTIAL); worst setup on a pass-through to spine input (runs/slice_port_budgets.rst)
 budgets_by_group,def6ea4,plaster_rdt,signoff sdc slack clocks electrical,123.7,0.0,8.8,,,,,the four checks pass (SIGNOFF PARTIAL) on the slice's views of the same build
+clock_gates_all,1fc74e8+,rdt_slice,final,90.1,0.0,12.9,0,0,,53.9,every bank gated; SRAM gate one level up; 3239 hold cells; core from the synthesized area (runs/slice_clock_gates.rst)
+clock_gates_all,1fc74e8+,rdt_slice,signoff power,,,,,,,,6.20 mW on the workload; SRAMs 3.11 mW (runs/slice_clock_gates.rst)
+clock_gates_kept,1fc74e8+,rdt_slice,final,99.2,0.0,13.5,0,0,,53.24,SRAMs, U window and mask banks and stations gated; 1678 hold cells, 210 on SRAM inputs
+clock_gates_kept,1fc74e8+,rdt_slice,signoff power ir,,,,,,,,8.14 mW on the workload, 20.94 mW with the SRAM allowance; IR 0.72% (runs/slice_clock_gates.rst)
+clock_gates_spares,4368c57,rdt_slice,final,40.2,0.0,12.6,0,0,,54.12,spares merged; port-fed station gates late by 75 ps; 3557 hold cells; fails the 52 +-2% check
+clock_gates_final,dc91f23,rdt_slice,final,111.6,0.0,12.2,0,0,,53.29,port-fed stations ungated; 1378 hold cells
+top_balance_insertion,44bd968,plaster_rdt,flat timing,81.6,0.0,8.4,,,,,balanced against the slices' mean register arrival; was -3.2 ps hold at FF with the view's min and max midpoint
+slice_trial_1_1,44bd968,rdt_slice,signoff whole,56.6,0.0,12.2,,0,4351,53.67,every check passes but record (still 1.0's); power 21.41 mW with the SRAM allowance
+record_1_1,44bd968,rdt_slice,signoff whole record,56.6,0.0,12.2,0,0,4351,53.67,SIGNOFF PASS (28 checks) with --record in a clean clone; power 21.41 mW; IR 0.70%
+record_1_1,44bd968,plaster_rdt,signoff whole record,127.0,0.0,8.8,0,0,3276,,SIGNOFF PASS (29 checks) with --record; power 88.21 mW with the allowance (37.01 mW workload); IR 0.91%
+release_1_0,1fc74e8,rdt_slice,signoff whole and release,127.6,0.0,10.0,0,0,4295,,make signoff without arguments and --release in a fresh clone; both SIGNOFF PASS (runs/closing_release.rst)
+release_1_0,1fc74e8,plaster_rdt,signoff whole and release,168.3,0.0,10.9,0,0,3260,,make signoff PASS; the first --release run read a top rebuilt under it and failed electrical; rerun PASS (runs/closing_release.rst)
