@@ -9,7 +9,7 @@ over them on M6. Ports and protocols are in the interface note
 (doc/plan.rst).
 
 Unless a figure names another run, it comes from the hand-off built by ``make
-handoff`` on the layouts of the closing sign-off runs (commit 421f5af). The tables at the end are generated from the top's
+handoff`` on the layouts of release 1.1 (commit 33e7322). The tables at the end are generated from the top's
 final DEF and from sign-off's IR run, and say which.
 
 Outline and placement
@@ -120,62 +120,78 @@ a copy. The specification's limit of 3% per rail is shared as 1.5% in the
 slice and 1.5% at the top, since the drops of the two levels add.
 
 The current at each feed point, in the generated tables below, comes from the
-IR run of the top's closing sign-off (commit 421f5af), which counts each slice
-copy at its own run's power. Both rails carry 169.6 mA over their 264 points:
-four slices at 29.1 mW each and the top's own 2.5 mW, 118.7 mW in all at
-0.7 V. These are estimates, since the SRAM power (22.6 mW of each slice's
-29.1 mW) rests on the typical-only SRAM views.
+IR run of the top's sign-off (the record run of 44bd968, whose layouts are
+those of release 1.1), which counts each slice copy at its own run's power.
+Both rails carry 126.0 mA over their 264 points: four slices at 21.4 mW each
+and the top's own 2.6 mW, 88.2 mW in all at 0.7 V. Each slice's figure holds
+the specification's SRAM allowance of 12.8 mW (2.0 mW for each 256x128 and
+1.2 mW for each 256x64 macro) on top of its 8.6 mW on the workload, since the
+gated SRAMs draw less than that in their typical-only views. Without the
+allowance the macro draws 37.0 mW on the workload (doc/power.rst).
 
 Sign-off's solver draws each slice's whole current at the middle of the
 slice's M6 pins, on its centre line, so the feed points next to those lines
-carry up to 7.7 mA in that run. It reads 1.23% (VDD) and 1.24% (VSS), within
-the top's 1.5%. In the layout each slice draws its current all along its M6
-pins through its M5 straps, and ``make ir-top`` models that with each slice's
-current placed by the slice's own power map: 0.74% (VDD) and 0.83% (VSS),
-worst at the slice pins beside the bitmap SRAMs (runs/top_ir_slice_straps.rst).
+carry up to 5.7 mA in that run. It reads 0.91% on both rails, within the top's
+1.5%. In the layout each slice draws its current all along its M6 pins
+through its M5 straps, and ``make ir-top`` models that with each slice's
+current placed by the slice's own power map: 0.71% (VDD) and 0.73% (VSS).
 The chip should take the per-point currents of the tables as an upper bound
 for the points nearest the slice centres and plan its grid for the macro's
-170 mA per rail.
+126 mA per rail.
 
 Clock
 -----
 
-``clk`` is one pin on the south edge (x = 356.697 um, M3), with about 20.9 fF
+``clk`` is one pin on the south edge (x = 356.697 um, M3), with about 20.7 fF
 of input capacitance at SS. Inside the macro the spine has its own tree, and
 each slice's clock pin is fed by a chain of BUFx12f along the south margin,
 padded so that the slices' registers are clocked with the spine's. The clock
-stage's estimate at SS put the slices' registers between 425.9 and 439.6 ps
-against the spine's 428.2 ps (runs/top_clock_balance.rst describes the
+stage's estimate at SS put the slices' registers between 431.6 and 442.8 ps
+against the spine's 436.8 ps (runs/top_clock_balance.rst describes the
 method).
+
+Inside each slice every SRAM is clocked through an integrated clock gate
+beside the macro, enabled in the cycles in which the macro is read or
+written and held open by ``scan_en``. The gate is fed two buffer levels above
+the nearest leaf of the slice's register tree, so the macros are clocked
+ahead of the slice's registers. The result and acknowledgment words and two
+U-stage banks have gates of their own too. Since release 1.1 the earliest
+clock pin inside a slice is such a gate, and the top balances its spine
+against the slices' mean register arrival, which the slice's views stage
+writes beside the views (rdt_slice_SS.insertion).
 
 The insertion delay that the chip balances against is the timing views'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``. They count
 from the pin, without a driver in front of it, so the chip adds its own
-driver's delay. The spread is the difference of the two.
+driver's delay. Since release 1.1 the earliest clock pin is an SRAM clock gate
+inside a slice, fed high in the slice's tree, so the spread runs from that
+gate to the latest register and is wider than the registers' own. The
+macro's port budgets count from the registers' mean arrival (section Port
+budgets), which the spread does not move.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Earliest register (ps)
+     - Earliest clock pin (ps)
      - Latest register (ps)
      - Spread (ps)
      - Earliest, latest at 40 ps input transition (ps)
    * - SS
-     - 348.4
-     - 404.8
-     - 56.3
-     - 358.5, 414.8
+     - 290.9
+     - 422.2
+     - 131.2
+     - 301.0, 432.1
    * - TT
-     - 264.4
-     - 303.3
-     - 38.9
-     - 272.3, 311.2
+     - 222.8
+     - 313.9
+     - 91.1
+     - 225.6, 316.6
    * - FF
-     - 213.6
-     - 246.5
-     - 32.9
-     - 219.6, 252.4
+     - 183.8
+     - 254.0
+     - 70.3
+     - 186.0, 256.2
 
 Port budgets
 ------------
@@ -289,7 +305,7 @@ them, and never rebuilds a layout. It fails when a view is older than the
 layout that it is made from, or when a layout changes while it is copied.
 build/handoff/MANIFEST.txt lists every file with its sha256 and source, the
 commit at hand-off and whether the work tree was clean. The hand-off of these
-notes was built on the layouts of commit 421f5af.
+notes was built on the layouts of commit 33e7322 (release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +366,8 @@ clock tree paths, pin loads and limits, and nothing else. In particular:
   and SPEF with the shift SDC, and ``scan_en`` has no arcs, since it is held
   by case analysis.
 - Paths between registers inside the macro are not in the model. The macro's
-  own sign-off runs time them (the top's closing run gave setup +168.3 ps at
-  SS and hold +10.9 ps at FF).
+  own sign-off runs time them (the top's release run of 1.1 gave setup
+  +127.0 ps at SS and hold +8.8 ps at FF).
 - Ports without a path have no arcs: the fifteen reserved header bits
   ``hdr_data[95:81]``, which are not read, and the ten verdict bits
   ``vrd_data[31:22]``, which are tied low. The view has 104 input checks and
@@ -441,29 +457,31 @@ SPEF:
      - 3.0 + 1.7 C\ :sub:`clk`
      - 1.5 + 0.8 C\ :sub:`clk`
 
-For the slice the clock port's net is 0.27 fF and most port nets are below
-1 fF, so most bounds are 3.5 to 4.1 ps at SS and 1.7 to 2.0 ps at FF. The
-longest pass-through nets reach 28.5 fF and 51.9 ps at SS. At the top the
-clock port's net alone adds about 19 ps at SS.
+For the slice most port nets are below 1 fF, but the clock port's net is 8.5
+fF in release 1.1 (0.27 fF in 1.0), since the tree's root buffer now stands 24
+um right of and 51 um above the pin. Most bounds are therefore 17.5 to 18.1 ps
+at SS and 8.3 to 8.5 ps at FF, nearly all of it the clock port's term. The
+longest pass-through nets reach a bound of 52.2 ps at SS. At the top the clock
+port's net alone adds about 19 ps at SS.
 
-On the layouts of commit 421f5af (``make model-check`` after ``make
-handoff``) the views of both levels pass at both corners. On the slice, the
-request, result and acknowledgment pins differ by at most 0.7 ps at SS and
-0.4 ps at FF, and the longest pass-through net (``thru_spine_req_data[52]``,
-28.5 fF) differs by 10.6 ps at SS against a bound of 51.9 ps, which is the
-reduction term at work. The top's port arcs and checks agree within 2.2 ps.
+On the layouts of release 1.1 (``make model-check`` after ``make handoff``,
+on the layouts of 44bd968, which are those of 33e7322) the views of both
+levels pass at both corners. On the slice every port group differs by at
+most 2.9 ps at SS and 2.7 ps at FF, and the longest pass-through net
+(``thru_spine_req_data[45]``) by 4.3 ps at SS against its bound of 52.2 ps.
+The top's port arcs and checks agree within 4.6 ps. The differences are about
+2 ps larger than in release 1.0, nearly all of it one offset on every arc.
 
-The top's own model gives a minimum period for the spine's registers alone
-(785.4 ps at SS, 558.9 ps at TT, 433.8 ps at FF), because the slices' views
-hold no paths between their registers. The top's view is therefore written
-with the slice view's minimum period where that is larger (881.4 ps at SS,
-671.6 ps at TT, 583.4 ps at FF), which equals the flat figure.
+The top's own model gives a minimum period for the spine's registers alone,
+because the slices' views hold no paths between their registers. The top's
+view is therefore written with the slice view's minimum period where that is
+larger, 918.4 ps at SS and 575.9 ps at FF in release 1.1, which equals the
+flat figure. The spine's own figures were not measured again for 1.1.
 
 The check was seen to fail on two copies of the slice's SS view made by
 ``make model-check-selftest``: one without the setup check of
 ``req_data[5]`` (an arc in the layout only) and one with the late
-clock-to-output of ``res_data[3]`` moved by 10 ps (10.8 ps against a bound
-of 3.5 ps), both at commit c2bc9cf on the layouts of 421f5af.
+clock-to-output of ``res_data[3]`` moved by 10 ps. SELFTEST_NOTE
 
 Not covered: ``scan_en``, which is held by case analysis and has no arc on
 either side; the shift mode, which the views do not model; and the TT view.

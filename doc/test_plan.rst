@@ -108,11 +108,15 @@ runs let through:
 Mutant survivors
 ----------------
 
-The survivors below are those of the last whole sign-off runs of both levels,
-with sign-off's own draw. Each one was applied by hand to a copy of the RTL
-(the patches are in tests/cases/mutants/) and simulated there. For a kill,
-the named run fails on the patched copy and passes on the frozen RTL. Each
-equivalent mutant passes all twelve runs on its patched copy, as expected.
+The table holds the survivors of the whole sign-off runs of release 1.1
+(the record run of 44bd968 and the release run of 33e7322, which draw the
+same mutants), with sign-off's own draw, and the kills that only the directed
+run makes. Sign-off numbers the mutants by its draw over the RTL of the run,
+so a number of release 1.0 may name another change in 1.1; the patch files
+in tests/cases/mutants/ keep their 1.0 numbers. Each row was applied by hand
+to a copy of the RTL and simulated there as well. For a kill, the named run
+fails on the patched copy and passes on the RTL. Each equivalent mutant
+passes all twelve runs on its patched copy, as expected.
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +130,12 @@ equivalent mutant passes all twelve runs on its patched copy, as expected.
      - Argument
    * - slice
      - 22
-     - rtl/rdt_slice_pipeline.sv:147
+     - rtl/rdt_slice_pipeline.sv:153
      - ``u_config`` stuck at 0 in ``!u_config`` of ``set_busy``
      - killed by ``+test=directed``
      - A configuration write in U now holds back a new context of its set for
        a cycle. The interlock pattern with the write three requests ahead
        drops ``u_slice1`` to 800 headers per 1,000.
-   * - slice
-     - 107
-     - rtl/rdt_slice_pipeline.sv:146
-     - ``c_config`` stuck at 0 in ``!c_config`` of ``set_busy``
-     - killed by ``+test=directed``
-     - As mutant 22, for a write in C. The pattern with the write two requests
-       ahead drops ``u_slice1`` to 800 headers per 1,000.
    * - slice
      - 93
      - rtl/rdt_slice_coalesce.sv:176
@@ -152,20 +149,7 @@ equivalent mutant passes all twelve runs on its patched copy, as expected.
        enabled cycles are reset cycles, and a take reloads the count to 1
        before it is read. No input sequence reaches a different output.
    * - slice
-     - 99
-     - rtl/rdt_slice.sv:193
-     - ``result_valid`` stuck at 1 as the load enable of ``result_word``
-     - equivalent
-     - ``res_data`` now changes while ``res_valid`` is low. It still holds
-       the right result in every cycle that ``res_valid`` is high, because
-       both registers load from stage U at the same edge. The interface note
-       defines ``res_data`` only as the verdict of a packet under
-       ``res_valid`` (section "Slice partition ports") and gives a hold rule
-       only for ``vrd_data`` and ``ack_data``. The spine pushes ``res_data``
-       into its verdict FIFO only with ``res_valid``, so no top-level port
-       changes.
-   * - slice
-     - 104
+     - 103 (104 in 1.0)
      - rtl/rdt_slice_coalesce.sv:158
      - ``reset`` stuck at 0 in ``field_enable`` of entry 19
      - equivalent
@@ -193,7 +177,7 @@ equivalent mutant passes all twelve runs on its patched copy, as expected.
        waiting with it. The patched copy passes all twelve runs.
    * - top
      - 24
-     - rtl/rdt_slice_pipeline.sv:147
+     - rtl/rdt_slice_pipeline.sv:153
      - ``u_set[5]`` stuck at 1 in ``u_set == head_set``, ``u_slice2``
      - killed by ``+test=directed``
      - A request in U of a set s with bit 5 clear now holds back a new
@@ -216,15 +200,27 @@ equivalent mutant passes all twelve runs on its patched copy, as expected.
        it, and the model finds a key with no packets (``ERROR cycle 4538:
        acknowledgment for a key with no packet since reset``) and two sources
        never acknowledged.
+   * - top
+     - 106
+     - rtl/rdt_sram_256x64.sv:17
+     - ``chip_enable`` of the way 2 tag macro in ``u_slice2`` stuck at 1
+     - killed by the idle macro check in every run
+     - The macro is enabled and its gate open in every cycle. It reads the
+       set in R each cycle and writes as before, so the lookup still takes the
+       data of the read one cycle earlier and no output changes; only the
+       power does. It survived the record run. The SRAM wrappers now assert
+       that a macro whose read and write enables were both low sees no clock
+       edge (commit e22845f), and ``make sim-idle-edge-selftest`` shows that
+       check failing on a copy with the tag macros' chip enable tied high.
 
-A slice-level sign-off run of bench, coverage and mutants with this bench
-(``signoff run signoff/rdt_slice.toml --only bench,coverage,mutants``, output
-in build/signoff/rdt_slice.tp) caught 30 of 30 mutants over all modules and 17
-of 20 in control logic, with mutants 22 and 107 caught by
-``test=directed,seed=10``. The three survivors are the equivalent mutants 93,
-99 and 104. All twelve runs took 4.0 s together in that run. The top level has
-not been run through sign-off again with this bench, so mutants 24 and 28 are
-shown caught only on the hand-applied copies.
+In the record run of 44bd968 the slice caught 30 of 30 mutants over all
+modules and 18 of 20 in control logic, with mutant 22 caught by
+``test=directed,seed=10``; its survivors are the equivalent mutants 93 and
+103. The top caught 29 of 30 and 19 of 20. Its mutants 24 and 28, which the
+notes of release 1.0 showed caught only on hand-applied copies, were drawn and
+caught by sign-off's own run of ``test=directed,seed=10`` in both the record
+and the release run. Its survivors were the equivalent mutant 14 and mutant
+106, which the idle macro check now catches (row above). TOP_RELEASE_MUTANTS
 
 Coverage exclusions
 -------------------

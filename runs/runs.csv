@@ -65,7 +65,7 @@ budgets_by_group,def6ea4,rdt_slice,signoff sdc slack clocks electrical,14.0,0.0,
 budgets_by_group,def6ea4,plaster_rdt,signoff sdc slack clocks electrical,123.7,0.0,8.8,,,,,the four checks pass (SIGNOFF PARTIAL) on the slice's views of the same build
 clock_gates_all,1fc74e8+,rdt_slice,final,90.1,0.0,12.9,0,0,,53.9,every bank gated; SRAM gate one level up; 3239 hold cells; core from the synthesized area (runs/slice_clock_gates.rst)
 clock_gates_all,1fc74e8+,rdt_slice,signoff power,,,,,,,,6.20 mW on the workload; SRAMs 3.11 mW (runs/slice_clock_gates.rst)
-clock_gates_kept,1fc74e8+,rdt_slice,final,99.2,0.0,13.5,0,0,,53.24,SRAMs, U window and mask banks and stations gated; 1678 hold cells, 210 on SRAM inputs
+clock_gates_kept,1fc74e8+,rdt_slice,final,99.2,0.0,13.5,0,0,,53.24,SRAMs and U window and mask banks and stations gated; 1678 hold cells with 210 on SRAM inputs
 clock_gates_kept,1fc74e8+,rdt_slice,signoff power ir,,,,,,,,8.14 mW on the workload, 20.94 mW with the SRAM allowance; IR 0.72% (runs/slice_clock_gates.rst)
 clock_gates_spares,4368c57,rdt_slice,final,40.2,0.0,12.6,0,0,,54.12,spares merged; port-fed station gates late by 75 ps; 3557 hold cells; fails the 52 +-2% check
 clock_gates_final,dc91f23,rdt_slice,final,111.6,0.0,12.2,0,0,,53.29,port-fed stations ungated; 1378 hold cells

@@ -7,49 +7,61 @@ coalesced acknowledgments to the transmit scheduler. It is built in ASAP7 at 1.0
 `plaster_rdt` (712.368 x 180.650 um), holding a spine and four mirrored copies of one hardened partition,
 `rdt_slice` (158.274 x 160.650 um).
 
-![The merged top GDS: four slices in one row around the spine, each with its SRAM columns; u_slice2 and u_slice3 are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
+![The merged top GDS of release 1.1: four slices in one row around the spine, each with its eight SRAMs in four columns, pin edges in red; u_slice2 and u_slice3, marked MY with a mirrored F, are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
 
 ## Status
 
-Release 1.0 is commit 421f5af, and it is signed off. From a clean clone of that commit with build/ empty:
+Release 1.1 is commit 33e7322, and it is signed off. It takes the block's power on the workload from 118.7 mW to
+37.0 mW, with the same targets met (doc/plan.rst, RTL freeze; doc/power.rst):
 
-- `make signoff SIGNOFF_ARGS=--record` gave **SIGNOFF PASS** at `rdt_slice` (28 checks pass) and at `plaster_rdt`
-  (29 checks pass, drc, levels and ir among them), doc/signoff/.
-- `signoff run --release` gave **SIGNOFF PASS** at both levels on the same layouts (runs/closing_release.rst).
-- `make handoff` and `make checks` passed on the same layouts. At commit c2bc9cf, whose changes from 421f5af are in
-  the own checks' self-test and the documents alone, `make handoff` ran again with a clean tree in its manifest and
-  `make checks-selftest` passed.
+- Each SRAM's clock passes a clock gate enabled in the cycles in which the macro is read or written, placed beside the
+  macro on the slice's register tree. The result and acknowledgment words and two U-stage banks are gated too.
+- Each slice carries 256 spare cells and the spine 160, for metal-only changes (doc/spares.rst).
+- The slice's port budgets are set by group, so that every copy at the top meets each one (doc/port_budgets.rst).
+- Sign-off's IR run counts the specification's 2.0 mW for each 256x128 and 1.2 mW for each 256x64 macro on top of the
+  SRAM views' own figure, so its power figure is 51.2 mW above the workload's.
 
-No item stands in signoff/pending. The top's IR drop, which sign-off read as 2.06% (VDD) and 2.09% (VSS) with the
-slices counted, is 1.23% and 1.24% since the slice's M6 supply straps were widened from 0.288 to 0.608 um
-(runs/top_ir_slice_straps.rst). The RTL is frozen at commit 34d9319, with two later changes that sign-off called for
-(doc/plan.rst, RTL freeze).
+From a fresh clone of 33e7322, which holds its own record, with build/ empty (runs/closing_release_1_1.rst):
+
+- `make signoff` without `SIGNOFF_ARGS` gave **SIGNOFF PASS** at `rdt_slice` and at `plaster_rdt`, the record check
+  included (doc/signoff/).
+- `signoff run --release` gave **SIGNOFF PASS** at both levels on the same layouts.
+- `make handoff` and `make checks` passed on the same layouts.
+
+The record came from `make signoff SIGNOFF_ARGS=--record` in a clean clone of 44bd968, whose layouts are those of
+33e7322. No item stands in signoff/pending.
+
+Release 1.0 is commit 1fc74e8, which holds the record of its own layouts; rebuild it with `git checkout 1fc74e8`
+and `make signoff`. It was first named at 421f5af, whose runs/signoff.csv still held older figures, so a clean `make
+signoff` there fails the record check. The layouts of the two commits are the same (runs/closing_release.rst).
 
 ## Targets and results
 
-Every figure comes from the closing runs on commit 421f5af (doc/signoff/) or from the own checks named beside it, run
-on the same layouts.
+Every figure comes from the release runs of commit 33e7322 (doc/signoff/) or from the own checks named beside it, run
+on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.0 GHz at SS, slice | setup +127.6 ps (SS), hold +10.0 ps (FF) | slice closing run |
-| 1.0 GHz at SS, top | setup +168.3 ps (SS), hold +10.9 ps (FF), on the slice's views | top closing run |
-| Flat timing, both levels | setup +127.1 ps (SS), hold +10.5 ps (FF), every bus hop positive | `make flat-timing` on the closing parasitics (doc/bus_plan.rst) |
-| Scan shift at 100 MHz | setup +5.62 ns (top), hold +10.9 ps; 20 chains of 1,602 to 1,657 flops, every flop shifts | sign-off shift mode, `make scan-shift-top` |
+| 1.0 GHz at SS, slice | setup +56.6 ps (SS), hold +12.2 ps (FF) | slice release run |
+| 1.0 GHz at SS, top | setup +127.0 ps (SS), hold +8.8 ps (FF), on the slice's views | top release run |
+| Flat timing, both levels | setup +93.7 ps (SS), hold +8.8 ps (FF), every bus hop positive | `make flat-timing` (doc/bus_plan.rst) |
+| Scan shift at 100 MHz | setup +5.58 ns (top), hold +8.8 ps; 20 chains of 1,602 to 1,657 flops, every flop shifts | sign-off shift mode, `make scan-shift-top` |
 | One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
 | Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make latency-routed` |
-| Slice near-square at 52% | core 153.954 x 156.330 um, 53.4% final | slice closing run |
-| Die area goals (locked) | slice 25,427 um2 (goal 25,430), top 128,689 um2 (goal 128,700) | closing runs, goals |
+| Slice near-square at 52% | core 153.954 x 156.330 um (the 1.0 outline), 53.7% final | slice release run, `make check-floorplan-routed` |
+| Die area goals (locked) | slice 25,427 um2 (goal 25,430), top 128,689 um2 (goal 128,700) | release runs, goals |
 | Slice on M1 to M6, reserved band clear | M2 to M6, no M6 in the band | sign-off routing, `make check-floorplan-routed` |
 | Top channels at most 10 um | 6.50 to 6.55 um | `make check-floorplan-routed` |
-| SLVT at most 35% of cells | slice 1.5%, top 0.7% | `make check-floorplan-routed` |
-| Top signals up to M7, power on M8 and M9 | as stated, routing check passes | top closing run |
-| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.99%; top 1.24% with each slice counted at its own run's power; 0.83% with each slice's current placed by its power map (`make ir-top`) | closing runs; `make ir-top` |
-| Block power | 118.7 mW: four slices at 29.1 mW (22.6 mW of each in 8 SRAMs, estimate from the typical-only SRAM view) and the top's 2.5 mW | closing runs |
-| About 24,000 cells a slice, 14,000 spine | slice 25,278 placed with taps and repair, top 14,552; 115,664 in the block | closing runs, runs/coalesce_entries.rst |
-| Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | closing runs, doc/test_plan.rst |
-| Mutants | slice 30 of 30 (control 17 of 20), top 29 of 30 (control 20 of 20); each survivor argued in doc/test_plan.rst | closing runs |
-| DRC and LVS | clean at both levels (the deck samples 10 um windows) | closing runs |
+| SLVT at most 35% of cells | slice 0.9%, top 0.6% | `make check-floorplan-routed` |
+| Top signals up to M7, power on M8 and M9 | as stated, routing check passes | top release run |
+| Static IR within 3% (1.5% slice, 1.5% top) | slice 0.70%; top 0.91% with each slice counted at its own run's power, the SRAM allowance included; 0.73% with each slice's current placed by its power map (`make ir-top`) | release runs; `make ir-top` |
+| Block power, workload (like 1.0) | 37.0 mW: four slices at 8.6 mW (3.1 mW of each in 8 SRAMs, from the typical-only SRAM view) and the top's 2.6 mW; 1.0 drew 118.7 mW | release runs, doc/power.rst |
+| Block power that IR was judged on | 88.2 mW: each slice at 21.4 mW, its workload power and 12.8 mW of SRAM allowance | release runs |
+| SRAM clock duty on the workload | 256x64 13.1%, 256x128 4.9% to 7.7% of cycles | doc/power.rst |
+| About 24,000 cells a slice, 14,000 spine | slice 25,976 placed with taps, repair and 256 spares, top 14,671 with 160 spares; 118,575 in the block | release runs, doc/spares.rst |
+| Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | release runs, doc/test_plan.rst |
+| Mutants | slice 30 of 30 (control 18 of 20), top MUTANTS_TOP; each survivor argued in doc/test_plan.rst | release runs |
+| DRC and LVS | clean at both levels, spare cells included (the deck samples 10 um windows) | release runs |
 | Timing views against the layout | both levels within the derived bound at SS and FF | `make model-check` (doc/integration.rst) |
 
 ## Building and testing
@@ -61,7 +73,7 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan
 check on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone
-with an empty HOME and only PATH set it printed "10 passed, 0 failed" in 11 min 47 s (commit 18c6b2b). Other
+with an empty HOME and only PATH set it printed "10 passed, 0 failed" in 14 min 35 s (commit 44bd968). Other
 targets:
 
 | Target | What it does |
@@ -74,9 +86,9 @@ targets:
 | `make handoff` | the hand-off views of both levels into build/handoff/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
 | `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map |
-| `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail |
+| `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail, among them the RTL copies that read the tables a cycle early or keep an idle SRAM's gate open (`make sim-read-late-selftest sim-idle-edge-selftest`) |
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
-| `make port-budgets bus-layers integration-pins` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst and doc/integration_pins.rst |
+| `make port-budgets bus-layers integration-pins power-groups` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst, doc/integration_pins.rst and doc/power.rst |
 | `make spares-table spares-table-selftest` | the spare cell tables of doc/spares.rst from both final layouts, and the generator on inputs that must fail |
 
 Releasing a commit takes these steps, in this order:
@@ -91,7 +103,7 @@ Releasing a commit takes these steps, in this order:
 3. Name as a release only a commit that passed both runs at both levels, and keep short excerpts of both in runs/.
 
 The GDS of both levels is written without time stamps, so a rebuild from the same database gives the same file. The
-closing clone rebuilt both levels to the same bytes as the working tree.
+record clone of 44bd968 rebuilt both levels to the same final DEF and GDS bytes as the working tree.
 
 Required tools: the installed `signoff` command (the sign-off; only SIGNOFF PASS is signed off), the team's
 synthesis, place-and-route, simulation and equivalence tools (tools/README.rst gives versions and which tool runs each
@@ -108,5 +120,7 @@ step), OpenROAD, KLayout with Python, Verilator, and rumur for `make model`. `bu
 - doc/test_plan.rst: the bench runs, the mutant survivors and the coverage exclusions
 - doc/design_review.rst: the review findings with their fixes and the tests that cover them
 - doc/models.rst: the Murphi models and what they decided
-- doc/signoff/: excerpts of the closing sign-off reports
+- doc/power.rst: the power of each level by group and of each gated bank, beside release 1.0's
+- doc/spares.rst: the spare cells of both levels by type and cluster
+- doc/signoff/: excerpts of the release sign-off reports
 - runs/: the table of runs (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something
