@@ -46,7 +46,7 @@ release_slice,6c5b644,rdt_slice,signoff release,80.4,0.0,10.2,0,0,4293,53.4,sign
 top_ir_retry,418e6b1,plaster_rdt,signoff levels power ir,,,,,,,,same layouts as the closing runs; IR 2.06% VDD 2.09% VSS unchanged (runs/top_ir_retry.rst)
 ir_top_abstract,5baaa74,plaster_rdt,own ir-top abstract,,,,,,,,slices as instances: flow abstract 2.059/2.086%; pins cut at the M5 to M6 vias 0.683/0.680%
 ir_top_map,5baaa74,plaster_rdt,own ir-top map,,,,,,,,each slice's current by its power map: 0.921% VDD 1.052% VSS; even spread 0.683/0.680%
-top_release,7ac1e3c,plaster_rdt,signoff release,146.1,0.0,10.5,0,0,,,closing layouts of 90cb570; SIGNOFF FAIL on ir alone (the pending tool item), 29 checks pass (runs/top_release.rst)
+top_release,7ac1e3c,plaster_rdt,signoff release,146.1,0.0,10.5,0,0,,,closing layouts of 90cb570; SIGNOFF FAIL on ir alone (the pending tool item); 29 checks pass (runs/top_release.rst)
 top_grid_trials,2ed0e02,plaster_rdt,own ir-top-grid-trials,,,,,,,,sign-off's solver with slices as instances: shipped 2.059/2.086%; M9 at strap pitch 1.946/1.933%; M8 M9 2.0 um 1.950/1.977%; both 1.920/1.906% (runs/top_ir_slice_straps.rst)
 closing_straps,421f5af,rdt_slice,signoff whole,127.6,0.0,10.0,0,0,4295,53.4,SIGNOFF PASS from a clean checkout with --record; M6 supply straps 0.608 um; IR 0.99%; power 29.07 mW
 closing_straps,421f5af,plaster_rdt,signoff whole,168.3,0.0,10.9,0,0,3260,,SIGNOFF PASS from a clean checkout with --record; IR 1.23% VDD 1.24% VSS with each slice at 29.07 mW; power 118.75 mW
@@ -66,7 +66,7 @@ budgets_by_group,def6ea4,plaster_rdt,signoff sdc slack clocks electrical,123.7,0
 clock_gates_all,1fc74e8+,rdt_slice,final,90.1,0.0,12.9,0,0,,53.9,every bank gated; SRAM gate one level up; 3239 hold cells; core from the synthesized area (runs/slice_clock_gates.rst)
 clock_gates_all,1fc74e8+,rdt_slice,signoff power,,,,,,,,6.20 mW on the workload; SRAMs 3.11 mW (runs/slice_clock_gates.rst)
 clock_gates_kept,1fc74e8+,rdt_slice,final,99.2,0.0,13.5,0,0,,53.24,SRAMs and U window and mask banks and stations gated; 1678 hold cells with 210 on SRAM inputs
-clock_gates_kept,1fc74e8+,rdt_slice,signoff power ir,,,,,,,,8.14 mW on the workload, 20.94 mW with the SRAM allowance; IR 0.72% (runs/slice_clock_gates.rst)
+clock_gates_kept,1fc74e8+,rdt_slice,signoff power ir,,,,,,,,8.14 mW on the workload and 20.94 mW with the SRAM allowance; IR 0.72% (runs/slice_clock_gates.rst)
 clock_gates_spares,4368c57,rdt_slice,final,40.2,0.0,12.6,0,0,,54.12,spares merged; port-fed station gates late by 75 ps; 3557 hold cells; fails the 52 +-2% check
 clock_gates_final,dc91f23,rdt_slice,final,111.6,0.0,12.2,0,0,,53.29,port-fed stations ungated; 1378 hold cells
 top_balance_insertion,44bd968,plaster_rdt,flat timing,81.6,0.0,8.4,,,,,balanced against the slices' mean register arrival; was -3.2 ps hold at FF with the view's min and max midpoint
