@@ -333,8 +333,10 @@ model-check:
 	    constraints/plaster_rdt.func.sdc,$(MODEL_DIR)/plaster_rdt) || status=1; \
 	exit $$status
 
-# The slice's SS view must pass, and two copies of it must fail: one without the setup check of req_data[5], and
-# one whose late clock-to-output of res_data[3] is 10 ps slow. The copies reuse the first run's layout session.
+# The slice's SS view must pass, and three copies of it must fail: one without the setup check of req_data[5], and
+# two whose late clock-to-output of res_data[3] is 10 ps and 25 ps slow. The copies reuse the first run's layout
+# session. Since release 1.1 the 10 ps case passes, because the slice's 8.5 fF clock port net raised that pin's
+# bound to 17.5 ps, and it stays in as a listed miss.
 MODEL_SELFTEST := $(MODEL_DIR)/selftest
 
 model-check-selftest:
@@ -355,6 +357,12 @@ model-check-selftest:
 	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/shifted,SS,\
 	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/shifted,--layout-results $(MODEL_SELFTEST)/good)); \
 	expect $$? 1 "view with a slow clock-to-output fails" "^FAIL SS: res_data\[3\] max c2q differs by +" "$$output"; \
+	mkdir -p $(MODEL_SELFTEST)/shifted_far; \
+	python3 $(CHECK_CASES)/model/break_model.py $(SLICE_VIEWS)/rdt_slice_SS.lib $(MODEL_SELFTEST)/shifted_far/rdt_slice_SS.lib \
+	    --shift 'res_data[3]:25' || exit 1; \
+	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/shifted_far,SS,\
+	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/shifted_far,--layout-results $(MODEL_SELFTEST)/good)); \
+	expect $$? 1 "view with a clock-to-output 25 ps slow fails" "^FAIL SS: res_data\[3\] max c2q differs by +" "$$output"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # PORT BUDGETS
