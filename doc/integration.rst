@@ -478,10 +478,14 @@ view is therefore written with the slice view's minimum period where that is
 larger, 918.4 ps at SS and 575.9 ps at FF in release 1.1, which equals the
 flat figure. The spine's own figures were not measured again for 1.1.
 
-The check was seen to fail on two copies of the slice's SS view made by
-``make model-check-selftest``: one without the setup check of
-``req_data[5]`` (an arc in the layout only) and one with the late
-clock-to-output of ``res_data[3]`` moved by 10 ps. SELFTEST_NOTE
+The self-test makes copies of the slice's SS view with ``make
+model-check-selftest``: one without the setup check of ``req_data[5]`` (an arc
+in the layout only) and one with the late clock-to-output of ``res_data[3]``
+moved by 10 ps. The first fails. On the 1.1 layouts the second copy passes: it
+differs by 13.3 ps against a bound of 17.5 ps, which the 8.5 fF clock port net
+sets. The self-test keeps that case as a listed miss and adds a copy moved by
+25 ps, which fails (29.0 ps against 17.5 ps). An error in a view smaller than
+about 15 ps at SS is therefore not caught on the slice's pins in release 1.1.
 
 Not covered: ``scan_en``, which is held by case analysis and has no arc on
 either side; the shift mode, which the views do not model; and the TT view.
