@@ -453,8 +453,8 @@ IR_TOP_DIR := $(CHECKS_DIR)/ir_top
 IR_TOP_DEF := build/plaster_rdt/final/plaster_rdt.def
 IR_TOP_SOURCES := build/plaster_rdt/grid/power_sources.toml
 IR_TOP_SLICE_REPORT := $(SIGNOFF_SLICE_DIR)/report.json
-IR_TOP_CELL_POWER ?= $(firstword $(shell ls -t $(wildcard $(SIGNOFF_TOP_DIR)/power/instances.tsv \
-    $(SIGNOFF_TOP_DIR).ir/power/instances.tsv) 2> /dev/null))
+IR_TOP_CELL_POWER_FOUND = $(wildcard $(SIGNOFF_TOP_DIR)/power/instances.tsv $(SIGNOFF_TOP_DIR).ir/power/instances.tsv)
+IR_TOP_CELL_POWER ?= $(if $(IR_TOP_CELL_POWER_FOUND),$(firstword $(shell ls -t $(IR_TOP_CELL_POWER_FOUND) 2> /dev/null)))
 IR_TOP_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/plaster_rdt.limits.toml)
 IR_TOP_LOADS ?= map
 IR_TOP_POWER_MAP := $(IR_TOP_DIR)/slice_power_map.txt

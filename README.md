@@ -29,11 +29,28 @@ From a fresh clone of 33e7322, which holds its own record, with build/ empty (ru
 - `make handoff` and `make checks` passed on the same layouts.
 
 The record came from `make signoff SIGNOFF_ARGS=--record` in a clean clone of 44bd968, whose layouts are those of
-33e7322. No item stands in signoff/pending.
+33e7322. Later commits change documents and the own checks' self-tests, not the layouts. No item stands in
+signoff/pending.
 
 Release 1.0 is commit 1fc74e8, which holds the record of its own layouts; rebuild it with `git checkout 1fc74e8`
 and `make signoff`. It was first named at 421f5af, whose runs/signoff.csv still held older figures, so a clean `make
 signoff` there fails the record check. The layouts of the two commits are the same (runs/closing_release.rst).
+
+### Open items and weak points
+
+- The MY orientation of the whole macro is argued in doc/integration.rst, not run.
+- The timing-view check (`make model-check`) allows 17.5 ps at SS on most slice pins in 1.1, because the slice's clock
+  port net grew to 8.5 fF. Its self-test case with a 10 ps error on `res_data[3]` now passes the check and stays in
+  `make model-check-selftest` as a listed miss; a 25 ps error is caught.
+- The SRAM power rests on typical-only views, and the clock duty on the bench's workload alone.
+- DRC is sampled by 10 um windows, so windows that no draw reached were not checked.
+- The slice's setup margin fell from +127.6 to +56.6 ps, on pass-through inputs under their 565 ps budget. The port
+  budgets by group keep about 20 ps beyond the worst copy, and the top's figures moved by up to 100 ps between
+  rebuilds during the work, so a later rebuild may need them again (doc/port_budgets.rst).
+- Gating the remaining pipeline banks would save about 2 mW a slice more, but each copy between banks on different
+  gates needed hold cells on every bit (runs/slice_clock_gates.rst).
+- One make call that builds the slice's views and the top together synthesizes the top before the slice's view
+  exists; `make signoff` then synthesizes the top again, since it reads the makefiles afresh.
 
 ## Targets and results
 
@@ -62,7 +79,7 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 | Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | release runs, doc/test_plan.rst |
 | Mutants | slice 30 of 30 (control 18 of 20), top MUTANTS_TOP; each survivor argued in doc/test_plan.rst | release runs |
 | DRC and LVS | clean at both levels, spare cells included (the deck samples 10 um windows) | release runs |
-| Timing views against the layout | both levels within the derived bound at SS and FF | `make model-check` (doc/integration.rst) |
+| Timing views against the layout | both levels within the derived bound at SS and FF; slice pins within 2.9 ps, top within 4.6 ps | `make model-check` (doc/integration.rst) |
 
 ## Building and testing
 
