@@ -202,16 +202,20 @@ passes all twelve runs on its patched copy, as expected.
        never acknowledged.
    * - top
      - 106
-     - rtl/rdt_sram_256x64.sv:17
+     - rtl/rdt_sram_256x64.sv:18
      - ``chip_enable`` of the way 2 tag macro in ``u_slice2`` stuck at 1
-     - killed by the idle macro check in every run
+     - equivalent in function; caught by the idle macro check
      - The macro is enabled and its gate open in every cycle. It reads the
        set in R each cycle and writes as before, so the lookup still takes the
        data of the read one cycle earlier and no output changes; only the
-       power does. It survived the record run. The SRAM wrappers now assert
-       that a macro whose read and write enables were both low sees no clock
-       edge (commit e22845f), and ``make sim-idle-edge-selftest`` shows that
-       check failing on a copy with the tag macros' chip enable tied high.
+       power does, which no port shows. The SRAM wrappers assert that a macro
+       whose read and write enables were both low sees no clock edge (commit
+       e22845f), and ``make sim-idle-edge-selftest`` shows that check failing
+       on a copy with the tag macros' chip enable tied high. Sign-off's own
+       mutant runs simulate a netlist that Yosys writes from the mutated
+       design (mutants/mutated.v), which holds none of the design's
+       assertions, so the mutant survives there in the record and the
+       release run alike.
 
 In the record run of 44bd968 the slice caught 30 of 30 mutants over all
 modules and 18 of 20 in control logic, with mutant 22 caught by
@@ -219,8 +223,10 @@ modules and 18 of 20 in control logic, with mutant 22 caught by
 103. The top caught 29 of 30 and 19 of 20. Its mutants 24 and 28, which the
 notes of release 1.0 showed caught only on hand-applied copies, were drawn and
 caught by sign-off's own run of ``test=directed,seed=10`` in both the record
-and the release run. Its survivors were the equivalent mutant 14 and mutant
-106, which the idle macro check now catches (row above). TOP_RELEASE_MUTANTS
+and the release run. Its survivors are the equivalent mutant 14 and mutant
+106, which changes only power and which the idle macro check catches on the
+hand-applied copy (row above). The release run of 33e7322 drew the same
+mutants with the same results.
 
 Coverage exclusions
 -------------------

@@ -77,7 +77,7 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 | SRAM clock duty on the workload | 256x64 13.1%, 256x128 4.9% to 7.7% of cycles | doc/power.rst |
 | About 24,000 cells a slice, 14,000 spine | slice 25,976 placed with taps, repair and 256 spares, top 14,671 with 160 spares; 118,575 in the block | release runs, doc/spares.rst |
 | Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | release runs, doc/test_plan.rst |
-| Mutants | slice 30 of 30 (control 18 of 20), top MUTANTS_TOP; each survivor argued in doc/test_plan.rst | release runs |
+| Mutants | slice 30 of 30 (control 18 of 20), top 29 of 30 (control 19 of 20); each survivor argued in doc/test_plan.rst | release runs |
 | DRC and LVS | clean at both levels, spare cells included (the deck samples 10 um windows) | release runs |
 | Timing views against the layout | both levels within the derived bound at SS and FF; slice pins within 2.9 ps, top within 4.6 ps | `make model-check` (doc/integration.rst) |
 
