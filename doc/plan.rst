@@ -515,6 +515,11 @@ charges 1.345 pJ on every clock edge whether the macro is enabled or not):
   cycle after their read, because a gated macro keeps its last data instead of
   turning it to X (``make sim-read-late-selftest`` fires it on a copy that
   reads a cycle early).
+- Each SRAM wrapper asserts that a macro whose read and write enables were
+  both low sees no clock edge, outside shift. Sign-off's record run left a
+  tag macro's chip enable stuck at 1 as a survivor, which changes only power
+  (``make sim-idle-edge-selftest``). The synthesized netlist is the same with
+  and without these checks.
 
 doc/power.rst gives what each gate saved, and runs/slice_clock_gates.rst the
 runs that decided which banks are gated.
