@@ -30,7 +30,44 @@ netlist with those assertions equals the one without them byte for byte.
 Release runs
 ------------
 
-FINAL_RUN_TEXT
+In a fresh clone of 33e7322 with build/ empty, ``make signoff
+SIGNOFF_JOBS=6`` without ``SIGNOFF_ARGS`` built both levels and signed them
+off, the record check included, in 59 minutes. The layouts equal those of the
+record run. The release runs started in the same clone with their own output
+folders, the slice's once its ``make signoff`` run had begun and the top's
+once the top's own run had begun:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_JOBS=6
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rdt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS plaster_rdt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   signoff run signoff/rdt_slice.toml --release -j 4 --out build/signoff/rdt_slice.release
+   SIGNOFF PASS rdt_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/plaster_rdt.toml --release -j 4 --out build/signoff/plaster_rdt.release
+   SIGNOFF PASS plaster_rdt: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's release run took 28 minutes and the top's 49. ``make handoff``
+then wrote build/handoff/ with the manifest line ``22 files, commit
+33e73220d547, tree clean``, and ``make checks`` passed on the same layouts:
+reset runs, scan shift of all 20 chains, routed latency (12, 10, 10 and 12
+cycles), flat timing (+93.7 ps setup at SS, +8.8 ps hold at FF), the timing
+views against the layout, timer saturation and the top's IR by power map
+(0.709% VDD, 0.728% VSS). A first ``make checks`` in the clone stopped at
+``ir-top``, which had started before the top's sign-off run had written its
+power table; it read a folder instead of that table and failed, and it passed
+once the table stood (the check now says the input is missing).
+
+``make checks-selftest check-floorplan-selftest`` ran with ``-k`` in the
+working tree on the same layouts. Every case behaved as expected except one:
+the timing-view check passes a slice view whose ``res_data[3]`` clock-to-output
+is 10 ps slow, since the bound there is now 17.5 ps. That case stays in as a
+listed miss, and a 25 ps case fails as it must (doc/integration.rst, Timing
+model accuracy).
 
 .. list-table::
    :header-rows: 1
