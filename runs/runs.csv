@@ -75,3 +75,5 @@ record_1_1,44bd968,rdt_slice,signoff whole record,56.6,0.0,12.2,0,0,4351,53.67,S
 record_1_1,44bd968,plaster_rdt,signoff whole record,127.0,0.0,8.8,0,0,3276,,SIGNOFF PASS (29 checks) with --record; power 88.21 mW with the allowance (37.01 mW workload); IR 0.91%
 release_1_0,1fc74e8,rdt_slice,signoff whole and release,127.6,0.0,10.0,0,0,4295,,make signoff without arguments and --release in a fresh clone; both SIGNOFF PASS (runs/closing_release.rst)
 release_1_0,1fc74e8,plaster_rdt,signoff whole and release,168.3,0.0,10.9,0,0,3260,,make signoff PASS; the first --release run read a top rebuilt under it and failed electrical; rerun PASS (runs/closing_release.rst)
+release_1_1,33e7322,rdt_slice,signoff whole and release,56.6,0.0,12.2,0,0,4351,53.67,make signoff without arguments (record check passes) and --release in a fresh clone; both SIGNOFF PASS (runs/closing_release_1_1.rst)
+release_1_1,33e7322,plaster_rdt,signoff whole and release,127.0,0.0,8.8,0,0,3276,,make signoff (30 checks) and --release (30 checks) SIGNOFF PASS; 88.21 mW with the SRAM allowance and 37.01 mW workload; IR 0.91%
