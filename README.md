@@ -79,6 +79,8 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 | Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | release runs, doc/test_plan.rst |
 | Mutants | slice 30 of 30 (control 18 of 20), top 29 of 30 (control 19 of 20); each survivor argued in doc/test_plan.rst | release runs |
 | DRC and LVS | clean at both levels, spare cells included (the deck samples 10 um windows) | release runs |
+| Slice port budgets in every copy | every group met on both sides in all four copies, budgets by group (doc/plan.rst) | `make port-budgets` (doc/port_budgets.rst) |
+| Spare cells, about 1% of each level | 256 in the slice, 160 in the spine, every one in the final netlist with its inputs tied | `make spares-table` (doc/spares.rst) |
 | Timing views against the layout | both levels within the derived bound at SS and FF; slice pins within 2.9 ps, top within 4.6 ps | `make model-check` (doc/integration.rst) |
 
 ## Building and testing
