@@ -90,10 +90,9 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
-through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan
-check on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone
-with an empty HOME and only PATH set it printed "10 passed, 0 failed" in 14 min 35 s (commit 44bd968). Other
-targets:
+through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan check
+on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone with an
+empty HOME and only PATH set it printed "10 passed, 0 failed" in 10 min 28 s (commit c9d2245). Other targets:
 
 | Target | What it does |
 |---|---|
