@@ -1,3 +1,4 @@
 include flow/slice.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/eco.mk
