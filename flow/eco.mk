@@ -17,3 +17,75 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 
 .PHONY: eco-source
 eco-source: $(ECO_SRC)/applied
+
+# RELEASE 1.2 SLICE
+# The functional ECO starts from release 1.1's final slice database, as this checkout rebuilds it, and changes
+# wires and vias only.
+ECO_SLICE_DIR := build/rdt_slice_eco
+ECO_SLICE_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+$(sort $(ECO_SLICE_RTL) $(ECO_TOP_RTL)): $(ECO_SRC)/applied ;
+
+$(ECO_SLICE_DIR)/synth/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/synth/inputs.sha,\
+    $(ECO_SLICE_RTL) constraints/rdt_slice.func.sdc constraints/rdt_slice.drivers.sdc tools/synth.tcl,$(DONT_USE_CELLS))
+
+# The patched RTL synthesized as it stands, for the proof that the ECO netlist implements it
+$(ECO_SLICE_DIR)/synth/rdt_slice.v: $(ECO_SLICE_DIR)/synth/inputs.sha $(ECO_SRC)/applied
+	$(call synthesize,rdt_slice,$(ECO_SLICE_DIR)/synth,$(ECO_SLICE_RTL),constraints/rdt_slice.func.sdc,,)
+
+$(ECO_SLICE_DIR)/layout/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/layout/inputs.sha,\
+    $(SLICE_TIMED_SCRIPTS) flow/slice/dup_release.tcl,$(DONT_USE_CELLS))
+
+$(ECO_SLICE_DIR)/layout/rdt_slice.odb: $(ECO_SLICE_DIR)/layout/inputs.sha $(SLICE_DIR)/final/rdt_slice.odb
+	$(call slice_stage,dup_release,INPUT_DB=$(SLICE_DIR)/final/rdt_slice.odb SPEF_FILE=$(SLICE_DIR)/final/rdt_slice.spef \
+	    SDC_FILE=$(SLICE_SDC),eco)
+	cat $(@D)/timing.txt
+
+$(ECO_SLICE_DIR)/layout/rdt_slice.def $(ECO_SLICE_DIR)/layout/rdt_slice.v $(ECO_SLICE_DIR)/layout/rdt_slice.spef: \
+    $(ECO_SLICE_DIR)/layout/rdt_slice.odb ;
+
+$(ECO_SLICE_DIR)/layout/rdt_slice.gds: $(ECO_SLICE_DIR)/layout/rdt_slice.def flow/slice/gds.py
+	GDS_DEF=$< GDS_FILE=$@ $(PYTHON_EXE) flow/slice/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+$(ECO_SLICE_DIR)/views/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/views/inputs.sha,\
+    $(SLICE_TIMED_SCRIPTS) flow/slice/views.tcl,$(DONT_USE_CELLS))
+
+$(ECO_SLICE_DIR)/views/rdt_slice_%.lib: $(ECO_SLICE_DIR)/views/inputs.sha $(ECO_SLICE_DIR)/layout/rdt_slice.odb
+	$(call slice_stage,views,INPUT_DB=$(ECO_SLICE_DIR)/layout/rdt_slice.odb \
+	    SPEF_FILE=$(ECO_SLICE_DIR)/layout/rdt_slice.spef SDC_FILE=$(SLICE_SDC) VIEW_CORNER=$*,views_$*)
+
+$(ECO_SLICE_DIR)/views/rdt_slice.lef: $(ECO_SLICE_DIR)/views/rdt_slice_SS.lib ;
+$(ECO_SLICE_DIR)/views/rdt_slice_%.insertion: $(ECO_SLICE_DIR)/views/rdt_slice_%.lib ;
+
+.PHONY: eco-slice eco-slice-views eco-top eco-synth
+
+eco-synth: $(ECO_SLICE_DIR)/synth/rdt_slice.v
+eco-slice: $(ECO_SLICE_DIR)/layout/rdt_slice.gds
+eco-slice-views: $(foreach corner,$(SLICE_CORNERS),$(ECO_SLICE_DIR)/views/rdt_slice_$(corner).lib)
+
+# RELEASE 1.2 TOP
+# The top's layout is release 1.1's. Only its GDS is merged again, with the ECO slice.
+ECO_TOP_DIR := build/plaster_rdt_eco
+ECO_SLICE_VIEW_SS := $(ECO_SLICE_DIR)/views/rdt_slice_SS.lib
+
+$(ECO_TOP_DIR)/synth/inputs.sha: $(call stamp,$(ECO_TOP_DIR)/synth/inputs.sha,\
+    $(ECO_TOP_RTL) constraints/plaster_rdt.func.sdc constraints/plaster_rdt.drivers.sdc tools/synth.tcl \
+    $(wildcard $(ECO_SLICE_VIEW_SS)),$(DONT_USE_CELLS))
+
+$(ECO_TOP_DIR)/synth/plaster_rdt.v: $(ECO_TOP_DIR)/synth/inputs.sha $(ECO_SRC)/applied $(ECO_SLICE_VIEW_SS)
+	$(call synthesize,plaster_rdt,$(ECO_TOP_DIR)/synth,$(ECO_TOP_RTL),constraints/plaster_rdt.func.sdc,rdt_slice,$(ECO_SLICE_VIEW_SS))
+
+$(ECO_TOP_DIR)/final/plaster_rdt.gds: $(TOP_DIR)/final/plaster_rdt.def $(ECO_SLICE_DIR)/layout/rdt_slice.gds \
+    $(ECO_SLICE_DIR)/views/rdt_slice.lef flow/top/gds.py
+	mkdir -p $(@D)
+	DEF_FILE=$< SLICE_GDS=$(ECO_SLICE_DIR)/layout/rdt_slice.gds SLICE_LEF=$(ECO_SLICE_DIR)/views/rdt_slice.lef GDS_FILE=$@ \
+	    $(PYTHON_EXE) flow/top/gds.py
+
+eco-top: $(ECO_TOP_DIR)/final/plaster_rdt.gds $(ECO_TOP_DIR)/synth/plaster_rdt.v
+
+# EQUIVALENCE
+.PHONY: equiv-eco-slice
+
+equiv-eco-slice: $(ECO_SLICE_DIR)/layout/rdt_slice.v $(ECO_SLICE_DIR)/synth/rdt_slice.v
+	$(call prove_equal,rdt_slice,$(ECO_SLICE_RTL),$<,$(ECO_SLICE_DIR)/synth/stages,$(ECO_SLICE_DIR)/equiv/layout,scan_out)
