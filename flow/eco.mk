@@ -34,26 +34,26 @@ $(ECO_SLICE_DIR)/synth/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/synth/inputs.sh
 $(ECO_SLICE_DIR)/synth/rdt_slice.v: $(ECO_SLICE_DIR)/synth/inputs.sha $(ECO_SRC)/applied
 	$(call synthesize,rdt_slice,$(ECO_SLICE_DIR)/synth,$(ECO_SLICE_RTL),constraints/rdt_slice.func.sdc,,)
 
-$(ECO_SLICE_DIR)/layout/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/layout/inputs.sha,\
+$(ECO_SLICE_DIR)/final/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/final/inputs.sha,\
     $(SLICE_TIMED_SCRIPTS) flow/slice/dup_release.tcl,$(DONT_USE_CELLS))
 
-$(ECO_SLICE_DIR)/layout/rdt_slice.odb: $(ECO_SLICE_DIR)/layout/inputs.sha $(SLICE_DIR)/final/rdt_slice.odb
+$(ECO_SLICE_DIR)/final/rdt_slice.odb: $(ECO_SLICE_DIR)/final/inputs.sha $(SLICE_DIR)/final/rdt_slice.odb
 	$(call slice_stage,dup_release,INPUT_DB=$(SLICE_DIR)/final/rdt_slice.odb SPEF_FILE=$(SLICE_DIR)/final/rdt_slice.spef \
 	    SDC_FILE=$(SLICE_SDC),eco)
 	cat $(@D)/timing.txt
 
-$(ECO_SLICE_DIR)/layout/rdt_slice.def $(ECO_SLICE_DIR)/layout/rdt_slice.v $(ECO_SLICE_DIR)/layout/rdt_slice.spef: \
-    $(ECO_SLICE_DIR)/layout/rdt_slice.odb ;
+$(ECO_SLICE_DIR)/final/rdt_slice.def $(ECO_SLICE_DIR)/final/rdt_slice.v $(ECO_SLICE_DIR)/final/rdt_slice.spef: \
+    $(ECO_SLICE_DIR)/final/rdt_slice.odb ;
 
-$(ECO_SLICE_DIR)/layout/rdt_slice.gds: $(ECO_SLICE_DIR)/layout/rdt_slice.def flow/slice/gds.py
+$(ECO_SLICE_DIR)/final/rdt_slice.gds: $(ECO_SLICE_DIR)/final/rdt_slice.def flow/slice/gds.py
 	GDS_DEF=$< GDS_FILE=$@ $(PYTHON_EXE) flow/slice/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 $(ECO_SLICE_DIR)/views/inputs.sha: $(call stamp,$(ECO_SLICE_DIR)/views/inputs.sha,\
     $(SLICE_TIMED_SCRIPTS) flow/slice/views.tcl,$(DONT_USE_CELLS))
 
-$(ECO_SLICE_DIR)/views/rdt_slice_%.lib: $(ECO_SLICE_DIR)/views/inputs.sha $(ECO_SLICE_DIR)/layout/rdt_slice.odb
-	$(call slice_stage,views,INPUT_DB=$(ECO_SLICE_DIR)/layout/rdt_slice.odb \
-	    SPEF_FILE=$(ECO_SLICE_DIR)/layout/rdt_slice.spef SDC_FILE=$(SLICE_SDC) VIEW_CORNER=$*,views_$*)
+$(ECO_SLICE_DIR)/views/rdt_slice_%.lib: $(ECO_SLICE_DIR)/views/inputs.sha $(ECO_SLICE_DIR)/final/rdt_slice.odb
+	$(call slice_stage,views,INPUT_DB=$(ECO_SLICE_DIR)/final/rdt_slice.odb \
+	    SPEF_FILE=$(ECO_SLICE_DIR)/final/rdt_slice.spef SDC_FILE=$(SLICE_SDC) VIEW_CORNER=$*,views_$*)
 
 $(ECO_SLICE_DIR)/views/rdt_slice.lef: $(ECO_SLICE_DIR)/views/rdt_slice_SS.lib ;
 $(ECO_SLICE_DIR)/views/rdt_slice_%.insertion: $(ECO_SLICE_DIR)/views/rdt_slice_%.lib ;
@@ -61,7 +61,7 @@ $(ECO_SLICE_DIR)/views/rdt_slice_%.insertion: $(ECO_SLICE_DIR)/views/rdt_slice_%
 .PHONY: eco-slice eco-slice-views eco-top eco-synth
 
 eco-synth: $(ECO_SLICE_DIR)/synth/rdt_slice.v
-eco-slice: $(ECO_SLICE_DIR)/layout/rdt_slice.gds
+eco-slice: $(ECO_SLICE_DIR)/final/rdt_slice.gds
 eco-slice-views: $(foreach corner,$(SLICE_CORNERS),$(ECO_SLICE_DIR)/views/rdt_slice_$(corner).lib)
 
 # RELEASE 1.2 TOP
@@ -76,10 +76,10 @@ $(ECO_TOP_DIR)/synth/inputs.sha: $(call stamp,$(ECO_TOP_DIR)/synth/inputs.sha,\
 $(ECO_TOP_DIR)/synth/plaster_rdt.v: $(ECO_TOP_DIR)/synth/inputs.sha $(ECO_SRC)/applied $(ECO_SLICE_VIEW_SS)
 	$(call synthesize,plaster_rdt,$(ECO_TOP_DIR)/synth,$(ECO_TOP_RTL),constraints/plaster_rdt.func.sdc,rdt_slice,$(ECO_SLICE_VIEW_SS))
 
-$(ECO_TOP_DIR)/final/plaster_rdt.gds: $(TOP_DIR)/final/plaster_rdt.def $(ECO_SLICE_DIR)/layout/rdt_slice.gds \
+$(ECO_TOP_DIR)/final/plaster_rdt.gds: $(TOP_DIR)/final/plaster_rdt.def $(ECO_SLICE_DIR)/final/rdt_slice.gds \
     $(ECO_SLICE_DIR)/views/rdt_slice.lef flow/top/gds.py
 	mkdir -p $(@D)
-	DEF_FILE=$< SLICE_GDS=$(ECO_SLICE_DIR)/layout/rdt_slice.gds SLICE_LEF=$(ECO_SLICE_DIR)/views/rdt_slice.lef GDS_FILE=$@ \
+	DEF_FILE=$< SLICE_GDS=$(ECO_SLICE_DIR)/final/rdt_slice.gds SLICE_LEF=$(ECO_SLICE_DIR)/views/rdt_slice.lef GDS_FILE=$@ \
 	    $(PYTHON_EXE) flow/top/gds.py
 
 eco-top: $(ECO_TOP_DIR)/final/plaster_rdt.gds $(ECO_TOP_DIR)/synth/plaster_rdt.v
@@ -87,5 +87,5 @@ eco-top: $(ECO_TOP_DIR)/final/plaster_rdt.gds $(ECO_TOP_DIR)/synth/plaster_rdt.v
 # EQUIVALENCE
 .PHONY: equiv-eco-slice
 
-equiv-eco-slice: $(ECO_SLICE_DIR)/layout/rdt_slice.v $(ECO_SLICE_DIR)/synth/rdt_slice.v
-	$(call prove_equal,rdt_slice,$(ECO_SLICE_RTL),$<,$(ECO_SLICE_DIR)/synth/stages,$(ECO_SLICE_DIR)/equiv/layout,scan_out)
+equiv-eco-slice: $(ECO_SLICE_DIR)/final/rdt_slice.v $(ECO_SLICE_DIR)/synth/rdt_slice.v
+	$(call prove_equal,rdt_slice,$(ECO_SLICE_RTL),$<,$(ECO_SLICE_DIR)/synth/stages,$(ECO_SLICE_DIR)/equiv/final,scan_out)

@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "rdt_slice"
 lef = "build/rdt_slice_eco/views/rdt_slice.lef"
-gds = "build/rdt_slice_eco/layout/rdt_slice.gds"
+gds = "build/rdt_slice_eco/final/rdt_slice.gds"
 lib = { slow = "build/rdt_slice_eco/views/rdt_slice_SS.lib", typical = "build/rdt_slice_eco/views/rdt_slice_TT.lib", fast = "build/rdt_slice_eco/views/rdt_slice_FF.lib" }
 report = "build/signoff/rdt_slice_eco/report.json"
 

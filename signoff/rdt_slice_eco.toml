@@ -4,8 +4,8 @@ design = "designs/rdt_slice_eco.json"
 
 [files]
 synth = "build/rdt_slice_eco/synth/rdt_slice.v"
-def = "build/rdt_slice_eco/layout/rdt_slice.def"
-gds = "build/rdt_slice_eco/layout/rdt_slice.gds"
+def = "build/rdt_slice_eco/final/rdt_slice.def"
+gds = "build/rdt_slice_eco/final/rdt_slice.gds"
 
 # RELEASE 1.1 BASE
 # The ECO rewires spare cells of release 1.1 on metal and via layers only. Cells, fill, pins and outline stay.
