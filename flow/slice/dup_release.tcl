@@ -386,12 +386,12 @@ set reach [ord::microns_to_dbu $ENTRY_GATE_REACH]
 set entry_loads {}
 foreach entry $entries {
   lassign $entry index flop reached_next enable slack
-  set flop_point [centre $flop]
+  set entry_point [centre $flop]
   set output [odb::dbNet_create $block eco_dup_release_reached_$index]
   set form ao22
   set gates {}
-  if {[nearest_free_distance ao22 $flop_point] ne "-" && [ord::microns_to_dbu [nearest_free_distance ao22 $flop_point]] <= $reach} {
-    set spare [take_spare ao22 $flop_point]
+  if {[nearest_free_distance ao22 $entry_point] ne "-" && [ord::microns_to_dbu [nearest_free_distance ao22 $entry_point]] <= $reach} {
+    set spare [take_spare ao22 $entry_point]
     cut_from_ties $spare
     hook $spare A2 $enable
     hook $spare B1 $reached_next
@@ -401,15 +401,15 @@ foreach entry $entries {
     lappend gates $spare
   } else {
     set form nand2
-    set inverse [gate inv $flop_point [list A $reached_next]]
-    set spare [take_spare nand2 $flop_point]
+    set inverse [gate inv $entry_point [list A $reached_next]]
+    set spare [take_spare nand2 $entry_point]
     cut_from_ties $spare
     set enabled [odb::dbNet_create $block eco_dup_release_enabled_$index]
     hook $spare B $enable
     hook $spare Y $enabled
     lappend entry_loads [list $spare A]
     lappend gates $spare [driver $inverse]
-    set last [take_spare nand2 $flop_point]
+    set last [take_spare nand2 $entry_point]
     cut_from_ties $last
     hook $last A $inverse
     hook $last B $enabled
@@ -422,7 +422,7 @@ foreach entry $entries {
     if {[string match *dbITerm* $spare]} {
       set spare [$spare getInst]
     }
-    set far [expr {max($far, [distance [centre $spare] $flop_point])}]
+    set far [expr {max($far, [distance [centre $spare] $entry_point])}]
   }
   puts [format "entry %2d: slack %.1f ps, %s form, %s, at most %.1f um from its flop" $index $slack $form \
     [join [lmap spare $gates {expr {[string match *dbITerm* $spare] ? [[$spare getInst] getName] : [$spare getName]}}] " "] \
