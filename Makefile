@@ -125,7 +125,7 @@ sim-timer-selftest:
 # SIGN-OFF
 .PHONY: signoff-rdt_slice signoff-plaster_rdt
 
-signoff: signoff-plaster_rdt
+signoff: signoff-plaster_rdt signoff-plaster_rdt_eco
 
 # Every slice stage is built before the slice's run, and none after it, so the top merges and its check of levels
 # finds exactly the GDS that the slice's run judged. The slice GDS is written without time stamps, so a rebuild
@@ -136,6 +136,18 @@ signoff-rdt_slice: slice-final slice-views
 signoff-plaster_rdt: signoff-rdt_slice
 	$(MAKE) --no-print-directory top-final
 	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Release 1.2 comes after release 1.1 at both levels: its slice is an ECO on the final 1.1 slice, and its top
+# keeps the 1.1 top's layout and merges the ECO slice into its GDS.
+.PHONY: signoff-rdt_slice_eco signoff-plaster_rdt_eco
+
+signoff-rdt_slice_eco: signoff-rdt_slice
+	$(MAKE) --no-print-directory eco-source eco-slice eco-slice-views eco-synth
+	signoff run signoff/rdt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-plaster_rdt_eco: signoff-rdt_slice_eco signoff-plaster_rdt
+	$(MAKE) --no-print-directory eco-top
+	signoff run signoff/plaster_rdt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 SLICE_PLACED_DEF ?= build/rdt_slice/place/rdt_slice.def

@@ -12,7 +12,7 @@ gds = "build/rdt_slice_eco/final/rdt_slice.gds"
 [frozen]
 start = "build/rdt_slice/final/rdt_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "release 1.2 is a metal-only change on the routed database of release 1.1"
 
 # ECO GOALS
