@@ -555,11 +555,19 @@ a chain. They must then survive the later stages:
   cluster boxes as routed.
 
 ``make spares-table`` reads both final DEFs and netlists and writes the
-tables below. It fails, and writes nothing, when a level has no spare, holds
+tables below. A spare is taken when none of its inputs is on a tie net, each
+of them is on a driven net, and its output drives a load. It is left when
+every input is tied and its output drives nothing. The tables list the spares
+taken by cluster with the nets they drive, and the spares left in each
+cluster. The run fails, and writes nothing, when a level has no spare, holds
 a count of a spare cell other than its settings give, has a spare that is
-missing from its final netlist, or has a spare input that no tie cell
-drives. Its inputs that must fail are in tests/cases/spares (``make
-spares-table-selftest``).
+missing from its netlist, or has a spare that is neither taken nor left, such
+as one with some inputs cut from the tie net and others still on it. The
+variables ``SPARES_SLICE_DEF`` and ``SPARES_SLICE_NETLIST`` (and their
+``SPARES_TOP_`` pair) point it at another layout, such as an ECO slice. Its
+cases are in tests/cases/spares (``make spares-table-selftest``): one with a
+taken spare that passes and is listed, and one with a half-tied spare and
+others that must fail.
 
 To use a spare in a metal-only change, clear dont_touch on the spare and on
 its tie net first, because an instance takes no new connection while it is

@@ -42,7 +42,7 @@ $(CELL_MODELS):
 
 # RESET
 # Four-state run of the top from an unknown start, with a reset of the specification's minimum length. The RTL run
-# is the one of the issue list; the netlist run repeats it on the newest netlists.
+# is the reference, and the netlist run repeats it on the newest netlists.
 RESET_BENCH := tests/reset/plaster_rdt_reset_tb.sv
 RESET_DIR := $(CHECKS_DIR)/reset
 RESET_NAME ?= rtl
@@ -415,28 +415,35 @@ bus-layers:
 	    --flat $(BUS_FLAT) --document doc/bus_plan.rst
 
 # SPARE CELLS
-# The spares of both levels from the final DEFs and netlists, written as doc/spares.rst. Nothing is written if a
-# level has no spare, lost one against its settings, has one missing from its netlist or an input not tied.
+# The spares of both levels from their DEFs and netlists, written as doc/spares.rst: those taken, by cluster and
+# function, and those left in each cluster. Nothing is written if a level has no spare, lost one against its
+# settings, has one missing from its netlist, or has a spare that is neither taken nor tied on every input. The
+# final layouts are read unless the variables name others, such as the ECO slice's.
 SPARES_LEF := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 SPARES_CASES := tests/cases/spares
+SPARES_SLICE_DEF ?= build/rdt_slice/final/rdt_slice.def
+SPARES_SLICE_NETLIST ?= $(SLICE_FINAL_NETLIST)
+SPARES_TOP_DEF ?= build/plaster_rdt/final/plaster_rdt.def
+SPARES_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+SPARES_DOCUMENT ?= doc/spares.rst
 
 .PHONY: spares-table spares-table-selftest
 
 spares-table:
-	$(call need_files,build/rdt_slice/final/rdt_slice.def $(SLICE_FINAL_NETLIST) \
-	    build/plaster_rdt/final/plaster_rdt.def $(TOP_FINAL_NETLIST))
+	$(call need_files,$(SPARES_SLICE_DEF) $(SPARES_SLICE_NETLIST) $(SPARES_TOP_DEF) $(SPARES_TOP_NETLIST))
 	python3 scripts/spares_table.py $(addprefix --lef ,$(SPARES_LEF)) \
-	    --level rdt_slice build/rdt_slice/final/rdt_slice.def $(SLICE_FINAL_NETLIST) flow/slice/settings.tcl \
-	    --level plaster_rdt build/plaster_rdt/final/plaster_rdt.def $(TOP_FINAL_NETLIST) flow/top/settings.tcl \
-	    --out doc/spares.rst
+	    --level rdt_slice $(SPARES_SLICE_DEF) $(SPARES_SLICE_NETLIST) flow/slice/settings.tcl \
+	    --level plaster_rdt $(SPARES_TOP_DEF) $(SPARES_TOP_NETLIST) flow/top/settings.tcl \
+	    --out $(SPARES_DOCUMENT)
 
 # Each line of cases.txt names a DEF and a netlist, the exit status and the start of a line that the output
-# must hold.
+# must hold. A case that passes also writes its table under the checks folder.
 spares-table-selftest:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; mkdir -p $(CHECKS_DIR)/spares; \
 	while read def netlist status pattern; do \
 	    output=$$(python3 scripts/spares_table.py $(addprefix --lef ,$(SPARES_LEF)) \
-	        --level case $(SPARES_CASES)/$$def $(SPARES_CASES)/$$netlist $(SPARES_CASES)/settings.tcl 2>&1); \
+	        --level case $(SPARES_CASES)/$$def $(SPARES_CASES)/$$netlist $(SPARES_CASES)/settings.tcl \
+	        --out $(CHECKS_DIR)/spares/$${def%.def}.rst 2>&1); \
 	    if [[ $$? == $$status ]] && grep -q "$$pattern" <<< "$$output"; then \
 	        passed=$$((passed + 1)); echo "ok   $$def $$netlist"; \
 	    else \
