@@ -130,10 +130,14 @@ sim-idle-edge-selftest:
 
 # SCAN SHIFT
 # Every chain of the netlist is shifted with scan_en high. Its length and polarity are traced from the netlist, and
-# the bench checks that each chain's pattern comes out after exactly that many clocks.
+# the bench checks that each chain's pattern comes out after exactly that many clocks. A spare flop counts once its
+# clock is no longer tied. The variables name other netlists, such as an ECO slice's, which scan-shift-top then
+# reads under the top's own.
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_SLICE_NETLIST ?= $(SLICE_CHECK_NETLIST)
 SCAN_SLICE_NAME ?= rdt_slice
+SCAN_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
+SCAN_TOP_NAME ?= plaster_rdt
 
 # $(call scan_shift,name,top,netlists,chains)
 define scan_shift
@@ -150,17 +154,19 @@ scan-shift-slice: $(CELL_MODELS)
 	$(call scan_shift,$(SCAN_SLICE_NAME),rdt_slice,$(SCAN_SLICE_NETLIST),4)
 
 scan-shift-top: $(CELL_MODELS)
-	$(call need_files,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST))
-	$(call scan_shift,plaster_rdt,plaster_rdt,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST),20)
+	$(call need_files,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
+	$(call scan_shift,$(SCAN_TOP_NAME),plaster_rdt,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),20)
 
 # Copies of the slice netlist with chain 1 broken must fail there: a flop whose scan enable is tied low, a flop left
 # out of the chain, and a clock gate whose test enable is tied low. The gate's other flops may sit on other chains,
-# which then fail too.
+# which then fail too. A spare flop taken beside a flop of chain 1, on that flop's clock, must fail when it is left
+# off the chain and pass when it is stitched in after that flop, with one flop more.
 SCAN_FAULTS := scan_enable_low skip_flop gate_test_low
+SCAN_SLICE_FLOPS = $(shell sed -n 's/^flops //p' $(SCAN_DIR)/rdt_slice/expected.txt)
 
 scan-shift-selftest: scan-shift-slice
 	@passed=1; failed=0; echo "ok   $(SLICE_CHECK_NETLIST) passes"; \
-	for fault in $(SCAN_FAULTS); do \
+	for fault in $(SCAN_FAULTS) spare_off_chain spare_on_chain; do \
 	    mkdir -p $(SCAN_DIR)/$$fault; \
 	    python3 $(CHECK_CASES)/scan/break_chain.py $(SLICE_CHECK_NETLIST) $(SCAN_DIR)/$$fault/rdt_slice.v \
 	        --chains $(SCAN_DIR)/rdt_slice/chains.txt --chain 1 --fault $$fault > /dev/null || exit 1; \
@@ -168,7 +174,18 @@ scan-shift-selftest: scan-shift-slice
 	        SCAN_SLICE_NETLIST=$(SCAN_DIR)/$$fault/rdt_slice.v SCAN_SLICE_NAME=$$fault/run 2>&1); status=$$?; \
 	    others=$$(grep "^FAIL chain" <<< "$$output" | grep -v "^FAIL chain 1:"); \
 	    [ $$fault = gate_test_low ] && others=""; \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL \(chain 1\|prepare\)" <<< "$$output" && [ -z "$$others" ]; then \
+	    if [ $$fault = spare_on_chain ]; then \
+	        flops=$$(( $(SCAN_SLICE_FLOPS) + 1 )); \
+	        if [ $$status -eq 0 ] && grep -q " $$flops of $$flops scan flops on a chain (1 taken spares)" <<< "$$output"; then \
+	            passed=$$((passed + 1)); echo "ok   $$fault passes with $$flops flops"; \
+	        else \
+	            failed=$$((failed + 1)); echo "FAIL $$fault: expected a pass with $$flops flops"; echo "$$output" | grep "FAIL\|scan flops"; \
+	        fi; \
+	        continue; \
+	    fi; \
+	    expected="^FAIL \(chain 1\|prepare\)"; \
+	    [ $$fault = spare_off_chain ] && expected="^FAIL prepare: 1 scan flops are on no chain, such as spare_"; \
+	    if [ $$status -ne 0 ] && grep -q "$$expected" <<< "$$output" && [ -z "$$others" ]; then \
 	        passed=$$((passed + 1)); echo "ok   $$fault fails"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL $$fault: expected a failure of chain 1"; echo "$$output" | grep FAIL; \

@@ -9,6 +9,8 @@ from netlist import NetlistError, read_modules, read_ports
 
 PASS_CELLS = re.compile(r"^(BUF|HB)")
 INVERTING_CELLS = re.compile(r"^(INV|CKINV)")
+TIE_CELLS = re.compile(r"^TIE(LO|HI)")
+SPARE_PREFIX = "spare_"
 SHIFT_PERIOD_NS = 10
 MARGIN_CYCLES = 200
 BENCH_TOP = "scan_shift_tb"
@@ -57,6 +59,8 @@ class Level:
                     self.loads[net].append((index, pin))
             self.pins.append(pins)
         self.outputs = {self.nets.find(bit): bit for bit in module.port_bits("output")}
+        self.inputs = {self.nets.find(bit) for bit in module.port_bits("input")}
+        self.driver_of = {net: index for (index, _), net in self.drivers.items()}
 
     def master_pins(self, master, name, connections):
         if master in self.modules:
@@ -89,6 +93,17 @@ class Level:
 
     def is_flop(self, master):
         return master in self.cells and {"SI", "SE"} <= set(self.cells[master])
+
+    def clocked(self, index):
+        """Whether the flop's clock pin is on a net that a port or a cell other than a tie drives."""
+        net = self.pins[index].get("CLK")
+        if net is None:
+            return False
+        if net in self.inputs:
+            return True
+        if net not in self.driver_of:
+            return False
+        return not TIE_CELLS.match(self.module.instances[self.driver_of[net]][0])
 
     def scan_successors(self, net):
         found = []
@@ -129,16 +144,25 @@ class Chains:
             self.levels[name] = Level(self.modules[name], self.modules, self.cells)
         return self.levels[name]
 
-    def flop_count(self, name):
+    def flop_names(self, name):
+        """Scan flops of module NAME and below, and the spares among them."""
         level = self.level(name)
-        count = 0
-        # Spare flops stay off the chains, with their clocks tied low.
-        for master, name, _ in level.module.instances:
+        flops = []
+        spares = []
+        # A spare flop counts once a change has taken it, that is once its clock is no longer tied. Spares left
+        # stay off the chains with their clocks tied low.
+        for index, (master, instance, _) in enumerate(level.module.instances):
             if master in self.modules:
-                count += self.flop_count(master)
-            elif level.is_flop(master) and not name.startswith("spare_"):
-                count += 1
-        return count
+                inner, inner_spares = self.flop_names(master)
+                flops.extend("%s/%s" % (instance, flop) for flop in inner)
+                spares.extend("%s/%s" % (instance, flop) for flop in inner_spares)
+            elif level.is_flop(master):
+                if not instance.startswith(SPARE_PREFIX):
+                    flops.append(instance)
+                elif level.clocked(index):
+                    flops.append(instance)
+                    spares.append(instance)
+        return flops, spares
 
     def trace(self, name, start):
         """Flops, inversion and end port of the chain that enters module NAME at input bit START."""
@@ -322,7 +346,8 @@ def prepare(args):
         lengths.append(len(flops))
         inverted.append(parity)
         members.append(flops)
-    total = tracer.flop_count(args.top)
+    counted, spares = tracer.flop_names(args.top)
+    total = len(counted)
     on_chains = sum(lengths)
 
     with open(os.path.join(args.out, "chains.txt"), "w") as handle:
@@ -336,18 +361,25 @@ def prepare(args):
         for path in args.models + [stub_path] + args.netlist + [os.path.join(args.out, "bench.sv")]:
             handle.write(os.path.abspath(path) + "\n")
     with open(os.path.join(args.out, "expected.txt"), "w") as handle:
-        handle.write("chains %d\nflops %d\non_chains %d\n" % (chains, total, on_chains))
+        handle.write("chains %d\nflops %d\non_chains %d\nspares_taken %d\n" % (chains, total, on_chains, len(spares)))
         for index in range(chains):
             handle.write("chain %d length %d inverted %d\n" % (index, lengths[index], inverted[index]))
-    print("%s: %d chains of %s flops, %d of %d scan flops on a chain, %d cells without a function (%s)" % (
-        args.top, chains, "/".join(str(n) for n in lengths), on_chains, total, len(stubbed), ", ".join(stubbed) or "none"))
+    print("%s: %d chains of %s flops, %d of %d scan flops on a chain (%d taken spares), %d cells without a function "
+          "(%s)" % (args.top, chains, "/".join(str(n) for n in lengths), on_chains, total, len(spares), len(stubbed),
+                    ", ".join(stubbed) or "none"))
+    for spare in spares:
+        print("taken spare %s" % spare)
     for index, flops in enumerate(members):
         owners = defaultdict(int)
         for flop in flops:
             owners[flop.split("/")[0] if "/" in flop else args.top] += 1
         print("chain %d: %s" % (index, ", ".join("%d in %s" % (count, owner) for owner, count in sorted(owners.items()))))
+    traced = {flop for flops_of_chain in members for flop in flops_of_chain}
+    off = [flop for flop in counted if flop not in traced]
+    if off:
+        raise ChainError("%d scan flops are on no chain, such as %s" % (len(off), off[0]))
     if on_chains != total:
-        raise ChainError("%d scan flops are on no chain" % (total - on_chains))
+        raise ChainError("%d flops on the chains against %d scan flops counted" % (on_chains, total))
     return 0
 
 

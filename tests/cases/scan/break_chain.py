@@ -44,7 +44,9 @@ def main():
     parser.add_argument("--chains", required=True, help="chains.txt of a passing run")
     parser.add_argument("--chain", type=int, default=1)
     parser.add_argument("--position", type=int, default=700)
-    parser.add_argument("--fault", choices=("scan_enable_low", "skip_flop", "gate_test_low"), required=True)
+    parser.add_argument("--fault", required=True,
+                        choices=("scan_enable_low", "skip_flop", "gate_test_low", "spare_off_chain", "spare_on_chain"))
+    parser.add_argument("--spare", default="spare_3_sdfh_0")
     args = parser.parse_args()
 
     members = {}
@@ -70,6 +72,30 @@ def main():
         next_start, next_end = instance_span(text, following)
         next_statement = re.sub(r"\.SI\([^)]*\)", ".SI(%s)" % scan_input, text[next_start:next_end])
         text = text[:next_start] + next_statement + text[next_end:]
+        start, end = instance_span(text, flop)
+        changed = text[start:end]
+
+    # A spare flop is taken beside the flop: it gets the flop's clock, scan enable and data input. Off the chain
+    # its scan input stays tied, and on the chain it takes the next flop's scan input and drives that flop's.
+    elif args.fault in ("spare_off_chain", "spare_on_chain"):
+        taps = {pin: re.search(r"\.%s\(([^)]*)\)" % pin, statement).group(1) for pin in ("CLK", "SE", "D")}
+        spare_start, spare_end = instance_span(text, args.spare)
+        spare = text[spare_start:spare_end]
+        for pin, net in taps.items():
+            spare = re.sub(r"\.%s\([^)]*\)" % pin, ".%s(%s)" % (pin, net), spare)
+        if args.fault == "spare_on_chain":
+            following = members[args.position + 1]
+            next_start, next_end = instance_span(text, following)
+            stitch = "%s_scan" % args.spare
+            scan_input = re.search(r"\.SI\(([^)]*)\)", text[next_start:next_end]).group(1)
+            spare = re.sub(r"\.SI\([^)]*\)", ".SI(%s)" % scan_input, spare)
+            spare = re.sub(r"\)\s*\)$", "),\n    .QN(%s))" % stitch, spare)
+            next_statement = re.sub(r"\.SI\([^)]*\)", ".SI(%s)" % stitch, text[next_start:next_end])
+            text = text[:next_start] + next_statement + text[next_end:]
+            declaration = text.index("\n wire ")
+            text = text[:declaration] + "\n wire %s;" % stitch + text[declaration:]
+            spare_start, spare_end = instance_span(text, args.spare)
+        text = text[:spare_start] + spare + text[spare_end:]
         start, end = instance_span(text, flop)
         changed = text[start:end]
 
