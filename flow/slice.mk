@@ -131,11 +131,15 @@ doc/images/rdt_slice_routed.png: $(SLICE_DIR)/final/rdt_slice.def flow/slice/rou
 slice-picture: doc/images/rdt_slice_placed.png doc/images/rdt_slice_routed.png
 
 # FLOORPLAN CHECK
-check-floorplan: $(SLICE_DIR)/place/rdt_slice.def
+# The placed slice, or the DEF that FLOORPLAN_DEF names
+FLOORPLAN_DEF ?= $(SLICE_DIR)/place/rdt_slice.def
+
+check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py $<
 
 # Every case named CHECK_*.def must fail CHECK and nothing else, and pass.def must pass. Cases of the top level start
-# with top_. A case takes settings.tcl (top_settings.tcl at the top), or its own as NAME.tcl.
+# with top_. A case takes settings.tcl (top_settings.tcl at the top), or its own as NAME.tcl. pass.def holds a spare
+# flop left with its clock tied, which is not counted, and scan_spare.def a taken one left off the chains.
 FLOORPLAN_CASES := tests/cases/floorplan
 
 check-floorplan-selftest:

@@ -12,6 +12,7 @@ SOUTH_PINS = re.compile(r"^(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 FLOP_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL)")
 PASS_CELLS = re.compile(r"^(BUF|INV|CKINV|HB)")
 SPARE_PREFIX = "spare_"
+TIE_MASTERS = re.compile(r"^TIE(LO|HI)")
 CLOCK_TOLERANCE = 1.0
 WEST_SHARE = 0.75
 BALANCE = 0.01
@@ -588,9 +589,25 @@ def check_scan(design, masters, settings):
                         queue.append(net_of[(owner, output[0])])
         return [f for f in found if f[0] != "PIN" or f[1].startswith("scan_out")]
 
-    # Spare flops stay off the chains, with their clocks tied low.
+    # A spare flop counts once a change has taken it, that is once its clock is no longer tied. Spares left stay
+    # off the chains with their clocks tied low.
+    def clocked(name):
+        net = net_of.get((name, "CLK"))
+        for owner, pin in design.nets.get(net, []):
+            if owner == "PIN":
+                if design.pins[pin]["direction"] == "INPUT":
+                    return True
+                continue
+            master = design.components[owner]["master"]
+            if masters[master]["pins"][pin]["direction"] == "OUTPUT" and not TIE_MASTERS.match(master):
+                return True
+        return False
+
     flops = {name for name, component in design.components.items()
              if FLOP_MASTERS.match(component["master"]) and not name.startswith(SPARE_PREFIX)}
+    spares = {name for name, component in design.components.items()
+              if FLOP_MASTERS.match(component["master"]) and name.startswith(SPARE_PREFIX) and clocked(name)}
+    flops |= spares
     results = []
     visited = set()
     lengths = []
@@ -628,7 +645,8 @@ def check_scan(design, masters, settings):
     results.append((not extra, "%d scan inputs beyond the %d chains" % (len(extra), chains)))
     missing = flops - visited
     non_scan = [f for f in flops if not design.components[f]["master"].startswith("SDFH")]
-    results.append((not missing, "%d of %d flops on no chain%s" % (len(missing), len(flops), ": " + sorted(missing)[0] if missing else "")))
+    results.append((not missing, "%d of %d flops on no chain, %d taken spares counted%s" % (
+        len(missing), len(flops), len(spares), ": " + sorted(missing)[0] if missing else "")))
     results.append((not non_scan, "%d flops without scan" % len(non_scan)))
     if lengths and max(lengths):
         spread = (max(lengths) - min(lengths)) / max(lengths)

@@ -313,12 +313,17 @@ flat-timing-selftest:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ROUTED FLOORPLAN
-# The floorplan check again on the routed DEFs, where the band must also be free of signal wires.
+# The floorplan check again on the routed DEFs, where the band must also be free of signal wires. The variables
+# name other layouts, such as the ECO slice's.
+FLOORPLAN_SLICE_DEF ?= build/rdt_slice/final/rdt_slice.def
+FLOORPLAN_TOP_DEF ?= build/plaster_rdt/final/plaster_rdt.def
+FLOORPLAN_SLICE_LEF ?= $(SLICE_ABSTRACT)
+
 check-floorplan-routed:
-	$(call need_files,build/rdt_slice/final/rdt_slice.def build/plaster_rdt/final/plaster_rdt.def)
-	python3 scripts/check_floorplan.py build/rdt_slice/final/rdt_slice.def
-	python3 scripts/check_floorplan.py --level plaster_rdt --settings flow/top/settings.tcl --slice-lef $(SLICE_ABSTRACT) \
-	    build/plaster_rdt/final/plaster_rdt.def
+	$(call need_files,$(FLOORPLAN_SLICE_DEF) $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_SLICE_LEF))
+	python3 scripts/check_floorplan.py $(FLOORPLAN_SLICE_DEF)
+	python3 scripts/check_floorplan.py --level plaster_rdt --settings flow/top/settings.tcl \
+	    --slice-lef $(FLOORPLAN_SLICE_LEF) $(FLOORPLAN_TOP_DEF)
 
 # TIMING MODELS
 # Each level's Liberty views against its own layout, both timed from one driver into one load at the slow and fast

@@ -9,7 +9,7 @@ ROW ROW_TOP asap7sc7p5t 2160 158220 FS DO 2897 BY 1 STEP 54 0 ;
 ROW ROW_CHANNEL_0 asap7sc7p5t 20898 19980 FS DO 132 BY 1 STEP 54 0 ;
 ROW ROW_CHANNEL_1 asap7sc7p5t 48816 19980 FS DO 132 BY 1 STEP 54 0 ;
 ROW ROW_CHANNEL_2 asap7sc7p5t 76734 19980 FS DO 132 BY 1 STEP 54 0 ;
-COMPONENTS 19 ;
+COMPONENTS 21 ;
     - g_way[0].u_tag.u_macro fakeram_256x64 + FIXED ( 2160 2160 ) FN ;
     - g_way[0].u_bitmap.u_macro fakeram_256x128 + FIXED ( 2160 45360 ) FN ;
     - g_way[1].u_tag.u_macro fakeram_256x64 + FIXED ( 30078 2160 ) FN ;
@@ -29,6 +29,8 @@ COMPONENTS 19 ;
     - chain_flop_6 SDFHx1_ASAP7_75t_L + PLACED ( 116372 2160 ) FS ;
     - chain_flop_7 SDFHx1_ASAP7_75t_L + PLACED ( 117992 2160 ) FS ;
     - scan_buffer BUFx2_ASAP7_75t_L + PLACED ( 119612 2160 ) FS ;
+    - spare_1_sdfh_0 SDFHx1_ASAP7_75t_L + PLACED ( 124472 2160 ) FS ;
+    - spare_1_tie_0 TIELOx1_ASAP7_75t_L + PLACED ( 126092 2160 ) FS ;
 END COMPONENTS
 PINS 23 ;
     - ack_credit + NET ack_credit + DIRECTION INPUT + USE SIGNAL
@@ -151,5 +153,6 @@ NETS 15 ;
     - scan_in[3] ( PIN scan_in[3] ) ( chain_flop_6 SI ) ;
     - chain_flop_6_q ( chain_flop_6 QN ) ( chain_flop_7 SI ) ;
     - scan_out[3] ( chain_flop_7 QN ) ( PIN scan_out[3] ) ;
+    - spare_1_low_0 ( spare_1_tie_0 L ) ( spare_1_sdfh_0 CLK ) ( spare_1_sdfh_0 D ) ( spare_1_sdfh_0 SE ) ( spare_1_sdfh_0 SI ) ;
 END NETS
 END DESIGN
