@@ -564,10 +564,15 @@ a count of a spare cell other than its settings give, has a spare that is
 missing from its netlist, or has a spare that is neither taken nor left, such
 as one with some inputs cut from the tie net and others still on it. The
 variables ``SPARES_SLICE_DEF`` and ``SPARES_SLICE_NETLIST`` (and their
-``SPARES_TOP_`` pair) point it at another layout, such as an ECO slice. Its
-cases are in tests/cases/spares (``make spares-table-selftest``): one with a
-taken spare that passes and is listed, and one with a half-tied spare and
-others that must fail.
+``SPARES_TOP_`` pair) point it at another layout. The tables below come from
+the release 1.2 slice, whose ECO changed no cell of the top::
+
+    make spares-table SPARES_SLICE_DEF=build/rdt_slice_eco/final/rdt_slice.def \
+        SPARES_SLICE_NETLIST=build/rdt_slice_eco/final/rdt_slice.v
+
+Its cases are in tests/cases/spares (``make spares-table-selftest``): one
+with a taken spare that passes and is listed, and one with a half-tied spare
+and others that must fail.
 
 To use a spare in a metal-only change, clear dont_touch on the spare and on
 its tie net first, because an instance takes no new connection while it is
