@@ -297,6 +297,15 @@ All 32,919 flops of the function are on a chain. The 74 spare flops (16 in
 each slice and 10 in the spine, see Spare cells) are on none. One load takes
 1,657 shift cycles, or 16.6 us at 100 MHz.
 
+The release 1.2 ECO takes one spare flop in each slice (``spare_6_sdfh_0``)
+and stitches it into the slice's chain 2, which then holds 1,658 flops, so the
+block's chains 2, 6, 10 and 14 grow by one and one load takes 1,658 cycles.
+The slice then holds 6,628 scan flops and the block 32,923. The scan shift
+and floorplan checks count a spare flop as a working flop once its clock pin
+is on a net that no tie cell drives, and skip the spares whose clocks are
+still tied. ``SCAN_SLICE_NETLIST`` and ``FLOORPLAN_SLICE_DEF`` point them at
+the ECO slice.
+
 Hand-off views
 --------------
 
