@@ -104,6 +104,41 @@ pins changed, and routes them again. 141 nets were routed again: the new nets, t
 that lost pins. The detailed router ended with no violation, and no slew violation was left. No cell was added,
 removed, resized or moved.
 
+Between the two final DEFs, 142 nets differ: the 141 that the script routed again, and ``_08953_``, which lost one
+M5 patch of 0.024 x 0.013 um that the router took off beside a new wire. The changed wires lie on M1 (pin vias
+only) to M6, with vias V1 to V5, so those are the layers that release 1.2 changes; M7 to M9, V6 to V8 and every
+base layer are release 1.1's.
+
+.. list-table:: Wire and via segments added or removed, by layer
+   :header-rows: 1
+
+   * - M1
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - V1
+     - V2
+     - V3
+     - V4
+     - V5
+   * - 504
+     - 2,229
+     - 2,007
+     - 1,490
+     - 928
+     - 124
+     - 504
+     - 1,159
+     - 864
+     - 633
+     - 239
+
+A second try kept the new wires to M2 to M4, to leave M5, M6, V4 and V5 as they were. Given that layer range,
+the detailed router treated the existing M5 and M6 wires of other nets as violations and ended its first passes
+with 80,000 to 84,000 of them, so the ECO keeps the slice's own range, M2 to M6.
+
 Timing before and after
 -----------------------
 
