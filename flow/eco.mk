@@ -2,7 +2,7 @@
 # The RTL, reference model and testbench of release 1.1 stay as they are, so that make rebuilds its databases. The
 # release 1.2 change is a set of patches, applied in this order to a copy under build/eco/src.
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_BASE_FILES = $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv)
 
 $(ECO_SRC)/inputs.sha: $(call stamp,$(ECO_SRC)/inputs.sha,$(ECO_PATCHES) $(ECO_BASE_FILES),$(ECO_PATCHES))
