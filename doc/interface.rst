@@ -223,6 +223,11 @@ The reset values apply after every reset.
      - 15:0
      - 1024
      - release an entry once it has been held this many cycles
+   * - 0x000002
+     - ``ACK_CONTROL``
+     - 0
+     - 0
+     - bit 0 ``DUP_RELEASE``: a duplicate or stale packet releases its entry at once (from release 1.2)
 
 Upper data bits beyond a register's width are ignored.
 
@@ -283,7 +288,9 @@ An entry is released when any of these holds:
 - it has been held for at least ``ACK_TIMEOUT`` cycles since it was taken;
 - its context is evicted (the entry keeps its own key and figures);
 - more than ``COALESCE_ENTRIES`` - 6 entries were held in the cycle before,
-  in which case the entry held longest is released early, one entry a cycle.
+  in which case the entry held longest is released early, one entry a cycle;
+- ``DUP_RELEASE`` is set and a duplicate or stale packet updated or took it
+  (from release 1.2).
 
 The six entries kept out of holds cover the four requests between issue and
 write-back, the request at the queue head and a source that moves to a new
@@ -299,6 +306,18 @@ Acknowledgments of different slices meet at ``ack_data`` in round-robin order,
 so their order across slices is free. No acknowledgment is dropped: with
 ``ack_ready`` low, the tables fill and the slices, and then ``hdr_ready``,
 stop.
+
+Release on a repeated packet (from release 1.2). A duplicate or stale packet
+shows that its sender did not see an acknowledgment in time. With
+``DUP_RELEASE`` set, a packet judged with reason 1 or 2 releases the entry
+that it updates, or the entry that it takes when its context holds none,
+exactly as if that entry's count had reached ``ACK_COUNT`` with this packet.
+The count includes the packet, the entry takes no later update, its
+acknowledgment leaves in take order behind any credit wait, and the context's
+next packet takes a new entry. The setting that counts is the one in force
+when the packet's header is accepted. With ``DUP_RELEASE`` clear the block
+behaves as release 1.1, and verdicts and their latency are the same at either
+setting.
 
 Flow control and ordering
 -------------------------
