@@ -154,9 +154,9 @@ signoff-plaster_rdt_eco: signoff-rdt_slice_eco signoff-plaster_rdt
 SLICE_PLACED_DEF ?= build/rdt_slice/place/rdt_slice.def
 SLICE_PLACED_NETLIST ?= build/rdt_slice/place/rdt_slice.v
 
-# The sign-off function checks of both levels (bench, coverage, mutants) take most of the time, so they run beside
+# The sign-off function checks of both levels of both releases (bench, coverage, mutants) take most of the time, so they run beside
 # the flow and the other checks, and their logs are printed at the end.
-CI_BACKGROUND := ci-design-rdt_slice ci-design-plaster_rdt
+CI_BACKGROUND := ci-design-rdt_slice ci-design-plaster_rdt ci-design-rdt_slice_eco ci-design-plaster_rdt_eco
 CI_CHECKS := slice-place ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt check-floorplan \
     check-floorplan-selftest sim-reset sim-reset-selftest
 
@@ -184,7 +184,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-design-%:
+# The release 1.2 configurations read the patched copy of the sources.
+ci-design-%: eco-source
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
 # The placed netlist holds the scan chains, which the RTL lacks.
