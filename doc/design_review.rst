@@ -220,6 +220,73 @@ ahead of them.
      - ``make sim-reset sim-reset-netlist`` (no control output unknown
        after the minimum reset)
 
+Review of release 1.2
+---------------------
+
+The duplicate acknowledgment release of release 1.2, made as a metal-only ECO on release 1.1
+(runs/eco_dup_release.rst), was worked through case by case. The release rule held against take order, one
+entry per context, a hot source every cycle, pressure release, eviction and credits, with the new term
+registered as the count flag is. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The scan checks skip flops named spare but trace every flop, so a
+       stitched spare flop gives 6,628 traced flops against 6,627 counted
+       and fails; left off its chain, it breaks full scan unseen.
+     - major
+     - The flop is stitched ahead of a register of its own leaf, and both
+       checks count a spare flop whose clock is no longer tied.
+     - ``make scan-shift-slice scan-shift-top`` on the ECO netlists
+       (6,628 and 32,923 flops); self-test cases ``spare_off_chain`` and
+       ``scan_spare.def`` fail
+   * - ECO-2
+     - On a gated leaf (a coalescing entry's field clock, say) the
+       configuration write sees no edge, so ``DUP_RELEASE`` stays 0, and
+       reset never reaches it.
+     - major
+     - The flop is clocked from the ungated leaf ``clknet_leaf_92_clk`` and
+       holds its value through its own D logic, which carries the reset.
+     - Sign-off's equiv and rtl checks (clock source of each register); the
+       idle-write run, seen to fail with the flop on a gated leaf
+   * - ECO-3
+     - The four-state reset run sends only reason 0 packets, so the new
+       term is 0 whatever the flop holds, and it passes with the reset term
+       cut.
+     - major
+     - The reset run sends a duplicate and a stale packet to each slice
+       before any ``ACK_CONTROL`` write; a run from an all-ones start sends
+       a duplicate right after reset.
+     - The ECO reset runs, seen to fail on a copy with the reset term cut
+   * - ECO-4
+     - The 1.1 bench writes 0x000002 + random(1000) as an address without a
+       register, so 0x000002 is hit by chance and "behaves as 1.1 with the
+       bit clear" is not shown.
+     - major
+     - The bench patch moves those writes to 0x000003 and up and writes
+       0x000002 on purpose.
+     - The proof of the ECO netlist against 1.1's with the flop's output
+       held at 0
+   * - ECO-5
+     - The spare table fails on any spare input that no tie cell drives,
+       and has no notion of a spare in use.
+     - minor
+     - The table lists taken spares by cluster and function, counts those
+       left, and still fails on a partly tied spare.
+     - ``make spares-table`` on the ECO layout (56 taken, 200 left);
+       self-test cases ``taken`` and ``half_tied``
+
+Setup on the paths that the change lengthens was watched, not shown to fail. The ECO script writes the slack of
+every tapped net and its distance to each kind of free spare (``taps.rpt``), and takes a near form for the entries
+whose AO22 would lie over 50 um away. The count flags kept +71 ps at SS after routing.
+
 Watched items
 -------------
 

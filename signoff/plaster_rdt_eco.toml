@@ -12,7 +12,7 @@ gds = "build/plaster_rdt_eco/final/plaster_rdt.gds"
 [frozen]
 start = "build/plaster_rdt/final/plaster_rdt.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 changes the slice alone, and the top keeps every cell, wire and pin of release 1.1"
 
 # MACROS

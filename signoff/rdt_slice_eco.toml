@@ -8,11 +8,12 @@ def = "build/rdt_slice_eco/final/rdt_slice.def"
 gds = "build/rdt_slice_eco/final/rdt_slice.gds"
 
 # RELEASE 1.1 BASE
-# The ECO rewires spare cells of release 1.1 on metal and via layers only. Cells, fill, pins and outline stay.
+# The ECO rewires spare cells of release 1.1 on metal and via layers only. Cells, fill, pins and outline stay, and
+# so does every layer but the ones that its wires use, M1 (pin vias) to M6 and V1 to V5.
 [frozen]
 start = "build/rdt_slice/final/rdt_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 is a metal-only change on the routed database of release 1.1"
 
 # ECO GOALS
