@@ -37,6 +37,9 @@ endef
 # $(call random_start,seed,module): options that start every register of the module's instances from random values
 random_start = --two-state=random:$(1) --two-state-module $(2)
 
+# $(call fixed_start,0 or 1,module): options that start every register of the module's instances at that value
+fixed_start = --two-state=$(1) --two-state-module $(2)
+
 # CELL MODELS
 # Models of the logic cells without delays, for netlist simulation. Every Vt that synthesis and the flow may use is
 # read. The kit's clock gate gets no model from Liberty, so tb/models/ holds one.
@@ -61,4 +64,13 @@ DESIGN_NAME=$(1) VERILOG_FILES="$(2)" NETLIST=$(3) STAGES_DIR=$(4) EQCHECK_DIR=$
 EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL_S=$(EQCHECK_WALL_S) tools/eqcheck.sh > $(5).log 2>&1 \
     || { tail -5 $(5).log; exit 1; }
 grep -E 'Verdict' $(5).log
+endef
+
+# $(call prove_netlists_equal,top,reference netlist,candidate netlist,run folder): two netlists of one level, register
+# by register, with scan_en held low
+define prove_netlists_equal
+mkdir -p $(dir $(4))
+DESIGN_NAME=$(1) REFERENCE=$(2) CANDIDATE=$(3) EQCHECK_DIR=$(4) EQCHECK_THREADS=$(EQCHECK_THREADS) \
+EQCHECK_WALL_S=$(EQCHECK_WALL_S) tools/eqcheck_netlists.sh > $(4).log 2>&1 || { grep -E 'Verdict|^checker|^FAIL' $(4).log; exit 1; }
+grep -E 'Verdict|^checker|^PROOF' $(4).log
 endef
