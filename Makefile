@@ -39,6 +39,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/eco_checks.mk
 
 .PHONY: synth-slice synth-top synth sim model ci signoff equiv-slice ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt
 

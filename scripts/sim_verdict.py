@@ -31,10 +31,16 @@ def judge_reset(args):
                   values.get("unknown_outputs"), "" if first == "-1" else " (first at cycle %s)" % first,
                   values.get("high_in_reset"), values.get("ready_wait"), values.get("headers"), values.get("verdicts"),
                   values.get("acks")))
+        if "early_acks" in values:
+            print("%s duplicates, %s stale, %s early acknowledgments, %s released after ACK_CONTROL" % (
+                values.get("duplicates"), values.get("stale"), values.get("early_acks"), values.get("released_acks")))
         if values.get("unknown_outputs") != "0":
             failures.append("a control output was unknown after the reset acted")
         if values.get("high_in_reset") != "0":
             failures.append("a control output was high during the reset")
+        for figure, wanted in args.require:
+            if values.get(figure) != wanted:
+                failures.append("%s is %s, not %s" % (figure, values.get(figure, "missing"), wanted))
     if last != "RESET PASS":
         failures.append("the last line is %r" % last[:80])
     if status != 0:
@@ -80,6 +86,8 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--status", help="file with the simulator's exit status; default LOG.status")
     parser.add_argument("--stage", default="routed")
+    parser.add_argument("--require", action="append", default=[], type=lambda word: tuple(word.split("=", 1)),
+                        help="FIGURE=VALUE that the reset run's summary must hold")
     args = parser.parse_args()
     args.status = args.status or args.log + ".status"
     try:

@@ -6,6 +6,12 @@ module plaster_rdt_reset_tb;
   localparam int KEYS = 8;
   localparam int PACKETS_PER_KEY = 8;
   localparam int DRAIN_CYCLES = 300;
+  localparam int SLICES = 4;
+  localparam int EARLY_WINDOW = 1000;
+  localparam int TIMEOUT_WAIT = 200;
+  localparam int CONTROL_WAIT = 50;
+  localparam int RELEASE_WINDOW = 40;
+  localparam logic [23:0] ADDR_ACK_CONTROL = 24'h000002;
 
   // CLOCK
   logic clk = 1'b0;
@@ -57,6 +63,12 @@ module plaster_rdt_reset_tb;
   int verdicts = 0;
   int acks = 0;
   bit taken = 1'b0;
+  int duplicates = 0;
+  int stale = 0;
+  int early_acks = 0;
+  int released_acks = 0;
+  int early_until = -1;
+  int release_from = -1;
 
   always @(posedge clk) begin
     cycle++;
@@ -71,8 +83,22 @@ module plaster_rdt_reset_tb;
         headers++;
         taken = 1'b1;
       end
-      if (vrd_valid === 1'b1) verdicts++;
-      if (ack_valid === 1'b1 && ack_ready === 1'b1) acks++;
+      if (vrd_valid === 1'b1) begin
+        verdicts++;
+        if (vrd_data[19:17] === 3'd1) duplicates++;
+        if (vrd_data[19:17] === 3'd2) stale++;
+      end
+      if (ack_valid === 1'b1 && ack_ready === 1'b1) begin
+        acks++;
+        if (cycle <= early_until) begin
+          early_acks++;
+          $display("cycle %0d: early acknowledgment of key %0d with count %0d", cycle, ack_data[31:0], ack_data[127:120]);
+        end
+        if (release_from >= 0 && cycle >= release_from && cycle < release_from + RELEASE_WINDOW
+            && ack_data[127:120] === 8'd2) begin
+          released_acks++;
+        end
+      end
     end
   end
 
@@ -90,21 +116,64 @@ module plaster_rdt_reset_tb;
   end
 
   // STIMULUS
-  function automatic logic [95:0] header(logic [31:0] key, logic [23:0] psn, logic [15:0] handle);
-    return {15'd0, 7'd0, 2'd0, handle, psn, key};
+  function automatic logic [95:0] header(logic [31:0] key, logic [23:0] psn, logic [1:0] kind = 2'd0,
+                                         logic [6:0] distance = 7'd0);
+    return {15'd0, distance, kind, 16'd0, psn, key};
   endfunction
 
+  // Each header sent gets the next handle.
+  int handle = 0;
+
+  task automatic send(logic [95:0] data);
+    data[71:56] = 16'(handle);
+    hdr_valid = 1'b1;
+    hdr_data = data;
+    handle++;
+    taken = 1'b0;
+    do @(negedge clk); while (!taken && cycle < 20000);
+    hdr_valid = 1'b0;
+  endtask
+
+  // REPEATED PACKETS
+  // Keys 16 to 19 and 32 to 35 reach slices 0 to 3. A first packet 1002 with dist 2 opens the context at base 1000,
+  // so 1002 again is a duplicate and 999 is stale. Their entries hold three packets, below ACK_COUNT, and must wait
+  // for ACK_TIMEOUT unless DUP_RELEASE is set.
+  task automatic send_repeats();
+    early_until = cycle + EARLY_WINDOW;
+    for (int slice = 0; slice < SLICES; slice++) send(header(32'(16 + slice), 24'd1002, 2'd0, 7'd2));
+    for (int slice = 0; slice < SLICES; slice++) send(header(32'(16 + slice), 24'd1002));
+    for (int slice = 0; slice < SLICES; slice++) send(header(32'(16 + slice), 24'd999));
+    while (cycle < early_until + TIMEOUT_WAIT) @(negedge clk);
+  endtask
+
+  // One held entry a slice, then ACK_CONTROL written on an idle block and a duplicate on each entry 50 cycles later.
+  // Each entry must leave at once with a count of two.
+  task automatic send_release();
+    early_until = cycle + 100000;
+    for (int slice = 0; slice < SLICES; slice++) send(header(32'(32 + slice), 24'd1002, 2'd0, 7'd2));
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    send(header(32'd1, ADDR_ACK_CONTROL, 2'd1));
+    repeat (CONTROL_WAIT - 1) @(negedge clk);
+    early_until = cycle;
+    release_from = cycle;
+    for (int slice = 0; slice < SLICES; slice++) send(header(32'(32 + slice), 24'd1002));
+    repeat (RELEASE_WINDOW) @(negedge clk);
+  endtask
+
   // The specification's minimum reset is 16 cycles. The self-test shortens it with +reset_cycles. Before the reset,
-  // rst_n is unknown for +power_up_cycles.
+  // rst_n is unknown for +power_up_cycles. Ahead of the traffic, +test=repeat sends the repeated packets and
+  // +test=release the ACK_CONTROL write.
   int reset_cycles = 16;
   int power_up_cycles = 4;
+  string test = "traffic";
 
   initial begin
     int waited;
-    int handle;
+    int expected_acks;
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("power_up_cycles=%d", power_up_cycles));
-    $display("reset of %0d cycles after %0d unknown cycles", reset_cycles, power_up_cycles);
+    void'($value$plusargs("test=%s", test));
+    $display("test %s, reset of %0d cycles after %0d unknown cycles", test, reset_cycles, power_up_cycles);
 
     // The RTL's assertions judge registers that hold their power-up values until the reset has acted, so they are
     // armed once it has.
@@ -125,26 +194,32 @@ module plaster_rdt_reset_tb;
     end
     $display("hdr_ready after %0d cycles", waited);
 
+    ack_ready = 1'b1;
+    expected_acks = KEYS;
+    if (test == "repeat") begin
+      send_repeats();
+      expected_acks += SLICES;
+    end else if (test == "release") begin
+      send_release();
+      expected_acks += SLICES;
+    end else if (test != "traffic") begin
+      $error("unknown test %s", test);
+    end
+
     // Eight packets for each of eight sources reach every slice, and each source's table entry is released by
     // count, so the gated coalescing entries and FIFO entries are all written once.
-    ack_ready = 1'b1;
-    handle = 0;
     for (int packet = 0; packet < PACKETS_PER_KEY; packet++) begin
       for (int key = 0; key < KEYS; key++) begin
-        hdr_valid = 1'b1;
-        hdr_data = header(32'(key), 24'(1000 + packet), 16'(handle));
-        handle++;
-        taken = 1'b0;
-        do @(negedge clk); while (!taken && cycle < 3000);
+        send(header(32'(key), 24'(1000 + packet)));
       end
     end
-    hdr_valid = 1'b0;
     repeat (DRAIN_CYCLES) @(negedge clk);
 
-    $display("RESET unknown_outputs %0d first_unknown %0d high_in_reset %0d ready_wait %0d headers %0d verdicts %0d acks %0d",
-             unknown, first_unknown, high_in_reset, waited, headers, verdicts, acks);
-    if (unknown == 0 && high_in_reset == 0 && waited < READY_LIMIT && headers == KEYS * PACKETS_PER_KEY
-        && verdicts == headers && acks == KEYS) begin
+    $display("RESET unknown_outputs %0d first_unknown %0d high_in_reset %0d ready_wait %0d headers %0d verdicts %0d acks %0d duplicates %0d stale %0d early_acks %0d released_acks %0d",
+             unknown, first_unknown, high_in_reset, waited, headers, verdicts, acks, duplicates, stale, early_acks,
+             released_acks);
+    if (unknown == 0 && high_in_reset == 0 && waited < READY_LIMIT && headers == handle
+        && verdicts == headers && acks == expected_acks) begin
       $display("RESET PASS");
     end else begin
       $display("RESET FAIL");

@@ -1,0 +1,93 @@
+.PHONY: eco-checks eco-checks-selftest sim-reset-eco sim-reset-eco-run sim-reset-eco-selftest
+
+eco-checks: sim-reset-eco
+eco-checks-selftest: sim-reset-eco-selftest
+
+# RELEASE 1.2 NETLISTS
+# The top keeps release 1.1's netlist. The slice is the ECO's, as its layout stage wrote it.
+ECO_SLICE_NETLIST ?= $(ECO_SLICE_DIR)/layout/rdt_slice.v
+ECO_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+ECO_CASES := $(CHECK_CASES)/eco
+ECO_CASE_DIR := $(CHECKS_DIR)/eco_cases
+
+# $(call eco_case,fault): a copy of the ECO slice netlist with one fault of break_eco.py
+define eco_case
+mkdir -p $(ECO_CASE_DIR)
+python3 $(ECO_CASES)/break_eco.py $(ECO_SLICE_NETLIST) $(ECO_CASE_DIR)/$(1).v --fault $(1) > $(ECO_CASE_DIR)/$(1).txt \
+    || { echo "FAIL the $(1) copy was not made"; exit 1; }
+endef
+
+# RESET
+# DUP_RELEASE has no reset pin. Its register takes the reset through its D logic, and reason 0 packets never read
+# it, so these runs send duplicate and stale packets before any ACK_CONTROL write (repeat) and write it on an idle
+# block before a duplicate (release). The ones run starts every register at 1, so a register that the reset misses
+# releases the first duplicate at once.
+ECO_RESET_DIR := $(CHECKS_DIR)/reset_eco
+ECO_RESET_RTL = $(ECO_TOP_RTL) $(wildcard $(ECO_SRC)/tb/models/*.sv)
+ECO_RESET_NETLISTS = $(GATE_MODELS) $(ECO_RESET_DIR)/stubs.v $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST)
+ECO_REPEAT_REQUIRE := duplicates=4 stale=4 early_acks=0
+ECO_RELEASE_REQUIRE := duplicates=4 early_acks=0 released_acks=4
+
+# The kit's flip-flops have only QN, and their models store QN, so a netlist start with every model register at 0
+# is every flip-flop of the design at 1.
+ECO_RTL_ONES = $(call fixed_start,1,plaster_rdt) +power_up_cycles=0
+ECO_NETLIST_ONES = $(call fixed_start,0,plaster_rdt) +power_up_cycles=0
+
+ECO_RESET_NAME ?= rtl_repeat
+ECO_RESET_DESIGN ?= $(ECO_RESET_RTL)
+ECO_RESET_PLUSARGS ?= +test=repeat
+ECO_RESET_REQUIRE ?= $(ECO_REPEAT_REQUIRE)
+
+sim-reset-eco-run:
+	$(call need_files,$(ECO_RESET_DESIGN) $(RESET_BENCH))
+	mkdir -p $(dir $(ECO_RESET_DIR)/$(ECO_RESET_NAME))
+	printf '%s\n' $(ECO_RESET_DESIGN) $(RESET_BENCH) > $(ECO_RESET_DIR)/$(ECO_RESET_NAME).f
+	$(call simulate_files,$(ECO_RESET_DIR)/$(ECO_RESET_NAME).f,plaster_rdt_reset_tb,$(ECO_RESET_DIR)/$(ECO_RESET_NAME).log,\
+	    $(ECO_RESET_PLUSARGS))
+	python3 scripts/sim_verdict.py reset $(ECO_RESET_DIR)/$(ECO_RESET_NAME).log $(addprefix --require ,$(ECO_RESET_REQUIRE))
+
+# $(call eco_reset,name,design,plusargs,requirements): one run, printed as a PASS or FAIL line with its figures
+eco_reset = output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-eco-run \
+        ECO_RESET_NAME=$(1) ECO_RESET_DESIGN="$(2)" ECO_RESET_PLUSARGS="$(3)" ECO_RESET_REQUIRE="$(4)" 2>&1); \
+    status=$$?
+
+sim-reset-eco: $(ECO_SRC)/applied $(CELL_MODELS)
+	$(call need_files,$(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST))
+	@echo "netlists: $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST)"
+	python3 scripts/scan_shift.py stubs --netlist $(ECO_TOP_NETLIST) --netlist $(ECO_SLICE_NETLIST) \
+	    $(addprefix --models ,$(GATE_MODELS)) --out $(ECO_RESET_DIR)
+	@passed=0; failed=0; \
+	judge() { if [ $$status -eq 0 ]; then passed=$$((passed + 1)); echo "PASS $$1"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$1"; grep "^FAIL" <<< "$$output"; fi; \
+	    grep "^control outputs\|^[0-9]* duplicates" <<< "$$output" | sed 's/^/    /'; }; \
+	$(call eco_reset,rtl_repeat,$(ECO_RESET_RTL),+test=repeat,$(ECO_REPEAT_REQUIRE)); judge "patched RTL, repeated packets"; \
+	$(call eco_reset,rtl_ones,$(ECO_RESET_RTL),+test=repeat $(ECO_RTL_ONES),$(ECO_REPEAT_REQUIRE)); \
+	    judge "patched RTL, all ones, repeated packets"; \
+	$(call eco_reset,rtl_release,$(ECO_RESET_RTL),+test=release,$(ECO_RELEASE_REQUIRE)); \
+	    judge "patched RTL, ACK_CONTROL then a duplicate"; \
+	$(call eco_reset,netlist_repeat,$(ECO_RESET_NETLISTS),+test=repeat,$(ECO_REPEAT_REQUIRE)); \
+	    judge "ECO netlists, repeated packets"; \
+	$(call eco_reset,netlist_ones,$(ECO_RESET_NETLISTS),+test=repeat $(ECO_NETLIST_ONES),$(ECO_REPEAT_REQUIRE)); \
+	    judge "ECO netlists, all ones, repeated packets"; \
+	$(call eco_reset,netlist_release,$(ECO_RESET_NETLISTS),+test=release,$(ECO_RELEASE_REQUIRE)); \
+	    judge "ECO netlists, ACK_CONTROL then a duplicate"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Copies of the ECO slice netlist that must fail: the register's reset input tied low fails the repeat run from an
+# unknown start and the ones run, and the register on the ACK_COUNT gated leaf misses the ACK_CONTROL write.
+ECO_RESET_CUT = $(GATE_MODELS) $(ECO_RESET_DIR)/stubs.v $(ECO_TOP_NETLIST) $(ECO_CASE_DIR)/reset_cut.v
+ECO_GATED_CLOCK = $(GATE_MODELS) $(ECO_RESET_DIR)/stubs.v $(ECO_TOP_NETLIST) $(ECO_CASE_DIR)/gated_clock.v
+
+sim-reset-eco-selftest: sim-reset-eco
+	$(call eco_case,reset_cut)
+	$(call eco_case,gated_clock)
+	@passed=0; failed=0; \
+	expect() { if [ $$status = 2 ] && grep -q "$$2" <<< "$$output"; then passed=$$((passed + 1)); echo "ok   $$1"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$1 (exit $$status)"; fi; echo "$$output" | grep "^FAIL" | sed 's/^/    /'; }; \
+	$(call eco_reset,reset_cut_repeat,$(ECO_RESET_CUT),+test=repeat,$(ECO_REPEAT_REQUIRE)); \
+	expect "reset cut, repeated packets from an unknown start fail" "^FAIL a control output was unknown"; \
+	$(call eco_reset,reset_cut_ones,$(ECO_RESET_CUT),+test=repeat $(ECO_NETLIST_ONES),$(ECO_REPEAT_REQUIRE)); \
+	expect "reset cut, repeated packets from all ones fail" "^FAIL early_acks is [1-9]"; \
+	$(call eco_reset,gated_clock_release,$(ECO_GATED_CLOCK),+test=release,$(ECO_RELEASE_REQUIRE)); \
+	expect "register on a gated leaf, ACK_CONTROL then a duplicate fails" "^FAIL released_acks is 0"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
