@@ -1,7 +1,8 @@
-.PHONY: eco-checks eco-checks-selftest sim-reset-eco sim-reset-eco-run sim-reset-eco-selftest
+.PHONY: eco-checks eco-checks-selftest sim-reset-eco sim-reset-eco-run sim-reset-eco-selftest equiv-eco-hold-zero \
+    equiv-eco-hold-zero-selftest latency-routed-eco
 
-eco-checks: sim-reset-eco
-eco-checks-selftest: sim-reset-eco-selftest
+eco-checks: sim-reset-eco equiv-eco-hold-zero latency-routed-eco
+eco-checks-selftest: sim-reset-eco-selftest equiv-eco-hold-zero-selftest
 
 # RELEASE 1.2 NETLISTS
 # The top keeps release 1.1's netlist. The slice is the ECO's, as its layout stage wrote it.
@@ -91,3 +92,58 @@ sim-reset-eco-selftest: sim-reset-eco
 	$(call eco_reset,gated_clock_release,$(ECO_GATED_CLOCK),+test=release,$(ECO_RELEASE_REQUIRE)); \
 	expect "register on a gated leaf, ACK_CONTROL then a duplicate fails" "^FAIL released_acks is 0"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# DUP_RELEASE HELD AT 0
+# The ECO slice netlist with its release register removed and the register's QN net held at 1, so that DUP_RELEASE
+# reads 0, must equal release 1.1's slice netlist register by register with scan_en low. The same spare flip-flop is
+# removed from 1.1's netlist, where it is tied and drives nothing. Both lose scan_out, since the ECO stitched the
+# register into a chain.
+HOLD_ZERO_DIR := $(CHECKS_DIR)/hold_zero
+HOLD_ZERO_REFERENCE ?= $(SLICE_FINAL_NETLIST)
+HOLD_ZERO_CANDIDATE ?= $(ECO_SLICE_NETLIST)
+HOLD_ZERO_NAME ?= eco
+HOLD_ZERO_ARGS ?= --hold eco_dup_release_low=1
+HOLD_ZERO_RUN = $(HOLD_ZERO_DIR)/$(HOLD_ZERO_NAME)
+
+equiv-eco-hold-zero equiv-eco-hold-zero-selftest: EQCHECK_THREADS = 4
+equiv-eco-hold-zero equiv-eco-hold-zero-selftest: EQCHECK_WALL_S = 900
+
+equiv-eco-hold-zero:
+	$(call need_files,$(HOLD_ZERO_REFERENCE) $(HOLD_ZERO_CANDIDATE))
+	mkdir -p $(HOLD_ZERO_RUN)
+	python3 scripts/hold_zero.py --reference $(HOLD_ZERO_REFERENCE) --candidate $(HOLD_ZERO_CANDIDATE) --top rdt_slice \
+	    --drop-output scan_out $(HOLD_ZERO_ARGS) --out $(HOLD_ZERO_RUN)
+	$(call prove_netlists_equal,rdt_slice,$(HOLD_ZERO_RUN)/reference.v,$(HOLD_ZERO_RUN)/candidate.v,$(HOLD_ZERO_RUN)/proof)
+
+# The register left live must fail, and so must a copy with one coalescing entry's gate wired to another entry's
+# count flag.
+equiv-eco-hold-zero-selftest: equiv-eco-hold-zero
+	$(call eco_case,entry_miswired)
+	@passed=1; failed=0; echo "ok   ECO slice with DUP_RELEASE held at 0 is proved equal"; \
+	expect() { if [ $$status = 2 ] && grep -q "^FAIL the netlists differ" <<< "$$output"; then \
+	    passed=$$((passed + 1)); echo "ok   $$1"; else failed=$$((failed + 1)); echo "FAIL $$1 (exit $$status)"; fi; \
+	    echo "$$output" | grep "^FAIL" | sed 's/^/    /'; }; \
+	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-eco-hold-zero HOLD_ZERO_NAME=live \
+	    HOLD_ZERO_ARGS= 2>&1); status=$$?; \
+	expect "register left live fails"; \
+	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-eco-hold-zero \
+	    HOLD_ZERO_NAME=entry_miswired HOLD_ZERO_CANDIDATE=$(ECO_CASE_DIR)/entry_miswired.v 2>&1); status=$$?; \
+	expect "entry gate miswired fails"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# LATENCY
+# The latency run of the release 1.2 bench on the top of release 1.1 with the ECO slice. The ECO's layout stage
+# writes the routed slice netlist.
+ECO_LATENCY_DIR := $(CHECKS_DIR)/latency_eco
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(*json.load(open("designs/plaster_rdt_eco.json"))["bench"]["files"])')
+
+latency-routed-eco: $(ECO_SRC)/applied $(CELL_MODELS)
+	$(call need_files,$(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) $(ECO_BENCH_FILES))
+	@echo "netlists: $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST)"
+	mkdir -p $(ECO_LATENCY_DIR)
+	python3 scripts/scan_shift.py stubs --netlist $(ECO_TOP_NETLIST) --netlist $(ECO_SLICE_NETLIST) \
+	    $(addprefix --models ,$(GATE_MODELS)) --out $(ECO_LATENCY_DIR)
+	printf '%s\n' $(GATE_MODELS) $(ECO_LATENCY_DIR)/stubs.v $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST) $(ECO_BENCH_FILES) \
+	    > $(ECO_LATENCY_DIR)/files.f
+	$(call simulate_files,$(ECO_LATENCY_DIR)/files.f,plaster_rdt_tb,$(ECO_LATENCY_DIR)/latency.log,$(LATENCY_RUN))
+	python3 scripts/sim_verdict.py latency $(ECO_LATENCY_DIR)/latency.log --stage routed
