@@ -39,6 +39,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/eco.mk
 include scripts/eco_checks.mk
 
 .PHONY: synth-slice synth-top synth sim model ci signoff equiv-slice ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt
@@ -126,7 +127,7 @@ sim-timer-selftest:
 # SIGN-OFF
 .PHONY: signoff-rdt_slice signoff-plaster_rdt
 
-signoff: signoff-plaster_rdt
+signoff: signoff-plaster_rdt signoff-plaster_rdt_eco
 
 # Every slice stage is built before the slice's run, and none after it, so the top merges and its check of levels
 # finds exactly the GDS that the slice's run judged. The slice GDS is written without time stamps, so a rebuild
@@ -138,13 +139,25 @@ signoff-plaster_rdt: signoff-rdt_slice
 	$(MAKE) --no-print-directory top-final
 	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# Release 1.2 comes after release 1.1 at both levels: its slice is an ECO on the final 1.1 slice, and its top
+# keeps the 1.1 top's layout and merges the ECO slice into its GDS.
+.PHONY: signoff-rdt_slice_eco signoff-plaster_rdt_eco
+
+signoff-rdt_slice_eco: signoff-rdt_slice
+	$(MAKE) --no-print-directory eco-source eco-slice eco-slice-views eco-synth
+	signoff run signoff/rdt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-plaster_rdt_eco: signoff-rdt_slice_eco signoff-plaster_rdt
+	$(MAKE) --no-print-directory eco-top
+	signoff run signoff/plaster_rdt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 # CONTINUOUS INTEGRATION
 SLICE_PLACED_DEF ?= build/rdt_slice/place/rdt_slice.def
 SLICE_PLACED_NETLIST ?= build/rdt_slice/place/rdt_slice.v
 
-# The sign-off function checks of both levels (bench, coverage, mutants) take most of the time, so they run beside
+# The sign-off function checks of both levels of both releases (bench, coverage, mutants) take most of the time, so they run beside
 # the flow and the other checks, and their logs are printed at the end.
-CI_BACKGROUND := ci-design-rdt_slice ci-design-plaster_rdt
+CI_BACKGROUND := ci-design-rdt_slice ci-design-plaster_rdt ci-design-rdt_slice_eco ci-design-plaster_rdt_eco
 CI_CHECKS := slice-place ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt check-floorplan \
     check-floorplan-selftest sim-reset sim-reset-selftest
 
@@ -172,7 +185,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-design-%:
+# The release 1.2 configurations read the patched copy of the sources.
+ci-design-%: eco-source
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
 # The placed netlist holds the scan chains, which the RTL lacks.

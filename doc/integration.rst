@@ -297,6 +297,15 @@ All 32,919 flops of the function are on a chain. The 74 spare flops (16 in
 each slice and 10 in the spine, see Spare cells) are on none. One load takes
 1,657 shift cycles, or 16.6 us at 100 MHz.
 
+The release 1.2 ECO takes one spare flop in each slice (``spare_6_sdfh_0``)
+and stitches it into the slice's chain 2, which then holds 1,658 flops, so the
+block's chains 2, 6, 10 and 14 grow by one and one load takes 1,658 cycles.
+The slice then holds 6,628 scan flops and the block 32,923. The scan shift
+and floorplan checks count a spare flop as a working flop once its clock pin
+is on a net that no tie cell drives, and skip the spares whose clocks are
+still tied. ``SCAN_SLICE_NETLIST`` and ``FLOORPLAN_SLICE_DEF`` point them at
+the ECO slice.
+
 Hand-off views
 --------------
 
@@ -555,11 +564,24 @@ a chain. They must then survive the later stages:
   cluster boxes as routed.
 
 ``make spares-table`` reads both final DEFs and netlists and writes the
-tables below. It fails, and writes nothing, when a level has no spare, holds
+tables below. A spare is taken when none of its inputs is on a tie net, each
+of them is on a driven net, and its output drives a load. It is left when
+every input is tied and its output drives nothing. The tables list the spares
+taken by cluster with the nets they drive, and the spares left in each
+cluster. The run fails, and writes nothing, when a level has no spare, holds
 a count of a spare cell other than its settings give, has a spare that is
-missing from its final netlist, or has a spare input that no tie cell
-drives. Its inputs that must fail are in tests/cases/spares (``make
-spares-table-selftest``).
+missing from its netlist, or has a spare that is neither taken nor left, such
+as one with some inputs cut from the tie net and others still on it. The
+variables ``SPARES_SLICE_DEF`` and ``SPARES_SLICE_NETLIST`` (and their
+``SPARES_TOP_`` pair) point it at another layout. The tables below come from
+the release 1.2 slice, whose ECO changed no cell of the top::
+
+    make spares-table SPARES_SLICE_DEF=build/rdt_slice_eco/final/rdt_slice.def \
+        SPARES_SLICE_NETLIST=build/rdt_slice_eco/final/rdt_slice.v
+
+Its cases are in tests/cases/spares (``make spares-table-selftest``): one
+with a taken spare that passes and is listed, and one with a half-tied spare
+and others that must fail.
 
 To use a spare in a metal-only change, clear dont_touch on the spare and on
 its tie net first, because an instance takes no new connection while it is

@@ -42,7 +42,7 @@ $(CELL_MODELS):
 
 # RESET
 # Four-state run of the top from an unknown start, with a reset of the specification's minimum length. The RTL run
-# is the one of the issue list; the netlist run repeats it on the newest netlists.
+# is the reference, and the netlist run repeats it on the newest netlists.
 RESET_BENCH := tests/reset/plaster_rdt_reset_tb.sv
 RESET_DIR := $(CHECKS_DIR)/reset
 RESET_NAME ?= rtl
@@ -130,10 +130,14 @@ sim-idle-edge-selftest:
 
 # SCAN SHIFT
 # Every chain of the netlist is shifted with scan_en high. Its length and polarity are traced from the netlist, and
-# the bench checks that each chain's pattern comes out after exactly that many clocks.
+# the bench checks that each chain's pattern comes out after exactly that many clocks. A spare flop counts once its
+# clock is no longer tied. The variables name other netlists, such as an ECO slice's, which scan-shift-top then
+# reads under the top's own.
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_SLICE_NETLIST ?= $(SLICE_CHECK_NETLIST)
 SCAN_SLICE_NAME ?= rdt_slice
+SCAN_TOP_NETLIST ?= $(TOP_CHECK_NETLIST)
+SCAN_TOP_NAME ?= plaster_rdt
 
 # $(call scan_shift,name,top,netlists,chains)
 define scan_shift
@@ -150,17 +154,19 @@ scan-shift-slice: $(CELL_MODELS)
 	$(call scan_shift,$(SCAN_SLICE_NAME),rdt_slice,$(SCAN_SLICE_NETLIST),4)
 
 scan-shift-top: $(CELL_MODELS)
-	$(call need_files,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST))
-	$(call scan_shift,plaster_rdt,plaster_rdt,$(TOP_CHECK_NETLIST) $(SLICE_CHECK_NETLIST),20)
+	$(call need_files,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST))
+	$(call scan_shift,$(SCAN_TOP_NAME),plaster_rdt,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),20)
 
 # Copies of the slice netlist with chain 1 broken must fail there: a flop whose scan enable is tied low, a flop left
 # out of the chain, and a clock gate whose test enable is tied low. The gate's other flops may sit on other chains,
-# which then fail too.
+# which then fail too. A spare flop taken beside a flop of chain 1, on that flop's clock, must fail when it is left
+# off the chain and pass when it is stitched in after that flop, with one flop more.
 SCAN_FAULTS := scan_enable_low skip_flop gate_test_low
+SCAN_SLICE_FLOPS = $(shell sed -n 's/^flops //p' $(SCAN_DIR)/rdt_slice/expected.txt)
 
 scan-shift-selftest: scan-shift-slice
 	@passed=1; failed=0; echo "ok   $(SLICE_CHECK_NETLIST) passes"; \
-	for fault in $(SCAN_FAULTS); do \
+	for fault in $(SCAN_FAULTS) spare_off_chain spare_on_chain; do \
 	    mkdir -p $(SCAN_DIR)/$$fault; \
 	    python3 $(CHECK_CASES)/scan/break_chain.py $(SLICE_CHECK_NETLIST) $(SCAN_DIR)/$$fault/rdt_slice.v \
 	        --chains $(SCAN_DIR)/rdt_slice/chains.txt --chain 1 --fault $$fault > /dev/null || exit 1; \
@@ -168,7 +174,18 @@ scan-shift-selftest: scan-shift-slice
 	        SCAN_SLICE_NETLIST=$(SCAN_DIR)/$$fault/rdt_slice.v SCAN_SLICE_NAME=$$fault/run 2>&1); status=$$?; \
 	    others=$$(grep "^FAIL chain" <<< "$$output" | grep -v "^FAIL chain 1:"); \
 	    [ $$fault = gate_test_low ] && others=""; \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL \(chain 1\|prepare\)" <<< "$$output" && [ -z "$$others" ]; then \
+	    if [ $$fault = spare_on_chain ]; then \
+	        flops=$$(( $(SCAN_SLICE_FLOPS) + 1 )); \
+	        if [ $$status -eq 0 ] && grep -q " $$flops of $$flops scan flops on a chain (1 taken spares)" <<< "$$output"; then \
+	            passed=$$((passed + 1)); echo "ok   $$fault passes with $$flops flops"; \
+	        else \
+	            failed=$$((failed + 1)); echo "FAIL $$fault: expected a pass with $$flops flops"; echo "$$output" | grep "FAIL\|scan flops"; \
+	        fi; \
+	        continue; \
+	    fi; \
+	    expected="^FAIL \(chain 1\|prepare\)"; \
+	    [ $$fault = spare_off_chain ] && expected="^FAIL prepare: 1 scan flops are on no chain, such as spare_"; \
+	    if [ $$status -ne 0 ] && grep -q "$$expected" <<< "$$output" && [ -z "$$others" ]; then \
 	        passed=$$((passed + 1)); echo "ok   $$fault fails"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL $$fault: expected a failure of chain 1"; echo "$$output" | grep FAIL; \
@@ -296,12 +313,17 @@ flat-timing-selftest:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ROUTED FLOORPLAN
-# The floorplan check again on the routed DEFs, where the band must also be free of signal wires.
+# The floorplan check again on the routed DEFs, where the band must also be free of signal wires. The variables
+# name other layouts, such as the ECO slice's.
+FLOORPLAN_SLICE_DEF ?= build/rdt_slice/final/rdt_slice.def
+FLOORPLAN_TOP_DEF ?= build/plaster_rdt/final/plaster_rdt.def
+FLOORPLAN_SLICE_LEF ?= $(SLICE_ABSTRACT)
+
 check-floorplan-routed:
-	$(call need_files,build/rdt_slice/final/rdt_slice.def build/plaster_rdt/final/plaster_rdt.def)
-	python3 scripts/check_floorplan.py build/rdt_slice/final/rdt_slice.def
-	python3 scripts/check_floorplan.py --level plaster_rdt --settings flow/top/settings.tcl --slice-lef $(SLICE_ABSTRACT) \
-	    build/plaster_rdt/final/plaster_rdt.def
+	$(call need_files,$(FLOORPLAN_SLICE_DEF) $(FLOORPLAN_TOP_DEF) $(FLOORPLAN_SLICE_LEF))
+	python3 scripts/check_floorplan.py $(FLOORPLAN_SLICE_DEF)
+	python3 scripts/check_floorplan.py --level plaster_rdt --settings flow/top/settings.tcl \
+	    --slice-lef $(FLOORPLAN_SLICE_LEF) $(FLOORPLAN_TOP_DEF)
 
 # TIMING MODELS
 # Each level's Liberty views against its own layout, both timed from one driver into one load at the slow and fast
@@ -415,28 +437,35 @@ bus-layers:
 	    --flat $(BUS_FLAT) --document doc/bus_plan.rst
 
 # SPARE CELLS
-# The spares of both levels from the final DEFs and netlists, written as doc/spares.rst. Nothing is written if a
-# level has no spare, lost one against its settings, has one missing from its netlist or an input not tied.
+# The spares of both levels from their DEFs and netlists, written as doc/spares.rst: those taken, by cluster and
+# function, and those left in each cluster. Nothing is written if a level has no spare, lost one against its
+# settings, has one missing from its netlist, or has a spare that is neither taken nor tied on every input. The
+# final layouts are read unless the variables name others, such as the ECO slice's.
 SPARES_LEF := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 SPARES_CASES := tests/cases/spares
+SPARES_SLICE_DEF ?= build/rdt_slice/final/rdt_slice.def
+SPARES_SLICE_NETLIST ?= $(SLICE_FINAL_NETLIST)
+SPARES_TOP_DEF ?= build/plaster_rdt/final/plaster_rdt.def
+SPARES_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+SPARES_DOCUMENT ?= doc/spares.rst
 
 .PHONY: spares-table spares-table-selftest
 
 spares-table:
-	$(call need_files,build/rdt_slice/final/rdt_slice.def $(SLICE_FINAL_NETLIST) \
-	    build/plaster_rdt/final/plaster_rdt.def $(TOP_FINAL_NETLIST))
+	$(call need_files,$(SPARES_SLICE_DEF) $(SPARES_SLICE_NETLIST) $(SPARES_TOP_DEF) $(SPARES_TOP_NETLIST))
 	python3 scripts/spares_table.py $(addprefix --lef ,$(SPARES_LEF)) \
-	    --level rdt_slice build/rdt_slice/final/rdt_slice.def $(SLICE_FINAL_NETLIST) flow/slice/settings.tcl \
-	    --level plaster_rdt build/plaster_rdt/final/plaster_rdt.def $(TOP_FINAL_NETLIST) flow/top/settings.tcl \
-	    --out doc/spares.rst
+	    --level rdt_slice $(SPARES_SLICE_DEF) $(SPARES_SLICE_NETLIST) flow/slice/settings.tcl \
+	    --level plaster_rdt $(SPARES_TOP_DEF) $(SPARES_TOP_NETLIST) flow/top/settings.tcl \
+	    --out $(SPARES_DOCUMENT)
 
 # Each line of cases.txt names a DEF and a netlist, the exit status and the start of a line that the output
-# must hold.
+# must hold. A case that passes also writes its table under the checks folder.
 spares-table-selftest:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; mkdir -p $(CHECKS_DIR)/spares; \
 	while read def netlist status pattern; do \
 	    output=$$(python3 scripts/spares_table.py $(addprefix --lef ,$(SPARES_LEF)) \
-	        --level case $(SPARES_CASES)/$$def $(SPARES_CASES)/$$netlist $(SPARES_CASES)/settings.tcl 2>&1); \
+	        --level case $(SPARES_CASES)/$$def $(SPARES_CASES)/$$netlist $(SPARES_CASES)/settings.tcl \
+	        --out $(CHECKS_DIR)/spares/$${def%.def}.rst 2>&1); \
 	    if [[ $$? == $$status ]] && grep -q "$$pattern" <<< "$$output"; then \
 	        passed=$$((passed + 1)); echo "ok   $$def $$netlist"; \
 	    else \

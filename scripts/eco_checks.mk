@@ -8,13 +8,13 @@ eco-checks-selftest: sim-reset-eco-selftest equiv-eco-hold-zero-selftest
 # The top keeps release 1.1's netlist. The slice is the ECO's, as its layout stage wrote it.
 ECO_SLICE_NETLIST ?= $(ECO_SLICE_DIR)/layout/rdt_slice.v
 ECO_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
-ECO_CASES := $(CHECK_CASES)/eco
+ECO_NETLIST_CASES := $(CHECK_CASES)/eco
 ECO_CASE_DIR := $(CHECKS_DIR)/eco_cases
 
 # $(call eco_case,fault): a copy of the ECO slice netlist with one fault of break_eco.py
 define eco_case
 mkdir -p $(ECO_CASE_DIR)
-python3 $(ECO_CASES)/break_eco.py $(ECO_SLICE_NETLIST) $(ECO_CASE_DIR)/$(1).v --fault $(1) > $(ECO_CASE_DIR)/$(1).txt \
+python3 $(ECO_NETLIST_CASES)/break_eco.py $(ECO_SLICE_NETLIST) $(ECO_CASE_DIR)/$(1).v --fault $(1) > $(ECO_CASE_DIR)/$(1).txt \
     || { echo "FAIL the $(1) copy was not made"; exit 1; }
 endef
 

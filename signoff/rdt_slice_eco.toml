@@ -4,15 +4,15 @@ design = "designs/rdt_slice_eco.json"
 
 [files]
 synth = "build/rdt_slice_eco/synth/rdt_slice.v"
-def = "build/rdt_slice_eco/layout/rdt_slice.def"
-gds = "build/rdt_slice_eco/layout/rdt_slice.gds"
+def = "build/rdt_slice_eco/final/rdt_slice.def"
+gds = "build/rdt_slice_eco/final/rdt_slice.gds"
 
 # RELEASE 1.1 BASE
 # The ECO rewires spare cells of release 1.1 on metal and via layers only. Cells, fill, pins and outline stay.
 [frozen]
 start = "build/rdt_slice/final/rdt_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "release 1.2 is a metal-only change on the routed database of release 1.1"
 
 # ECO GOALS
