@@ -1,7 +1,7 @@
 .PHONY: eco-checks eco-checks-selftest sim-reset-eco sim-reset-eco-run sim-reset-eco-selftest equiv-eco-hold-zero \
-    equiv-eco-hold-zero-selftest latency-routed-eco
+    equiv-eco-hold-zero-selftest latency-routed-eco scan-shift-eco
 
-eco-checks: sim-reset-eco equiv-eco-hold-zero latency-routed-eco
+eco-checks: sim-reset-eco equiv-eco-hold-zero latency-routed-eco scan-shift-eco
 eco-checks-selftest: sim-reset-eco-selftest equiv-eco-hold-zero-selftest
 
 # RELEASE 1.2 NETLISTS
@@ -147,3 +147,12 @@ latency-routed-eco: $(ECO_SRC)/applied $(CELL_MODELS)
 	    > $(ECO_LATENCY_DIR)/files.f
 	$(call simulate_files,$(ECO_LATENCY_DIR)/files.f,plaster_rdt_tb,$(ECO_LATENCY_DIR)/latency.log,$(LATENCY_RUN))
 	python3 scripts/sim_verdict.py latency $(ECO_LATENCY_DIR)/latency.log --stage routed
+
+# SCAN SHIFT
+# Every chain of the ECO slice alone and of the top with it. The taken spare flop counts as a scan flop, so the
+# slice traces 6,628 flops and the block 32,923.
+scan-shift-eco:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-slice SCAN_SLICE_NETLIST=$(ECO_SLICE_NETLIST) \
+	    SCAN_SLICE_NAME=rdt_slice_eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-top SCAN_SLICE_NETLIST=$(ECO_SLICE_NETLIST) \
+	    SCAN_TOP_NETLIST=$(ECO_TOP_NETLIST) SCAN_TOP_NAME=plaster_rdt_eco
