@@ -3,6 +3,8 @@
 
 eco-checks: sim-reset-eco equiv-eco-hold-zero latency-routed-eco scan-shift-eco
 eco-checks-selftest: sim-reset-eco-selftest equiv-eco-hold-zero-selftest
+checks: eco-checks
+checks-selftest: eco-checks-selftest
 
 # RELEASE 1.2 NETLISTS
 # The top keeps release 1.1's netlist. The slice is the ECO's, as its layout stage wrote it.
@@ -22,7 +24,8 @@ endef
 # DUP_RELEASE has no reset pin. Its register takes the reset through its D logic, and reason 0 packets never read
 # it, so these runs send duplicate and stale packets before any ACK_CONTROL write (repeat) and write it on an idle
 # block before a duplicate (release). The ones run starts every register at 1, so a register that the reset misses
-# releases the first duplicate at once.
+# releases the first duplicate at once. On the netlists the repeat run also starts from the random values of each
+# seed of the 1.1 runs.
 ECO_RESET_DIR := $(CHECKS_DIR)/reset_eco
 ECO_RESET_RTL = $(ECO_TOP_RTL) $(wildcard $(ECO_SRC)/tb/models/*.sv)
 ECO_RESET_NETLISTS = $(GATE_MODELS) $(ECO_RESET_DIR)/stubs.v $(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST)
@@ -47,7 +50,7 @@ sim-reset-eco-run:
 	    $(ECO_RESET_PLUSARGS))
 	python3 scripts/sim_verdict.py reset $(ECO_RESET_DIR)/$(ECO_RESET_NAME).log $(addprefix --require ,$(ECO_RESET_REQUIRE))
 
-# $(call eco_reset,name,design,plusargs,requirements): one run, printed as a PASS or FAIL line with its figures
+# $(call eco_reset,name,design,plusargs,requirements): one run, with its output and exit status left in the shell
 eco_reset = output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-eco-run \
         ECO_RESET_NAME=$(1) ECO_RESET_DESIGN="$(2)" ECO_RESET_PLUSARGS="$(3)" ECO_RESET_REQUIRE="$(4)" 2>&1); \
     status=$$?
@@ -72,6 +75,11 @@ sim-reset-eco: $(ECO_SRC)/applied $(CELL_MODELS)
 	    judge "ECO netlists, all ones, repeated packets"; \
 	$(call eco_reset,netlist_release,$(ECO_RESET_NETLISTS),+test=release,$(ECO_RELEASE_REQUIRE)); \
 	    judge "ECO netlists, ACK_CONTROL then a duplicate"; \
+	for seed in $(RESET_SEEDS); do \
+	    $(call eco_reset,netlist_random_$$seed,$(ECO_RESET_NETLISTS),\
+	        +test=repeat $(call random_start,$$seed,plaster_rdt) +power_up_cycles=0,$(ECO_REPEAT_REQUIRE)); \
+	    judge "ECO netlists, random start $$seed, repeated packets"; \
+	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Copies of the ECO slice netlist that must fail: the register's reset input tied low fails the repeat run from an
