@@ -11,6 +11,13 @@ coalesced acknowledgments to the transmit scheduler. It is built in ASAP7 at 1.0
 
 ## Status
 
+Release 1.2 is in progress and **not signed off**. It adds the configuration register `ACK_CONTROL` (address
+0x000002, bit 0 `DUP_RELEASE`): with the bit set, a duplicate or stale packet releases its coalescing entry at once,
+so its sender gets the acknowledgment it missed (doc/interface.rst). It is made as a metal-only ECO on release 1.1's
+routed slice with 56 of its 256 spare cells, and the top keeps release 1.1's layout (runs/eco_dup_release.rst).
+The RTL, model and bench changes are patches in eco/, which make applies to a copy. Its state is in
+[Release 1.2](#release-12) below.
+
 Release 1.1 is commit 33e7322, and it is signed off. It takes the block's power on the workload from 118.7 mW to
 37.0 mW, with the same targets met (doc/plan.rst, RTL freeze; doc/power.rst):
 
@@ -82,6 +89,42 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 | Slice port budgets in every copy | every group met on both sides in all four copies, budgets by group (doc/plan.rst) | `make port-budgets` (doc/port_budgets.rst) |
 | Spare cells, about 1% of each level | 256 in the slice, 160 in the spine, every one in the final netlist with its inputs tied | `make spares-table` (doc/spares.rst) |
 | Timing views against the layout | both levels within the derived bound at SS and FF; slice pins within 2.9 ps, top within 4.6 ps | `make model-check` (doc/integration.rst) |
+
+## Release 1.2
+
+Release 1.2 is built by `make eco-slice eco-slice-views eco-top` from release 1.1's final databases, and `make
+signoff` runs its two configurations, signoff/rdt_slice_eco.toml and signoff/plaster_rdt_eco.toml, after those of
+1.1. Each includes the same locked limits, a `[frozen]` table that starts from 1.1's final DEF (the slice keeps its
+base layers, pins, pin order, outline, ports and the layers V0 and M7 to Pad; the top keeps everything), and goals
+of no added, removed, resized or moved cell. Sign-off's frozen check passed 14 of 14 items on the ECO slice. The
+change uses M1 (pin vias only) to M6 and V1 to V5, and 142 nets differ from 1.1 (runs/eco_dup_release.rst).
+
+What was run on the ECO layout of commit def451d (the layout is deterministic, and later commits do not change it):
+
+| Check | Result | Run |
+|---|---|---|
+| Slice timing, layout, decks, logic | setup +56.1 ps (SS), hold +12.2 ps (FF); DRC, LVS, equiv (against the patched RTL synthesized), rtl, frozen, grid, IR 0.70%, power 21.4 mW all pass | `signoff run signoff/rdt_slice_eco.toml --only logic,timing,layout,decks,project`; frozen again with `--only frozen` after its layer list was corrected |
+| Slice and top function | bench 15 of 15, coverage, mutants pass on the patched RTL; slice 30 of 30 and 19 of 20 (survivor 93, the equivalent mutant of 1.1) | `signoff run ... --only lock,design,bench,coverage,mutants` at both ECO levels |
+| Top timing, layout, decks, logic | TOP_PHYS | `signoff run signoff/plaster_rdt_eco.toml --only logic,timing,layout,decks,project` |
+| `DUP_RELEASE` held at 0 equals 1.1 | proved register by register, the ECO slice netlist against 1.1's | `make equiv-eco-hold-zero` |
+| Reset runs | repeated packets after reset from an unknown, an all-ones and six random starts, and an `ACK_CONTROL` write to an idle block, on the patched RTL and the ECO netlists; each fails on a copy with the reset term cut or the flop on a gated leaf | `make sim-reset-eco sim-reset-eco-selftest` |
+| Scan shift | 4 slice chains (6,628 flops) and 20 block chains (32,923), every flop shifts | `make scan-shift-eco` |
+| Workload with `DUP_RELEASE` set | 999 headers per 1,000 cycles, verdict latency at most 12 cycles | `make eco-workload` |
+| Spare cells | 56 of 256 slice spares taken in 9 clusters, 200 left; the spine's 160 all left | `make spares-table` (doc/spares.rst) |
+
+Open before 1.2 can be signed off:
+
+- No whole `make signoff` has run for release 1.2, and runs/signoff.csv has no record for the two ECO
+  configurations, so sign-off's record check fails there. The release steps below (a record run, then `make
+  signoff` and `--release` at the ECO levels from a fresh clone) remain to be run.
+- The top's power and IR checks read the ECO slice's own sign-off report, which exists only after a whole run
+  of the slice. They were run against the slice's partial run above.
+- The hand-off views of release 1.2 (`make handoff` builds release 1.1's), the timing-view check, flat timing and
+  the port budgets on the ECO slice, and the power of the workload with `DUP_RELEASE` set beside 1.1's, have not
+  been made.
+- The project's own equivalence check of the ECO netlist against the patched RTL (`make equiv-eco-slice`) ends
+  undecided, since the spare flop's name matches no register of the synthesized netlist; sign-off's equiv and rtl
+  checks pass on the same netlist.
 
 ## Building and testing
 
