@@ -7,8 +7,8 @@ checks: eco-checks
 checks-selftest: eco-checks-selftest
 
 # RELEASE 1.2 NETLISTS
-# The top keeps release 1.1's netlist. The slice is the ECO's, as its layout stage wrote it.
-ECO_SLICE_NETLIST ?= $(ECO_SLICE_DIR)/layout/rdt_slice.v
+# The top keeps release 1.1's netlist. The slice is the ECO's final netlist.
+ECO_SLICE_NETLIST ?= $(ECO_SLICE_DIR)/final/rdt_slice.v
 ECO_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 ECO_NETLIST_CASES := $(CHECK_CASES)/eco
 ECO_CASE_DIR := $(CHECKS_DIR)/eco_cases

@@ -107,6 +107,7 @@ empty HOME and only PATH set it printed "10 passed, 0 failed" in 10 min 28 s (co
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail, among them the RTL copies that read the tables a cycle early or keep an idle SRAM's gate open (`make sim-read-late-selftest sim-idle-edge-selftest`) |
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins power-groups` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst, doc/integration_pins.rst and doc/power.rst |
+| `make eco-checks eco-checks-selftest` | release 1.2 on the ECO netlists (scripts/eco_checks.mk): the reset runs with repeated packets and an `ACK_CONTROL` write, the proof that the ECO slice with `DUP_RELEASE` held at 0 is release 1.1's, routed latency and scan shift; the reset runs fail on copies with the register's reset cut or its clock on a gated leaf, and the proof with the register live or an entry gate miswired |
 | `make spares-table spares-table-selftest` | the spare cell tables of doc/spares.rst from both final layouts, and the generator on inputs that must fail |
 
 Releasing a commit takes these steps, in this order:
