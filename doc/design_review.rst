@@ -255,7 +255,8 @@ registered as the count flag is. Five faults were shown.
      - The flop is clocked from the ungated leaf ``clknet_leaf_92_clk`` and
        holds its value through its own D logic, which carries the reset.
      - Sign-off's equiv and rtl checks (clock source of each register); the
-       idle-write run, seen to fail with the flop on a gated leaf
+       idle-write run of ``make sim-reset-eco``, seen to fail with the flop
+       on the ``ACK_COUNT`` gated leaf (``make sim-reset-eco-selftest``)
    * - ECO-3
      - The four-state reset run sends only reason 0 packets, so the new
        term is 0 whatever the flop holds, and it passes with the reset term
@@ -264,7 +265,9 @@ registered as the count flag is. Five faults were shown.
      - The reset run sends a duplicate and a stale packet to each slice
        before any ``ACK_CONTROL`` write; a run from an all-ones start sends
        a duplicate right after reset.
-     - The ECO reset runs, seen to fail on a copy with the reset term cut
+     - ``make sim-reset-eco`` on the patched RTL and the ECO netlists, seen
+       to fail on a copy with the reset term cut
+       (``make sim-reset-eco-selftest``)
    * - ECO-4
      - The 1.1 bench writes 0x000002 + random(1000) as an address without a
        register, so 0x000002 is hit by chance and "behaves as 1.1 with the
@@ -272,8 +275,10 @@ registered as the count flag is. Five faults were shown.
      - major
      - The bench patch moves those writes to 0x000003 and up and writes
        0x000002 on purpose.
-     - The proof of the ECO netlist against 1.1's with the flop's output
-       held at 0
+     - ``make equiv-eco-hold-zero``: the ECO slice netlist with
+       ``DUP_RELEASE`` held at 0 proved equal to 1.1's, register by
+       register; it fails with the flop live or one entry gate miswired
+       (``make equiv-eco-hold-zero-selftest``)
    * - ECO-5
      - The spare table fails on any spare input that no tie cell drives,
        and has no notion of a spare in use.
