@@ -1,7 +1,6 @@
 #!/bin/bash
 set -uo pipefail
 
-# Two netlists of one level, registers paired by name and compared from the first frame, with scan_en held low.
 top=$DESIGN_NAME
 libs=$(ls $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_SLVT_SS_nldm_2*.lib*)
 libs="$libs $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib $PLATFORM_DIR/lib/NLDM/fakeram_256x128.lib"
@@ -12,6 +11,8 @@ mkdir -p "$run/in"
 cp "$REFERENCE" "$run/in/reference.v" || { echo "FAIL missing input: $REFERENCE"; exit 1; }
 cp "$CANDIDATE" "$run/in/candidate.v" || { echo "FAIL missing input: $CANDIDATE"; exit 1; }
 
+# JOB
+# Registers are paired by name and compared from the first frame.
 {
     echo "input_paths: ['in/reference.v', 'in/candidate.v']"
     echo "verilog_design1_top: '$top'"
@@ -26,6 +27,7 @@ cp "$CANDIDATE" "$run/in/candidate.v" || { echo "FAIL missing input: $CANDIDATE"
     echo "budget_wall_s: $EQCHECK_WALL_S"
 } > "$run/job.yaml"
 
+# PROOF
 cd "$run"
 start=$(date +%s)
 timeout $((EQCHECK_WALL_S + 60)) eqcheck --config job.yaml
