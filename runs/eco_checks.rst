@@ -73,6 +73,8 @@ both copies lose ``scan_out``, since the ECO stitched the register into a chain.
      - differs at the register and the count flags of all 21 entries
    * - ECO slice, entry 20's gate wired to entry 0's count flag
      - differs at entry 20's count flag
+   * - ECO slice as in the first row, with a time limit of 1 s
+     - no answer, which fails
 
 Latency and scan shift
 ----------------------
@@ -104,4 +106,6 @@ taken spare), and the block 20 chains with 32,923 flops.
 Not covered
 -----------
 
-The runs are without delays. Timing of the register's new paths is left to sign-off.
+The runs are without delays. Timing of the register's new paths is left to sign-off. The 1 s case relies on the
+proof taking longer than that, which it does by about a second here; on a much faster machine it could end with an
+answer and the self-test would then report it.

@@ -124,19 +124,22 @@ equiv-eco-hold-zero:
 	$(call prove_netlists_equal,rdt_slice,$(HOLD_ZERO_RUN)/reference.v,$(HOLD_ZERO_RUN)/candidate.v,$(HOLD_ZERO_RUN)/proof)
 
 # The register left live must fail, and so must a copy with one coalescing entry's gate wired to another entry's
-# count flag.
+# count flag. A proof given one second ends without an answer, which must fail too.
 equiv-eco-hold-zero-selftest: equiv-eco-hold-zero
 	$(call eco_case,entry_miswired)
 	@passed=1; failed=0; echo "ok   ECO slice with DUP_RELEASE held at 0 is proved equal"; \
-	expect() { if [ $$status = 2 ] && grep -q "^FAIL the netlists differ" <<< "$$output"; then \
+	expect() { if [ $$status = 2 ] && grep -q "$$2" <<< "$$output"; then \
 	    passed=$$((passed + 1)); echo "ok   $$1"; else failed=$$((failed + 1)); echo "FAIL $$1 (exit $$status)"; fi; \
 	    echo "$$output" | grep "^FAIL" | sed 's/^/    /'; }; \
 	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-eco-hold-zero HOLD_ZERO_NAME=live \
 	    HOLD_ZERO_ARGS= 2>&1); status=$$?; \
-	expect "register left live fails"; \
+	expect "register left live fails" "^FAIL the netlists differ"; \
 	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-eco-hold-zero \
 	    HOLD_ZERO_NAME=entry_miswired HOLD_ZERO_CANDIDATE=$(ECO_CASE_DIR)/entry_miswired.v 2>&1); status=$$?; \
-	expect "entry gate miswired fails"; \
+	expect "entry gate miswired fails" "^FAIL the netlists differ"; \
+	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-eco-hold-zero \
+	    HOLD_ZERO_NAME=one_second EQCHECK_WALL_S=1 2>&1); status=$$?; \
+	expect "proof without an answer fails" "^FAIL no proof"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # LATENCY
