@@ -76,13 +76,18 @@ $(ECO_TOP_DIR)/synth/inputs.sha: $(call stamp,$(ECO_TOP_DIR)/synth/inputs.sha,\
 $(ECO_TOP_DIR)/synth/plaster_rdt.v: $(ECO_TOP_DIR)/synth/inputs.sha $(ECO_SRC)/applied $(ECO_SLICE_VIEW_SS)
 	$(call synthesize,plaster_rdt,$(ECO_TOP_DIR)/synth,$(ECO_TOP_RTL),constraints/plaster_rdt.func.sdc,rdt_slice,$(ECO_SLICE_VIEW_SS))
 
+# Sign-off's frozen check compares the top's layout with release 1.1's final DEF, so the ECO level has its own copy.
+$(ECO_TOP_DIR)/final/plaster_rdt.def: $(TOP_DIR)/final/plaster_rdt.def
+	mkdir -p $(@D)
+	cp $< $@
+
 $(ECO_TOP_DIR)/final/plaster_rdt.gds: $(TOP_DIR)/final/plaster_rdt.def $(ECO_SLICE_DIR)/final/rdt_slice.gds \
     $(ECO_SLICE_DIR)/views/rdt_slice.lef flow/top/gds.py
 	mkdir -p $(@D)
 	DEF_FILE=$< SLICE_GDS=$(ECO_SLICE_DIR)/final/rdt_slice.gds SLICE_LEF=$(ECO_SLICE_DIR)/views/rdt_slice.lef GDS_FILE=$@ \
 	    $(PYTHON_EXE) flow/top/gds.py
 
-eco-top: $(ECO_TOP_DIR)/final/plaster_rdt.gds $(ECO_TOP_DIR)/synth/plaster_rdt.v
+eco-top: $(ECO_TOP_DIR)/final/plaster_rdt.gds $(ECO_TOP_DIR)/final/plaster_rdt.def $(ECO_TOP_DIR)/synth/plaster_rdt.v
 
 # EQUIVALENCE
 .PHONY: equiv-eco-slice

@@ -4,7 +4,7 @@ design = "designs/plaster_rdt_eco.json"
 
 [files]
 synth = "build/plaster_rdt_eco/synth/plaster_rdt.v"
-def = "build/plaster_rdt/final/plaster_rdt.def"
+def = "build/plaster_rdt_eco/final/plaster_rdt.def"
 gds = "build/plaster_rdt_eco/final/plaster_rdt.gds"
 
 # RELEASE 1.1 TOP
