@@ -94,3 +94,53 @@ eco-top: $(ECO_TOP_DIR)/final/plaster_rdt.gds $(ECO_TOP_DIR)/final/plaster_rdt.d
 
 equiv-eco-slice: $(ECO_SLICE_DIR)/final/rdt_slice.v $(ECO_SLICE_DIR)/synth/rdt_slice.v
 	$(call prove_equal,rdt_slice,$(ECO_SLICE_RTL),$<,$(ECO_SLICE_DIR)/synth/stages,$(ECO_SLICE_DIR)/equiv/final,scan_out)
+
+# RELEASE 1.2 HAND-OFF
+# The same views as release 1.1's, into build/handoff/release_1_2: the ECO slice whole, and the top with its 1.1
+# layout, its GDS merged with the ECO slice, and timing views written against the ECO slice's views.
+ECO_HANDOFF := $(HANDOFF_DIR)/release_1_2
+ECO_TOP_VIEWS_DIR := $(ECO_TOP_DIR)/views
+ECO_SLICE_VIEW_FILES := $(ECO_SLICE_DIR)/views/rdt_slice.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ECO_SLICE_DIR)/views/rdt_slice_$(corner).lib)
+
+$(ECO_TOP_VIEWS_DIR)/plaster_rdt_%.lib: $(TOP_VIEWS_DIR)/inputs.sha $(TOP_DIR)/final/plaster_rdt.odb $(ECO_SLICE_VIEW_FILES)
+	mkdir -p $(@D)
+	INPUT_DB=$(TOP_DIR)/final/plaster_rdt.odb SPEF_FILE=$(TOP_DIR)/final/plaster_rdt.spef SDC_FILE=$(TOP_SDC) \
+	SLICE_VIEWS=$(ECO_SLICE_DIR)/views VIEW_CORNER=$* RESULTS_DIR=$(@D) \
+	    $(PNR) -log $(@D)/views_$*.log flow/top/views.tcl > /dev/null || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(ECO_TOP_VIEWS_DIR)/plaster_rdt.lef: $(ECO_TOP_VIEWS_DIR)/plaster_rdt_SS.lib ;
+
+ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS_DIR)/plaster_rdt.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_VIEWS_DIR)/plaster_rdt_$(corner).lib)
+
+.PHONY: handoff-eco
+
+handoff-eco: $(ECO_SLICE_DIR)/final/rdt_slice.gds $(ECO_SLICE_VIEW_FILES) $(ECO_TOP_DIR)/final/plaster_rdt.gds \
+    $(ECO_TOP_VIEW_FILES)
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/rdt_slice $(ECO_HANDOFF)/plaster_rdt
+	cp $(ECO_SLICE_DIR)/final/rdt_slice.gds $(ECO_SLICE_DIR)/final/rdt_slice.v $(ECO_SLICE_VIEW_FILES) \
+	    $(ECO_HANDOFF)/rdt_slice/
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(ECO_SLICE_DIR)/final/rdt_slice.spef $(ECO_HANDOFF)/rdt_slice/rdt_slice_$$corner.spef || exit 1; \
+	done
+	$(call mode_sdc,rdt_slice,func,$(ECO_HANDOFF)/rdt_slice/rdt_slice.func.sdc,$(ECO_SLICE_DIR),)
+	$(call mode_sdc,rdt_slice,shift,$(ECO_HANDOFF)/rdt_slice/rdt_slice.shift.sdc,$(ECO_SLICE_DIR),)
+	cp $(ECO_TOP_DIR)/final/plaster_rdt.gds $(TOP_DIR)/final/plaster_rdt.v $(ECO_TOP_VIEW_FILES) $(ECO_HANDOFF)/plaster_rdt/
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(TOP_DIR)/final/plaster_rdt.spef $(ECO_HANDOFF)/plaster_rdt/plaster_rdt_$$corner.spef || exit 1; \
+	done
+	$(call mode_sdc,plaster_rdt,func,$(ECO_HANDOFF)/plaster_rdt/plaster_rdt.func.sdc,$(TOP_DIR),$(ECO_SLICE_DIR)/views/rdt_slice_SS.lib)
+	$(call mode_sdc,plaster_rdt,shift,$(ECO_HANDOFF)/plaster_rdt/plaster_rdt.shift.sdc,$(TOP_DIR),$(ECO_SLICE_DIR)/views/rdt_slice_SS.lib)
+	python3 scripts/handoff_manifest.py --root $(ECO_HANDOFF) --out $(ECO_HANDOFF)/MANIFEST.txt \
+	    $(call handoff_sources,rdt_slice,$(ECO_SLICE_DIR),$(ECO_HANDOFF)/rdt_slice) \
+	    --copy $(ECO_HANDOFF)/plaster_rdt/plaster_rdt.gds=$(ECO_TOP_DIR)/final/plaster_rdt.gds \
+	    --copy $(ECO_HANDOFF)/plaster_rdt/plaster_rdt.v=$(TOP_DIR)/final/plaster_rdt.v \
+	    --copy $(ECO_HANDOFF)/plaster_rdt/plaster_rdt.lef=$(ECO_TOP_VIEWS_DIR)/plaster_rdt.lef \
+	    $(foreach corner,$(HANDOFF_CORNERS),--copy $(ECO_HANDOFF)/plaster_rdt/plaster_rdt_$(corner).lib=$(ECO_TOP_VIEWS_DIR)/plaster_rdt_$(corner).lib \
+	    --copy $(ECO_HANDOFF)/plaster_rdt/plaster_rdt_$(corner).spef=$(TOP_DIR)/final/plaster_rdt.spef) \
+	    $(foreach mode,$(HANDOFF_MODES),--made $(ECO_HANDOFF)/plaster_rdt/plaster_rdt.$(mode).sdc=constraints/plaster_rdt.$(mode).sdc)
+
+# `make handoff` writes both releases.
+handoff: handoff-eco
