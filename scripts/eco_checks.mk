@@ -167,3 +167,19 @@ scan-shift-eco:
 	    SCAN_SLICE_NAME=rdt_slice_eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-top SCAN_SLICE_NETLIST=$(ECO_SLICE_NETLIST) \
 	    SCAN_TOP_NETLIST=$(ECO_TOP_NETLIST) SCAN_TOP_NAME=plaster_rdt_eco
+
+# FLAT TIMING OF RELEASE 1.2
+# The 1.1 top with the ECO slice, each level's netlist and parasitics from its own sign-off run.
+ECO_SIGNOFF_SLICE_DIR ?= build/signoff/rdt_slice_eco
+
+.PHONY: flat-timing-eco
+
+flat-timing-eco:
+	$(call need_files,$(SIGNOFF_TOP_DIR)/layout/final.v $(ECO_SIGNOFF_SLICE_DIR)/layout/final.v)
+	PNR="$(PNR)" python3 scripts/flat_timing.py \
+	    --top-netlist $(SIGNOFF_TOP_DIR)/layout/final.v \
+	    --top-spef SS=$(call signoff_spef,$(SIGNOFF_TOP_DIR),slow SS) --top-spef FF=$(call signoff_spef,$(SIGNOFF_TOP_DIR),fast FF) \
+	    --block-netlist $(ECO_SIGNOFF_SLICE_DIR)/layout/final.v \
+	    --block-spef SS=$(call signoff_spef,$(ECO_SIGNOFF_SLICE_DIR),slow SS) \
+	    --block-spef FF=$(call signoff_spef,$(ECO_SIGNOFF_SLICE_DIR),fast FF) \
+	    --parasitics extracted --clock-tree-built --out $(CHECKS_DIR)/flat_eco

@@ -104,12 +104,14 @@ What was run on the ECO layout of commit def451d (the layout is deterministic, a
 | Check | Result | Run |
 |---|---|---|
 | Slice timing, layout, decks, logic | setup +56.1 ps (SS), hold +12.2 ps (FF); DRC, LVS, equiv (against the patched RTL synthesized), rtl, frozen, grid, IR 0.70%, power 21.4 mW all pass | `signoff run signoff/rdt_slice_eco.toml --only logic,timing,layout,decks,project`; frozen again with `--only frozen` after its layer list was corrected |
-| Slice and top function | bench 15 of 15, coverage, mutants pass on the patched RTL; slice 30 of 30 and 19 of 20 (survivor 93, the equivalent mutant of 1.1) | `signoff run ... --only lock,design,bench,coverage,mutants` at both ECO levels |
+| Slice and top function | bench 15 of 15, coverage and mutants pass on the patched RTL at both levels; slice 30 of 30 and 19 of 20 (survivor 93, the equivalent mutant of 1.1), top 29 of 30 and 19 of 20 (survivors 14 and 107, which are 1.1's 14 and 106, doc/test_plan.rst) | `signoff run ... --only lock,design,bench,coverage,mutants` at both ECO levels |
 | Top timing, layout, decks, logic | TOP_PHYS | `signoff run signoff/plaster_rdt_eco.toml --only logic,timing,layout,decks,project` |
 | `DUP_RELEASE` held at 0 equals 1.1 | proved register by register, the ECO slice netlist against 1.1's | `make equiv-eco-hold-zero` |
 | Reset runs | repeated packets after reset from an unknown, an all-ones and six random starts, and an `ACK_CONTROL` write to an idle block, on the patched RTL and the ECO netlists; each fails on a copy with the reset term cut or the flop on a gated leaf | `make sim-reset-eco sim-reset-eco-selftest` |
 | Scan shift | 4 slice chains (6,628 flops) and 20 block chains (32,923), every flop shifts | `make scan-shift-eco` |
 | Workload with `DUP_RELEASE` set | 999 headers per 1,000 cycles, verdict latency at most 12 cycles | `make eco-workload` |
+| Flat timing, 1.1 top with the ECO slice | setup +83.0 ps (SS), hold +8.8 ps (FF), every bus hop positive | `make flat-timing-eco` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff/release_1_2; each SDC times its layout as its source does (slice +52.1 ps, top +128.2 ps) | `make handoff-eco` |
 | Spare cells | 56 of 256 slice spares taken in 9 clusters, 200 left; the spine's 160 all left | `make spares-table` (doc/spares.rst) |
 
 Open before 1.2 can be signed off:
@@ -119,9 +121,8 @@ Open before 1.2 can be signed off:
   signoff` and `--release` at the ECO levels from a fresh clone) remain to be run.
 - The top's power and IR checks read the ECO slice's own sign-off report, which exists only after a whole run
   of the slice. They were run against the slice's partial run above.
-- The hand-off views of release 1.2 (`make handoff` builds release 1.1's), the timing-view check, flat timing and
-  the port budgets on the ECO slice, and the power of the workload with `DUP_RELEASE` set beside 1.1's, have not
-  been made.
+- The timing-view check and the port budget table on the ECO slice, the integration notes' figures for 1.2, and
+  the power of the workload with `DUP_RELEASE` set beside 1.1's have not been made.
 - The project's own equivalence check of the ECO netlist against the patched RTL (`make equiv-eco-slice`) ends
   undecided, since the spare flop's name matches no register of the synthesized netlist; sign-off's equiv and rtl
   checks pass on the same netlist.
