@@ -589,6 +589,27 @@ dont_touch (ODB-0369). A spare flop is hung on a leaf net of the tree near it.
 
 .. include:: spares.rst
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``ACK_CONTROL`` at address 0x000002 (bit 0
+``DUP_RELEASE``, reset value 0), which each slice holds like the other
+configuration registers (doc/interface.rst). Nothing else changes at the
+macro's edge: the outline, pins, ports, power feed points, clock insertion
+and reserved band are those of release 1.1, and so is the top's layout, cell
+for cell and wire for wire.
+
+Inside each slice the change was made with 56 of the 256 spare cells, on M1
+(pin vias only) to M6 and V1 to V5 (runs/eco_dup_release.rst). The register is
+``spare_6_sdfh_0`` on the ungated leaf ``clknet_leaf_92_clk``, stitched into
+chain 2, so chain 2 of each slice is one flop longer. ``make handoff`` writes
+release 1.2's views into build/handoff/release_1_2: the ECO slice's GDS, LEF,
+Liberty, netlist, SPEF and SDCs, and the top's merged GDS with Liberty and LEF
+views written against the ECO slice's views. The top's netlist and SPEF are
+release 1.1's. The 1.1 top timed flat with the ECO slice (``make
+flat-timing-eco``) had +83.0 ps of setup at SS and +8.8 ps of hold at FF, with
+every bus hop positive.
+
 Pin and feed point tables
 -------------------------
 
