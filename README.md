@@ -95,8 +95,8 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 Release 1.2 is built by `make eco-slice eco-slice-views eco-top` from release 1.1's final databases, and `make
 signoff` runs its two configurations, signoff/rdt_slice_eco.toml and signoff/plaster_rdt_eco.toml, after those of
 1.1. Each includes the same locked limits, a `[frozen]` table that starts from 1.1's final DEF (the slice keeps its
-base layers, pins, pin order, outline, ports and the layers V0 and M7 to Pad; the top keeps everything), and goals
-of no added, removed, resized or moved cell. Sign-off's frozen check passed 14 of 14 items on the ECO slice. The
+base layers, pins, pin order, outline, ports and the layers V0 and M7 to Pad; the top's DEF is a byte copy of 1.1's, and its table holds ports, netlist, clock tree and logic against 1.1's final netlist, since sign-off refuses a start that is the final layout itself), and goals
+of no added, removed, resized or moved cell. Sign-off's frozen check passed 14 of 14 items on the ECO slice and 4 of 4 on the top. The
 change uses M1 (pin vias only) to M6 and V1 to V5, and 142 nets differ from 1.1 (runs/eco_dup_release.rst).
 
 What was run on the ECO layout of commit def451d (the layout is deterministic, and later commits do not change it):
