@@ -54,8 +54,10 @@ $(GATESYN) models $(addprefix --lib ,$(CELL_MODEL_LIBS)) -o $(1) > $(1).log 2>&1
 endef
 
 # EQUIVALENCE
-EQCHECK_THREADS ?= 8
-EQCHECK_WALL_S ?= 1800
+PROOF_THREADS ?= 8
+EQCHECK_THREADS ?= $(PROOF_THREADS)
+PROOF_WALL_S ?= 1800
+EQCHECK_WALL_S ?= $(PROOF_WALL_S)
 
 # $(call prove_equal,top,RTL files,netlist,stages folder,run folder,scan output port or nothing,black boxes)
 define prove_equal
