@@ -113,8 +113,8 @@ HOLD_ZERO_NAME ?= eco
 HOLD_ZERO_ARGS ?= --hold eco_dup_release_low=1
 HOLD_ZERO_RUN = $(HOLD_ZERO_DIR)/$(HOLD_ZERO_NAME)
 
-equiv-eco-hold-zero equiv-eco-hold-zero-selftest: EQCHECK_THREADS = 4
-equiv-eco-hold-zero equiv-eco-hold-zero-selftest: EQCHECK_WALL_S = 900
+equiv-eco-hold-zero equiv-eco-hold-zero-selftest: PROOF_THREADS = 4
+equiv-eco-hold-zero equiv-eco-hold-zero-selftest: PROOF_WALL_S = 900
 
 equiv-eco-hold-zero:
 	$(call need_files,$(HOLD_ZERO_REFERENCE) $(HOLD_ZERO_CANDIDATE))
@@ -138,7 +138,7 @@ equiv-eco-hold-zero-selftest: equiv-eco-hold-zero
 	    HOLD_ZERO_NAME=entry_miswired HOLD_ZERO_CANDIDATE=$(ECO_CASE_DIR)/entry_miswired.v 2>&1); status=$$?; \
 	expect "entry gate miswired fails" "^FAIL the netlists differ"; \
 	output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv-eco-hold-zero \
-	    HOLD_ZERO_NAME=one_second EQCHECK_WALL_S=1 2>&1); status=$$?; \
+	    HOLD_ZERO_NAME=one_second PROOF_WALL_S=1 2>&1); status=$$?; \
 	expect "proof without an answer fails" "^FAIL no proof"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
