@@ -105,7 +105,7 @@ What was run on the ECO layout of commit def451d (the layout is deterministic, a
 |---|---|---|
 | Slice timing, layout, decks, logic | setup +56.1 ps (SS), hold +12.2 ps (FF); DRC, LVS, equiv (against the patched RTL synthesized), rtl, frozen, grid, IR 0.70%, power 21.4 mW all pass | `signoff run signoff/rdt_slice_eco.toml --only logic,timing,layout,decks,project`; frozen again with `--only frozen` after its layer list was corrected |
 | Slice and top function | with the patches of commit b879720: bench 15 of 15, coverage and mutants pass on the patched RTL at both levels; slice 30 of 30 and 19 of 20 (survivor 93, the equivalent mutant of 1.1), top 29 of 30 and 19 of 20 (survivors 14 and 107, which are 1.1's 14 and 106, doc/test_plan.rst) | `signoff run ... --only lock,design,bench,coverage,mutants` at both ECO levels |
-| Top timing, layout, decks, logic | setup +127.0 ps (SS), hold +8.8 ps (FF) on the ECO slice's views; equiv, rtl, LVS, routing, grid, electrical, clocks and the rest that ran pass, DRC still running at the time of writing; power 88.2 mW and IR 0.91% with each slice counted at the ECO slice's partial run; frozen 4 of 4 in a run of its own | `signoff run signoff/plaster_rdt_eco.toml --only logic,timing,layout,decks,project` |
+| Top timing, layout, decks, logic | setup +127.0 ps (SS), hold +8.8 ps (FF) on the ECO slice's views; equiv, rtl, DRC, LVS, routing, grid, electrical, clocks and 12 more pass; levels, power and IR failed there for want of a whole slice run, and the bench goals for want of the bench; power 88.2 mW and IR 0.91% with each slice counted at the ECO slice's partial run; frozen 4 of 4 in a run of its own | `signoff run signoff/plaster_rdt_eco.toml --only logic,timing,layout,decks,project` |
 | `DUP_RELEASE` held at 0 equals 1.1 | proved register by register, the ECO slice netlist against 1.1's | `make equiv-eco-hold-zero` |
 | Reset runs | repeated packets after reset from an unknown, an all-ones and six random starts, and an `ACK_CONTROL` write to an idle block, on the patched RTL and the ECO netlists; each fails on a copy with the reset term cut or the flop on a gated leaf | `make sim-reset-eco sim-reset-eco-selftest` |
 | Scan shift | 4 slice chains (6,628 flops) and 20 block chains (32,923), every flop shifts | `make scan-shift-eco` |
