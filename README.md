@@ -114,6 +114,8 @@ What was run on the ECO layout of commit def451d (the layout is deterministic, a
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff/release_1_2; each SDC times its layout as its source does (slice +52.1 ps, top +128.2 ps) | `make handoff-eco` |
 | Spare cells | 56 of 256 slice spares taken in 9 clusters, 200 left; the spine's 160 all left | `make spares-table` (doc/spares.rst) |
 
+Excerpts of the two partial sign-off runs are in doc/signoff/rdt_slice_eco.txt and doc/signoff/plaster_rdt_eco.txt.
+
 Open before 1.2 can be signed off:
 
 - No whole `make signoff` has run for release 1.2, and runs/signoff.csv has no record for the two ECO
