@@ -161,7 +161,12 @@ CI_BACKGROUND := ci-design-rdt_slice ci-design-plaster_rdt ci-design-rdt_slice_e
 CI_CHECKS := slice-place ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt check-floorplan \
     check-floorplan-selftest sim-reset sim-reset-selftest
 
+# The release 1.2 configurations read the patched copy of the sources, which is made once, ahead of the runs that
+# go side by side.
+ci-design-rdt_slice_eco ci-design-plaster_rdt_eco: eco-source
+
 ci:
+	@$(MAKE) --no-print-directory eco-source > /dev/null
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_BACKGROUND); do \
 	    { $(MAKE) --no-print-directory $$check > build/ci/$$check.log 2>&1; echo $$? > build/ci/$$check.status; } & \
@@ -185,8 +190,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The release 1.2 configurations read the patched copy of the sources.
-ci-design-%: eco-source
+ci-design-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.ci
 
 # The placed netlist holds the scan chains, which the RTL lacks.
