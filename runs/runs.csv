@@ -77,3 +77,7 @@ release_1_0,1fc74e8,rdt_slice,signoff whole and release,127.6,0.0,10.0,0,0,4295,
 release_1_0,1fc74e8,plaster_rdt,signoff whole and release,168.3,0.0,10.9,0,0,3260,,make signoff PASS; the first --release run read a top rebuilt under it and failed electrical; rerun PASS (runs/closing_release.rst)
 release_1_1,33e7322,rdt_slice,signoff whole and release,56.6,0.0,12.2,0,0,4351,53.67,make signoff without arguments (record check passes) and --release in a fresh clone; both SIGNOFF PASS (runs/closing_release_1_1.rst)
 release_1_1,33e7322,plaster_rdt,signoff whole and release,127.0,0.0,8.8,0,0,3276,,make signoff (30 checks) and --release (30 checks) SIGNOFF PASS; 88.21 mW with the SRAM allowance and 37.01 mW workload; IR 0.91%
+eco_all_ao22,f56ebe3+,rdt_slice,eco global route,-59.3,-257.9,34.1,,,,,release 1.2 ECO with every entry on an AO22 (the last at 85 to 98 um) and every net estimated from global routing; discarded (runs/eco_dup_release.rst)
+eco_m2_m4,def451d+,rdt_slice,eco detailed route,,,,,84377,,,release 1.2 ECO with the new wires kept to M2 to M4; the router stopped at about 80000 violations; discarded
+release_1_2_partial,def451d,rdt_slice_eco,signoff partial,56.1,0.0,12.2,0,0,4351,53.67,metal-only ECO with 56 spares; logic timing layout decks project only; frozen 14 of 14 in its own run; no record yet (doc/signoff/rdt_slice_eco.txt)
+release_1_2_partial,def451d,plaster_rdt_eco,signoff partial,127.0,0.0,8.8,0,0,3276,,1.1 top with the ECO slice; DRC and LVS clean; levels and record open (doc/signoff/plaster_rdt_eco.txt)
