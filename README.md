@@ -123,8 +123,12 @@ Open before 1.2 can be signed off:
   signoff` and `--release` at the ECO levels from a fresh clone) remain to be run.
 - The top's power and IR checks read the ECO slice's own sign-off report, which exists only after a whole run
   of the slice. They were run against the slice's partial run above.
-- The timing-view check and the port budget table on the ECO slice, the integration notes' figures for 1.2, and
-  the power of the workload with `DUP_RELEASE` set beside 1.1's have not been made.
+- The timing-view check and the port budget table on the ECO slice, and the power of the workload with
+  `DUP_RELEASE` set beside 1.1's, have not been made. Sign-off's gate-level runs (gatesim) of the ECO levels have
+  not run.
+- A bench change with entry sweeps of 130 packets was reported to catch slice mutant 93 on a hand-applied copy. It
+  was not merged or checked here. If it holds, the argument in doc/test_plan.rst that mutant 93 is equivalent is
+  wrong, in 1.1 as well.
 - The project's own equivalence check of the ECO netlist against the patched RTL (`make equiv-eco-slice`) ends
   undecided, since the spare flop's name matches no register of the synthesized netlist; sign-off's equiv and rtl
   checks pass on the same netlist.
@@ -135,7 +139,7 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels beside the slice flow
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan check
 on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone with an
 empty HOME and only PATH set it printed "10 passed, 0 failed" in 10 min 28 s (commit c9d2245). Other targets:
