@@ -142,7 +142,7 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan check
 on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone with an
-empty HOME and only PATH set it printed "10 passed, 0 failed" in 10 min 28 s (commit c9d2245). Other targets:
+empty HOME and only PATH set it printed "12 passed, 0 failed" in 13 min 32 s (commit c0eba23). Other targets:
 
 | Target | What it does |
 |---|---|
