@@ -109,7 +109,7 @@ What was run on the ECO layout of commit def451d (the layout is deterministic, a
 | `DUP_RELEASE` held at 0 equals 1.1 | proved register by register, the ECO slice netlist against 1.1's | `make equiv-eco-hold-zero` |
 | Reset runs | repeated packets after reset from an unknown, an all-ones and six random starts, and an `ACK_CONTROL` write to an idle block, on the patched RTL and the ECO netlists; each fails on a copy with the reset term cut or the flop on a gated leaf | `make sim-reset-eco sim-reset-eco-selftest` |
 | Scan shift | 4 slice chains (6,628 flops) and 20 block chains (32,923), every flop shifts | `make scan-shift-eco` |
-| Workload with `DUP_RELEASE` set | 999 headers per 1,000 cycles, verdict latency at most 12 cycles | `make eco-workload` |
+| Workload with `DUP_RELEASE` set | 999 headers per 1,000 cycles, verdict latency at most 12 cycles on headers without contention (24 under the full workload, which the 15-cycle bound does not cover) | `make eco-workload` |
 | Flat timing, 1.1 top with the ECO slice | setup +83.0 ps (SS), hold +8.8 ps (FF), every bus hop positive | `make flat-timing-eco` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff/release_1_2; each SDC times its layout as its source does (slice +52.1 ps, top +128.2 ps) | `make handoff-eco` |
 | Spare cells | 56 of 256 slice spares taken in 9 clusters, 200 left; the spine's 160 all left | `make spares-table` (doc/spares.rst) |
@@ -126,9 +126,9 @@ Open before 1.2 can be signed off:
 - The timing-view check and the port budget table on the ECO slice, and the power of the workload with
   `DUP_RELEASE` set beside 1.1's, have not been made. Sign-off's gate-level runs (gatesim) of the ECO levels have
   not run.
-- A bench change with entry sweeps of 130 packets was reported to catch slice mutant 93 on a hand-applied copy. It
-  was not merged or checked here. If it holds, the argument in doc/test_plan.rst that mutant 93 is equivalent is
-  wrong, in 1.1 as well.
+- A later bench change adds two entry sweeps of 130 packets, which fail a copy with bit 6 of an entry's count + 1
+  stuck at 0 that every run of the merged bench passes. It is not merged yet. Mutant 93, the saturated arm of the
+  same line, stays equivalent as argued in doc/test_plan.rst.
 - The project's own equivalence check of the ECO netlist against the patched RTL (`make equiv-eco-slice`) ends
   undecided, since the spare flop's name matches no register of the synthesized netlist; sign-off's equiv and rtl
   checks pass on the same netlist.
