@@ -1,6 +1,6 @@
 diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
 --- a/tb/plaster_rdt_tb.sv	2026-12-24 14:59:55.373061948 +0000
-+++ b/tb/plaster_rdt_tb.sv	2026-12-24 15:05:53.948016171 +0000
++++ b/tb/plaster_rdt_tb.sv	2026-12-24 15:27:24.067064658 +0000
 @@ -95,6 +95,7 @@
    longint last_reset_cycle = 0;
    int ready_low_run = 0;
@@ -119,15 +119,39 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
      finish();
    endtask
  
-@@ -707,6 +745,7 @@
+@@ -616,7 +654,7 @@
+   // the entries above them and coalesce their packets, so that count and timeout are seen on every entry of the
+   // table, with the set bits of each entry both ways. The spine holds eight acknowledgments per slice, and the
+   // first slice filled also fills the port and skid registers, so that slice leaves two more.
+-  task automatic sweep_entries(int parked, bit inverted, int packets, int timeout);
++  task automatic sweep_entries(int parked, bit inverted, int packets, int timeout, int count = 40);
+     logic [31:0] filler;
+     logic [31:0] takers[SLICES][$];
+     longint taken_by;
+@@ -631,7 +669,7 @@
+       wait_sent(400);
+       wait_verdicts(200);
+     end
+-    send_config(ADDRESS_ACK_COUNT, 32'd40, 0);
++    send_config(ADDRESS_ACK_COUNT, 32'(count), 0);
+     for (int slice = 0; slice < SLICES; slice++) begin
+       for (int i = 0; i < 12; i++) begin
+         set = 16 * i + int'(random_below(16));
+@@ -706,7 +744,13 @@
+     sweep_entries(COALESCE_ENTRIES - 12, 1'b0, 20, 1500);
      sweep_entries(0, 1'b1, 6, 400);
      sweep_entries(COALESCE_ENTRIES - 12, 1'b1, 6, 400);
++
++    // Counts up to 130 on every entry, so that each count bit rises. The timeout is kept just above the time that
++    // the packets take, and releases the entries.
++    sweep_entries(0, 1'b0, 130, 7000, 255);
++    sweep_entries(COALESCE_ENTRIES - 12, 1'b0, 130, 7000, 255);
      fill_queues();
 +    repeat_backpressure();
      send_config(ADDRESS_ACK_TIMEOUT, 32'd1024, 0);
      ack_ready_percent = 0;
      send_config(ADDRESS_ACK_COUNT, 32'd255, 0);
-@@ -958,7 +997,8 @@
+@@ -958,7 +1002,8 @@
      for (int i = 0; i < 1000; i++) begin
        if (i % 97 == 50) send_config(ADDRESS_ACK_COUNT, {24'(random_word()), 8'(values[random_below(7)])}, 0);
        if (i % 211 == 100) send_config(ADDRESS_ACK_TIMEOUT, {16'(random_word()), 16'(timeouts[random_below(4)])}, 0);
@@ -137,7 +161,7 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
        if (i % 149 == 70) send_reserved(0);
        send_train(keys[random_below(64)], 1 + int'(random_below(4)), (random_below(4) == 0) ? 1 : 0);
        if (send_data.size() > 32) wait_sent(4000);
-@@ -971,7 +1011,7 @@
+@@ -971,7 +1016,7 @@
        for (int distance = 1; distance <= 3; distance++) begin
          hot = fresh_key_at(slice, int'(random_below(SETS)));
          send_next(hot, 0);
@@ -146,7 +170,7 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
          for (int i = 1; i < distance; i++) send_next(fresh_key_at((slice + i) % SLICES, int'(random_below(SETS))), 0);
          send_next(hot, 0);
          send_psn(hot, next_psn[hot] - 24'd1, 0);
-@@ -1273,6 +1313,7 @@
+@@ -1273,6 +1318,7 @@
          0: send_config(ADDRESS_ACK_COUNT, 32'(1 + random_below(10)), int'(random_below(3)));
          1: send_config(ADDRESS_ACK_TIMEOUT, 32'(10 + random_below(300)), 0);
          2: send_reserved(int'(random_below(2)));
@@ -154,7 +178,7 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
          3: send_psn(key, next_psn.exists(key) ? next_psn[key] - 24'(random_below(140)) : 24'(random_word()), 0);
          4: send_psn(key, next_psn.exists(key) ? next_psn[key] + 24'(random_below(200)) : 24'(random_word()), 0);
          5, 6, 7: send_train(key, 1 + int'(random_below(8)), int'(random_below(3)));
-@@ -1308,13 +1349,13 @@
+@@ -1308,13 +1354,13 @@
      for (int i = 0; i < 80; i++) begin
        case (pattern)
          0: begin
@@ -170,7 +194,7 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
            send_next(hot, 0);
            send_next(hot, 0);
            send_next(other, 0);
-@@ -1386,13 +1427,385 @@
+@@ -1386,13 +1432,385 @@
      send_config(ADDRESS_ACK_COUNT, 32'd8, 0);
    endtask
  
@@ -557,7 +581,7 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
      run_hazards();
    endtask
  
-@@ -1538,6 +1951,7 @@
+@@ -1538,6 +1956,7 @@
    // TEST SELECTION
    initial begin
      int seed;
@@ -565,7 +589,7 @@ diff -ru a/tb/plaster_rdt_tb.sv b/tb/plaster_rdt_tb.sv
      model = new();
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
-@@ -1545,6 +1959,7 @@
+@@ -1545,6 +1964,7 @@
      random_state = random_state ^ (64'(seed) * 64'h9e3779b97f4a7c15);
      if (random_state == 0) random_state = 64'h1;
      $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
