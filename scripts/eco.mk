@@ -63,22 +63,26 @@ eco-workload: $(ECO_SRC)/applied
 	python3 scripts/eco_bench.py run $(ECO_WORKLOAD)/clear.log --name "workload, DUP_RELEASE clear"
 	python3 scripts/eco_bench.py workload $(ECO_WORKLOAD)/set.log --name "workload, DUP_RELEASE set"
 
-# REPEATED-PACKET CASES ON FAULTY COPIES
+# CASES ON FAULTY COPIES
 # Each directed case of the release runs alone (+case=) on the patched RTL, where it must pass, and on copies that
 # it must catch: release 1.1's RTL, and the patched RTL with one of the patches in tests/cases/eco/. cases.txt
-# gives each case, the run that holds it and the copies on which it must fail. A failure counts only when the bench
-# itself printed BENCH FAIL, so that a copy that does not build is never taken as caught.
+# gives each case, the run that holds it and the copies on which it must fail. A case named - is its whole run. A
+# failure counts only when the bench itself printed BENCH FAIL, so that a copy that does not build is never taken
+# as caught.
 ECO_COPIES := release_1.1 $(basename $(notdir $(wildcard $(ECO_CASES)/*.patch)))
+ECO_RUN ?= +test=directed +seed=10
 ECO_CASE ?= held
 ECO_COPY ?= patched
+ECO_CASE_LOG = $(ECO_CHECKS)/cases/$(ECO_COPY)/$(or $(ECO_CASE),$(subst $(space),,$(subst +,,$(ECO_RUN)))).log
+space := $(subst ,, )
 
 eco_copy_rtl = $(if $(filter patched,$(1)),$(ECO_SRC)/rtl,$(if $(filter release_1.1,$(1)),rtl,$(ECO_CHECKS)/copies/$(1)/rtl))
 
 eco-case:
 	$(call eco_file_list,$(call eco_copy_rtl,$(ECO_COPY)),$(ECO_CHECKS)/cases/$(ECO_COPY)/files.f)
-	$(call simulate_files,$(ECO_CHECKS)/cases/$(ECO_COPY)/files.f,plaster_rdt_tb,$(ECO_CHECKS)/cases/$(ECO_COPY)/$(ECO_CASE).log,\
-	    +test=directed +seed=10 +case=$(ECO_CASE) +period_ns=$(ECO_PERIOD))
-	python3 scripts/eco_bench.py run $(ECO_CHECKS)/cases/$(ECO_COPY)/$(ECO_CASE).log --name "$(ECO_CASE) on $(ECO_COPY)"
+	$(call simulate_files,$(ECO_CHECKS)/cases/$(ECO_COPY)/files.f,plaster_rdt_tb,$(ECO_CASE_LOG),\
+	    $(ECO_RUN) $(if $(ECO_CASE),+case=$(ECO_CASE)) +period_ns=$(ECO_PERIOD))
+	python3 scripts/eco_bench.py run $(ECO_CASE_LOG) --name "$(or $(ECO_CASE),$(ECO_RUN)) on $(ECO_COPY)"
 
 eco-cases-selftest: $(ECO_SRC)/applied
 	@for patch in $(wildcard $(ECO_CASES)/*.patch); do \
@@ -87,15 +91,17 @@ eco-cases-selftest: $(ECO_SRC)/applied
 	done
 	@passed=0; failed=0; \
 	while read -r name run catches; do \
+	    [ "$$name" = - ] && { name=; log=$$(echo $$run | tr -d ,); } || log=$$name; \
 	    for copy in patched $(ECO_COPIES); do \
-	        output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-case ECO_CASE=$$name ECO_COPY=$$copy 2>&1); \
+	        output=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-case ECO_CASE=$$name \
+	            ECO_RUN="+$$(echo $$run | sed 's/,/ +/g')" ECO_COPY=$$copy 2>&1); \
 	        status=$$?; \
 	        if [ $$copy = patched ]; then expected=0; elif grep -qw -- "$$copy" <<< "$$catches"; then expected=2; else expected=; fi; \
 	        result=$$([ $$status = 0 ] && echo passes || echo fails); \
-	        grep -q '^BENCH FAIL' $(ECO_CHECKS)/cases/$$copy/$$name.log 2>/dev/null || { [ $$status = 0 ] || status=crash; }; \
-	        if [ -z "$$expected" ]; then echo "     $$name ($$run) $$result on $$copy"; \
-	        elif [ $$status = $$expected ]; then passed=$$((passed + 1)); echo "ok   $$name ($$run) $$result on $$copy"; \
-	        else failed=$$((failed + 1)); echo "FAIL $$name ($$run) $$result on $$copy"; grep '^FAIL' <<< "$$output" | head -2; fi; \
+	        grep -q '^BENCH FAIL' $(ECO_CHECKS)/cases/$$copy/$$log.log 2>/dev/null || { [ $$status = 0 ] || status=crash; }; \
+	        if [ -z "$$expected" ]; then echo "     $${name:-whole run} ($$run) $$result on $$copy"; \
+	        elif [ $$status = $$expected ]; then passed=$$((passed + 1)); echo "ok   $${name:-whole run} ($$run) $$result on $$copy"; \
+	        else failed=$$((failed + 1)); echo "FAIL $${name:-whole run} ($$run) $$result on $$copy"; grep '^FAIL' <<< "$$output" | head -2; fi; \
 	    done; \
 	done < $(ECO_CASES)/cases.txt; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]

@@ -8,3 +8,4 @@ reset_idle test=resets,seed=2 release_always control_no_reset
 reset_idle_control test=resets,seed=2 release_cut release_1.1
 reset_traffic test=resets,seed=2 release_always control_no_reset
 reset_traffic_control test=resets,seed=2 release_cut release_1.1
+- test=backpressure,seed=3 count_bit6
