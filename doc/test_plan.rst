@@ -299,3 +299,162 @@ acknowledgments of the run matched the model.
 - ``+timer_timeout=1000``. The timer never gets near all ones.
 
 Both bad runs failed as expected, and the good run passed.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``ACK_CONTROL`` and the release on a duplicate or stale
+packet (interface note, sections "Configuration registers" and
+"Acknowledgment coalescing"). The bench and model of release 1.1 stay as they
+are. eco/model.patch and eco/bench.patch change copies of them under
+build/eco/src, after eco/rtl.patch, and both ECO levels run the same twelve
+runs from there.
+
+The model holds ``DUP_RELEASE`` with the other registers and marks every
+duplicate or stale packet that it judges while the bit is set. An
+acknowledgment may end at a marked packet, and none may run past one. With
+the bit clear no packet is marked, and the model is that of release 1.1.
+
+We changed the runs of release 1.1 as follows:
+
+- The writes to addresses without a register (interlock patterns, ``config``)
+  go to 0x000003 and up. Before, they hit 0x000002 now and then by chance.
+- ``config`` writes ``ACK_CONTROL`` six times among its packets, 0 and 1 in
+  turn with random upper bits, and ends with the bit set.
+- ``mixed`` writes ``ACK_CONTROL`` with random data in one request of 20.
+- ``directed`` runs its hazard mix with ``DUP_RELEASE`` set.
+- ``backpressure`` adds two entry sweeps of 130 packets a source at an
+  ``ACK_COUNT`` of 255, so that the count of every entry passes 128. All
+  twelve runs of the patch without them pass on a copy with bit 6 of
+  ``count + 1`` stuck at 0 in entry 11 of ``u_slice1`` (count_bit6).
+
+The new cases keep ``ACK_COUNT`` at 200 and ``ACK_TIMEOUT`` at 400, so that
+only a repeated packet can release an entry early. An acknowledgment must
+leave within 30 cycles of the repeated packet's verdict, and a held entry
+must stay unacknowledged for 60 cycles. A source's duplicates come from a
+PSN lost behind its first packet, which keeps the later PSNs above the base.
+Each case also runs alone with ``+case=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 46 24
+
+   * - Case
+     - Run
+     - What it checks
+     - Fails on
+   * - ``held``
+     - ``directed``
+     - On every slice, an entry held with three packets is released by a
+       duplicate, with a count of 4. The next packet takes a new entry, which
+       a stale packet releases.
+     - release_cut, release 1.1
+   * - ``none``
+     - ``directed``
+     - After a count release, a duplicate and then a stale packet each take
+       an entry and release it. A new packet after them is held.
+     - release_cut, release_update_only, release 1.1
+   * - ``clear``
+     - ``directed``
+     - A write of 0xFFFFFFFE clears the bit. A duplicate and a stale packet
+       on a held entry, and a duplicate that takes an entry, release nothing
+       before the timeout.
+     - release_always
+   * - ``write``
+     - ``directed``
+     - A duplicate, a write of ``ACK_CONTROL`` and a duplicate of one slice,
+       back to back among other packets. The duplicate behind the write
+       follows the new value and the one ahead the old, for a write of 1 and
+       of 0.
+     - release_cut, release_always, control_late, release 1.1
+   * - ``hot``
+     - ``directed``
+     - One source per slice sends 15 packets in 15 cycles with a duplicate,
+       a stale packet and two duplicates back to back among them. The first
+       13 are acknowledged in four runs that end at the repeated packets,
+       and the last two are held.
+     - release_cut, release_update_only, release 1.1
+   * - ``backpressure``
+     - ``backpressure``
+     - With ``ack_ready`` low, new sources each send two packets, a
+       duplicate and a fourth packet until ``hdr_ready`` has been low for 200
+       cycles. Once ``ack_ready`` rises every packet is acknowledged, with a
+       run ending at each duplicate.
+     - release_cut, release 1.1
+   * - ``reset_idle``, ``reset_traffic``
+     - ``resets``
+     - With the bit set and seen to work, a reset of 16 cycles on an idle
+       block or in mid-traffic. The header offered at the reset is withdrawn,
+       a write of ``ACK_COUNT`` is taken in the first cycle of ``hdr_ready``,
+       and a duplicate after it must not release its entry.
+     - release_always, control_no_reset
+   * - ``reset_idle_control``, ``reset_traffic_control``
+     - ``resets``
+     - As above, with a write of ``ACK_CONTROL`` = 1 in the first cycle, after
+       which a duplicate must release its entry.
+     - release_cut, release 1.1
+
+``make eco-cases-selftest`` runs each case on the patched RTL, where it must
+pass, and on release 1.1's RTL and the faulty copies of tests/cases/eco/,
+where it must fail with ``BENCH FAIL`` wherever the table says so. The copies
+change the patched RTL as follows:
+
+- release_cut: the repeat term of the coalescing table tied to 0;
+- release_always: the term without ``DUP_RELEASE``;
+- release_update_only: the term on an update only, not on a take;
+- control_late: ``DUP_RELEASE`` applied a cycle late;
+- control_no_reset: ``DUP_RELEASE`` kept through reset;
+- count_bit6: the count fault above, against the whole ``backpressure`` run.
+
+All 35 expectations held. Note that the two reset cases with a write of
+``ACK_COUNT`` also fail on release_cut and release 1.1, because the
+duplicate before the reset already fails there. No copy loses only the write
+in the first cycle, so the two cases with an ``ACK_CONTROL`` write are seen
+to fail only where no release works at all.
+
+``make eco-workload`` runs the workload with ``+dup_release=1``, which sets
+the bit before the measurement, and then measures the latency of single
+headers, repeated packets among them, as the latency run does. The worst
+latency of a verdict under the workload itself is printed for reference
+only, since those verdicts wait behind other headers of their slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Bit clear
+     - Bit set
+   * - Headers per 1,000 cycles (goal 995)
+     - 998
+     - 999
+   * - Verdict latency of single headers, cycles (bound 15)
+     - 12 (``latency`` run)
+     - 12
+   * - Worst verdict latency under the workload, cycles
+     - not printed
+     - 24
+
+Sign-off's function checks of both ECO levels (``--only
+lock,design,bench,coverage,mutants``) pass with the patched bench:
+
+- The slice caught 30 of 30 mutants over all modules and 19 of 20 in control
+  logic, and covers 332 of 332 lines and 100 of 103 branches. Its survivor
+  93 is bit 6 of the saturated arm of ``count_next`` in entry 11, which is
+  the equivalent mutant 93 of release 1.1 (table above). A repeated packet
+  only sets the count flag earlier, so the argument holds, and the
+  hand-applied copy (tests/cases/mutants/rdt_slice_eco_93.patch) passes all
+  twelve runs.
+- The top caught 29 of 30 and 19 of 20, with one more mutant proved
+  equivalent in each draw, and covers 468 of 468 lines and 152 of 155
+  branches. Its survivors are mutant 14 (bit 3 of ``upper_mask`` inverted in
+  the verdict arbiter) and mutant 107 (the chip enable of a tag macro in
+  ``u_slice2`` stuck at 1), which are mutants 14 and 106 of release 1.1 with
+  the same arguments.
+- The draws hit the new logic twice, both at the top: a bit of the
+  ``ACK_CONTROL`` address compare (mutant 9) and the write enable of
+  ``DUP_RELEASE`` stuck at 1 (mutant 97). ``mixed`` with seed 9 caught both.
+
+The uncovered branches are the saturated arm of ``timer_next`` (above) and,
+in each SRAM wrapper's idle check, the arm for ``scan_en`` high, which only
+scan shift reaches.
