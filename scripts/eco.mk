@@ -21,15 +21,24 @@ ECO_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN
 
 # VERILATOR
 # The twelve runs of the patched bench on the patched RTL, built as sign-off builds them. Sign-off repeats them for
-# gates and mutants, so together they must stay within 40 seconds.
+# gates and mutants, so together they must stay within 40 seconds. The bench's test selection becomes one C++ file
+# of about 50 MB, which takes over 15 minutes at Verilator's own optimization, so it is compiled at -O1 as sign-off
+# compiles it.
 ECO_VERILATOR := $(ECO_CHECKS)/verilator
 ECO_BENCH_LIMIT_S := 40
 VERILATOR_THREADS ?= 4
 
-$(ECO_VERILATOR)/obj/sim: $(ECO_SRC)/applied
+VERILATOR_OPTIONS := --binary --timing -Wno-fatal --x-initial unique --x-assign unique --output-groups 4 \
+    --output-split-cfuncs 1000
+
+VERILATOR_MAKEFLAGS := OPT_FAST=-O1 OPT_GLOBAL=-O1
+
+$(ECO_VERILATOR)/inputs.sha: $(call stamp,$(ECO_VERILATOR)/inputs.sha,$(ECO_SRC)/applied,$(VERILATOR_OPTIONS) $(VERILATOR_MAKEFLAGS))
+
+$(ECO_VERILATOR)/obj/sim: $(ECO_VERILATOR)/inputs.sha $(ECO_SRC)/applied
 	$(call eco_file_list,$(ECO_SRC)/rtl,$(ECO_VERILATOR)/files.f)
 	rm -rf $(ECO_VERILATOR)/obj
-	verilator --binary --timing -Wno-fatal -j $(VERILATOR_THREADS) --top-module plaster_rdt_tb \
+	verilator $(VERILATOR_OPTIONS) -j $(VERILATOR_THREADS) -MAKEFLAGS "$(VERILATOR_MAKEFLAGS)" --top-module plaster_rdt_tb \
 	    -f $(ECO_VERILATOR)/files.f --Mdir $(ECO_VERILATOR)/obj -o sim > $(ECO_VERILATOR)/build.log 2>&1 \
 	    || { tail -20 $(ECO_VERILATOR)/build.log; exit 1; }
 
