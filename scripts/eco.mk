@@ -21,9 +21,8 @@ ECO_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(ECO_DESIGN
 
 # VERILATOR
 # The twelve runs of the patched bench on the patched RTL, built as sign-off builds them. Sign-off repeats them for
-# gates and mutants, so together they must stay within 40 seconds. The bench's test selection becomes one C++ file
-# of about 50 MB, which takes over 15 minutes at Verilator's own optimization, so it is compiled at -O1 as sign-off
-# compiles it.
+# gates and mutants, so together they must stay within 40 seconds. The C++ is compiled at -O1 as sign-off compiles
+# it. The bench's test selection becomes one file of about 50 MB, so a build takes about 20 minutes.
 ECO_VERILATOR := $(ECO_CHECKS)/verilator
 ECO_BENCH_LIMIT_S := 40
 VERILATOR_THREADS ?= 4
