@@ -228,12 +228,8 @@ and the release run. Its survivors are the equivalent mutant 14 and mutant
 hand-applied copy (row above). The release run of 33e7322 drew the same
 mutants with the same results.
 
-Release 1.2 is tested by the patched bench on the patched RTL (eco/). Sign-off's
-function checks of the two ECO configurations passed 15 of 15 bench items at
-both levels. The slice caught 30 of 30 mutants and 19 of 20 in control logic,
-its survivor the equivalent mutant 93 above. The top caught 29 of 30 and 19 of
-20, its survivors mutant 14 and mutant 107, which is 1.1's 106 drawn again in
-``u_slice2``.
+Release 1.2's bench changes, cases and mutant results are in section
+"Release 1.2" below.
 
 Coverage exclusions
 -------------------

@@ -183,3 +183,49 @@ flat-timing-eco:
 	    --block-spef SS=$(call signoff_spef,$(ECO_SIGNOFF_SLICE_DIR),slow SS) \
 	    --block-spef FF=$(call signoff_spef,$(ECO_SIGNOFF_SLICE_DIR),fast FF) \
 	    --parasitics extracted --clock-tree-built --out $(CHECKS_DIR)/flat_eco
+
+# TIMING VIEWS OF RELEASE 1.2
+# The ECO slice's views against the ECO slice's layout, and the release 1.2 top views (written against the ECO
+# slice's views) against the 1.1 top's layout with the ECO slice inside, both timed from one driver into one load
+# at the slow and fast corner, as model-check does for release 1.1.
+ECO_SLICE_VIEWS := $(ECO_SLICE_DIR)/views
+ECO_SLICE_SPEF := $(ECO_SLICE_DIR)/final/rdt_slice.spef
+ECO_TOP_VIEWS ?= build/handoff/release_1_2/plaster_rdt
+
+.PHONY: model-check-eco port-budgets-eco
+
+model-check-eco port-budgets-eco: PNR_THREADS = 4
+
+model-check-eco:
+	$(call need_files,$(ECO_SLICE_NETLIST) $(ECO_SLICE_SPEF) $(ECO_TOP_VIEWS)/plaster_rdt_SS.lib)
+	@status=0; \
+	$(call model_check,rdt_slice,$(ECO_SLICE_NETLIST),$(ECO_SLICE_SPEF),,$(ECO_SLICE_VIEWS),SS FF,\
+	    constraints/rdt_slice.func.sdc,$(MODEL_DIR)/rdt_slice_eco) || status=1; \
+	echo; \
+	$(call model_check,plaster_rdt,$(ECO_TOP_NETLIST) $(ECO_SLICE_NETLIST),$(TOP_FINAL_SPEF),\
+	    $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3,$(instance)=$(ECO_SLICE_SPEF)),$(ECO_TOP_VIEWS),SS FF,\
+	    constraints/plaster_rdt.func.sdc,$(MODEL_DIR)/plaster_rdt_eco) || status=1; \
+	exit $$status
+
+# PORT BUDGETS OF RELEASE 1.2
+# The slice's partition budgets against flat timing of the 1.1 top with the ECO slice in each copy, written as
+# doc/port_budgets_1_2.rst beside release 1.1's doc/port_budgets.rst.
+port-budgets-eco:
+	PNR="$(PNR)" python3 scripts/port_budgets.py --top-netlist $(ECO_TOP_NETLIST) --block-netlist $(ECO_SLICE_NETLIST) \
+	    --top-spef $(TOP_FINAL_SPEF) --block-spef $(ECO_SLICE_SPEF) --out $(CHECKS_DIR)/budgets_eco \
+	    --document doc/port_budgets_1_2.rst
+
+# POWER WITH DUP_RELEASE SET
+# Sign-off's power check of the ECO slice on the workload with DUP_RELEASE set (signoff/rdt_slice_eco_dup.toml),
+# printed beside the slice's power on the workload with it clear, from the whole runs of both releases. The top's
+# power counts each slice at its own run's figure, so only the slice is run here.
+POWER_DUP_OUT := build/signoff/rdt_slice_eco_dup
+
+.PHONY: power-dup-release
+
+power-dup-release:
+	$(call need_files,build/signoff/rdt_slice/report.json build/signoff/rdt_slice_eco/report.json)
+	signoff run signoff/rdt_slice_eco_dup.toml -j $(SIGNOFF_JOBS) --only power --out $(POWER_DUP_OUT) | tail -3
+	python3 scripts/power_dup_release.py --run "1.1, workload"=build/signoff/rdt_slice/report.json \
+	    --run "1.2, DUP_RELEASE clear"=build/signoff/rdt_slice_eco/report.json \
+	    --run "1.2, DUP_RELEASE set"=$(POWER_DUP_OUT)/report.json
