@@ -125,30 +125,32 @@ sim-timer-selftest:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
-.PHONY: signoff-rdt_slice signoff-plaster_rdt
+# Every stage of both releases is built first, and none during the runs, so that the tops' check of levels finds
+# exactly the GDS that each slice's run judged. The slice GDS is written without time stamps, so a rebuild from the
+# same database gives the same file. The stages are made one call at a time, in the order of the flow.
+# Release 1.2's slice is an ECO on the final 1.1 slice, and its top keeps the 1.1 top's layout and merges the ECO
+# slice into its GDS; each top's run waits only for its own slice's run, so with make -j2 the two releases are
+# signed off side by side.
+.PHONY: signoff-build signoff-rdt_slice signoff-plaster_rdt signoff-rdt_slice_eco signoff-plaster_rdt_eco
 
 signoff: signoff-plaster_rdt signoff-plaster_rdt_eco
 
-# Every slice stage is built before the slice's run, and none after it, so the top merges and its check of levels
-# finds exactly the GDS that the slice's run judged. The slice GDS is written without time stamps, so a rebuild
-# from the same database gives the same file.
-signoff-rdt_slice: slice-final slice-views
+signoff-build:
+	$(MAKE) --no-print-directory slice-final slice-views
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory eco-source eco-slice eco-slice-views eco-synth
+	$(MAKE) --no-print-directory eco-top
+
+signoff-rdt_slice: signoff-build
 	signoff run signoff/rdt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-plaster_rdt: signoff-rdt_slice
-	$(MAKE) --no-print-directory top-final
 	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# Release 1.2 comes after release 1.1 at both levels: its slice is an ECO on the final 1.1 slice, and its top
-# keeps the 1.1 top's layout and merges the ECO slice into its GDS.
-.PHONY: signoff-rdt_slice_eco signoff-plaster_rdt_eco
-
-signoff-rdt_slice_eco: signoff-rdt_slice
-	$(MAKE) --no-print-directory eco-source eco-slice eco-slice-views eco-synth
+signoff-rdt_slice_eco: signoff-build
 	signoff run signoff/rdt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-plaster_rdt_eco: signoff-rdt_slice_eco signoff-plaster_rdt
-	$(MAKE) --no-print-directory eco-top
+signoff-plaster_rdt_eco: signoff-rdt_slice_eco
 	signoff run signoff/plaster_rdt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION

@@ -150,7 +150,7 @@ empty HOME and only PATH set it printed "12 passed, 0 failed" in 13 min 32 s (co
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
 | `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
-| `make signoff` | both levels built, then `signoff run` on the slice and then the top, with no slice stage rebuilt between |
+| `make signoff` | both releases built (1.1 and the 1.2 ECO, both levels), then `signoff run` on each slice and then on its top, with no stage rebuilt between; with `make -j2` the two releases run side by side |
 | `make handoff` | the hand-off views of both levels into build/handoff/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
 | `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map |
@@ -167,8 +167,8 @@ Releasing a commit takes these steps, in this order:
 2. From a fresh clone of the commit that holds that record, with build/ empty, run `make signoff` without
    `SIGNOFF_ARGS`. Sign-off's own record check then judges the committed file against the rebuilt layouts. On the
    same layouts, run `signoff run signoff/NAME.toml --release -j 4 --out build/signoff/NAME.release` at each level.
-   Start the top's only once `make signoff` has begun the top's own run: its levels check reads the slice run's
-   folder, and `make signoff` builds the top's layout between the two runs.
+   Start a top's only once `make signoff` has passed that top's slice: its levels check reads the slice run's
+   folder. `make signoff` builds every stage before its first run, so no layout changes under a release run.
 3. Name as a release only a commit that passed both runs at both levels, and keep short excerpts of both in runs/.
 
 The GDS of both levels is written without time stamps, so a rebuild from the same database gives the same file. The
