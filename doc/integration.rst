@@ -610,6 +610,22 @@ release 1.1's. The 1.1 top timed flat with the ECO slice (``make
 flat-timing-eco``) had +83.0 ps of setup at SS and +8.8 ps of hold at FF, with
 every bus hop positive.
 
+The timing views of release 1.2 were held against their layouts as in
+section "Timing model accuracy" (``make model-check-eco``): the ECO slice's
+SS and FF views against the ECO slice, and the top's views of
+build/handoff/release_1_2 against the 1.1 top with the ECO slice in all four
+copies. No pin of either level differed by more than its bound (0 failed at
+both levels). The slice's port budgets held against flat timing with the ECO
+slice in every copy (``make port-budgets-eco``, doc/port_budgets_1_2.rst);
+against release 1.1's doc/port_budgets.rst, the result group's setup
+margin at SS fell by up to 30 ps in one copy (to +91.7 ps at the least),
+since the ECO's repeat term loads two bits of the result word, and the scan
+outputs' hold margin rose by up to 22 ps, since chain 2 is one flop longer.
+The bus plan's measured tables were written again from flat timing with the
+ECO slice (``make bus-layers-eco``, doc/bus_plan_1_2.rst); its per-hop
+slacks moved by 15 ps at most and every hop stays positive. These runs read
+the layouts of commit def451d, which the later commits have not changed.
+
 Pin and feed point tables
 -------------------------
 

@@ -229,3 +229,14 @@ power-dup-release:
 	python3 scripts/power_dup_release.py --run "1.1, workload"=build/signoff/rdt_slice/report.json \
 	    --run "1.2, DUP_RELEASE clear"=build/signoff/rdt_slice_eco/report.json \
 	    --run "1.2, DUP_RELEASE set"=$(POWER_DUP_OUT)/report.json
+
+# BUS PLAN OF RELEASE 1.2
+# The bus plan with its measured tables from the 1.1 top's DEF and flat timing with the ECO slice, written as
+# doc/bus_plan_1_2.rst beside release 1.1's doc/bus_plan.rst. Run flat-timing-eco first: its table is read here.
+.PHONY: bus-layers-eco
+
+bus-layers-eco:
+	$(call need_files,$(CHECKS_DIR)/flat_eco/flat_timing.csv)
+	sed '1,2c\Bus plan, release 1.2\n=====================\n\nThis is doc/bus_plan.rst with its measured tables written again for release\n1.2 (``make bus-layers-eco``): the top'"'"'s layout is release 1.1'"'"'s, and flat\ntiming has the ECO slice in all four copies.' doc/bus_plan.rst > doc/bus_plan_1_2.rst
+	python3 scripts/bus_layers.py --def build/plaster_rdt/final/plaster_rdt.def --slice-lef $(ECO_SLICE_DIR)/views/rdt_slice.lef \
+	    --flat $(CHECKS_DIR)/flat_eco/flat_timing.csv --document doc/bus_plan_1_2.rst
