@@ -421,6 +421,14 @@ headers, repeated packets among them, as the latency run does. The worst
 latency of a verdict under the workload itself is printed for reference
 only, since those verdicts wait behind other headers of their slice.
 
+The power row comes from sign-off's power check of the ECO slice. With the
+bit set the bench writes ``ACK_CONTROL`` first and measures single headers
+after the workload, so signoff/rdt_slice_eco_dup.toml counts activity up to
+7,865 ns, where the run with the bit clear ends; the two windows hold the
+same traffic a few cycles apart. Releasing entries early moved the slice's
+power by 0.01 mW. The figures are from the record run of the ECO slice and
+its power run on the same layout (commit 1984d45 and later).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20
@@ -437,6 +445,10 @@ only, since those verdicts wait behind other headers of their slice.
    * - Worst verdict latency under the workload, cycles
      - not printed
      - 24
+   * - Slice power on the workload at TT, mW (sign-off's power check,
+       SRAM allowance included; ``make power-dup-release``)
+     - 21.41 (1.1: 21.41)
+     - 21.40
 
 Sign-off's function checks of both ECO levels (``--only
 lock,design,bench,coverage,mutants``) pass with the patched bench:
