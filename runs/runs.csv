@@ -81,3 +81,6 @@ eco_all_ao22,f56ebe3+,rdt_slice,eco global route,-59.3,-257.9,34.1,,,,,release 1
 eco_m2_m4,def451d+,rdt_slice,eco detailed route,,,,,84377,,,release 1.2 ECO with the new wires kept to M2 to M4; the router stopped at about 80000 violations; discarded
 release_1_2_partial,def451d,rdt_slice_eco,signoff partial,56.1,0.0,12.2,0,0,4351,53.67,metal-only ECO with 56 spares; logic timing layout decks project only; frozen 14 of 14 in its own run; no record yet (doc/signoff/rdt_slice_eco.txt)
 release_1_2_partial,def451d,plaster_rdt_eco,signoff partial,127.0,0.0,8.8,0,0,3276,,1.1 top with the ECO slice; DRC and LVS clean; levels and record open (doc/signoff/plaster_rdt_eco.txt)
+record_1_2,d5b906c,rdt_slice_eco,signoff whole record,56.1,0.0,12.2,0,0,4351,53.67,SIGNOFF PASS (29 checks) with --record in the working tree (layout of def451d); mutants 30/30 and 19/20 (survivor 93); gatesim 24/24; power 21.41 mW; IR 0.70%
+record_1_2,d5b906c,plaster_rdt_eco,signoff whole record,127.0,0.0,8.8,0,0,3276,,SIGNOFF PASS (30 checks) with --record after the ECO slice's; levels pass; mutants 29/30 and 19/20 (survivors 14 and 107); power 88.23 mW; IR passes
+power_dup_release,d5b906c,rdt_slice_eco,signoff power,,,,,,,,power with DUP_RELEASE set 21.40 mW over the first 7865 ns against 21.41 mW clear (make power-dup-release)

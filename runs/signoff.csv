@@ -19,6 +19,26 @@ plaster_rdt,setup_slack_ns,0.126969
 plaster_rdt,synth_cells,10942
 plaster_rdt,timed_endpoints,27918
 plaster_rdt,wire_length_um,173808
+plaster_rdt_eco,bench_headers_per_kcycle,998
+plaster_rdt_eco,bench_hot_source_count1_headers_per_kcycle,1000
+plaster_rdt_eco,bench_single_packet_headers_per_kcycle,1000
+plaster_rdt_eco,bench_verdict_latency_max,12
+plaster_rdt_eco,bench_verdict_latency_slice0,12
+plaster_rdt_eco,bench_verdict_latency_slice1,10
+plaster_rdt_eco,bench_verdict_latency_slice2,10
+plaster_rdt_eco,bench_verdict_latency_slice3,12
+plaster_rdt_eco,cell_area_um2,3275.92
+plaster_rdt_eco,core_area_um2,128290
+plaster_rdt_eco,die_area_um2,128689
+plaster_rdt_eco,excepted_endpoints,0
+plaster_rdt_eco,exceptions,2
+plaster_rdt_eco,hold_slack_ns,0.008769
+plaster_rdt_eco,period_ns,1
+plaster_rdt_eco,power_mw,88.2279
+plaster_rdt_eco,setup_slack_ns,0.127038
+plaster_rdt_eco,synth_cells,10942
+plaster_rdt_eco,timed_endpoints,27918
+plaster_rdt_eco,wire_length_um,173808
 rdt_slice,bench_headers_per_kcycle,998
 rdt_slice,bench_hot_source_count1_headers_per_kcycle,1000
 rdt_slice,bench_single_packet_headers_per_kcycle,1000
@@ -39,3 +59,23 @@ rdt_slice,setup_slack_ns,0.056613
 rdt_slice,synth_cells,20240
 rdt_slice,timed_endpoints,29120
 rdt_slice,wire_length_um,321978
+rdt_slice_eco,bench_headers_per_kcycle,998
+rdt_slice_eco,bench_hot_source_count1_headers_per_kcycle,1000
+rdt_slice_eco,bench_single_packet_headers_per_kcycle,1000
+rdt_slice_eco,bench_verdict_latency_max,12
+rdt_slice_eco,bench_verdict_latency_slice0,12
+rdt_slice_eco,bench_verdict_latency_slice1,10
+rdt_slice_eco,bench_verdict_latency_slice2,10
+rdt_slice_eco,bench_verdict_latency_slice3,12
+rdt_slice_eco,cell_area_um2,4350.61
+rdt_slice_eco,core_area_um2,24067.6
+rdt_slice_eco,die_area_um2,25426.7
+rdt_slice_eco,excepted_endpoints,0
+rdt_slice_eco,exceptions,2
+rdt_slice_eco,hold_slack_ns,0.012222
+rdt_slice_eco,period_ns,1
+rdt_slice_eco,power_mw,21.4121
+rdt_slice_eco,setup_slack_ns,0.056109
+rdt_slice_eco,synth_cells,20643
+rdt_slice_eco,timed_endpoints,29124
+rdt_slice_eco,wire_length_um,324654
