@@ -142,5 +142,6 @@ handoff-eco: $(ECO_SLICE_DIR)/final/rdt_slice.gds $(ECO_SLICE_VIEW_FILES) $(ECO_
 	    --copy $(ECO_HANDOFF)/plaster_rdt/plaster_rdt_$(corner).spef=$(TOP_DIR)/final/plaster_rdt.spef) \
 	    $(foreach mode,$(HANDOFF_MODES),--made $(ECO_HANDOFF)/plaster_rdt/plaster_rdt.$(mode).sdc=constraints/plaster_rdt.$(mode).sdc)
 
-# `make handoff` writes both releases.
+# `make handoff` writes both releases. Release 1.1's manifest leaves out release_1_2/, which has its own.
+HANDOFF_SKIP += $(ECO_HANDOFF)
 handoff: handoff-eco

@@ -146,7 +146,7 @@ handoff_sources = --copy $(3)/$(1).gds=$(2)/final/$(1).gds --copy $(3)/$(1).v=$(
 
 handoff: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) handoff-sdc-selftest
 	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.txt \
-	    $(call handoff_sources,rdt_slice,$(SLICE_DIR),$(SLICE_HANDOFF)) \
+	    $(addprefix --skip ,$(HANDOFF_SKIP)) $(call handoff_sources,rdt_slice,$(SLICE_DIR),$(SLICE_HANDOFF)) \
 	    $(call handoff_sources,plaster_rdt,$(TOP_DIR),$(TOP_HANDOFF))
 
 # INTEGRATION TABLES

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--copy", action="append", default=[], help="HANDOFF_FILE=SOURCE, a copy of the source")
     parser.add_argument("--made", action="append", default=[], help="HANDOFF_FILE=SOURCE, made from the source")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="a folder under the root that has a manifest of its own and is left out here")
     args = parser.parse_args()
 
     failures = []
@@ -60,9 +62,16 @@ def main():
 
     # FILES
     root = os.path.normpath(args.root)
+    skipped = set()
+    for folder in args.skip:
+        relative = os.path.relpath(os.path.normpath(folder), root)
+        if relative.startswith("..") or os.sep in relative or relative == ".":
+            print(f"FAIL --skip {folder} is not a folder directly under {root}")
+            return 1
+        skipped.add(relative)
     present = set()
     for folder, _, names in os.walk(root):
-        if os.path.relpath(folder, root).split(os.sep)[0] in ("stamps", "work"):
+        if os.path.relpath(folder, root).split(os.sep)[0] in ("stamps", "work", *skipped):
             continue
         for name in names:
             path = os.path.join(folder, name)
