@@ -163,6 +163,9 @@ Extracted timing of the router's own timer, on the final SPEF of each database:
      - +152.6
      - +12.3
 
+Sign-off's release runs (runs/closing_release_1_2.rst) read the slice at +56.1 ps of setup at SS against
++56.6 ps in 1.1, and +12.2 ps of hold at FF in both; the top read +127.0 ps and +8.8 ps in both releases.
+
 The worst paths are the same pass-through inputs in both. The count flags' worst setup slack fell from +161 to
 +71 ps (entries 18 and 20, AO22 form at 49 and 23 um), and the repeat term's worst path has +447 ps.
 

@@ -84,3 +84,6 @@ release_1_2_partial,def451d,plaster_rdt_eco,signoff partial,127.0,0.0,8.8,0,0,32
 record_1_2,d5b906c,rdt_slice_eco,signoff whole record,56.1,0.0,12.2,0,0,4351,53.67,SIGNOFF PASS (29 checks) with --record in the working tree (layout of def451d); mutants 30/30 and 19/20 (survivor 93); gatesim 24/24; power 21.41 mW; IR 0.70%
 record_1_2,d5b906c,plaster_rdt_eco,signoff whole record,127.0,0.0,8.8,0,0,3276,,SIGNOFF PASS (30 checks) with --record after the ECO slice's; levels pass; mutants 29/30 and 19/20 (survivors 14 and 107); power 88.23 mW; IR passes
 power_dup_release,d5b906c,rdt_slice_eco,signoff power,,,,,,,,power with DUP_RELEASE set 21.40 mW over the first 7865 ns against 21.41 mW clear (make power-dup-release)
+release_1_2_try,45cfae8,rdt_slice_eco,signoff whole and release,56.1,0.0,12.2,0,0,4351,53.67,fresh clone: make -j2 signoff PASS at all four configurations and --release PASS at both ECO levels; make handoff failed (1.1 manifest saw release_1_2/); fixed in 4ec0be2
+release_1_2,4ec0be2,rdt_slice_eco,signoff whole and release,56.1,0.0,12.2,0,0,4351,53.67,fresh clone: make -j2 signoff (record check passes) and --release SIGNOFF PASS; make handoff and make checks pass (runs/closing_release_1_2.rst)
+release_1_2,4ec0be2,plaster_rdt_eco,signoff whole and release,127.0,0.0,8.8,0,0,3276,,make -j2 signoff (30 checks) and --release (30 checks) SIGNOFF PASS; levels on the ECO slice's run; power 88.23 mW; IR 0.91%

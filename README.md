@@ -11,12 +11,26 @@ coalesced acknowledgments to the transmit scheduler. It is built in ASAP7 at 1.0
 
 ## Status
 
-Release 1.2 is in progress and **not signed off**. It adds the configuration register `ACK_CONTROL` (address
+Release 1.2 is commit 4ec0be2, and it is signed off. It adds the configuration register `ACK_CONTROL` (address
 0x000002, bit 0 `DUP_RELEASE`): with the bit set, a duplicate or stale packet releases its coalescing entry at once,
 so its sender gets the acknowledgment it missed (doc/interface.rst). It is made as a metal-only ECO on release 1.1's
 routed slice with 56 of its 256 spare cells, and the top keeps release 1.1's layout (runs/eco_dup_release.rst).
-The RTL, model and bench changes are patches in eco/, which make applies to a copy. Its state is in
-[Release 1.2](#release-12) below.
+The RTL, model and bench changes are patches in eco/, which make applies to a copy, so the sources of release 1.1
+stay as they are. From a fresh clone of 4ec0be2, which holds the record of both ECO levels (run at d5b906c in the
+working tree on the same layouts, committed as 45cfae8), with build/ empty (runs/closing_release_1_2.rst):
+
+- `make -j2 signoff` without `SIGNOFF_ARGS` gave **SIGNOFF PASS** at all four configurations: `rdt_slice` and
+  `plaster_rdt` of release 1.1, and `rdt_slice_eco` and `plaster_rdt_eco` of release 1.2, the record check included
+  (doc/signoff/).
+- `signoff run --release` gave **SIGNOFF PASS** at `rdt_slice_eco` and `plaster_rdt_eco` on the same layouts.
+- `make handoff` (both releases, each with its manifest) and `make checks` passed on the same layouts. CI from a
+  clean clone of 4ec0be2 with an empty HOME printed "12 passed, 0 failed" in 12 min 58 s.
+
+Its details are in [Release 1.2](#release-12) below.
+
+To rebuild release 1.1, run `make signoff-plaster_rdt` at this commit, which builds both releases and signs off 1.1
+from its unchanged sources, or `git checkout 33e7322` and `make signoff`. To rebuild release 1.0, `git checkout 1fc74e8`
+and `make signoff`.
 
 Release 1.1 is commit 33e7322, and it is signed off. It takes the block's power on the workload from 118.7 mW to
 37.0 mW, with the same targets met (doc/plan.rst, RTL freeze; doc/power.rst):
@@ -83,7 +97,7 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 | Block power that IR was judged on | 88.2 mW: each slice at 21.4 mW, its workload power and 12.8 mW of SRAM allowance | release runs |
 | SRAM clock duty on the workload | 256x64 13.1%, 256x128 4.9% to 7.7% of cycles | doc/power.rst |
 | About 24,000 cells a slice, 14,000 spine | slice 25,976 placed with taps, repair and 256 spares, top 14,671 with 160 spares; 118,575 in the block | release runs, doc/spares.rst |
-| Coverage 90% lines and branches | slice 100% / 99.0%, top 100% / 99.3%; the timer saturation branch is reached by `make sim-timer` | release runs, doc/test_plan.rst |
+| Coverage 90% lines and branches | slice 100% / 97.0% (325 lines, 97 of 100 branches), top 100% / 98.0% (461 lines, 149 of 152 branches); the timer saturation branch is reached by `make sim-timer` | release runs, doc/test_plan.rst |
 | Mutants | slice 30 of 30 (control 18 of 20), top 29 of 30 (control 19 of 20); each survivor argued in doc/test_plan.rst | release runs |
 | DRC and LVS | clean at both levels, spare cells included (the deck samples 10 um windows) | release runs |
 | Slice port budgets in every copy | every group met on both sides in all four copies, budgets by group (doc/plan.rst) | `make port-budgets` (doc/port_budgets.rst) |
@@ -93,45 +107,51 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 ## Release 1.2
 
 Release 1.2 is built by `make eco-slice eco-slice-views eco-top` from release 1.1's final databases, and `make
-signoff` runs its two configurations, signoff/rdt_slice_eco.toml and signoff/plaster_rdt_eco.toml, after those of
-1.1. Each includes the same locked limits, a `[frozen]` table that starts from 1.1's final DEF (the slice keeps its
-base layers, pins, pin order, outline, ports and the layers V0 and M7 to Pad; the top's DEF is a byte copy of 1.1's, and its table holds ports, netlist, clock tree and logic against 1.1's final netlist, since sign-off refuses a start that is the final layout itself), and goals
-of no added, removed, resized or moved cell. Sign-off's frozen check passed 14 of 14 items on the ECO slice and 4 of 4 on the top. The
-change uses M1 (pin vias only) to M6 and V1 to V5, and 142 nets differ from 1.1 (runs/eco_dup_release.rst).
+signoff` builds both releases and then runs the four configurations, each top after its own slice. The two ECO
+configurations, signoff/rdt_slice_eco.toml and signoff/plaster_rdt_eco.toml, include the same locked limits, a
+`[frozen]` table that starts from 1.1's final database (the slice keeps its base layers, pins, pin order, outline,
+ports and the layers V0 and M7 to Pad; the top's DEF is a byte copy of 1.1's, and its table holds ports, netlist,
+clock tree and logic against 1.1's final netlist, since sign-off refuses a start that is the final layout itself),
+and goals of no added, removed, resized or moved cell. The change uses M1 (pin vias only) to M6 and V1 to V5, and
+142 nets differ from 1.1 (runs/eco_dup_release.rst). No exception was needed.
 
-What was run on the ECO layout of commit def451d (the layout is deterministic, and later commits do not change it):
+Every sign-off figure below comes from the release runs of 4ec0be2 in a fresh clone (doc/signoff/rdt_slice_eco.txt,
+doc/signoff/plaster_rdt_eco.txt); the own checks ran on the same layouts, which are those of the working tree since
+commit def451d, byte for byte.
 
 | Check | Result | Run |
 |---|---|---|
-| Slice timing, layout, decks, logic | setup +56.1 ps (SS), hold +12.2 ps (FF); DRC, LVS, equiv (against the patched RTL synthesized), rtl, frozen, grid, IR 0.70%, power 21.4 mW all pass | `signoff run signoff/rdt_slice_eco.toml --only logic,timing,layout,decks,project`; frozen again with `--only frozen` after its layer list was corrected |
-| Slice and top function | with the patches of commit b879720: bench 15 of 15, coverage and mutants pass on the patched RTL at both levels; slice 30 of 30 and 19 of 20 (survivor 93, the equivalent mutant of 1.1), top 29 of 30 and 19 of 20 (survivors 14 and 107, which are 1.1's 14 and 106, doc/test_plan.rst) | `signoff run ... --only lock,design,bench,coverage,mutants` at both ECO levels |
-| Top timing, layout, decks, logic | setup +127.0 ps (SS), hold +8.8 ps (FF) on the ECO slice's views; equiv, rtl, DRC, LVS, routing, grid, electrical, clocks and 12 more pass; levels, power and IR failed there for want of a whole slice run, and the bench goals for want of the bench; power 88.2 mW and IR 0.91% with each slice counted at the ECO slice's partial run; frozen 4 of 4 in a run of its own | `signoff run signoff/plaster_rdt_eco.toml --only logic,timing,layout,decks,project` |
+| Slice, 1.0 GHz | setup +56.1 ps (SS; 1.1: +56.6), hold +12.2 ps (FF) | slice release run |
+| Top, 1.0 GHz, on the ECO slice's views | setup +127.0 ps (SS), hold +8.8 ps (FF), as in 1.1; levels check passes on the ECO slice's run | top release run |
+| Frozen and goals | slice 14 of 14 (base layers, pins, pin order, outline, ports, 9 kept layers), top 4 of 4; 0 cells added, removed, resized or moved | release runs |
+| Equivalence | ECO netlist against the patched RTL synthesized (equiv, 6,636 registers) and against the patched RTL (rtl) | release runs |
+| Bench, gate level, mutants, coverage | bench 15 of 15 and gatesim 24 of 24 at both levels; slice mutants 30 of 30 and 19 of 20 (survivor 93), top 29 of 30 and 19 of 20 (survivors 14 and 107); slice 332 of 332 lines, 100 of 103 branches | release runs (doc/test_plan.rst) |
+| DRC, LVS | clean at both levels (the deck samples 10 um windows) | release runs |
+| Power and IR | slice 21.41 mW (1.1: 21.41), IR 0.70%; top 88.23 mW with each slice at its own run's figure (1.1: 88.21), IR 0.91% | release runs |
+| Power with `DUP_RELEASE` set | slice 21.40 mW on the same 7,865 ns of workload | `make power-dup-release` (doc/test_plan.rst) |
 | `DUP_RELEASE` held at 0 equals 1.1 | proved register by register, the ECO slice netlist against 1.1's | `make equiv-eco-hold-zero` |
 | Reset runs | repeated packets after reset from an unknown, an all-ones and six random starts, and an `ACK_CONTROL` write to an idle block, on the patched RTL and the ECO netlists; each fails on a copy with the reset term cut or the flop on a gated leaf | `make sim-reset-eco sim-reset-eco-selftest` |
 | Scan shift | 4 slice chains (6,628 flops) and 20 block chains (32,923), every flop shifts | `make scan-shift-eco` |
+| Routed latency | 12, 10, 10 and 12 cycles | `make latency-routed-eco` |
 | Workload with `DUP_RELEASE` set | 999 headers per 1,000 cycles, verdict latency at most 12 cycles on headers without contention (24 under the full workload, which the 15-cycle bound does not cover) | `make eco-workload` |
-| Flat timing, 1.1 top with the ECO slice | setup +83.0 ps (SS), hold +8.8 ps (FF), every bus hop positive | `make flat-timing-eco` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff/release_1_2; each SDC times its layout as its source does (slice +52.1 ps, top +128.2 ps) | `make handoff-eco` |
+| Flat timing, 1.1 top with the ECO slice | setup +83.0 ps (SS), hold +8.8 ps (FF), every bus hop positive | `make flat-timing-eco` (doc/bus_plan_1_2.rst) |
+| Timing views against the layout | ECO slice and the top with it, 0 failed at SS and FF | `make model-check-eco` (doc/integration.rst) |
+| Port budgets | met on both sides in all four copies; result setup margin down by up to 30 ps, to +91.7 ps | `make port-budgets-eco` (doc/port_budgets_1_2.rst) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into build/handoff/release_1_2; each SDC times its layout as its source does | `make handoff` |
 | Spare cells | 56 of 256 slice spares taken in 9 clusters, 200 left; the spine's 160 all left | `make spares-table` (doc/spares.rst) |
 
-Excerpts of the two partial sign-off runs are in doc/signoff/rdt_slice_eco.txt and doc/signoff/plaster_rdt_eco.txt.
+Open items and weak points of 1.2, beside those of 1.1 above:
 
-Open before 1.2 can be signed off:
-
-- No whole `make signoff` has run for release 1.2, and runs/signoff.csv has no record for the two ECO
-  configurations, so sign-off's record check fails there. The release steps below (a record run, then `make
-  signoff` and `--release` at the ECO levels from a fresh clone) remain to be run.
-- The top's power and IR checks read the ECO slice's own sign-off report, which exists only after a whole run
-  of the slice. They were run against the slice's partial run above.
-- The timing-view check and the port budget table on the ECO slice, and the power of the workload with
-  `DUP_RELEASE` set beside 1.1's, have not been made. Sign-off's gate-level runs (gatesim) of the ECO levels have
-  not run.
-- A later bench change adds two entry sweeps of 130 packets, which fail a copy with bit 6 of an entry's count + 1
-  stuck at 0 that every run of the merged bench passes. It is not merged yet. Mutant 93, the saturated arm of the
-  same line, stays equivalent as argued in doc/test_plan.rst.
 - The project's own equivalence check of the ECO netlist against the patched RTL (`make equiv-eco-slice`) ends
-  undecided, since the spare flop's name matches no register of the synthesized netlist; sign-off's equiv and rtl
-  checks pass on the same netlist.
+  undecided: it pairs no register of the two designs with the ECO synthesis's hints, nor did a run by hand with
+  release 1.1's synthesis hints. Sign-off's
+  equiv (ECO netlist against the patched RTL synthesized) and rtl checks pass, and `make equiv-eco-hold-zero`
+  proves the ECO netlist with the bit held at 0 equal to 1.1's.
+- Mutant 93 (bit 6 of the saturated arm of an entry's count) survives as in 1.1 and is argued equivalent in
+  doc/test_plan.rst. The count sweeps in the `backpressure` run catch a copy with bit 6 of count + 1 stuck at 0.
+- Only the slice's power was run with `DUP_RELEASE` set; the top counts each slice at its own run's figure.
+- The record runs ran in the working tree, not in a clean clone; the release runs in a fresh clone then matched
+  every recorded figure.
 
 ## Building and testing
 
@@ -142,7 +162,7 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases beside the slice flow
 through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan check
 on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone with an
-empty HOME and only PATH set it printed "12 passed, 0 failed" in 13 min 32 s (commit c0eba23). Other targets:
+empty HOME and only PATH set it printed "12 passed, 0 failed" in 12 min 58 s (commit 4ec0be2). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -158,6 +178,7 @@ empty HOME and only PATH set it printed "12 passed, 0 failed" in 13 min 32 s (co
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins power-groups` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst, doc/integration_pins.rst and doc/power.rst |
 | `make eco-checks eco-checks-selftest` | release 1.2 on the ECO netlists (scripts/eco_checks.mk): the reset runs with repeated packets and an `ACK_CONTROL` write, the proof that the ECO slice with `DUP_RELEASE` held at 0 is release 1.1's, routed latency and scan shift; the reset runs fail on copies with the register's reset cut or its clock on a gated leaf, and the proof with the register live or an entry gate miswired |
+| `make model-check-eco port-budgets-eco bus-layers-eco power-dup-release` | release 1.2's timing views against its layouts, its port budgets (doc/port_budgets_1_2.rst) and bus plan tables (doc/bus_plan_1_2.rst) from flat timing with the ECO slice, and sign-off's power check of the ECO slice with `DUP_RELEASE` set beside the whole runs' figures |
 | `make spares-table spares-table-selftest` | the spare cell tables of doc/spares.rst from both final layouts, and the generator on inputs that must fail |
 
 Releasing a commit takes these steps, in this order:
