@@ -145,3 +145,14 @@ handoff-eco: $(ECO_SLICE_DIR)/final/rdt_slice.gds $(ECO_SLICE_VIEW_FILES) $(ECO_
 # `make handoff` writes both releases. Release 1.1's manifest leaves out release_1_2/, which has its own.
 HANDOFF_SKIP += $(ECO_HANDOFF)
 handoff: handoff-eco
+
+# PICTURE
+# The ECO slice: the wires of every net that differs from release 1.1's final DEF, and the spares taken and left.
+.PHONY: eco-picture
+
+eco-picture: doc/images/rdt_slice_eco.png
+
+doc/images/rdt_slice_eco.png: $(SLICE_DIR)/final/rdt_slice.def $(ECO_SLICE_DIR)/final/rdt_slice.def flow/slice/eco_picture.py \
+    flow/common/drawing.py
+	PICTURE_BASE_DEF=$(SLICE_DIR)/final/rdt_slice.def PICTURE_DEF=$(ECO_SLICE_DIR)/final/rdt_slice.def PICTURE_FILE=$@ \
+	    IMAGE_WIDTH=800 $(PYTHON_EXE) flow/slice/eco_picture.py

@@ -139,6 +139,11 @@ A second try kept the new wires to M2 to M4, to leave M5, M6, V4 and V5 as they 
 the detailed router treated the existing M5 and M6 wires of other nets as violations and ended its first passes
 with 80,000 to 84,000 of them, so the ECO keeps the slice's own range, M2 to M6.
 
+.. figure:: ../doc/images/rdt_slice_eco.png
+
+   The ECO slice (``make eco-picture``): wires of the 142 nets that differ
+   from release 1.1, the 56 spare cells taken and the 200 left.
+
 Timing before and after
 -----------------------
 

@@ -115,6 +115,8 @@ clock tree and logic against 1.1's final netlist, since sign-off refuses a start
 and goals of no added, removed, resized or moved cell. The change uses M1 (pin vias only) to M6 and V1 to V5, and
 142 nets differ from 1.1 (runs/eco_dup_release.rst). No exception was needed.
 
+![The release 1.2 ECO on the slice: the wires of the 142 nets that differ from release 1.1 in magenta, over the 56 spare cells taken (black) in clusters right of the SRAM columns; 200 spares left (white)](doc/images/rdt_slice_eco.png)
+
 Every sign-off figure below comes from the release runs of 4ec0be2 in a fresh clone (doc/signoff/rdt_slice_eco.txt,
 doc/signoff/plaster_rdt_eco.txt); the own checks ran on the same layouts, which are those of the working tree since
 commit def451d, byte for byte.
