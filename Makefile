@@ -39,8 +39,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
-include scripts/eco.mk
-include scripts/eco_checks.mk
+include scripts/dup_release.mk
 
 .PHONY: synth-slice synth-top synth sim model ci signoff equiv-slice ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt
 
@@ -125,50 +124,35 @@ sim-timer-selftest:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Every stage of both releases is built first, and none during the runs, so that the tops' check of levels finds
-# exactly the GDS that each slice's run judged. The slice GDS is written without time stamps, so a rebuild from the
-# same database gives the same file. The stages are made one call at a time, in the order of the flow.
-# Release 1.2's slice is an ECO on the final 1.1 slice, and its top keeps the 1.1 top's layout and merges the ECO
-# slice into its GDS; each top's run waits only for its own slice's run, so with make -j2 the two releases are
-# signed off side by side.
-.PHONY: signoff-build signoff-rdt_slice signoff-plaster_rdt signoff-rdt_slice_eco signoff-plaster_rdt_eco
+# Every stage is built first, and none during the runs, so that the top's check of levels finds exactly the GDS that
+# the slice's run judged. The slice GDS is written without time stamps, so a rebuild from the same database gives
+# the same file. The stages are made one call at a time, in the order of the flow.
+.PHONY: signoff-build signoff-rdt_slice_1g2 signoff-plaster_rdt_1g2
 
-signoff: signoff-plaster_rdt signoff-plaster_rdt_eco
+signoff: signoff-plaster_rdt_1g2
 
 signoff-build:
 	$(MAKE) --no-print-directory slice-final slice-views
 	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory eco-source eco-slice eco-slice-views eco-synth
-	$(MAKE) --no-print-directory eco-top
 
-signoff-rdt_slice: signoff-build
-	signoff run signoff/rdt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-rdt_slice_1g2: signoff-build
+	signoff run signoff/rdt_slice_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-plaster_rdt: signoff-rdt_slice
-	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-signoff-rdt_slice_eco: signoff-build
-	signoff run signoff/rdt_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-signoff-plaster_rdt_eco: signoff-rdt_slice_eco
-	signoff run signoff/plaster_rdt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# The top's levels check reads the slice run's report.
+signoff-plaster_rdt_1g2: signoff-rdt_slice_1g2
+	signoff run signoff/plaster_rdt_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # CONTINUOUS INTEGRATION
 SLICE_PLACED_DEF ?= build/rdt_slice/place/rdt_slice.def
 SLICE_PLACED_NETLIST ?= build/rdt_slice/place/rdt_slice.v
 
-# The sign-off function checks of both levels of both releases (bench, coverage, mutants) take most of the time, so they run beside
-# the flow and the other checks, and their logs are printed at the end.
-CI_BACKGROUND := ci-design-rdt_slice ci-design-plaster_rdt ci-design-rdt_slice_eco ci-design-plaster_rdt_eco
+# The sign-off function checks of both levels (bench, coverage, mutants) take most of the time, so they run beside the
+# flow and the other checks, and their logs are printed at the end.
+CI_BACKGROUND := ci-design-rdt_slice_1g2 ci-design-plaster_rdt_1g2
 CI_CHECKS := slice-place ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt check-floorplan \
-    check-floorplan-selftest sim-reset sim-reset-selftest
-
-# The release 1.2 configurations read the patched copy of the sources, which is made once, ahead of the runs that
-# go side by side.
-ci-design-rdt_slice_eco ci-design-plaster_rdt_eco: eco-source
+    check-floorplan-selftest sim-reset sim-reset-selftest dup-release-workload dup-release-judge-selftest
 
 ci:
-	@$(MAKE) --no-print-directory eco-source > /dev/null
 	@mkdir -p build/ci; passed=0; failed=0; \
 	for check in $(CI_BACKGROUND); do \
 	    { $(MAKE) --no-print-directory $$check > build/ci/$$check.log 2>&1; echo $$? > build/ci/$$check.status; } & \
@@ -200,7 +184,7 @@ ci-equiv-rdt_slice: $(SLICE_PLACED_NETLIST)
 	$(call prove_equal,rdt_slice,$(SLICE_RTL),$(SLICE_PLACED_NETLIST),$(SLICE_SYNTH)/stages,build/rdt_slice/equiv/place,scan_out)
 
 ci-early-rdt_slice: $(SLICE_PLACED_DEF)
-	signoff run signoff/rdt_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED_DEF) --out build/signoff/rdt_slice.early
+	signoff run signoff/rdt_slice_1g2.toml -j $(SIGNOFF_JOBS) --early $(SLICE_PLACED_DEF) --out build/signoff/rdt_slice_1g2.early
 
 ci-early-plaster_rdt: $(TOP_SYNTH)/plaster_rdt.v
-	signoff run signoff/plaster_rdt.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)/plaster_rdt.v --out build/signoff/plaster_rdt.early
+	signoff run signoff/plaster_rdt_1g2.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)/plaster_rdt.v --out build/signoff/plaster_rdt_1g2.early

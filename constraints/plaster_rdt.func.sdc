@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 832 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -11,7 +11,7 @@
     "rtl/plaster_rdt.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "clk", "period_ns": 0.832, "target_ns": 0.832}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "plaster_rdt_tb",

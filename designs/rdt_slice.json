@@ -8,7 +8,7 @@
     "rtl/rdt_slice*.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "clk", "period_ns": 0.832, "target_ns": 0.832}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "plaster_rdt_tb",

@@ -1,4 +1,3 @@
 include flow/slice.mk
 include flow/top.mk
 include flow/handoff.mk
-include flow/eco.mk

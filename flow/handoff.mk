@@ -1,4 +1,5 @@
 HANDOFF_DIR := build/handoff
+HANDOFF_RELEASE := $(HANDOFF_DIR)/release_2_0
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 TOP_VIEWS_DIR := $(TOP_DIR)/views
@@ -72,7 +73,7 @@ top-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/plaster_rdt_$(co
 
 # SLICE HAND-OFF
 # The flow extracts once, with the platform's rules, so every corner's SPEF is that one extraction.
-SLICE_HANDOFF := $(HANDOFF_DIR)/rdt_slice
+SLICE_HANDOFF := $(HANDOFF_RELEASE)/rdt_slice
 SLICE_HANDOFF_FILES := $(addprefix $(SLICE_HANDOFF)/rdt_slice.,gds lef v) \
     $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(SLICE_HANDOFF)/rdt_slice_$(corner).,lib spef)) \
     $(foreach mode,$(HANDOFF_MODES),$(SLICE_HANDOFF)/rdt_slice.$(mode).sdc)
@@ -95,7 +96,7 @@ $(SLICE_HANDOFF_FILES) &: $(HANDOFF_DIR)/stamps/rdt_slice.sha flow/handoff.mk \
 
 # TOP HAND-OFF
 # The top's GDS is the merged one, with the slice GDS in it.
-TOP_HANDOFF := $(HANDOFF_DIR)/plaster_rdt
+TOP_HANDOFF := $(HANDOFF_RELEASE)/plaster_rdt
 TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/plaster_rdt.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/plaster_rdt_$(corner).lib)
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/plaster_rdt.,gds lef v) \
@@ -145,12 +146,12 @@ handoff_sources = --copy $(3)/$(1).gds=$(2)/final/$(1).gds --copy $(3)/$(1).v=$(
     $(foreach mode,$(HANDOFF_MODES),--made $(3)/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 
 handoff: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) handoff-sdc-selftest
-	python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --out $(HANDOFF_DIR)/MANIFEST.txt \
-	    $(addprefix --skip ,$(HANDOFF_SKIP)) $(call handoff_sources,rdt_slice,$(SLICE_DIR),$(SLICE_HANDOFF)) \
+	python3 scripts/handoff_manifest.py --root $(HANDOFF_RELEASE) --out $(HANDOFF_RELEASE)/MANIFEST.txt \
+	    $(call handoff_sources,rdt_slice,$(SLICE_DIR),$(SLICE_HANDOFF)) \
 	    $(call handoff_sources,plaster_rdt,$(TOP_DIR),$(TOP_HANDOFF))
 
 # INTEGRATION TABLES
 # Pins, band and slice placements from the top's final DEF, and the feed points' currents from sign-off's IR run.
 integration-pins:
-	python3 scripts/pin_table.py --def $(TOP_DIR)/final/plaster_rdt.def --ir build/signoff/plaster_rdt/ir \
+	python3 scripts/pin_table.py --def $(TOP_DIR)/final/plaster_rdt.def --ir build/signoff/plaster_rdt_1g2/ir \
 	    --out doc/integration_pins.rst

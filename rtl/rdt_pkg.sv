@@ -61,6 +61,7 @@ package rdt_pkg;
   // CONFIGURATION REGISTERS
   localparam logic [23:0] ADDR_ACK_COUNT = 24'h000000;
   localparam logic [23:0] ADDR_ACK_TIMEOUT = 24'h000001;
+  localparam logic [23:0] ADDR_ACK_CONTROL = 24'h000002;
   localparam int TIMEOUT_W = 16;
   localparam logic [7:0] ACK_COUNT_RESET = 8'd8;
   localparam logic [15:0] ACK_TIMEOUT_RESET = 16'd1024;

@@ -79,6 +79,8 @@ module rdt_slice
   logic [TIMEOUT_W-1:0] config_data;
   logic [COUNT_W-1:0]   ack_count;
   logic [TIMEOUT_W-1:0] ack_timeout;
+  logic                 dup_release;
+  logic                 done_repeat;
   logic                 ack_send;
   logic [ACK_W-1:0]     ack_word;
 
@@ -164,8 +166,14 @@ module rdt_slice
     .write_address(config_address),
     .write_data   (config_data),
     .ack_count    (ack_count),
-    .ack_timeout  (ack_timeout)
+    .ack_timeout  (ack_timeout),
+    .dup_release  (dup_release)
   );
+
+  // REPEATED PACKET
+  // The result word holds the verdict of the packet that is in stage W, where it updates the coalescing table.
+  assign done_repeat = (result_word[RES_W-1 -: 2] == REASON_DUPLICATE[1:0])
+                     | (result_word[RES_W-1 -: 2] == REASON_STALE[1:0]);
 
   // COALESCING TABLE
   rdt_slice_coalesce #(
@@ -185,6 +193,8 @@ module rdt_slice
     .done_evict   (done_evict),
     .ack_count    (ack_count),
     .ack_timeout  (ack_timeout),
+    .dup_release  (dup_release),
+    .done_repeat  (done_repeat),
     .ack_credit   (ack_credit_q),
     .ack_send     (ack_send),
     .ack_word     (ack_word)

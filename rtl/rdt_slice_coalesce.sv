@@ -21,6 +21,8 @@ module rdt_slice_coalesce
 
   input  logic [COUNT_W-1:0]   ack_count,
   input  logic [TIMEOUT_W-1:0] ack_timeout,
+  input  logic                 dup_release,
+  input  logic                 done_repeat,
 
   input  logic                 ack_credit,
   output logic                 ack_send,
@@ -56,6 +58,7 @@ module rdt_slice_coalesce
   logic                 take_any;
   logic                 reached_on_take;
   logic                 expired_on_take;
+  logic                 repeat_release;
 
   // RELEASE
   logic [ENTRIES-1:0]   oldest_held;
@@ -138,6 +141,11 @@ module rdt_slice_coalesce
   assign reached_on_take = (ack_count <= COUNT_W'(1));
   assign expired_on_take = (ack_timeout == '0);
 
+  // REPEATED PACKET RELEASE
+  // With DUP_RELEASE set, a duplicate or stale packet marks the entry that it updates or takes as reached, so
+  // that the entry is released in the next cycle as on its count.
+  assign repeat_release = dup_release & done_repeat;
+
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic                 field_enable;
     logic                 field_clk;
@@ -154,6 +162,7 @@ module rdt_slice_coalesce
     logic [TIMEOUT_W-1:0] timer_next;
     logic                 timer_expired;
     logic                 count_reached;
+    logic                 reached_next;
 
     assign field_enable = take[index] | update[index] | reset;
     assign timer_enable = take[index] | held[index] | reset;
@@ -199,14 +208,19 @@ module rdt_slice_coalesce
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (take[index]) begin
-        count_reached <= reached_on_take;
+        reached_next = reached_on_take;
       end else if (update[index]) begin
-        count_reached <= (count_next >= ack_count);
+        reached_next = (count_next >= ack_count);
       end else begin
-        count_reached <= (count >= ack_count);
+        reached_next = (count >= ack_count);
       end
+    end
+
+    // The field enable also holds in reset, when no entry is held, so the term needs no other condition.
+    always_ff @(posedge clk) begin
+      count_reached <= reached_next | (repeat_release & field_enable);
     end
 
     assign entry_key[index] = key;

@@ -1,4 +1,4 @@
-// Acknowledgment count and timeout registers of one slice.
+// Acknowledgment count, timeout and control registers of one slice.
 module rdt_slice_config
   import rdt_pkg::*;
 (
@@ -9,13 +9,15 @@ module rdt_slice_config
   input  logic [PSN_W-1:0]     write_address,
   input  logic [TIMEOUT_W-1:0] write_data,
   output logic [COUNT_W-1:0]   ack_count,
-  output logic [TIMEOUT_W-1:0] ack_timeout
+  output logic [TIMEOUT_W-1:0] ack_timeout,
+  output logic                 dup_release
 );
 
   logic count_enable;
   logic count_clk;
   logic timeout_enable;
   logic timeout_clk;
+  logic control_write;
 
   // ACK_COUNT
   assign count_enable = (write_valid & (write_address == ADDR_ACK_COUNT)) | reset;
@@ -50,6 +52,19 @@ module rdt_slice_config
       ack_timeout <= ACK_TIMEOUT_RESET;
     end else begin
       ack_timeout <= write_data[TIMEOUT_W-1:0];
+    end
+  end
+
+  // ACK_CONTROL
+  // DUP_RELEASE is clocked without a gate and keeps its value through its data input, so that reset reaches it
+  // without an enable.
+  assign control_write = write_valid & (write_address == ADDR_ACK_CONTROL);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dup_release <= 1'b0;
+    end else if (control_write) begin
+      dup_release <= write_data[0];
     end
   end
 

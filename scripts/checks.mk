@@ -131,8 +131,8 @@ sim-idle-edge-selftest:
 # SCAN SHIFT
 # Every chain of the netlist is shifted with scan_en high. Its length and polarity are traced from the netlist, and
 # the bench checks that each chain's pattern comes out after exactly that many clocks. A spare flop counts once its
-# clock is no longer tied. The variables name other netlists, such as an ECO slice's, which scan-shift-top then
-# reads under the top's own.
+# clock is no longer tied. The variables can name other netlists, and scan-shift-top then reads the slice's under
+# the top's own.
 SCAN_DIR := $(CHECKS_DIR)/scan
 SCAN_SLICE_NETLIST ?= $(SLICE_CHECK_NETLIST)
 SCAN_SLICE_NAME ?= rdt_slice
@@ -231,8 +231,8 @@ latency-selftest:
 # Both levels flat, each slice copy with the slice's parasitics, at the slow and fast corner in both modes. The
 # netlists and parasitics are sign-off's once a whole run has written them, else the final DEFs extracted here.
 FLAT_DIR := $(CHECKS_DIR)/flat
-SIGNOFF_TOP_DIR := build/signoff/plaster_rdt
-SIGNOFF_SLICE_DIR := build/signoff/rdt_slice
+SIGNOFF_TOP_DIR := build/signoff/plaster_rdt_1g2
+SIGNOFF_SLICE_DIR := build/signoff/rdt_slice_1g2
 
 # $(call signoff_spef,level folder,corner words): sign-off's parasitics of one corner, if written
 signoff_spef = $(firstword $(foreach word,$(2),$(wildcard $(1)/parasitics/$(word).spef)))
@@ -313,8 +313,8 @@ flat-timing-selftest:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ROUTED FLOORPLAN
-# The floorplan check again on the routed DEFs, where the band must also be free of signal wires. The variables
-# name other layouts, such as the ECO slice's.
+# The floorplan check again on the routed DEFs, where the band must also be free of signal wires. The variables can
+# name other layouts.
 FLOORPLAN_SLICE_DEF ?= build/rdt_slice/final/rdt_slice.def
 FLOORPLAN_TOP_DEF ?= build/plaster_rdt/final/plaster_rdt.def
 FLOORPLAN_SLICE_LEF ?= $(SLICE_ABSTRACT)
@@ -333,7 +333,7 @@ MODEL_DIR := $(CHECKS_DIR)/model
 SLICE_VIEWS := build/rdt_slice/views
 SLICE_FINAL_SPEF := build/rdt_slice/final/rdt_slice.spef
 TOP_FINAL_SPEF := build/plaster_rdt/final/plaster_rdt.spef
-TOP_VIEWS = $(firstword $(foreach folder,build/handoff/plaster_rdt build/handoff build/plaster_rdt/views,\
+TOP_VIEWS = $(firstword $(foreach folder,build/handoff/release_2_0/plaster_rdt build/plaster_rdt/views,\
     $(if $(wildcard $(folder)/plaster_rdt_SS.lib),$(folder))) build/plaster_rdt/views)
 
 .PHONY: model-check model-check-selftest
@@ -404,7 +404,7 @@ port-budgets:
 .PHONY: power-groups
 
 power-groups:
-	python3 scripts/power_groups.py report --slice build/signoff/rdt_slice --top build/signoff/plaster_rdt \
+	python3 scripts/power_groups.py report --slice $(SIGNOFF_SLICE_DIR) --top $(SIGNOFF_TOP_DIR) \
 	    --baseline runs/power_1.0.csv --out doc/power.rst
 # The budgets as read from the slice SDC, on written sessions: the committed SDC passes, and one that leaves a port
 # without a budget or names ports in a way the script does not read must fail.
@@ -440,7 +440,7 @@ bus-layers:
 # The spares of both levels from their DEFs and netlists, written as doc/spares.rst: those taken, by cluster and
 # function, and those left in each cluster. Nothing is written if a level has no spare, lost one against its
 # settings, has one missing from its netlist, or has a spare that is neither taken nor tied on every input. The
-# final layouts are read unless the variables name others, such as the ECO slice's.
+# final layouts are read unless the variables name others.
 SPARES_LEF := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 SPARES_CASES := tests/cases/spares
 SPARES_SLICE_DEF ?= build/rdt_slice/final/rdt_slice.def
@@ -484,7 +484,7 @@ IR_TOP_SOURCES := build/plaster_rdt/grid/power_sources.toml
 IR_TOP_SLICE_REPORT := $(SIGNOFF_SLICE_DIR)/report.json
 IR_TOP_CELL_POWER_FOUND = $(wildcard $(SIGNOFF_TOP_DIR)/power/instances.tsv $(SIGNOFF_TOP_DIR).ir/power/instances.tsv)
 IR_TOP_CELL_POWER ?= $(if $(IR_TOP_CELL_POWER_FOUND),$(firstword $(shell ls -t $(IR_TOP_CELL_POWER_FOUND) 2> /dev/null)))
-IR_TOP_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/plaster_rdt.limits.toml)
+IR_TOP_LIMIT = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/plaster_rdt_1g2.limits.toml)
 IR_TOP_LOADS ?= map
 IR_TOP_POWER_MAP := $(IR_TOP_DIR)/slice_power_map.txt
 IR_TOP_MAP_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -504,7 +504,7 @@ ir-top:
 	@python3 scripts/slice_power_map.py --def $(SLICE_DIR)/final/rdt_slice.def \
 	    --power $(SIGNOFF_SLICE_DIR)/power/instances.tsv $(addprefix --lef ,$(IR_TOP_MAP_LEFS)) --out $(IR_TOP_POWER_MAP)
 	@test -n "$(IR_TOP_CELL_POWER)" || { echo "FAIL missing input: power/instances.tsv of a top sign-off run"; exit 1; }
-	@test -n "$(IR_TOP_LIMIT)" || { echo "FAIL no ir_drop_pct in signoff/plaster_rdt.limits.toml"; exit 1; }
+	@test -n "$(IR_TOP_LIMIT)" || { echo "FAIL no ir_drop_pct in signoff/plaster_rdt_1g2.limits.toml"; exit 1; }
 	@echo "cell power: $(IR_TOP_CELL_POWER)"
 	@out=$(IR_TOP_DIR)/$(IR_TOP_NAME); mkdir -p $$out; rm -f $$out/ir_top.txt; \
 	DEF_FILE=$(IR_TOP_DEF) SLICE_LEF=$(IR_TOP_ABSTRACT) SOURCES_FILE=$(IR_TOP_SOURCES) \

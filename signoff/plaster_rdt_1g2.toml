@@ -1,20 +1,10 @@
-include = "signoff/plaster_rdt.limits.toml"
-name = "plaster_rdt_eco"
-design = "designs/plaster_rdt_eco.json"
+include = "signoff/plaster_rdt_1g2.limits.toml"
+design = "designs/plaster_rdt.json"
 
 [files]
-synth = "build/plaster_rdt_eco/synth/plaster_rdt.v"
-def = "build/plaster_rdt_eco/final/plaster_rdt.def"
-gds = "build/plaster_rdt_eco/final/plaster_rdt.gds"
-
-# RELEASE 1.1 TOP
-# The top's layout is release 1.1's, whole: its DEF here is a byte copy of 1.1's final DEF, and only the slices
-# inside its GDS are the ECO slice's. Sign-off refuses a frozen start that is the final layout itself, so the table
-# starts from 1.1's final netlist and holds the netlist kinds.
-[frozen]
-start = "build/plaster_rdt/final/plaster_rdt.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.2 changes the slice alone, and the top keeps every cell, wire and pin of release 1.1"
+synth = "build/plaster_rdt/synth/plaster_rdt.v"
+def = "build/plaster_rdt/final/plaster_rdt.def"
+gds = "build/plaster_rdt/final/plaster_rdt.gds"
 
 # MACROS
 [[macro]]
@@ -27,10 +17,10 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rdt_slice"
-lef = "build/rdt_slice_eco/views/rdt_slice.lef"
-gds = "build/rdt_slice_eco/final/rdt_slice.gds"
-lib = { slow = "build/rdt_slice_eco/views/rdt_slice_SS.lib", typical = "build/rdt_slice_eco/views/rdt_slice_TT.lib", fast = "build/rdt_slice_eco/views/rdt_slice_FF.lib" }
-report = "build/signoff/rdt_slice_eco/report.json"
+lef = "build/rdt_slice/views/rdt_slice.lef"
+gds = "build/rdt_slice/final/rdt_slice.gds"
+lib = { slow = "build/rdt_slice/views/rdt_slice_SS.lib", typical = "build/rdt_slice/views/rdt_slice_TT.lib", fast = "build/rdt_slice/views/rdt_slice_FF.lib" }
+report = "build/signoff/rdt_slice_1g2/report.json"
 
 # MODES
 [[mode]]

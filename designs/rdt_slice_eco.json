@@ -1,70 +1,0 @@
-{
-  "top": "rdt_slice",
-  "files": [
-    "build/eco/src/rtl/rdt_pkg.sv",
-    "build/eco/src/rtl/rdt_clock_gate.sv",
-    "build/eco/src/rtl/rdt_sram_256x64.sv",
-    "build/eco/src/rtl/rdt_sram_256x128.sv",
-    "build/eco/src/rtl/rdt_slice*.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "plaster_rdt_tb",
-    "instance": "dut.u_slice1",
-    "files": [
-      "build/eco/src/rtl/rdt_fifo.sv",
-      "build/eco/src/rtl/rdt_spine*.sv",
-      "build/eco/src/rtl/plaster_rdt.sv",
-      "build/eco/src/model/rdt_ref_pkg.sv",
-      "build/eco/src/tb/plaster_rdt_tb.sv"
-    ],
-    "inc": [],
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=resets +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=window +seed=4",
-      "+test=hazards +seed=5",
-      "+test=config +seed=6",
-      "+test=review +seed=7",
-      "+test=cases +seed=8",
-      "+test=mixed +seed=9",
-      "+test=directed +seed=10",
-      "+test=mixed +seed=11"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/rdt_ref_pkg.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/flow.mk",
-    "sdc": [
-      "constraints/rdt_slice.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_headers_per_kcycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -106,6 +106,9 @@ on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
 
 ## Release 1.2
 
+The make targets and files named in this section are those of commit 4ec0be2, where release 1.2 is rebuilt
+(see [Rebuilding earlier releases](#rebuilding-earlier-releases)).
+
 Release 1.2 is built by `make eco-slice eco-slice-views eco-top` from release 1.1's final databases, and `make
 signoff` builds both releases and then runs the four configurations, each top after its own slice. The two ECO
 configurations, signoff/rdt_slice_eco.toml and signoff/plaster_rdt_eco.toml, include the same locked limits, a
@@ -155,16 +158,52 @@ Open items and weak points of 1.2, beside those of 1.1 above:
 - The record runs ran in the working tree, not in a clean clone; the release runs in a fresh clone then matched
   every recorded figure.
 
+## Rebuilding earlier releases
+
+Each earlier release is rebuilt from its own commit, in a checkout of its own, never from this one. Its RTL,
+bench, constraints, configurations and record are those it was signed off with.
+
+| Release | Commit | Command | Signs off |
+|---|---|---|---|
+| 1.2 | 4ec0be2 | `make -j2 signoff` | `rdt_slice` and `plaster_rdt` (1.1), `rdt_slice_eco` and `plaster_rdt_eco` (1.2) |
+| 1.1 | 33e7322 | `make signoff` | `rdt_slice` and `plaster_rdt` |
+| 1.0 | 1fc74e8 | `make signoff` | `rdt_slice` and `plaster_rdt` |
+
+The steps for release 1.2 are these, and the other two differ only in the commit and the command:
+
+    mkdir -p /scratch/release_1_2 /scratch/release_1_2_build
+    git clone REPOSITORY /scratch/release_1_2/plaster-rdt
+    cd /scratch/release_1_2/plaster-rdt
+    git checkout 4ec0be2
+    ln -s /scratch/release_1_2_build build
+    make -j2 signoff
+
+A worktree (`git worktree add /scratch/release_1_2/plaster-rdt 4ec0be2`) serves as well as a clone. The checkout
+must sit alone in a new, empty parent folder. Sign-off's lock check compares a checkout with a lock folder beside
+it where there is one, and the present lock holds release 2.0's files, so that check fails at every earlier commit.
+With no lock beside it, the check is not applicable and the run can still pass.
+
+build/ must be a link to an empty folder, or absent, in which case the Makefile makes a plain one. At 4ec0be2,
+`make -j2 signoff` builds release 1.1 from its unchanged sources and release 1.2 as its ECO, then signs off both,
+each top after its own slice. `make signoff-plaster_rdt` there builds both releases and signs off 1.1 alone. The
+README of each commit gives the steps that follow on the same layouts: the release runs (`signoff run
+signoff/NAME.toml --release -j 4 --out build/signoff/NAME.release`, a top's only after its slice's run has passed),
+`make handoff` and `make checks`. At 4ec0be2, `make handoff` writes release 1.1's views into build/handoff/ and release 1.2's into
+build/handoff/release_1_2/, each with its own manifest.
+
 ## Building and testing
 
 The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) at both levels of both releases beside the slice flow
-through placement with the equivalence proof of its netlist, `signoff run --early` at both levels, the floorplan check
-on the placed slice with its self-test, and the four-state reset run with its self-test. From a clean clone with an
-empty HOME and only PATH set it printed "12 passed, 0 failed" in 12 min 58 s (commit 4ec0be2). Other targets:
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) of signoff/rdt_slice_1g2.toml and
+signoff/plaster_rdt_1g2.toml beside the slice flow through placement with the equivalence proof of its netlist,
+`signoff run --early` at both levels, the floorplan check on the placed slice with its self-test, the four-state
+reset run with its self-test, and the workload with `DUP_RELEASE` set with the self-test of its judge. FLOW_HOME names the flow's install, and defaults to the machine's.
+Release 1.2's CI, from a clean
+clone of 4ec0be2 with an empty HOME and only PATH set, printed "12 passed, 0 failed" in 12 min 58 s; release
+2.0's has not run yet. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -172,15 +211,16 @@ empty HOME and only PATH set it printed "12 passed, 0 failed" in 12 min 58 s (co
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
 | `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
-| `make signoff` | both releases built (1.1 and the 1.2 ECO, both levels), then `signoff run` on each slice and then on its top, with no stage rebuilt between; with `make -j2` the two releases run side by side |
-| `make handoff` | the hand-off views of both levels into build/handoff/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
+| `make signoff` | both levels built, then `signoff run signoff/rdt_slice_1g2.toml` and then `signoff run signoff/plaster_rdt_1g2.toml`, with no stage rebuilt between |
+| `make handoff` | the hand-off views of both levels into build/handoff/release_2_0/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
 | `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map |
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail, among them the RTL copies that read the tables a cycle early or keep an idle SRAM's gate open (`make sim-read-late-selftest sim-idle-edge-selftest`) |
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins power-groups` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst, doc/integration_pins.rst and doc/power.rst |
-| `make eco-checks eco-checks-selftest` | release 1.2 on the ECO netlists (scripts/eco_checks.mk): the reset runs with repeated packets and an `ACK_CONTROL` write, the proof that the ECO slice with `DUP_RELEASE` held at 0 is release 1.1's, routed latency and scan shift; the reset runs fail on copies with the register's reset cut or its clock on a gated leaf, and the proof with the register live or an entry gate miswired |
-| `make model-check-eco port-budgets-eco bus-layers-eco power-dup-release` | release 1.2's timing views against its layouts, its port budgets (doc/port_budgets_1_2.rst) and bus plan tables (doc/bus_plan_1_2.rst) from flat timing with the ECO slice, and sign-off's power check of the ECO slice with `DUP_RELEASE` set beside the whole runs' figures |
+| `make bench` | `make sim`, `make bench-verilator` (the twelve bench runs built as sign-off builds them, within 40 s together) and `make dup-release-workload` (the workload with `DUP_RELEASE` clear and set) |
+| `make dup-release-cases-selftest dup-release-judge-selftest` | each directed `DUP_RELEASE` case on the RTL and on the copies of tests/cases/dup_release/ that it must catch, and the workload judge on logs that must fail |
+| `make sim-pressure sim-pressure-selftest` | the coalescing table held at its idle reserve while one source sends a header a cycle, and a copy with the reserve one entry short that must stall |
 | `make spares-table spares-table-selftest` | the spare cell tables of doc/spares.rst from both final layouts, and the generator on inputs that must fail |
 
 Releasing a commit takes these steps, in this order:
