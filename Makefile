@@ -40,6 +40,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/dup_release.mk
+include scripts/pressure.mk
 
 .PHONY: synth-slice synth-top synth sim model ci signoff equiv-slice ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt
 
@@ -150,7 +151,8 @@ SLICE_PLACED_NETLIST ?= build/rdt_slice/place/rdt_slice.v
 # flow and the other checks, and their logs are printed at the end.
 CI_BACKGROUND := ci-design-rdt_slice_1g2 ci-design-plaster_rdt_1g2
 CI_CHECKS := slice-place ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt check-floorplan \
-    check-floorplan-selftest sim-reset sim-reset-selftest dup-release-workload dup-release-judge-selftest
+    check-floorplan-selftest sim-reset sim-reset-selftest dup-release-workload dup-release-judge-selftest sim-pressure \
+    sim-pressure-selftest
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \

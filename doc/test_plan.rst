@@ -473,3 +473,67 @@ lock,design,bench,coverage,mutants``) pass with the patched bench:
 The uncovered branches are the saturated arm of ``timer_next`` (above) and,
 in each SRAM wrapper's idle check, the arm for ``scan_en`` high, which only
 scan shift reaches.
+
+Coalescing reserve
+------------------
+
+The early release holds at most ``COALESCE_ENTRIES`` - ``PRESSURE_IDLE``
+coalescing entries (21 - 6 = 15). The reserve of 6 covers one reservation for
+each stage from issue to write-back (four), one for the queue head, and one
+for the entry that a hot source takes at a count release, because the entry
+it released leaves the table only in the next cycle. With the reserve one
+short, issue stalls for a cycle at every release (design-review GR-3).
+
+``make sim-pressure`` runs tests/pressure/pressure_tb.sv on the RTL with the
+reference model. The case runs on every slice, once with ``DUP_RELEASE``
+clear and once with it set, each after a reset:
+
+- ``ACK_COUNT`` is written to 8 and ``ACK_CONTROL`` to the bit of the case.
+- Other sources in sets of their own send one packet each, as many as the
+  table holds without an early release (``COALESCE_ENTRIES`` -
+  ``PRESSURE_IDLE`` - 1, read from the RTL hierarchy, so 14). The first of
+  them is sent alone and gives the slice's uncontended latency.
+- One more source then sends a train of 64 packets at one header a cycle.
+  Its first packet opens the context one PSN above the base, and every sixth
+  packet, and once the packet right behind, resends that PSN as a duplicate.
+- Every verdict of the train must leave at the uncontended latency after the
+  train's first header, plus its place in the train. No other source may be
+  acknowledged during the train, which shows that the table stayed full
+  without an early release. After the train a timeout of 1 releases the
+  other sources, and every packet must be acknowledged.
+
+The fill follows the reserve on purpose. With 14 other sources fixed, a copy
+with a reserve of 5 holds 15 entries against its limit of 16 and passes. The
+train finds no stall only if the reserve covers every stage from issue to
+write-back, so a stage added there without a larger reserve fails the case.
+
+``make sim-pressure-selftest`` repeats the run and runs it again on a copy of
+the RTL with tests/cases/pressure/reserve_short.patch, which sets
+``PRESSURE_IDLE`` to 5. That run must fail with ``the train's 64 verdicts
+took N cycles, M stall cycles``. Both runs take about 4,100 cycles and a few
+seconds each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure, on each of the four slices
+     - Reserve 6 (RTL)
+     - Reserve 5 (reserve_short)
+   * - Other sources held
+     - 14
+     - 15
+   * - Stall cycles in the train, ``DUP_RELEASE`` clear
+     - 0
+     - 7
+   * - Stall cycles in the train, ``DUP_RELEASE`` set
+     - 0
+     - 9
+   * - Acknowledgments of the train, clear and set
+     - 8 and 11
+     - 8 and 11
+
+Every stall cycle of the short copy was a cycle in which the queue head could
+not reserve an entry. The bench reads the table's parameters and
+``reserve``, ``done_valid``, ``head_valid`` and ``reserve_ready`` inside each
+slice, so the case runs on RTL only and is in no bench list of designs/.

@@ -200,7 +200,8 @@ The test command, which CI runs (`.ci/run`), is
 It runs sign-off's function checks (lock, design, bench, coverage, mutants) of signoff/rdt_slice_1g2.toml and
 signoff/plaster_rdt_1g2.toml beside the slice flow through placement with the equivalence proof of its netlist,
 `signoff run --early` at both levels, the floorplan check on the placed slice with its self-test, the four-state
-reset run with its self-test, and the workload with `DUP_RELEASE` set with the self-test of its judge. FLOW_HOME names the flow's install, and defaults to the machine's.
+reset run with its self-test, the workload with `DUP_RELEASE` set with the self-test of its judge, and the
+coalescing reserve run with its self-test. FLOW_HOME names the flow's install, and defaults to the machine's.
 Release 1.2's CI, from a clean
 clone of 4ec0be2 with an empty HOME and only PATH set, printed "12 passed, 0 failed" in 12 min 58 s; release
 2.0's has not run yet. Other targets:
