@@ -39,6 +39,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/path_classes.mk
 include scripts/dup_release.mk
 include scripts/pressure.mk
 
