@@ -31,55 +31,58 @@ if {![info exists ::timing_view]} {
 }
 
 # PORT BUDGETS
-# Every slice port meets a register inside the slice. The figures are the partition budgets of the plan (section
-# Partition port budgets): 550 ps for setup and 0 ps for hold, except for the groups below whose copies at the top
-# take more. Each such figure was set about 20 ps beyond the worst copy, because the slice repairs to it and the top
-# does not.
+# Every slice port meets a register inside the slice. Registers that drive the east pins, and the pass-through
+# stations, sit beside their spine-side pins, so the outside takes most of the cycle there. The ways across the
+# slice, from a west pin to a station or from a station to a west pin, get the rest. Each figure was set about
+# 20 ps beyond the worst copy at the top, because the slice repairs to it and the top does not.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # REQUEST
 set_input_delay {*}$outside -max 550 [get_ports {req_valid req_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$outside -max 550 [get_ports req_credit]
+set_output_delay {*}$outside -max 620 [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # PASS-THROUGH TO OUTER
 # The hops from an inner to an outer slice got as little as 12 ps of hold at the top.
 set outer_inputs [get_ports {thru_spine_req_valid thru_spine_req_data[*] thru_spine_ack_credit}]
 set outer_outputs [get_ports {thru_outer_req_valid thru_outer_req_data[*] thru_outer_ack_credit}]
-set_input_delay {*}$outside -max 550 $outer_inputs
+set_input_delay {*}$outside -max 600 $outer_inputs
 set_input_delay {*}$outside -min -10 $outer_inputs
-set_output_delay {*}$outside -max 550 $outer_outputs
+set_output_delay {*}$outside -max 400 $outer_outputs
 set_output_delay {*}$outside -min -10 $outer_outputs
 
 # RESULT
-# res_valid fans out across the spine, and its path there from an inner slice takes about 600 ps. The top gives
-# the result bits as little as 6 ps of hold in the same copies.
-set result_outputs [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$outside -max 635 $result_outputs
-set_output_delay {*}$outside -min -15 $result_outputs
+# The top gives the result bits as little as 6 ps of hold in some copies.
+set_output_delay {*}$outside -max 660 [get_ports res_valid]
+set_output_delay {*}$outside -min -15 [get_ports res_valid]
+set_output_delay {*}$outside -max 660 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min -15 [get_ports {res_data[*]}]
 
 # ACKNOWLEDGMENT
-# The spine's acknowledgment registers are clocked about 30 ps after the inner slices' mean, so the top gives as
-# little as -30 ps of hold there.
+# The spine's acknowledgment registers may be clocked after the inner slices' mean. The slice holds its outputs
+# 25 ps past the mean edge, and the top pads any hop that needs more.
 set ack_inputs [get_ports ack_credit]
-set ack_outputs [get_ports {ack_valid ack_data[*]}]
 set_input_delay {*}$outside -max 550 $ack_inputs
 set_input_delay {*}$outside -min -50 $ack_inputs
-set_output_delay {*}$outside -max 550 $ack_outputs
-set_output_delay {*}$outside -min -50 $ack_outputs
+set_output_delay {*}$outside -max 600 [get_ports ack_valid]
+set_output_delay {*}$outside -min -25 [get_ports ack_valid]
+set_output_delay {*}$outside -max 600 [get_ports {ack_data[*]}]
+set_output_delay {*}$outside -min -25 [get_ports {ack_data[*]}]
 
 # PASS-THROUGH TO SPINE
-# The same late spine registers give as little as -35 ps of hold in the inner slices.
+# The stations' outputs are held as the acknowledgment's. Inputs cross the slice, so their hold comes free.
 set spine_inputs [get_ports {thru_outer_res_valid thru_outer_res_data[*] thru_outer_ack_valid thru_outer_ack_data[*]
     thru_outer_req_credit}]
-set spine_outputs [get_ports {thru_spine_res_valid thru_spine_res_data[*] thru_spine_ack_valid thru_spine_ack_data[*]
-    thru_spine_req_credit}]
-set_input_delay {*}$outside -max 565 $spine_inputs
+set spine_valid_outputs [get_ports {thru_spine_res_valid thru_spine_ack_valid thru_spine_req_credit}]
+set spine_data_outputs [get_ports {thru_spine_res_data[*] thru_spine_ack_data[*]}]
+set_input_delay {*}$outside -max 350 $spine_inputs
 set_input_delay {*}$outside -min -55 $spine_inputs
-set_output_delay {*}$outside -max 565 $spine_outputs
-set_output_delay {*}$outside -min -55 $spine_outputs
+set_output_delay {*}$outside -max 600 $spine_valid_outputs
+set_output_delay {*}$outside -min -25 $spine_valid_outputs
+set_output_delay {*}$outside -max 600 $spine_data_outputs
+set_output_delay {*}$outside -min -25 $spine_data_outputs
 
 # RESET AND SCAN ENABLE
 set control_inputs [get_ports {rst_n scan_en}]
@@ -87,10 +90,10 @@ set_input_delay {*}$outside -max 550 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
 # SCAN CHAINS
-# In func the chains run between the top's scan ports and the slice's end flops, whose budgets at the top are the
-# specification's 450 ps in and 500 ps out. The way between those ports and the slice adds up to 90 ps on scan_in
-# and 190 ps on scan_out.
-set_input_delay {*}$outside -max 560 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -35 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 705 [get_ports {scan_out[*]}]
+# In func the chains run between the top's scan ports and the slice's end flops, which sit beside their pins.
+# The top's scan pins lie below each slice's, so the outside takes most of the specification's 450 ps in and
+# 500 ps out.
+set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -25 [get_ports {scan_out[*]}]

@@ -25,40 +25,53 @@ name = "shift"
 sdc = ["constraints/rdt_slice.shift.sdc"]
 
 # PARTITION BUDGETS
+# As constraints/rdt_slice.func.sdc gives them: groups that leave the slice at a register beside its east pin first,
+# then the ways across the slice, then 550 ps and 0 ps for every other port.
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [-0.015, 0.635]
+output_ns = [-0.015, 0.66]
 
 [[timing.port]]
-name = ["ack_*"]
+name = ["ack_valid", "ack_data*", "thru_spine_res_*", "thru_spine_ack_valid", "thru_spine_ack_data*",
+    "thru_spine_req_credit"]
+modes = ["func"]
+output_ns = [-0.025, 0.60]
+
+[[timing.port]]
+name = ["req_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.62]
+
+[[timing.port]]
+name = ["ack_credit"]
 modes = ["func"]
 input_ns = [-0.05, 0.55]
-output_ns = [-0.05, 0.55]
 
 [[timing.port]]
-name = ["thru_outer_res_*", "thru_outer_ack_valid", "thru_outer_ack_data*", "thru_outer_req_credit", "thru_spine_res_*",
-    "thru_spine_ack_valid", "thru_spine_ack_data*", "thru_spine_req_credit"]
+name = ["thru_spine_req_valid", "thru_spine_req_data*", "thru_spine_ack_credit"]
 modes = ["func"]
-input_ns = [-0.055, 0.565]
-output_ns = [-0.055, 0.565]
+input_ns = [-0.01, 0.60]
 
 [[timing.port]]
-name = ["thru_spine_req_valid", "thru_spine_req_data*", "thru_spine_ack_credit", "thru_outer_req_valid",
-    "thru_outer_req_data*", "thru_outer_ack_credit"]
+name = ["thru_outer_req_valid", "thru_outer_req_data*", "thru_outer_ack_credit"]
 modes = ["func"]
-input_ns = [-0.01, 0.55]
-output_ns = [-0.01, 0.55]
+output_ns = [-0.01, 0.40]
+
+[[timing.port]]
+name = ["thru_outer_res_*", "thru_outer_ack_valid", "thru_outer_ack_data*", "thru_outer_req_credit"]
+modes = ["func"]
+input_ns = [-0.055, 0.35]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.035, 0.56]
+input_ns = [-0.01, 0.60]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.025, 0.705]
+output_ns = [-0.025, 0.65]
 
 [[timing.port]]
 name = ["*"]

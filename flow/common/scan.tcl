@@ -45,12 +45,15 @@ proc swap_scan_flops {scan_enable_port} {
 # SCAN CHAIN STITCHING
 # Flops are split into equal groups by x, and each group is walked in strips of
 # strip_width, up one strip and down the next, so a chain's hops stay short.
+# Each chain's first and last flop are the free flops nearest its scan_in and scan_out pins, taken ahead of the
+# groups, so that the port paths hold only the way between pin and flop.
 proc stitch_scan_chains {scan_in_ports scan_out_ports strip_width} {
   set block [ord::get_db_block]
   set strip [ord::microns_to_dbu $strip_width]
+  set ends [scan_end_flops $scan_in_ports $scan_out_ports]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && [lsearch -exact $ends $inst] < 0} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }
@@ -73,6 +76,8 @@ proc stitch_scan_chains {scan_in_ports scan_out_ports strip_width} {
     }
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
+    set ordered [list [list [lindex $ends [expr {2 * $chain}]]] {*}$ordered \
+      [list [lindex $ends [expr {2 * $chain + 1}]]]]
 
     set in_term [$block findBTerm [lindex $scan_in_ports $chain]]
     set previous [$in_term getNet]
@@ -103,7 +108,45 @@ proc stitch_scan_chains {scan_in_ports scan_out_ports strip_width} {
       odb::dbNet_destroy $tied
     }
   }
-  return $total
+  return [expr {$total + [llength $ends]}]
+}
+
+# The free scan flop nearest each chain's scan_in pin, then the one nearest its scan_out pin, as a flat list of
+# first and last flops. Flops already fixed beside other pins are left to those.
+proc scan_end_flops {scan_in_ports scan_out_ports} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![$inst isFixed]} {
+      lassign [$inst getLocation] x y
+      lappend free [list $inst $x $y]
+    }
+  }
+  set ends {}
+  foreach in_port $scan_in_ports out_port $scan_out_ports {
+    foreach port [list $in_port $out_port] {
+      set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best -1
+      set index 0
+      foreach entry $free {
+        lassign $entry inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      if {$best < 0} {
+        error "no free scan flop for $port"
+      }
+      lappend ends [lindex $free $best 0]
+      set free [lreplace $free $best $best]
+    }
+  }
+  return $ends
 }
 
 # SCAN CHAIN ORDER BY CLOCK LEAF
@@ -168,12 +211,13 @@ proc order_scan_chains_by_clock {scan_in_ports scan_out_ports strip_width} {
     }
 
     # New order
-    # The last flop stays last, since the path from its QN to the scan output may share buffers and inverters
-    # with the function.
-    set ordered {}
+    # The first and last flops stay, beside their scan pins. The path from the last one's QN to the scan output
+    # may also share buffers and inverters with the function.
+    set first [lindex $flops 0]
+    set ordered [list [list $first]]
     foreach leaf [snake_order $leaves $strip] {
       foreach member [snake_order [dict get $members [lindex $leaf 0]] $strip] {
-        if {[lindex $member 0] ne $last} {
+        if {[lindex $member 0] ne $last && [lindex $member 0] ne $first} {
           lappend ordered $member
         }
       }
@@ -316,4 +360,19 @@ proc remove_unloaded_buffers {block} {
       }
     }
   }
+}
+
+# The first and last flop of each stitched chain.
+proc scan_end_cells {scan_in_ports scan_out_ports} {
+  set block [ord::get_db_block]
+  set ends {}
+  foreach in_port $scan_in_ports out_port $scan_out_ports {
+    set first [lindex [scan_load [[$block findBTerm $in_port] getNet]] 0]
+    set last [scan_source [[$block findBTerm $out_port] getNet]]
+    if {$first eq "" || $last eq ""} {
+      error "chain from $in_port to $out_port has no end flop"
+    }
+    lappend ends [list $first $last]
+  }
+  return $ends
 }

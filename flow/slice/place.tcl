@@ -3,6 +3,7 @@ source $flow_dir/slice/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/pin_cells.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
@@ -14,6 +15,33 @@ set results $::env(RESULTS_DIR)
 # FIRST PLACEMENT
 global_placement -density $PLACE_DENSITY
 
+# REGISTERS AT THE SPINE-SIDE PINS
+# The result and acknowledgment words and every pass-through station sit beside their east pins, so that the
+# slice's share of each path to the spine is a register, its inverter and the port buffer. The request and
+# credit stations towards the outer slice, found by their outputs, are placed at their spine-side inputs too.
+pin_sites_init $MACRO_PLACE_HALO
+set pin_chains {}
+set pin_cells {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set cells {}
+  if {[regexp $SPINE_SIDE_OUTPUTS $name]} {
+    set cells [output_register $bterm]
+  } elseif {[regexp $SPINE_SIDE_STATIONS $name]} {
+    regsub {^thru_spine_} $name thru_outer_ partner
+    set cells [lrange [output_register [$block findBTerm $partner]] end end]
+  } else {
+    continue
+  }
+  if {![llength $cells]} {
+    error "no register found at $name"
+  }
+  lappend pin_chains $bterm $cells
+  lappend pin_cells {*}$cells
+}
+lassign [place_at_pins $pin_chains] placed farthest
+puts [format "cells beside spine-side pins: %d, at most %.2f um from their pin" $placed $farthest]
+
 # SCAN CHAINS
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set scan_in [lsort -dictionary [lsearch -all -inline $ports scan_in*]]
@@ -23,8 +51,19 @@ if {[llength $scan_in] != $SCAN_CHAINS || [llength $scan_out] != $SCAN_CHAINS} {
 }
 puts "scan flops stitched: [stitch_scan_chains $scan_in $scan_out $SCAN_STRIP_WIDTH]"
 
+set scan_chains {}
+foreach in_port $scan_in out_port $scan_out end [scan_end_cells $scan_in $scan_out] {
+  lappend scan_chains [$block findBTerm $in_port] [list [lindex $end 0]] \
+    [$block findBTerm $out_port] [list [lindex $end 1]]
+  lappend pin_cells {*}$end
+}
+lassign [place_at_pins $scan_chains] placed farthest
+puts [format "scan end flops beside their pins: %d, at most %.2f um away" $placed $farthest]
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+
+release_pin_cells $pin_cells
 
 # PORT BUFFERS AND TIES
 estimate_parasitics -placement

@@ -17,6 +17,11 @@ set PORT_BUFFER_CELL BUFx3_ASAP7_75t_L
 set SCAN_CHAINS 4
 set SCAN_STRIP_WIDTH 3.0
 
+# Ports whose register is placed beside the pin. A station's register is the one that drives its thru_outer_
+# output.
+set SPINE_SIDE_OUTPUTS {^(res_|ack_valid|ack_data|req_credit|thru_spine_(res_|ack_valid|ack_data|req_credit))}
+set SPINE_SIDE_STATIONS {^(thru_spine_req_|thru_spine_ack_credit)}
+
 # SPARE CELLS
 # A cluster of 16 cells at each point of a 25.6 um grid outside the SRAM columns, their halos and the channels
 # between them: 16 clusters, about 1% of the placed cells. Each TIELO cell ties at most 12 of their inputs.

@@ -1,0 +1,165 @@
+# PORT REGISTERS
+# Cells that pass a port's bit on unchanged or inverted, as synthesis and repair put them between a register
+# and its pin.
+set pass_pattern {^(BUF|HB|INV|CKINV)}
+
+# The register that drives an output port, directly or through buffers and inverters, with those cells, nearest
+# the pin first. Empty where the port is driven by logic.
+proc output_register {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      return [concat $cells [list $inst]]
+    }
+    if {![regexp $::pass_pattern $master]} {
+      return {}
+    }
+    lappend cells $inst
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# SITES BESIDE THE PINS
+# Rows and the intervals that fixed cells (taps, end caps, macros with their halos) and earlier picks take in
+# each, in database units.
+proc pin_sites_init {halo} {
+  set block [ord::get_db_block]
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set ::pin_row_height [$site getHeight]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$site getWidth]]
+  }
+  set ::pin_rows {}
+  foreach y [lsort -integer [dict keys $segments]] {
+    lappend ::pin_rows [list $y [dict get $segments $y]]
+  }
+  set ::pin_taken [dict create]
+  set margin_x [ord::microns_to_dbu [lindex $halo 0]]
+  set margin_y [ord::microns_to_dbu [lindex $halo 1]]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      pin_sites_take [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]
+    } else {
+      pin_sites_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+
+proc pin_sites_take {x0 y0 x1 y1} {
+  set index 0
+  foreach row $::pin_rows {
+    set y [lindex $row 0]
+    if {$y < $y1 && $y + $::pin_row_height > $y0} {
+      dict lappend ::pin_taken $index [list $x0 $x1]
+    }
+    incr index
+  }
+}
+
+# Puts a cell on the free site nearest to (x, y), its lower left corner, searching rows up to reach_rows away.
+# The cell is fixed there, so that global placement keeps it and places the rest around it.
+proc place_beside {inst x y {reach_rows 12}} {
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  set start [expr {int(round(double($y - [lindex $::pin_rows 0 0]) / $::pin_row_height))}]
+  for {set index [expr {max(0, $start - $reach_rows)}]} \
+      {$index <= min([llength $::pin_rows] - 1, $start + $reach_rows)} {incr index} {
+    lassign [lindex $::pin_rows $index] row_y segments
+    set taken [expr {[dict exists $::pin_taken $index] ? [dict get $::pin_taken $index] : {}}]
+    set candidates [list $x]
+    foreach interval $taken {
+      lassign $interval t0 t1
+      lappend candidates $t1 [expr {$t0 - $width}]
+    }
+    foreach segment $segments {
+      lassign $segment row_x0 row_x1 orient site
+      foreach candidate [concat $candidates [list $row_x0 [expr {$row_x1 - $width}]]] {
+        set candidate [expr {$row_x0 + ($candidate - $row_x0 + $site - 1) / $site * $site}]
+        if {$candidate < $row_x0 || $candidate + $width > $row_x1} {
+          continue
+        }
+        set free 1
+        foreach interval $taken {
+          lassign $interval t0 t1
+          if {$candidate < $t1 && $candidate + $width > $t0} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set cost [expr {abs($candidate - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $candidate $row_y $orient $index]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site near [$inst getName]"
+  }
+  lassign $best cost x y orient index
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend ::pin_taken $index [list $x [expr {$x + $width}]]
+  return $cost
+}
+
+# Places each chain of cells beside its pin, in the order given, the first cell nearest the pin. Returns the
+# number of cells placed and the largest distance from a pin in um.
+proc place_at_pins {chains} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set placed 0
+  set farthest 0
+  foreach {bterm cells} $chains {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst $cells {
+      if {[$inst isFixed]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max($pin_y - $::pin_row_height / 2, [$core yMin]), [$core yMax] - $::pin_row_height)}]
+      place_beside $inst $x $y
+      lassign [$inst getLocation] cell_x cell_y
+      set distance [expr {abs($cell_x + $width / 2 - $pin_x) + abs($cell_y - $pin_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      incr placed
+    }
+  }
+  return [list $placed [ord::dbu_to_microns $farthest]]
+}
+
+# Fixed cells go back to PLACED, so that repair may size them and legalization may move them a little.
+proc release_pin_cells {cells} {
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
