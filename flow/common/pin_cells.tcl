@@ -32,6 +32,32 @@ proc output_register {bterm} {
   return {}
 }
 
+# Whether an output port is tied, directly or through buffers.
+proc tied_output {bterm} {
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![regexp $::pass_pattern $master]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # SITES BESIDE THE PINS
 # Rows and the intervals that fixed cells (taps, end caps, macros with their halos) and earlier picks take in
 # each, in database units.
@@ -162,4 +188,31 @@ proc release_pin_cells {cells} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# CLOCK ROOT AT THE PIN
+# A buffer beside the clock pin takes over every load of the port's net, so that the port sees one input pin on a
+# short wire, and the timing views count little of the pin's net.
+proc insert_root_buffer {port master name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }

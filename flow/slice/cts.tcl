@@ -8,6 +8,7 @@ source $flow_dir/common/kit.tcl
 unset_dont_use $HOLD_DELAY_CELLS
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/pin_cells.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS -no_inverters \
   -max_skew $CLOCK_MAX_SKEW
+insert_root_buffer clk $CLOCK_PIN_BUFFER clkbuf_pin
 
 # UNGATED LEAF NETS
 # Walk from the clock port through the tree's buffers, never through a clock gate, and keep the nets that

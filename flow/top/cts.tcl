@@ -6,6 +6,7 @@ read_db $::env(INPUT_DB)
 source $flow_dir/top/corners.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/timing.tcl
+source $flow_dir/common/pin_cells.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -154,6 +155,9 @@ foreach slice $slices index {0 1 2 3} {
     }
   }
 }
+
+# The root beside the clock pin delays every branch alike, so the balance holds.
+insert_root_buffer clk $CTS_ROOT_BUFFER clkbuf_pin
 detailed_placement
 
 # SCAN ORDER BY CLOCK LEAF

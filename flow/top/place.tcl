@@ -3,6 +3,7 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/pin_cells.tcl
 
 # DESIGN
 read_db $::env(INPUT_DB)
@@ -21,6 +22,42 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 2 $tie
 }
+
+# REGISTERS AT THE PINS
+# The verdict and acknowledgment registers sit at their pins, since the specification's budgets leave 302 and
+# 252 ps from register to pin. ack_ready completes the transfer at the edge that samples it, so the cells that
+# it steers (the output clock gate, the skid and ack_valid registers) sit at its pin too.
+set block [ord::get_db_block]
+pin_sites_init {0 0}
+set pin_chains {}
+set pin_cells {}
+foreach bterm [$block getBTerms] {
+  if {[regexp $PIN_REGISTER_OUTPUTS [$bterm getName]]} {
+    if {[tied_output $bterm]} {
+      continue
+    }
+    set cells [output_register $bterm]
+    if {![llength $cells]} {
+      error "no register found at [$bterm getName]"
+    }
+    lappend pin_chains $bterm $cells
+    lappend pin_cells {*}$cells
+  }
+}
+set ready_cells {}
+foreach pattern $ACK_READY_CELLS {
+  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+  if {![llength $found]} {
+    error "no cell matches $pattern"
+  }
+  foreach name $found {
+    lappend ready_cells [$block findInst $name]
+  }
+}
+lappend pin_chains [$block findBTerm ack_ready] $ready_cells
+lappend pin_cells {*}$ready_cells
+lassign [place_at_pins $pin_chains] placed farthest
+puts [format "cells beside their pins: %d, at most %.2f um away" $placed $farthest]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $PLACE_DENSITY
@@ -117,6 +154,15 @@ foreach bit {16 17 18 19} {
 }
 puts "scan chains: [stitch_scan_chains $scan_inputs $scan_outputs $SCAN_STRIP_WIDTH] flops"
 
+set scan_chains {}
+foreach in_port $scan_inputs out_port $scan_outputs end [scan_end_cells $scan_inputs $scan_outputs] {
+  lappend scan_chains [$block findBTerm $in_port] [list [lindex $end 0]] \
+    [$block findBTerm $out_port] [list [lindex $end 1]]
+  lappend pin_cells {*}$end
+}
+lassign [place_at_pins $scan_chains] placed farthest
+puts [format "scan end flops beside their pins: %d, at most %.2f um away" $placed $farthest]
+
 # SPARE CELLS
 # Over the spine's rows between the inner slices. The slices' halo is the channel, so no cluster lands in one.
 # Placed once the scan chains are stitched, so that no spare flop joins a chain.
@@ -131,6 +177,8 @@ set slice_boxes [lsort -integer -index 0 $slice_boxes]
 set core [[ord::get_db_block] getCoreArea]
 set spine [list [lindex $slice_boxes 1 1] [$core yMin] [lindex $slice_boxes 2 0] [$core yMax]]
 insert_spare_cells $spine [list $SLICE_CHANNEL $ROW_HALO_Y]
+
+release_pin_cells $pin_cells
 
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement

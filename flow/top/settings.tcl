@@ -20,6 +20,8 @@ set UPPER_STRAP_WIDTH 1.6
 set PLACE_DENSITY 0.6
 set PORT_BUFFER BUFx4_ASAP7_75t_L
 set SCAN_STRIP_WIDTH 10.0
+set PIN_REGISTER_OUTPUTS {^(vrd_|ack_valid|ack_data)}
+set ACK_READY_CELLS {u_spine.u_ack.skid_valid_q* u_spine.u_ack.u_out_gate.u_icg}
 set TIE_GROUP_PINS 16
 
 # SPARE CELLS
