@@ -19,6 +19,12 @@ LOAD_FF = 10
 TABLE_PS = {"SS": 3.0, "FF": 1.5}
 DRIVE_PS_PER_FF = {"SS": 1.7, "FF": 0.8}
 
+# BOUND LIMITS
+# No timed pin's bound may exceed these, so that a view whose arc is 10 ps off at the slice (12 ps at the top,
+# whose bound holds the interpolation term twice) always fails. A pin with no arc on either side has nothing to
+# bound and is listed without a limit.
+BOUND_LIMIT_PS = {"rdt_slice": {"SS": 8.0, "FF": 4.0}, "plaster_rdt": {"SS": 10.0, "FF": 5.0}}
+
 # PORT GROUPS
 # Every port must fall in exactly one group, so that a new port is never left unjudged.
 GROUPS = {
@@ -121,6 +127,8 @@ def pin_bound(args, corner, name, direction):
     clock = args.wires.get("clk")
     if wire is None or clock is None:
         raise CheckError("%s has no parasitics for port net %s" % (args.spef, name if wire is None else "clk"))
+    if corner not in TABLE_PS:
+        raise CheckError("no bound is derived for corner %s" % corner)
     bound = TABLE_PS[corner] + DRIVE_PS_PER_FF[corner] * clock
     if direction == "input":
         bound += DRIVE_PS_PER_FF[corner] * wire
@@ -294,11 +302,72 @@ def clock_rows(args, corner, model, layout, row, failures):
             corner, difference, model_period, layout_period, bound))
 
 
+# BOUNDS BY PIN
+def judge_bounds(args, models, layouts):
+    failures = []
+    pins = []
+    for name in sorted(set().union(*(layout["ports"] for layout in layouts.values())) | {"clk"}):
+        direction = "clock"
+        if name != "clk":
+            direction = next(layout["ports"][name][0] for layout in layouts.values() if name in layout["ports"])
+        pin = {"name": name, "direction": direction, "net": args.wires.get(name), "bounds": {}, "timed": {}}
+        for corner in args.corners:
+            pin["bounds"][corner] = pin_bound(args, corner, name, direction)
+            pin["timed"][corner] = name == "clk" or any(
+                any(value is not None for value in port_times(session, name)[1].values())
+                for session in (models[corner], layouts[corner]) if name in session["ports"])
+        pins.append(pin)
+
+    summary = []
+    for corner in args.corners:
+        limit = BOUND_LIMIT_PS[args.level].get(corner)
+        if limit is None:
+            raise CheckError("no bound limit for %s at %s" % (args.level, corner))
+        timed = sorted((pin for pin in pins if pin["timed"][corner]), key=lambda pin: -pin["bounds"][corner])
+        over = [pin for pin in timed if pin["bounds"][corner] > limit]
+        for pin in over:
+            failures.append("%s: %s bound %.1f ps is over the %.1f ps limit (port net %.2f fF, clock port net %.2f fF)"
+                            % (corner, pin["name"], pin["bounds"][corner], limit, pin["net"], args.wires["clk"]))
+        summary.append({"corner": corner, "limit": limit, "timed": timed, "over": len(over)})
+    return failures, pins, summary
+
+
+def bound_lines(args, pins, summary):
+    corners = [row["corner"] for row in summary]
+    lines = ["Bound at each pin (ps). It holds the pin's own net at inputs only, and the clock port's net (%.2f fF)"
+             % args.wires["clk"], "at every pin. Limits: %s" % ", ".join(
+                 "%.1f ps at %s" % (row["limit"], row["corner"]) for row in summary), ""]
+    lines.append("%-28s %-9s %8s  %s" % ("pin", "direction", "net fF", "  ".join("%8s" % corner for corner in corners)))
+    for pin in pins:
+        marks = []
+        for row in summary:
+            corner = row["corner"]
+            if not pin["timed"][corner]:
+                marks.append("no arc at %s" % corner)
+            elif pin["bounds"][corner] > row["limit"]:
+                marks.append("over at %s" % corner)
+        lines.append(("%-28s %-9s %8.2f  %s  %s" % (pin["name"], pin["direction"], pin["net"], "  ".join(
+            "%8.1f" % pin["bounds"][corner] for corner in corners), ", ".join(marks))).rstrip())
+    lines.append("")
+    lines.append("%-6s %6s %8s  %-28s %5s %6s" % ("corner", "limit", "largest", "at", "over", "timed"))
+    for row in summary:
+        largest = row["timed"][0] if row["timed"] else {"name": "-", "bounds": {row["corner"]: 0.0}}
+        lines.append("%-6s %6.1f %8.1f  %-28s %5d %6d" % (row["corner"], row["limit"], largest["bounds"][row["corner"]],
+                                                         largest["name"], row["over"], len(row["timed"])))
+    for row in summary:
+        lines.append("")
+        lines.append("Largest bounds at %s" % row["corner"])
+        for pin in row["timed"][:10]:
+            lines.append("  %-28s %-9s %6.1f ps  net %.2f fF" % (pin["name"], pin["direction"],
+                                                                 pin["bounds"][row["corner"]], pin["net"]))
+    return lines
+
+
 # TABLE
 QUANTITIES = ("setup", "hold", "max c2q", "min c2q", "latency", "min period")
 
 
-def write_table(args, rows, failures):
+def write_table(args, rows, bounds, failures):
     lines = ["Timing model of %s against its layout" % args.level, ""]
     inputs = [("netlist", path) for path in args.netlist] + [("SPEF", args.spef)]
     inputs += [("SPEF %s" % instance, path) for instance, path in args.block_spefs]
@@ -328,6 +397,9 @@ def write_table(args, rows, failures):
         if row["untimed"]:
             lines.append(" " * len(first) + "%d pins untimed on both sides" % row["untimed"])
     lines.append("")
+    if bounds:
+        lines.extend(bounds)
+        lines.append("")
     lines.extend("FAIL %s" % failure for failure in failures)
     with open(os.path.join(args.out, "model_check.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -361,6 +433,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failures = []
     rows = []
+    bounds = []
     args.models = {}
     args.block_spefs = []
     try:
@@ -405,10 +478,14 @@ def main():
             found, corner_rows = judge(args, corner, models[corner], layouts[corner], names[corner])
             failures += found
             rows += corner_rows
+
+        found, pins, summary = judge_bounds(args, models, layouts)
+        failures += found
+        bounds = bound_lines(args, pins, summary)
     except (CheckError, OSError, ValueError) as error:
         failures.append(str(error))
 
-    for line in write_table(args, rows, failures):
+    for line in write_table(args, rows, bounds, failures):
         print(line)
     print("%d failed" % len(failures))
     return 1 if failures else 0
