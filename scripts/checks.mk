@@ -328,11 +328,13 @@ check-floorplan-routed:
 # TIMING MODELS
 # Each level's Liberty views against its own layout, both timed from one driver into one load at the slow and fast
 # corner: the model as the one cell of a wrapper, the layout flat with the flow's extraction (the one the views
-# were written from). The top's views are another run's output and may not exist yet, which fails.
+# were written from). Each timed pin's bound must also stay within its level's limit. The top's views are another
+# run's output and may not exist yet, which fails.
 MODEL_DIR := $(CHECKS_DIR)/model
 SLICE_VIEWS := build/rdt_slice/views
 SLICE_FINAL_SPEF := build/rdt_slice/final/rdt_slice.spef
 TOP_FINAL_SPEF := build/plaster_rdt/final/plaster_rdt.spef
+TOP_BLOCK_SPEFS := $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3,$(instance)=$(SLICE_FINAL_SPEF))
 TOP_VIEWS = $(firstword $(foreach folder,build/handoff/release_2_0/plaster_rdt build/plaster_rdt/views,\
     $(if $(wildcard $(folder)/plaster_rdt_SS.lib),$(folder))) build/plaster_rdt/views)
 
@@ -345,51 +347,72 @@ model_check = PNR="$(PNR)" python3 scripts/model_check.py --level $(1) $(addpref
     $(addprefix --block-spef ,$(4)) $(foreach corner,$(6),--model $(corner)=$(5)/$(1)_$(corner).lib) \
     --corners $(6) --sdc $(7) --derate-sdc constraints/plaster_rdt.func.sdc --out $(8) $(9)
 
+# $(call model_check_slice,SPEF,model folder,output folder,more options), at SS only; model_check_top alike
+model_check_slice = $(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(1),,$(2),SS,constraints/rdt_slice.func.sdc,$(3),$(4))
+model_check_top = $(call model_check,plaster_rdt,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST),$(1),$(TOP_BLOCK_SPEFS),$(2),SS,\
+    constraints/plaster_rdt.func.sdc,$(3),$(4))
+
 model-check:
 	@status=0; \
 	$(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(SLICE_VIEWS),SS FF,\
 	    constraints/rdt_slice.func.sdc,$(MODEL_DIR)/rdt_slice) || status=1; \
 	echo; \
-	$(call model_check,plaster_rdt,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST),$(TOP_FINAL_SPEF),\
-	    $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3,$(instance)=$(SLICE_FINAL_SPEF)),$(TOP_VIEWS),SS FF,\
-	    constraints/plaster_rdt.func.sdc,$(MODEL_DIR)/plaster_rdt) || status=1; \
+	$(call model_check,plaster_rdt,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST),$(TOP_FINAL_SPEF),$(TOP_BLOCK_SPEFS),$(TOP_VIEWS),\
+	    SS FF,constraints/plaster_rdt.func.sdc,$(MODEL_DIR)/plaster_rdt) || status=1; \
 	exit $$status
 
-# The slice's SS view must pass, and three copies of it must fail: one without the setup check of req_data[5], and
-# two whose late clock-to-output of res_data[3] is 10 ps and 25 ps slow. The copies reuse the first run's layout
-# session. Since release 1.1 the 10 ps case passes, because the slice's 8.5 fF clock port net raised that pin's
-# bound to 17.5 ps, and it stays in as a listed miss.
+# The SS views of both levels must pass, and these copies must fail: a slice view without the setup check of
+# req_data[5], a slice view whose late clock-to-output of res_data[3] is 10 ps slow, a top view whose late
+# clock-to-output of vrd_data[2] is 12 ps slow, and each level's good view against a copy of its SPEF whose clock
+# port net holds 8.5 fF, which lifts every bound over the limit. The copies reuse their level's first layout session.
 MODEL_SELFTEST := $(MODEL_DIR)/selftest
+LOADED_CLOCK_FF := 8.5
 
 model-check-selftest:
 	@passed=0; failed=0; \
 	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$3"; echo "$$5" | grep FAIL; fi; }; \
-	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(SLICE_VIEWS),SS,\
-	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/good)); \
-	expect $$? 0 "slice SS view passes" "^0 failed" "$$output"; \
-	mkdir -p $(MODEL_SELFTEST)/dropped $(MODEL_SELFTEST)/shifted; \
+	mkdir -p $(addprefix $(MODEL_SELFTEST)/,dropped shifted slice_loaded top_shifted top_loaded); \
 	python3 $(CHECK_CASES)/model/break_model.py $(SLICE_VIEWS)/rdt_slice_SS.lib $(MODEL_SELFTEST)/dropped/rdt_slice_SS.lib \
 	    --drop 'req_data[5]:setup_rising' || exit 1; \
 	python3 $(CHECK_CASES)/model/break_model.py $(SLICE_VIEWS)/rdt_slice_SS.lib $(MODEL_SELFTEST)/shifted/rdt_slice_SS.lib \
 	    --shift 'res_data[3]:10' || exit 1; \
-	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/dropped,SS,\
-	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/dropped,--layout-results $(MODEL_SELFTEST)/good)); \
-	expect $$? 1 "view without a setup check fails" "^FAIL SS: req_data\[5\] setup has an arc in the layout only" "$$output"; \
-	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/shifted,SS,\
-	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/shifted,--layout-results $(MODEL_SELFTEST)/good)); \
-	expect $$? 1 "view with a slow clock-to-output fails" "^FAIL SS: res_data\[3\] max c2q differs by +" "$$output"; \
-	mkdir -p $(MODEL_SELFTEST)/shifted_far; \
-	python3 $(CHECK_CASES)/model/break_model.py $(SLICE_VIEWS)/rdt_slice_SS.lib $(MODEL_SELFTEST)/shifted_far/rdt_slice_SS.lib \
-	    --shift 'res_data[3]:25' || exit 1; \
-	output=$$($(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(SLICE_FINAL_SPEF),,$(MODEL_SELFTEST)/shifted_far,SS,\
-	    constraints/rdt_slice.func.sdc,$(MODEL_SELFTEST)/shifted_far,--layout-results $(MODEL_SELFTEST)/good)); \
-	expect $$? 1 "view with a clock-to-output 25 ps slow fails" "^FAIL SS: res_data\[3\] max c2q differs by +" "$$output"; \
+	python3 $(CHECK_CASES)/model/break_model.py $(TOP_VIEWS)/plaster_rdt_SS.lib \
+	    $(MODEL_SELFTEST)/top_shifted/plaster_rdt_SS.lib --shift 'vrd_data[2]:12' || exit 1; \
+	python3 $(CHECK_CASES)/model/load_port_net.py $(SLICE_FINAL_SPEF) $(MODEL_SELFTEST)/slice_loaded/rdt_slice.spef \
+	    --net clk --cap-ff $(LOADED_CLOCK_FF) || exit 1; \
+	python3 $(CHECK_CASES)/model/load_port_net.py $(TOP_FINAL_SPEF) $(MODEL_SELFTEST)/top_loaded/plaster_rdt.spef \
+	    --net clk --cap-ff $(LOADED_CLOCK_FF) || exit 1; \
+	output=$$($(call model_check_slice,$(SLICE_FINAL_SPEF),$(SLICE_VIEWS),$(MODEL_SELFTEST)/good)); \
+	expect $$? 0 "slice SS view passes" "^0 failed" "$$output"; \
+	output=$$($(call model_check_slice,$(SLICE_FINAL_SPEF),$(MODEL_SELFTEST)/dropped,$(MODEL_SELFTEST)/dropped,\
+	    --layout-results $(MODEL_SELFTEST)/good)); \
+	expect $$? 1 "slice view without a setup check fails" "^FAIL SS: req_data\[5\] setup has an arc in the layout only" \
+	    "$$output"; \
+	output=$$($(call model_check_slice,$(SLICE_FINAL_SPEF),$(MODEL_SELFTEST)/shifted,$(MODEL_SELFTEST)/shifted,\
+	    --layout-results $(MODEL_SELFTEST)/good)); \
+	expect $$? 1 "slice view with a clock-to-output 10 ps slow fails" "^FAIL SS: res_data\[3\] max c2q differs by +" \
+	    "$$output"; \
+	output=$$($(call model_check_slice,$(MODEL_SELFTEST)/slice_loaded/rdt_slice.spef,$(SLICE_VIEWS),\
+	    $(MODEL_SELFTEST)/slice_loaded,--layout-results $(MODEL_SELFTEST)/good)); \
+	expect $$? 1 "slice clock port net of $(LOADED_CLOCK_FF) fF fails the bound limit" \
+	    "^FAIL SS: res_data\[3\] bound [0-9.]* ps is over the 8.0 ps limit" "$$output"; \
+	output=$$($(call model_check_top,$(TOP_FINAL_SPEF),$(TOP_VIEWS),$(MODEL_SELFTEST)/top_good)); \
+	expect $$? 0 "top SS view passes" "^0 failed" "$$output"; \
+	output=$$($(call model_check_top,$(TOP_FINAL_SPEF),$(MODEL_SELFTEST)/top_shifted,$(MODEL_SELFTEST)/top_shifted,\
+	    --layout-results $(MODEL_SELFTEST)/top_good)); \
+	expect $$? 1 "top view with a clock-to-output 12 ps slow fails" "^FAIL SS: vrd_data\[2\] max c2q differs by +" \
+	    "$$output"; \
+	output=$$($(call model_check_top,$(MODEL_SELFTEST)/top_loaded/plaster_rdt.spef,$(TOP_VIEWS),\
+	    $(MODEL_SELFTEST)/top_loaded,--layout-results $(MODEL_SELFTEST)/top_good)); \
+	expect $$? 1 "top clock port net of $(LOADED_CLOCK_FF) fF fails the bound limit" \
+	    "^FAIL SS: vrd_data\[2\] bound [0-9.]* ps is over the 10.0 ps limit" "$$output"; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # PORT BUDGETS
-# The slice's partition budgets against flat timing of both levels in each of the four copies, written as a note.
-# It reads the flows' final netlists and extractions, the same ones the slice's views come from.
+# The slice's partition budgets against flat timing of both levels in each of the four copies, written as a note
+# with the budgets derived again. It reads the flows' final netlists and extractions, the same ones the slice's views
+# come from, and fails where a group is not met on either side in some copy.
 .PHONY: port-budgets port-budgets-selftest
 
 port-budgets: PNR_THREADS = 4
@@ -406,22 +429,32 @@ port-budgets:
 power-groups:
 	python3 scripts/power_groups.py report --slice $(SIGNOFF_SLICE_DIR) --top $(SIGNOFF_TOP_DIR) \
 	    --baseline runs/power_1.0.csv --out doc/power.rst
-# The budgets as read from the slice SDC, on written sessions: the committed SDC passes, and one that leaves a port
-# without a budget or names ports in a way the script does not read must fail.
+
+# The budgets as read from the slice SDC, on written sessions at 832 ps. The committed SDC passes on sessions that
+# meet it in every copy. An SDC that leaves a port without a budget, names ports in a way the script does not read,
+# or sets two groups of the split by one command must fail, and so must sessions where one copy misses a group.
 BUDGET_CASES := $(CHECK_CASES)/budgets
+
+# $(call budget_case,sessions folder,slice SDC,name)
+budget_case = python3 scripts/port_budgets.py --results $(1) $(foreach file,top-netlist block-netlist top-spef \
+    block-spef,--$(file) $(1)/SS_max.txt) --slice-sdc $(2) --out $(CHECKS_DIR)/budgets/selftest \
+    --document $(CHECKS_DIR)/budgets/selftest/$(3).rst
 
 port-budgets-selftest:
 	@passed=0; failed=0; \
 	expect() { if [ $$1 = $$2 ] && grep -q "$$4" <<< "$$5"; then passed=$$((passed + 1)); echo "ok   $$3"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$3"; echo "$$5" | grep FAIL; fi; }; \
-	sessions=$(BUDGET_CASES)/sessions; session=$$sessions/SS_max.txt; \
-	for sdc in $(SLICE_SDC) $(BUDGET_CASES)/*.sdc; do \
+	output=$$($(call budget_case,$(BUDGET_CASES)/sessions,$(SLICE_SDC),committed)); \
+	expect $$? 0 "committed budgets are read and met" "^0 failed" "$$output"; \
+	for sdc in $(BUDGET_CASES)/*.sdc; do \
 	    name=$$(basename $$sdc .func.sdc); \
-	    output=$$(python3 scripts/port_budgets.py --results $$sessions --top-netlist $$session --block-netlist $$session \
-	        --top-spef $$session --block-spef $$session --slice-sdc $$sdc --out $(CHECKS_DIR)/budgets/selftest \
-	        --document $(CHECKS_DIR)/budgets/selftest/$$name.rst); status=$$?; \
-	    if [ $$sdc = $(SLICE_SDC) ]; then expect $$status 0 "committed budgets are read" "^wrote" "$$output"; \
-	    else expect $$status 1 "$$name fails" "$$(head -1 $$sdc | sed 's/^# expect //')" "$$output"; fi; \
+	    output=$$($(call budget_case,$(BUDGET_CASES)/sessions,$$sdc,$$name)); \
+	    expect $$? 1 "$$name fails" "^FAIL .*$$(head -1 $$sdc | sed 's/^# expect //')" "$$output"; \
+	done; \
+	for folder in $(BUDGET_CASES)/*/expect; do \
+	    folder=$$(dirname $$folder); name=$$(basename $$folder); \
+	    output=$$($(call budget_case,$$folder,$(SLICE_SDC),$$name)); \
+	    expect $$? 1 "$$name fails" "^FAIL $$(cat $$folder/expect)" "$$output"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
