@@ -93,7 +93,7 @@ Layer shares
 ~~~~~~~~~~~~
 
 Share of each bus's routed wire length on each layer, from the top's final DEF
-(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-24 04:04 UTC). A
+(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-25 00:02 UTC). A
 bus counts every net from its register to the slice pin or port, repeaters and
 hold buffers included. Wires inside the slices are not in the top's layout and
 are left out.
@@ -113,74 +113,74 @@ are left out.
      - M7 %
    * - header in
      - 98
-     - 3200
-     - 33
-     - 8
-     - 31
-     - 5
-     - 52
-     - 0
-     - 4
+     - 3171
+     - 32
+     - 9
+     - 29
+     - 6
+     - 43
+     - 1
+     - 12
    * - verdict out
      - 33
-     - 1254
-     - 38
-     - 3
-     - 11
-     - 3
-     - 38
-     - 1
-     - 44
+     - 145
+     - 4
+     - 28
+     - 42
+     - 15
+     - 15
+     - 
+     - 
    * - acknowledgment out
      - 130
-     - 2766
+     - 474
+     - 4
+     - 25
+     - 50
      - 21
-     - 8
-     - 22
-     - 11
-     - 54
-     - 0
-     - 3
+     - 5
+     - 
+     - 
    * - ``u_slice1`` request
      - 90
-     - 1875
-     - 21
-     - 30
-     - 12
-     - 48
-     - 8
-     - 1
+     - 1631
+     - 18
+     - 36
+     - 9
+     - 46
+     - 5
      - 0
+     - 4
    * - ``u_slice1`` result
      - 20
-     - 3005
-     - 150
-     - 3
-     - 19
-     - 16
-     - 45
-     - 4
-     - 14
+     - 2823
+     - 141
+     - 2
+     - 12
+     - 13
+     - 47
+     - 6
+     - 21
    * - ``u_slice1`` acknowledgment
      - 130
-     - 7316
-     - 56
-     - 9
-     - 18
-     - 34
-     - 30
-     - 7
-     - 2
+     - 7939
+     - 61
+     - 8
+     - 17
+     - 39
+     - 31
+     - 4
+     - 1
    * - ``u_slice0`` request, spine hop
      - 90
-     - 1675
-     - 19
-     - 39
-     - 9
-     - 38
-     - 9
+     - 1527
+     - 17
+     - 45
+     - 8
+     - 41
      - 5
-     - 1
+     - 2
+     - 
    * - ``u_slice0`` request, channel hop
      - 90
      - 592
@@ -193,84 +193,84 @@ are left out.
      - 
    * - ``u_slice0`` result, spine hop
      - 20
-     - 1312
-     - 66
+     - 1407
+     - 70
+     - 4
+     - 14
+     - 42
+     - 31
      - 6
-     - 21
-     - 35
-     - 21
-     - 10
-     - 6
+     - 4
    * - ``u_slice0`` result, channel hop
      - 20
-     - 170
-     - 9
-     - 0
-     - 12
-     - 77
-     - 11
+     - 132
+     - 7
+     - 
+     - 
+     - 100
+     - 
      - 
      - 
    * - ``u_slice0`` acknowledgment, spine hop
      - 130
-     - 7792
-     - 60
-     - 9
-     - 16
-     - 26
-     - 38
-     - 6
-     - 5
-   * - ``u_slice0`` acknowledgment, channel hop
-     - 130
-     - 2225
+     - 8283
+     - 64
+     - 7
      - 17
-     - 1
      - 29
      - 38
-     - 31
-     - 1
-     - 0
+     - 6
+     - 4
+   * - ``u_slice0`` acknowledgment, channel hop
+     - 130
+     - 855
+     - 7
+     - 
+     - 
+     - 100
+     - 
+     - 
+     - 
    * - ``u_slice2`` request
      - 90
-     - 1304
-     - 14
-     - 39
-     - 16
-     - 34
+     - 1524
+     - 17
+     - 38
      - 11
-     - 
-     - 
+     - 41
+     - 9
+     - 1
+     - 0
    * - ``u_slice2`` result
      - 20
-     - 3033
-     - 152
-     - 2
-     - 18
-     - 18
-     - 45
-     - 4
-     - 12
+     - 2877
+     - 144
+     - 1
+     - 11
+     - 16
+     - 41
+     - 8
+     - 24
    * - ``u_slice2`` acknowledgment
      - 130
-     - 7435
-     - 57
+     - 7948
+     - 61
      - 8
-     - 15
-     - 38
-     - 30
-     - 7
-     - 1
+     - 18
+     - 44
+     - 26
+     - 3
+     - 0
    * - ``u_slice3`` request, spine hop
      - 90
-     - 1064
-     - 12
-     - 64
-     - 11
-     - 20
-     - 5
-     - 0
-     - 0
+     - 1423
+     - 16
+     - 56
+     - 14
+     - 22
+     - 6
+     - 2
+     - 
    * - ``u_slice3`` request, channel hop
      - 90
      - 592
@@ -283,60 +283,110 @@ are left out.
      - 
    * - ``u_slice3`` result, spine hop
      - 20
-     - 1414
-     - 71
-     - 4
-     - 13
-     - 31
-     - 29
+     - 1370
+     - 69
+     - 5
+     - 23
+     - 40
      - 21
-     - 3
+     - 11
+     - 
    * - ``u_slice3`` result, channel hop
      - 20
-     - 171
-     - 9
-     - 1
-     - 14
-     - 76
-     - 9
+     - 131
+     - 7
+     - 
+     - 
+     - 100
+     - 
      - 
      - 
    * - ``u_slice3`` acknowledgment, spine hop
      - 130
-     - 8374
-     - 64
-     - 8
-     - 19
-     - 29
-     - 31
-     - 9
+     - 9078
+     - 70
+     - 5
+     - 14
+     - 30
+     - 38
+     - 10
      - 4
    * - ``u_slice3`` acknowledgment, channel hop
      - 130
-     - 2234
-     - 17
+     - 854
+     - 7
+     - 
+     - 
+     - 100
+     - 
+     - 
+     - 
+   * - ``u_slice0`` scan
+     - 8
+     - 88
+     - 11
+     - 7
+     - 91
      - 2
-     - 31
-     - 37
-     - 28
+     - 0
+     - 
+     - 
+   * - ``u_slice1`` scan
+     - 8
+     - 89
+     - 11
+     - 8
+     - 81
+     - 1
+     - 10
+     - 
+     - 
+   * - ``u_slice2`` scan
+     - 8
+     - 89
+     - 11
+     - 7
+     - 82
+     - 0
+     - 11
+     - 
+     - 
+   * - ``u_slice3`` scan
+     - 8
+     - 89
+     - 11
+     - 8
+     - 91
      - 1
      - 0
+     - 
+     - 
+   * - scan, every chain
+     - 40
+     - 393
+     - 10
+     - 10
+     - 82
+     - 2
+     - 5
+     - 
+     - 
    * - configuration broadcast (the four request buses, both hops)
      - 360
-     - 7101
+     - 7289
      - 20
-     - 34
-     - 10
+     - 36
+     - 9
      - 48
-     - 7
+     - 5
      - 1
-     - 0
+     - 1
 
 Per-hop slack
 ~~~~~~~~~~~~~
 
 Worst slack of each hop in ps, over both modes, from flat timing of both
-levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-24 04:07
+levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-25 00:08
 UTC). A station is the pass-through register inside an inner slice.
 
 .. list-table::
@@ -354,282 +404,362 @@ UTC). A station is the pass-through register inside an inner slice.
      - ``header``
      - port to spine
      - none
-     - 170.8
-     - 29.2
-     - 329.1
-     - 15.2
+     - 43.6
+     - 30.9
+     - 177.7
+     - 11.6
    * - header in
      - ``header_ready``
      - spine to port
      - none
-     - 201.6
-     - 113.8
-     - 304.7
-     - 28.7
+     - 46.5
+     - 82.5
+     - 172.1
+     - 32.7
    * - verdict out
      - ``verdict``
      - spine to port
      - none
-     - 252.2
-     - 84.2
-     - 345.1
-     - 14.3
+     - 92.5
+     - 43.5
+     - 199.1
+     - 13.0
    * - acknowledgment out
      - ``ack``
      - spine to port
      - none
-     - 183.8
-     - 69.5
-     - 285.5
-     - 10.9
+     - 37.8
+     - 32.9
+     - 142.4
+     - 11.2
    * - acknowledgment out
      - ``ack_ready``
      - port to spine
      - none
-     - 140.9
-     - 42.7
-     - 262.8
-     - 18.6
+     - 9.3
+     - 48.2
+     - 114.1
+     - 23.9
    * - ``u_slice1`` request
      - ``req``
      - spine to u_slice1
      - none
-     - 558.8
-     - 91.7
-     - 757.8
-     - 53.8
+     - 393.4
+     - 111.1
+     - 595.8
+     - 54.9
    * - ``u_slice1`` request
      - ``req_credit``
      - u_slice1 to spine
      - none
-     - 313.5
-     - 248.9
-     - 619.3
-     - 125.7
+     - 300.0
+     - 119.6
+     - 520.8
+     - 64.1
    * - ``u_slice1`` result
      - ``res``
      - u_slice1 to spine
      - none
-     - 200.7
-     - 142.1
-     - 549.1
-     - 77.1
+     - 183.3
+     - 54.3
+     - 454.2
+     - 38.8
    * - ``u_slice1`` acknowledgment
      - ``ack``
      - u_slice1 to spine
      - none
-     - 171.1
-     - 148.7
-     - 540.7
-     - 62.4
+     - 216.9
+     - 58.9
+     - 488.1
+     - 30.6
    * - ``u_slice1`` acknowledgment
      - ``ack_credit``
      - spine to u_slice1
      - none
-     - 482.5
-     - 272.1
-     - 718.8
-     - 134.8
+     - 377.2
+     - 236.5
+     - 580.1
+     - 110.2
    * - ``u_slice0`` request, spine hop
      - ``req``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 546.4
-     - 108.7
-     - 747.4
-     - 53.8
+     - 464.6
+     - 115.1
+     - 632.8
+     - 44.8
    * - ``u_slice0`` request, spine hop
      - ``req_credit``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 310.1
-     - 252.5
-     - 620.3
-     - 126.1
+     - 300.5
+     - 116.5
+     - 529.4
+     - 55.7
    * - ``u_slice0`` request, channel hop
      - ``req``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 458.4
-     - 180.2
-     - 691.2
-     - 88.5
+     - 234.1
+     - 225.2
+     - 463.8
+     - 121.4
    * - ``u_slice0`` request, channel hop
      - ``req_credit``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 486.2
-     - 280.3
-     - 702.2
-     - 148.6
+     - 389.4
+     - 208.6
+     - 566.9
+     - 124.7
    * - ``u_slice0`` result, spine hop
      - ``res``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 165.9
-     - 167.7
-     - 537.3
-     - 88.9
+     - 156.3
+     - 67.1
+     - 456.4
+     - 32.6
    * - ``u_slice0`` result, channel hop
      - ``res``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 403.2
-     - 242.0
-     - 665.6
-     - 136.9
+     - 316.0
+     - 202.1
+     - 522.5
+     - 122.5
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 178.1
-     - 126.2
-     - 546.3
-     - 72.3
+     - 260.4
+     - 68.2
+     - 510.1
+     - 30.0
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 598.1
-     - 165.1
-     - 775.7
-     - 83.9
+     - 460.8
+     - 156.8
+     - 627.1
+     - 64.9
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 302.4
-     - 301.4
-     - 615.0
-     - 166.7
+     - 210.9
+     - 211.6
+     - 496.1
+     - 133.6
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 387.3
-     - 366.1
-     - 671.9
-     - 175.9
+     - 284.4
+     - 316.1
+     - 518.7
+     - 161.5
    * - ``u_slice2`` request
      - ``req``
      - spine to u_slice2
      - none
-     - 595.9
-     - 85.8
-     - 771.7
-     - 49.8
+     - 386.8
+     - 112.4
+     - 594.3
+     - 54.6
    * - ``u_slice2`` request
      - ``req_credit``
      - u_slice2 to spine
      - none
-     - 319.9
-     - 241.9
-     - 623.0
-     - 122.4
+     - 294.3
+     - 120.7
+     - 518.9
+     - 64.4
    * - ``u_slice2`` result
      - ``res``
      - u_slice2 to spine
      - none
-     - 184.0
-     - 134.8
-     - 544.0
-     - 79.3
+     - 148.9
+     - 54.2
+     - 433.4
+     - 41.0
    * - ``u_slice2`` acknowledgment
      - ``ack``
      - u_slice2 to spine
      - none
-     - 207.7
-     - 148.0
-     - 562.4
-     - 67.7
+     - 195.2
+     - 58.7
+     - 476.5
+     - 29.4
    * - ``u_slice2`` acknowledgment
      - ``ack_credit``
      - spine to u_slice2
      - none
-     - 515.0
-     - 244.8
-     - 733.1
-     - 121.4
+     - 359.3
+     - 249.7
+     - 574.7
+     - 114.8
    * - ``u_slice3`` request, spine hop
      - ``req``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 544.9
-     - 107.0
-     - 759.7
-     - 55.7
+     - 458.1
+     - 111.2
+     - 627.2
+     - 43.8
    * - ``u_slice3`` request, spine hop
      - ``req_credit``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 312.6
-     - 248.2
-     - 621.4
-     - 124.3
+     - 308.0
+     - 112.8
+     - 533.7
+     - 54.0
    * - ``u_slice3`` request, channel hop
      - ``req``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 458.4
-     - 180.5
-     - 691.0
-     - 88.8
+     - 234.1
+     - 225.6
+     - 463.9
+     - 121.7
    * - ``u_slice3`` request, channel hop
      - ``req_credit``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 486.4
-     - 280.4
-     - 702.5
-     - 148.4
+     - 389.6
+     - 208.8
+     - 567.1
+     - 124.8
    * - ``u_slice3`` result, spine hop
      - ``res``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 178.8
-     - 172.6
-     - 543.9
-     - 90.5
+     - 131.1
+     - 73.2
+     - 436.8
+     - 37.8
    * - ``u_slice3`` result, channel hop
      - ``res``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 412.6
-     - 242.0
-     - 669.5
-     - 136.8
+     - 316.3
+     - 202.3
+     - 522.7
+     - 122.6
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 210.1
-     - 129.6
-     - 564.0
-     - 74.6
+     - 192.8
+     - 61.4
+     - 476.1
+     - 30.1
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 611.4
-     - 152.9
-     - 782.4
-     - 78.2
+     - 468.3
+     - 149.9
+     - 630.2
+     - 62.6
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 306.8
-     - 301.5
-     - 615.0
-     - 166.5
+     - 211.1
+     - 211.7
+     - 496.3
+     - 133.8
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 387.2
-     - 366.4
-     - 671.6
-     - 176.3
+     - 284.4
+     - 316.5
+     - 518.7
+     - 161.8
+   * - ``u_slice0`` scan
+     - ``scan``
+     - port to u_slice0
+     - none
+     - 99.4
+     - 61.0
+     - 216.8
+     - 26.5
+   * - ``u_slice0`` scan
+     - ``scan``
+     - u_slice0 to port
+     - none
+     - 5.1
+     - 118.0
+     - 140.6
+     - 60.9
+   * - ``u_slice1`` scan
+     - ``scan``
+     - port to u_slice1
+     - none
+     - 113.4
+     - 49.6
+     - 221.8
+     - 23.7
+   * - ``u_slice1`` scan
+     - ``scan``
+     - u_slice1 to port
+     - none
+     - 2.6
+     - 121.5
+     - 160.9
+     - 75.0
+   * - ``u_slice2`` scan
+     - ``scan``
+     - port to u_slice2
+     - none
+     - 111.4
+     - 51.7
+     - 220.5
+     - 25.1
+   * - ``u_slice2`` scan
+     - ``scan``
+     - u_slice2 to port
+     - none
+     - 16.1
+     - 120.9
+     - 152.5
+     - 59.5
+   * - ``u_slice3`` scan
+     - ``scan``
+     - port to u_slice3
+     - none
+     - 82.7
+     - 67.3
+     - 211.3
+     - 30.4
+   * - ``u_slice3`` scan
+     - ``scan``
+     - u_slice3 to port
+     - none
+     - 35.6
+     - 144.8
+     - 142.3
+     - 61.6
+   * - scan, every chain
+     - ``scan``
+     - port to chains
+     - none
+     - 82.7
+     - 43.0
+     - 211.3
+     - 19.2
+   * - scan, every chain
+     - ``scan``
+     - chains to port
+     - none
+     - 2.6
+     - 36.2
+     - 140.6
+     - 9.0
 
 .. End of the written tables.
 

@@ -163,6 +163,12 @@ def bus_list(directions):
                           "stations": "one in ``%s``" % inner, "hops": spine_hops(kind, inner)})
             buses.append({"label": "``%s`` %s, channel hop" % (outer, kind), "ends": pins(outer, pattern),
                           "stations": "one in ``%s``" % inner, "hops": channel_hops(kind, inner, outer)})
+    # Each slice's chain ends sit beside its scan pins, and the top's ports below them.
+    for instance in ("u_slice0", "u_slice1", "u_slice2", "u_slice3"):
+        buses.append({"label": "``%s`` scan" % instance, "ends": pins(instance, r"scan_in\[\d+\]|scan_out\[\d+\]"),
+                      "stations": "none", "hops": [("scan", "port", instance), ("scan", instance, "port")]})
+    buses.append({"label": "scan, every chain", "ports": "scan", "stations": "none",
+                  "hops": [("scan", "port", "chains"), ("scan", "chains", "port")]})
     # A configuration write leaves on all four request buses in one cycle, so its wire is theirs. Its bits are
     # counted once a bus, at the spine.
     broadcast = []
@@ -200,7 +206,8 @@ def channel_hops(kind, inner, outer):
 def port_ends(kind, nets):
     patterns = {"header": (r"hdr_valid|hdr_data\[\d+\]", r"hdr_ready"),
                 "verdict": (None, r"vrd_valid|vrd_data\[\d+\]"),
-                "ack": (r"ack_ready", r"ack_valid|ack_data\[\d+\]")}[kind]
+                "ack": (r"ack_ready", r"ack_valid|ack_data\[\d+\]"),
+                "scan": (r"scan_in\[\d+\]", r"scan_out\[\d+\]")}[kind]
     ends = []
     for name, net in nets.items():
         for instance, pin in net["pins"]:

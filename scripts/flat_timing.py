@@ -13,9 +13,17 @@ MODES = ("func", "shift")
 INSTANCES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
 SESSION_LIMIT_S = 1800
 
+# HOP CLASSES
+# Every class must have a hop in each session. A hop through a station is pass-through, whatever its bus.
+CLASSES = ("header", "request", "result", "acknowledgment", "pass-through", "scan", "ack_ready", "verdict")
+BUS_CLASSES = {"header": "header", "header_ready": "header", "req": "request", "req_credit": "request",
+               "res": "result", "ack": "acknowledgment", "ack_credit": "acknowledgment", "scan": "scan",
+               "ack_ready": "ack_ready", "verdict": "verdict"}
+
 SLACK = r"(-?\d+\.\d+) (\S+) (\S+)"
 LINES = {
     "session": re.compile(r"^session corner (\S+) mode (\S+) clock_tree_built ([01])$"),
+    "clock": re.compile(r"^clock (\S+) period (\d+\.\d+)$"),
     "annotation": re.compile(r"^annotation (unannotated|partial) (\d+)$"),
     "driver": re.compile(r"^driver (unannotated|partial) (\S+) loads (\d+|unknown) paths (\d+|unknown)$"),
     "design": re.compile(r"^design (setup|hold) (?:none|%s)$" % SLACK),
@@ -31,6 +39,27 @@ class FlatError(Exception):
 # SESSIONS
 def mode_file(pattern, mode):
     return pattern.replace("MODE", mode)
+
+
+# The SDC's own period of clk, through any file that it sources
+def sdc_text(path):
+    with open(path) as handle:
+        text = handle.read()
+    return re.sub(r"^source (\S+)$", lambda match: sdc_text(match.group(1)) if os.path.isfile(match.group(1)) else "",
+                  text, flags=re.M)
+
+
+def sdc_period(path):
+    found = set(re.findall(r"^create_clock\s.*-name clk\s.*-period\s+([\d.]+)", sdc_text(path), re.M))
+    if len(found) != 1:
+        raise FlatError("%s: expected one period of clk, found %s" % (path, sorted(found) or "none"))
+    return float(found.pop())
+
+
+def hop_class(bus, start, end):
+    if start.endswith(".station") or end.endswith(".station"):
+        return "pass-through"
+    return BUS_CLASSES.get(bus, bus)
 
 
 def run_session(args, corner, mode, spefs):
@@ -83,6 +112,8 @@ def read_sessions(path):
             if kind == "session":
                 session["corner"], session["mode"] = match.group(1), match.group(2)
                 session["clock_tree_built"] = match.group(3) == "1"
+            elif kind == "clock":
+                session["period"] = float(match.group(2))
             elif kind == "annotation":
                 session["annotation"][match.group(1)] = int(match.group(2))
             elif kind == "driver":
@@ -107,6 +138,11 @@ def judge(args, sessions):
         label = "%s %s" % (corner, mode)
         if not session["ended"]:
             failures.append("%s: the result ends early" % label)
+        if "period" not in session:
+            failures.append("%s: no clock period reported" % label)
+        elif mode in args.periods and abs(session["period"] - args.periods[mode]) > 0.01:
+            failures.append("%s: timed at a period of %.3f ps, and the SDC sets %.3f ps" % (
+                label, session["period"], args.periods[mode]))
         if set(session["annotation"]) != {"unannotated", "partial"}:
             failures.append("%s: no annotation report" % label)
         counted = sum(session["annotation"].values())
@@ -124,27 +160,33 @@ def judge(args, sessions):
                 failures.append("%s: %s slack %s ps, %s to %s" % (label, check, worst[0], worst[1], worst[2]))
         if not session["hops"]:
             failures.append("%s: no hop reported" % label)
+        present = {hop_class(*key) for key in session["hops"]}
+        failures += ["%s: no %s hop reported" % (label, name) for name in CLASSES if session["hops"] and name not in present]
         for (bus, start, end), hop in session["hops"].items():
-            row = {"corner": corner, "mode": mode, "bus": bus, "from": start, "to": end, "pins": hop["pins"]}
+            kind = hop_class(bus, start, end)
+            row = {"corner": corner, "mode": mode, "class": kind, "bus": bus, "from": start, "to": end,
+                   "pins": hop["pins"]}
             for check in ("setup", "hold"):
                 found = hop.get(check)
                 if hop["pins"] == 0:
-                    failures.append("%s: hop %s %s -> %s matches no pin" % (label, bus, start, end))
+                    failures.append("%s: %s hop %s %s -> %s matches no pin" % (label, kind, bus, start, end))
                     break
                 if found is None:
-                    failures.append("%s: hop %s %s -> %s has no %s path" % (label, bus, start, end, check))
+                    failures.append("%s: %s hop %s %s -> %s has no %s path" % (label, kind, bus, start, end, check))
                     row[check + "_ps"] = ""
                     continue
                 row[check + "_ps"] = found[0]
                 row[check + "_path"] = "%s -> %s" % (found[1], found[2])
                 if float(found[0]) < 0:
-                    failures.append("%s: hop %s %s -> %s %s slack %s ps" % (label, bus, start, end, check, found[0]))
+                    failures.append("%s: %s hop %s %s -> %s %s slack %s ps" % (label, kind, bus, start, end, check,
+                                                                               found[0]))
             rows.append(row)
     return failures, rows
 
 
 def write_tables(args, sessions, rows, failures):
-    columns = ["corner", "mode", "bus", "from", "to", "pins", "setup_ps", "hold_ps", "setup_path", "hold_path"]
+    columns = ["corner", "mode", "class", "bus", "from", "to", "pins", "setup_ps", "hold_ps", "setup_path",
+               "hold_path"]
     with open(os.path.join(args.out, "flat_timing.csv"), "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=columns, extrasaction="ignore")
         writer.writeheader()
@@ -157,25 +199,28 @@ def write_tables(args, sessions, rows, failures):
         written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path))) if os.path.isfile(path) else "missing"
         lines.append("%-14s %s (%s)" % (label, path, written))
     lines.append("")
-    lines.append("%-6s %-6s %12s %12s" % ("corner", "mode", "setup ps", "hold ps"))
+    lines.append("%-6s %-6s %10s %12s %12s" % ("corner", "mode", "period ps", "setup ps", "hold ps"))
     for (corner, mode), session in sorted(sessions.items()):
         worst = [session["design"].get(check) for check in ("setup", "hold")]
-        lines.append("%-6s %-6s %12s %12s" % (corner, mode, *(w[0] if w else "none" for w in worst)))
+        period = "%.1f" % session["period"] if "period" in session else "none"
+        lines.append("%-6s %-6s %10s %12s %12s" % (corner, mode, period, *(w[0] if w else "none" for w in worst)))
     lines.append("")
-    lines.append("Worst slack of each hop over the corners and modes (ps)")
-    lines.append("%-12s %-18s %-18s %10s %10s" % ("bus", "from", "to", "setup", "hold"))
+    lines.append("Worst slack of each hop over both modes (ps)")
+    lines.append("%-14s %-12s %-18s %-18s %9s %9s %9s %9s" % ("class", "bus", "from", "to", "SS setup", "FF hold",
+                                                              "SS hold", "FF setup"))
     hops = {}
     for row in rows:
-        key = (row["bus"], row["from"], row["to"])
+        key = (CLASSES.index(row["class"]) if row["class"] in CLASSES else len(CLASSES), row["class"], row["bus"],
+               row["from"], row["to"])
         for check in ("setup", "hold"):
             value = row.get(check + "_ps")
             if value not in (None, ""):
-                hops.setdefault(key, {}).setdefault(check, []).append(float(value))
+                hops.setdefault(key, {}).setdefault((row["corner"], check), []).append(float(value))
     for key in sorted(hops):
         values = hops[key]
-        lines.append("%-12s %-18s %-18s %10s %10s" % (key[0], key[1], key[2],
-                     "%.1f" % min(values["setup"]) if "setup" in values else "none",
-                     "%.1f" % min(values["hold"]) if "hold" in values else "none"))
+        cells = ["%.1f" % min(values[slot]) if slot in values else "none"
+                 for slot in (("SS", "setup"), ("FF", "hold"), ("SS", "hold"), ("FF", "setup"))]
+        lines.append("%-14s %-12s %-18s %-18s %9s %9s %9s %9s" % (key[1], key[2], key[3], key[4], *cells))
     lines.append("")
     lines.extend("FAIL %s" % failure for failure in failures)
     with open(os.path.join(args.out, "flat_timing.txt"), "w") as handle:
@@ -211,6 +256,7 @@ def main():
     sessions = {}
     failures = []
     args.spefs = {}
+    args.periods = {}
     try:
         spefs = corner_files(args.top_spef, "top")
         spefs.update(corner_files(args.block_spef, "block"))
@@ -223,6 +269,7 @@ def main():
             raise FlatError("missing input: %s" % ", ".join(missing))
         if not args.results and "PNR" not in os.environ:
             raise FlatError("PNR names no router command")
+        args.periods = {mode: sdc_period(mode_file(args.sdc, mode)) for mode in MODES}
         found = []
         if args.results:
             found = read_sessions(args.results)

@@ -32,6 +32,7 @@ read_parasitics
 
 set result [open $::env(RESULT_FILE) w]
 puts $result "session corner $::env(CORNER) mode $::env(MODE) clock_tree_built $::env(CLOCK_TREE_BUILT)"
+puts $result [format "clock clk period %.3f" [get_property [get_clocks clk] period]]
 
 # ANNOTATION
 # A driver without parasitics fails only where it has loads and a timed path crosses it. Tie cells carry no timed
@@ -123,6 +124,18 @@ foreach {inner outer} {u_slice1 u_slice0 u_slice2 u_slice3} {
   lappend hops [list ack_credit spine $inner.station through [bus_pins $inner thru_spine_ack_credit]]
   lappend hops [list ack_credit $inner.station $outer through [bus_pins $outer ack_credit]]
 }
+
+# SCAN HOPS
+# In func the chains run between the top's scan ports and the end flops inside the slices and the spine. Each
+# slice's share is timed through its pins, and the chains hops cover every chain from or to the ports.
+foreach instance $::env(BLOCK_INSTANCES) {
+  lappend hops [list scan port $instance through [bus_pins $instance {scan_in[*]}]]
+  lappend hops [list scan $instance port through [bus_pins $instance {scan_out[*]}]]
+}
+lappend hops [list scan port chains from [get_ports -quiet {scan_in[*]}]]
+lappend hops [list scan chains port to [get_ports -quiet {scan_out[*]}]]
+
+# TOP PORT HOPS
 lappend hops [list header port spine from [get_ports {hdr_valid hdr_data[*]}]]
 lappend hops [list header_ready spine port to [get_ports hdr_ready]]
 lappend hops [list verdict spine port to [get_ports {vrd_valid vrd_data[*]}]]

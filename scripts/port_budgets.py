@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import math
 import os
 import re
 import shlex
@@ -9,12 +10,33 @@ import sys
 import textwrap
 import time
 
-from model_check import GROUPS
-
 INSTANCES = ("u_slice0", "u_slice1", "u_slice2", "u_slice3")
 POSITIONS = {"u_slice0": "outer, R0", "u_slice1": "inner, R0", "u_slice2": "inner, MY", "u_slice3": "outer, MY"}
 SESSION_LIMIT_S = 1800
 SESSIONS = (("SS", "max"), ("FF", "min"))
+TOP_MARGIN_PS = 20
+
+# PORT GROUPS
+# The slice SDC's split at 832 ps: registers that drive the east pins and the stations sit beside their spine-side
+# pins, and the ways across the slice get budgets of their own. Every pin falls in exactly one group, and each
+# group must have delay commands of its own.
+GROUPS = [
+    ("request", r"req_valid|req_data\[\d+\]"),
+    ("request credit", r"req_credit"),
+    ("result valid", r"res_valid"),
+    ("result data", r"res_data\[\d+\]"),
+    ("acknowledgment valid", r"ack_valid"),
+    ("acknowledgment data", r"ack_data\[\d+\]"),
+    ("acknowledgment credit", r"ack_credit"),
+    ("pass-through to outer in", r"thru_spine_req_(valid|data\[\d+\])|thru_spine_ack_credit"),
+    ("pass-through to outer out", r"thru_outer_req_(valid|data\[\d+\])|thru_outer_ack_credit"),
+    ("pass-through to spine in", r"thru_outer_(res|ack)_(valid|data\[\d+\])|thru_outer_req_credit"),
+    ("pass-through to spine valid out", r"thru_spine_(res|ack)_valid|thru_spine_req_credit"),
+    ("pass-through to spine data out", r"thru_spine_(res|ack)_data\[\d+\]"),
+    ("reset and scan enable", r"rst_n|scan_en"),
+    ("scan in", r"scan_in\[\d+\]"),
+    ("scan out", r"scan_out\[\d+\]"),
+]
 
 LINES = {
     "session": re.compile(r"^session corner (\S+) delay (max|min) period (\d+\.\d+)$"),
@@ -41,6 +63,10 @@ def sdc_value(path, pattern, what):
 def clock_uncertainty(top_sdc):
     return {check: sdc_value(top_sdc, r"^set_clock_uncertainty\s+-%s\s+([\d.]+)" % check, "%s uncertainty" % check)
             for check in ("setup", "hold")}
+
+
+def clock_period(top_sdc):
+    return sdc_value(top_sdc, r"^create_clock\s.*-period\s+([\d.]+)", "clock period")
 
 
 def sdc_commands(path):
@@ -75,6 +101,7 @@ def port_selection(text):
     return None
 
 
+# Each pin's budget as (value, command), where the command is the delay command that sets it.
 def slice_budgets(path):
     variables = {}
     delays = []
@@ -97,22 +124,60 @@ def slice_budgets(path):
             selection = port_selection(target)
             if selection is None:
                 raise BudgetError("%s: unread port set %s" % (path, target))
-        delays.append((match.group(1), match.group(2), float(match.group(3)), selection))
+        delays.append((match.group(1), match.group(2), float(match.group(3)), selection, command))
     if not delays:
         raise BudgetError("%s: no port delay" % path)
 
     # As in the timer, a later delay of the same kind replaces an earlier one on the same port.
     def budget_of(name, direction, bound):
         found = None
-        for kind, delay_bound, value, (selected_direction, patterns) in delays:
+        for kind, delay_bound, value, (selected_direction, patterns), command in delays:
             if kind != direction or delay_bound != bound or selected_direction not in (None, direction):
                 continue
             if any(pattern.match(name) for pattern in patterns):
-                found = value
+                found = (value, command)
         if found is None:
             raise BudgetError("%s: slice pin %s has no -%s %s delay" % (path, name, bound, direction))
         return found
     return budget_of
+
+
+PATTERNS = [(group, re.compile(r"(%s)$" % pattern)) for group, pattern in GROUPS]
+
+
+def pin_group(name):
+    found = [group for group, pattern in PATTERNS if pattern.match(name)]
+    if len(found) != 1:
+        raise BudgetError("slice pin %s is in %d port groups" % (name, len(found)))
+    return found[0]
+
+
+# Every group must have its own delay commands and one figure a bound, or the slice SDC has not taken the split.
+def split_failures(sessions, budget_of):
+    failures = []
+    pins = {}
+    for session in sessions.values():
+        for (_, name), (direction, _, _) in session["pins"].items():
+            pins[name] = direction
+    groups = {pin_group(name) for name in pins}
+    failures += ["port group %s matches no slice pin" % group for group, _ in GROUPS if group not in groups]
+    for bound in ("max", "min"):
+        covered = {}
+        values = {}
+        for name, direction in sorted(pins.items()):
+            value, command = budget_of(name, direction, bound)
+            group = pin_group(name)
+            covered.setdefault(command, set()).add(group)
+            values.setdefault(group, set()).add(value)
+        for command, groups in covered.items():
+            if len(groups) > 1:
+                ordered = [group for group, _ in GROUPS if group in groups]
+                failures.append("groups %s share one -%s delay, which the split gives each its own: %s" % (
+                    " and ".join(ordered), bound, command[:100]))
+        for group, found in values.items():
+            if len(found) > 1:
+                failures.append("group %s has -%s budgets %s" % (group, bound, sorted(found)))
+    return failures
 
 
 # SESSIONS
@@ -188,78 +253,111 @@ def pin_delays(session, instance, direction, arrival, required, uncertainty):
     return mean + uncertainty["hold"] - required, mean + uncertainty["hold"] - arrival
 
 
-def group_rows(args, sessions, uncertainty, budget_of):
-    patterns = [(group, re.compile(r"(%s)$" % pattern)) for group, pattern in GROUPS["rdt_slice"] if group != "clock"]
+# Margins are positive when met: the top's is the budget less what it uses (setup) or what it gives less the budget
+# (hold), and the slice's the other side.
+def margins(delay, budget, used, allowed):
+    if delay == "max":
+        return budget - used, allowed - budget
+    return used - budget, budget - allowed
+
+
+def group_rows(sessions, uncertainty, budget_of):
     rows = []
-    failures = []
     for corner, delay in SESSIONS:
         session = sessions[(corner, delay)]
         grouped = {}
         for (instance, name), (direction, arrival, required) in session["pins"].items():
-            group = next((group for group, pattern in patterns if pattern.match(name)), None)
-            if group is None:
-                failures.append("%s: slice pin %s is in no port group" % (corner, name))
-                continue
-            entry = grouped.setdefault((group, instance), {"pins": 0, "timed": 0, "directions": set()})
+            group = pin_group(name)
+            entry = grouped.setdefault((group, instance), {"pins": 0, "timed": 0})
             entry["pins"] += 1
+            entry["budget"] = budget_of(name, direction, delay)[0]
             if arrival is None:
                 continue
             entry["timed"] += 1
-            entry["directions"].add(direction)
             used, allowed = pin_delays(session, instance, direction, arrival, required, uncertainty)
             slack = allowed - used if delay == "max" else used - allowed
-            budget = budget_of(name, direction, delay)
             for key, value, worse in (("used", used, max if delay == "max" else min),
                                       ("allowed", allowed, min if delay == "max" else max)):
                 entry[key] = value if key not in entry else worse(entry[key], value)
             if "slack" not in entry or slack < entry["slack"][0]:
                 entry["slack"] = (slack, name)
-            entry.setdefault("budgets", set()).add(budget)
-        for group, _ in patterns:
+        for group, _ in GROUPS:
             for instance in INSTANCES:
                 entry = grouped.get((group, instance), {"pins": 0, "timed": 0})
-                rows.append(dict(entry, group=group, instance=instance, corner=corner, delay=delay))
-    return rows, failures
+                row = dict(entry, group=group, instance=instance, corner=corner, delay=delay)
+                if row["timed"]:
+                    row["top_margin"], row["slice_margin"] = margins(delay, row["budget"], row["used"], row["allowed"])
+                rows.append(row)
+    return rows
 
 
-# FINDINGS
+def margin_failures(rows):
+    failures = []
+    for row in rows:
+        if not row["timed"]:
+            continue
+        check = "%s %s" % (row["corner"], "setup" if row["delay"] == "max" else "hold")
+        if row["top_margin"] < 0:
+            failures.append("%s: %s not met at the top in %s: the top %s %.1f ps against a budget of %.0f ps "
+                            "(margin %.1f)" % (check, row["group"], row["instance"],
+                                               "uses" if row["delay"] == "max" else "gives", row["used"],
+                                               row["budget"], row["top_margin"]))
+        if row["slice_margin"] < 0:
+            failures.append("%s: %s not met in the slice in %s: the slice %s %.1f ps against a budget of %.0f ps "
+                            "(margin %.1f)" % (check, row["group"], row["instance"],
+                                               "meets" if row["delay"] == "max" else "needs", row["allowed"],
+                                               row["budget"], row["slice_margin"]))
+    return failures
+
+
+# DERIVED BUDGETS
+# The figures that both sides meet in all four copies run from the largest top use to the smallest slice figure
+# (setup), or from the largest slice need to the least the top gives (hold). Within that range the budget leaves
+# the top about 20 ps, because the slice flow repairs to its budget and the top does not. Where the range is
+# narrower, the budget goes to the slice's end. It is rounded to 5 ps, or to 1 ps, where that stays inside.
+def derive(low, high, preferred):
+    value = min(max(preferred, low), high)
+    for step in (5, 1):
+        for rounded in (step * round(value / step), step * math.floor(value / step), step * math.ceil(value / step)):
+            if low <= rounded <= high:
+                return float(rounded)
+    return round(value, 1)
+
+
 def findings(rows):
     notes = []
     for corner, delay in SESSIONS:
-        for group in dict.fromkeys(row["group"] for row in rows):
+        for group, _ in GROUPS:
             timed = [row for row in rows if row["group"] == group and row["delay"] == delay and row["timed"]]
             if not timed:
                 continue
-            budgets = set().union(*(row["budgets"] for row in timed))
-            if len(budgets) != 1:
-                notes.append((group, delay, "mixed", "the %s pins have budgets %s" % (group, sorted(budgets)), None))
-                continue
-            budget = budgets.pop()
+            budget = timed[0]["budget"]
             if delay == "max":
-                low = max(timed, key=lambda row: row["used"])
-                high = min(timed, key=lambda row: row["allowed"])
-                span = (low["used"], high["allowed"])
-                if span[0] > span[1]:
-                    verdict = "no single figure"
-                elif budget < low["used"]:
-                    verdict = "too kind to the slice"
-                elif budget > high["allowed"]:
-                    verdict = "too tight for the slice"
-                else:
-                    verdict = "met on both sides"
+                low_row = max(timed, key=lambda row: row["used"])
+                high_row = min(timed, key=lambda row: row["allowed"])
+                low, high = low_row["used"], high_row["allowed"]
+                preferred = low + TOP_MARGIN_PS
             else:
-                low = max(timed, key=lambda row: row["allowed"])
-                high = min(timed, key=lambda row: row["used"])
-                span = (low["allowed"], high["used"])
-                if span[0] > span[1]:
-                    verdict = "no single figure"
-                elif budget > high["used"]:
-                    verdict = "too kind to the slice"
-                elif budget < low["allowed"]:
-                    verdict = "too tight for the slice"
+                low_row = max(timed, key=lambda row: row["allowed"])
+                high_row = min(timed, key=lambda row: row["used"])
+                low, high = low_row["allowed"], high_row["used"]
+                preferred = high - TOP_MARGIN_PS
+            note = {"group": group, "delay": delay, "budget": budget, "low": low, "high": high,
+                    "low_instance": low_row["instance"], "high_instance": high_row["instance"]}
+            if low > high:
+                note["verdict"] = "no single figure"
+                note["derived"] = None
+            else:
+                note["derived"] = derive(low, high, preferred)
+                note["derived_top"], note["derived_slice"] = (
+                    (note["derived"] - low, high - note["derived"]) if delay == "max" else
+                    (high - note["derived"], note["derived"] - low))
+                if not low <= budget <= high:
+                    note["verdict"] = ("too kind to the slice" if (budget < low) == (delay == "max")
+                                       else "too tight for the slice")
                 else:
-                    verdict = "met on both sides"
-            notes.append((group, delay, verdict, budget, (span, low["instance"], high["instance"])))
+                    note["verdict"] = "met in every copy"
+            notes.append(note)
     return notes
 
 
@@ -276,145 +374,134 @@ def figure(value):
     return "%.0f" % value
 
 
-def write_document(args, rows, notes, sources, sessions):
-    lines = [
-        "Slice port budgets in context",
-        "=============================",
-        "",
-        "Every data port of ``rdt_slice`` is registered inside the slice, and its",
-        "partition budget is a port delay from the mean clock arrival of the slice's",
-        "registers in ``func`` (the plan, section Partition port budgets). The four",
-        "copies in ``plaster_rdt`` see four contexts, because the spine and the",
-        "pass-through stations sit at different distances and the halves are",
-        "mirrored. Here each budget is held against flat timing of both levels in",
-        "every copy.",
-        "",
-    ]
-    lines += textwrap.fill("The budgets below are read from ``%s``, which sets them for the slice flow and "
-                           "sign-off." % args.slice_sdc, 78).split("\n") + [""]
+def paragraph(text):
+    return textwrap.fill(text, 78).split("\n") + [""]
+
+
+def write_document(args, rows, notes, sources, sessions, failures):
+    period = sessions[SESSIONS[0]]["period"]
+    lines = ["Slice port budgets in context", "=============================", ""]
+    lines += paragraph(
+        "Every data port of ``rdt_slice`` meets a register inside the slice, and its partition budget is a port "
+        "delay from the mean clock arrival of the slice's registers in ``func``. At %.0f ps the registers that drive "
+        "the east pins and the pass-through stations sit beside their spine-side pins, so the outside takes most of "
+        "the cycle there, and the ways across the slice have budgets of their own. The four copies in "
+        "``plaster_rdt`` see four contexts, because the spine and the stations sit at different distances and the "
+        "halves are mirrored. Here each group's budget is held against flat timing of both levels in every copy, "
+        "and derived again from it." % period)
+    lines += paragraph("The budgets below are read from ``%s``, which sets them for the slice flow and sign-off. "
+                       "Each group has delay commands of its own." % args.slice_sdc)
     body = []
-    for group in dict.fromkeys(row["group"] for row in rows):
+    for group, pattern in GROUPS:
         cells = []
         for delay in ("max", "min"):
-            values = set().union(*(row.get("budgets", set()) for row in rows
-                                   if row["group"] == group and row["delay"] == delay))
-            cells.append("/".join(figure(value) for value in sorted(values)) or "no path")
+            found = [row for row in rows if row["group"] == group and row["delay"] == delay and "budget" in row]
+            cells.append(figure(found[0]["budget"]) if found else "")
         body.append([group] + cells)
     lines += table(["Group", "Setup (ps)", "Hold (ps)"], body)
-    lines += [
-        "This note is generated by ``scripts/port_budgets.py`` (``make",
-        "port-budgets``) from the layouts below, and is written again by that",
-        "command after any layout change.",
-        "",
-    ]
+    lines += paragraph("This note is generated by ``scripts/port_budgets.py`` (``make port-budgets``) from the "
+                       "layouts below, and is written again by that command after any layout or budget change.")
     lines += table(["Input", "File", "Written"], [[label, "``%s``" % path, when] for label, path, when in sources])
+    lines += ["Method", "------", ""]
+    lines += paragraph(
+        "Both levels are timed flat as in ``make flat-timing``: the top's netlist and extraction, each slice copy "
+        "with the slice's own extraction, the top's ``func`` SDC (period %.0f ps) with its derates and uncertainty, "
+        "and the clock trees as built. Setup is taken at SS and hold at FF. A slice pin has no timing point of its "
+        "own, so its arrival and slack are taken at the slice's cells next to it: the loads of the port net inside "
+        "on an input, its driver inside on an output. The net that crosses the pin therefore counts to the top. "
+        "Both figures are turned into a port delay from the copy's own mean register clock arrival:" % period)
     lines += [
-        "Method",
-        "------",
-        "",
-        "Both levels are timed flat as in ``make flat-timing``: the top's netlist and",
-        "extraction, each slice copy with the slice's own extraction, the top's",
-        "``func`` SDC with its derates and uncertainty, and the clock trees as built.",
-        "Setup is taken at SS and hold at FF. A slice pin has no timing point of its",
-        "own, so its arrival and slack are taken at the slice's cells next to it: the",
-        "loads of the port net inside on an input, its driver inside on an output.",
-        "The net that crosses the pin therefore counts to the top. Both figures are",
-        "turned into a port delay from the copy's own mean register clock arrival:",
-        "",
-        "- *top* is the delay that the top actually uses (setup) or gives at least",
-        "  (hold). On an input it is the arrival at the pin; on an output it is the",
-        "  time the top's path needs from the pin to its capture register, uncertainty",
-        "  included.",
+        "- *top* is the delay that the top uses (setup) or gives at least (hold). On",
+        "  an input it is the arrival at the pin, and on an output the time that the",
+        "  top's path needs from the pin to its capture register, uncertainty included.",
         "- *slice* is the largest delay that the slice meets (setup) or the least",
         "  delay that it needs (hold), from its own path between pin and register.",
-        "- The flat slack is *slice* minus *top* for setup and *top* minus *slice* for",
-        "  hold, taken at the worst pin of the group.",
+        "- The top's margin is the budget less *top* for setup and *top* less the",
+        "  budget for hold. The slice's margin is the other side. Both must be",
+        "  positive in every copy, and the command fails where one is not.",
         "",
         "The copies' mean register clock arrivals, from the top's clock pin, are:",
         "",
     ]
     lines += table(["Copy", "SS (ps)", "FF (ps)"], [["``%s`` (%s)" % (instance, POSITIONS[instance])] + [
         "%.1f" % sessions[key]["means"][instance] for key in SESSIONS] for instance in INSTANCES])
-    lines += [
-        "The budget leaves the top its part when *top* stays within it, and the slice",
-        "its part when *slice* does. A pin that no path crosses is left out, such as",
-        "the unused pass-through of an outer slice. ``scan_en`` is held by case",
-        "analysis in ``func``, so no path crosses it.",
-        "",
-    ]
+    lines += paragraph(
+        "A pin that no path crosses is left out, such as the unused pass-through of an outer slice. ``scan_en`` is "
+        "held by case analysis in ``func``, so no path crosses it. The slice has no ``ack_ready`` pin. That port "
+        "steers only the spine's acknowledgment output register, and its hop is judged by ``make flat-timing``. "
+        "The slice's side of the acknowledgment return is the acknowledgment credit group.")
     for corner, delay, title in (("SS", "max", "Setup at SS"), ("FF", "min", "Hold at FF")):
         lines += [title, "-" * len(title), ""]
         body = []
         for row in rows:
             if row["delay"] != delay:
                 continue
-            context = "``%s`` (%s)" % (row["instance"], POSITIONS[row["instance"]])
+            context = "``%s``" % row["instance"]
             if not row["timed"]:
-                body.append([row["group"], context, "", "no path", "", "", "", ""])
+                body.append([row["group"], context, figure(row["budget"]) if "budget" in row else "", "no path",
+                             "", "", "", ""])
                 continue
-            budget = "/".join(figure(value) for value in sorted(row["budgets"]))
-            top_margin = (max(row["budgets"]) - row["used"]) if delay == "max" else (row["used"] - min(row["budgets"]))
-            slice_margin = (row["allowed"] - min(row["budgets"])) if delay == "max" else (
-                max(row["budgets"]) - row["allowed"])
-            body.append([row["group"], context, budget, "%.1f" % row["used"], "%.1f" % row["allowed"],
-                         "%+.1f" % top_margin, "%+.1f" % slice_margin,
-                         "%.1f (``%s``)" % (row["slack"][0], row["slack"][1])])
+            body.append([row["group"], context, figure(row["budget"]), "%.1f" % row["used"], "%.1f" % row["allowed"],
+                         "%+.1f" % row["top_margin"], "%+.1f" % row["slice_margin"], "``%s``" % row["slack"][1]])
         lines += table(["Group", "Copy", "Budget (ps)", "Top (ps)", "Slice (ps)", "Top margin", "Slice margin",
-                        "Flat slack (ps)"], body)
+                        "Worst pin"], body)
 
-    lines += ["Findings", "--------", ""]
-    lines += ["The figure that the layouts support is the range of port delays that both",
-              "sides meet in all four copies. For setup it runs from the largest *top* to",
-              "the smallest *slice*; for hold from the largest *slice* to the smallest",
-              "*top*.", ""]
+    lines += ["Derived budgets", "---------------", ""]
+    lines += paragraph(
+        "The figures that the layouts support are those that both sides meet in all four copies. For setup they "
+        "run from the largest *top* to the smallest *slice*, and for hold from the largest *slice* to the smallest "
+        "*top*. The derived budget leaves the top about %d ps inside that range where it is wide enough, because "
+        "the slice flow repairs to its budget and the top does not, and otherwise sits at the slice's end. It is "
+        "rounded to 5 ps, or else to 1 ps, where that stays inside." % TOP_MARGIN_PS)
     body = []
-    for group, delay, verdict, budget, detail in notes:
-        check = "setup" if delay == "max" else "hold"
-        if verdict == "mixed":
-            body.append([group, check, "", budget, ""])
+    for note in notes:
+        check = "setup" if note["delay"] == "max" else "hold"
+        support = "%.0f to %.0f (``%s``, ``%s``)" % (note["low"], note["high"], note["low_instance"],
+                                                    note["high_instance"])
+        if note["derived"] is None:
+            body.append([note["group"], check, figure(note["budget"]), support, "none, short by %.0f" % (
+                note["low"] - note["high"]), "", "", note["verdict"]])
             continue
-        (low, high), low_instance, high_instance = detail
-        body.append([group, check, figure(budget), "%.0f to %.0f (``%s``, ``%s``)" % (low, high, low_instance,
-                                                                                     high_instance), verdict])
-    lines += table(["Group", "Check", "Budget (ps)", "Layouts support (ps)", "Budget"], body)
-    split = [note for note in notes if note[2] == "no single figure"]
-    kind = [note for note in notes if note[2] == "too kind to the slice"]
-    tight = [note for note in notes if note[2] == "too tight for the slice"]
-    for group, delay, verdict, budget, detail in split:
-        (low, high), low_instance, high_instance = detail
-        if delay == "max":
-            text = ("No single %s setup budget suits all four copies: the top uses %.0f ps in ``%s``, and the slice "
-                    "meets only %.0f ps in ``%s``. Each copy closes on its own, and the budget of %s ps is %s." % (
-                        group, low, low_instance, high, high_instance, figure(budget),
-                        "too kind to the slice" if budget < low else "too tight for the slice"))
-        else:
-            text = ("No single %s hold budget suits all four copies: the slice needs %.0f ps in ``%s``, and the top "
-                    "gives as little as %.0f ps in ``%s``. Each copy closes on its own, and the budget of %s ps is "
-                    "%s." % (group, low, low_instance, high, high_instance, figure(budget),
-                             "too kind to the slice" if budget > high else "too tight for the slice"))
-        lines += [textwrap.fill(text, 78), ""]
-    if not kind and not tight and not split:
-        lines += ["Every budget lies inside the range that the layouts support, in every",
-                  "copy, so each side meets its part on its own.", ""]
-    for group, delay, verdict, budget, detail in kind + tight:
-        (low, high), low_instance, high_instance = detail
-        if delay == "max" and verdict == "too kind to the slice":
-            text = ("The %s setup budget of %s ps is too kind to the slice: the top uses %.0f ps in ``%s``, and the "
-                    "flat path closes only on the slice's spare time. The layouts support %.0f to %.0f ps." % (
-                        group, figure(budget), low, low_instance, low, high))
-        elif delay == "max":
-            text = ("The %s setup budget of %s ps is too tight for the slice: it meets only %.0f ps in ``%s``. The "
-                    "layouts support %.0f to %.0f ps." % (group, figure(budget), high, high_instance, low, high))
-        elif verdict == "too kind to the slice":
-            text = ("The %s hold budget of %s ps is too kind to the slice: the top gives as little as %.0f ps in "
-                    "``%s``, so the slice's own hold margin carries the path. The layouts support %.0f to %.0f ps." % (
-                        group, figure(budget), high, high_instance, low, high))
-        else:
-            text = ("The %s hold budget of %s ps is too tight for the slice: it needs %.0f ps in ``%s``. The layouts "
-                    "support %.0f to %.0f ps." % (group, figure(budget), low, low_instance, low, high))
-        lines += [textwrap.fill(text, 78), ""]
+        body.append([note["group"], check, figure(note["budget"]), support, figure(note["derived"]),
+                     "%+.0f" % note["derived_top"], "%+.0f" % note["derived_slice"], note["verdict"]])
+    lines += table(["Group", "Check", "Budget (ps)", "Layouts support (ps)", "Derived (ps)", "Top margin",
+                    "Slice margin", "Budget now"], body)
+    if failures:
+        lines += paragraph("The budgets now in the SDC are not met everywhere:")
+        lines += ["- %s" % failure for failure in failures] + [""]
+    else:
+        lines += paragraph("Every budget now in the SDC is met on both sides in every copy.")
     with open(args.document, "w") as handle:
         handle.write("\n".join(lines).rstrip("\n") + "\n")
+
+
+# REPORT
+def print_rows(rows, notes):
+    for corner, delay in SESSIONS:
+        check = "setup" if delay == "max" else "hold"
+        print("%s %s%s" % (corner, check, " (ps)"))
+        print("%-33s %-9s %7s %8s %8s %8s %8s" % ("group", "copy", "budget", "top", "slice", "top mg", "slice mg"))
+        for row in rows:
+            if row["delay"] != delay:
+                continue
+            if not row["timed"]:
+                print("%-33s %-9s %7s %8s" % (row["group"], row["instance"], figure(row["budget"]) if "budget" in row
+                                              else "", "no path"))
+                continue
+            print("%-33s %-9s %7.0f %8.1f %8.1f %+8.1f %+8.1f" % (
+                row["group"], row["instance"], row["budget"], row["used"], row["allowed"], row["top_margin"],
+                row["slice_margin"]))
+        print()
+    print("Derived budgets (ps)")
+    print("%-33s %-5s %7s %17s %8s %8s %8s  %s" % ("group", "check", "budget", "layouts support", "derived", "top mg",
+                                                   "slice mg", "budget now"))
+    for note in notes:
+        check = "setup" if note["delay"] == "max" else "hold"
+        derived = ("%8.0f %+8.0f %+8.0f" % (note["derived"], note["derived_top"], note["derived_slice"])
+                   if note["derived"] is not None else "%8s %8s %8s" % ("none", "", ""))
+        print("%-33s %-5s %7.0f %8.1f %8.1f %s  %s" % (note["group"], check, note["budget"], note["low"],
+                                                       note["high"], derived, note["verdict"]))
+    print()
 
 
 def main():
@@ -442,6 +529,7 @@ def main():
         if not args.results and "PNR" not in os.environ:
             raise BudgetError("PNR names no router command")
         uncertainty = clock_uncertainty(args.sdc)
+        period = clock_period(args.sdc)
         budget_of = slice_budgets(args.slice_sdc)
         sources = [(label, path, time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(path))))
                    for label, path in inputs[:4]]
@@ -457,24 +545,25 @@ def main():
             if not os.path.isfile(path):
                 raise BudgetError("missing input: %s" % path)
             sessions[key] = read_session(path)
+            if abs(sessions[key]["period"] - period) > 0.01:
+                raise BudgetError("%s was timed at %.3f ps, and %s sets %.3f ps" % (path, sessions[key]["period"],
+                                                                                   args.sdc, period))
 
-        rows, found = group_rows(args, sessions, uncertainty, budget_of)
-        failures += found
+        failures += split_failures(sessions, budget_of)
+        rows = group_rows(sessions, uncertainty, budget_of)
+        failures += margin_failures(rows)
         notes = findings(rows)
-        write_document(args, rows, notes, sources, sessions)
-        for group, delay, verdict, budget, detail in notes:
-            if verdict == "mixed":
-                print("%-22s %-5s %s" % (group, delay, budget))
-                continue
-            (low, high), _, _ = detail
-            print("%-22s %-5s budget %5.0f  layouts %6.1f to %6.1f  %s" % (group, "setup" if delay == "max" else "hold",
-                                                                         budget, low, high, verdict))
+        print("clock period %.0f ps from %s" % (period, args.sdc))
+        print()
+        print_rows(rows, notes)
+        write_document(args, rows, notes, sources, sessions, failures)
+        print("wrote %s" % args.document)
     except (BudgetError, OSError, ValueError) as error:
         failures.append(str(error))
 
     for failure in failures:
         print("FAIL %s" % failure)
-    print("wrote %s" % args.document if not failures else "%d failed" % len(failures))
+    print("%d failed" % len(failures))
     return 1 if failures else 0
 
 

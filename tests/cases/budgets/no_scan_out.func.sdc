@@ -1,8 +1,98 @@
-# expect slice pin scan_out\[0\] has no -max output delay
+# expect slice pin scan_out\[1\] has no -max output delay
+# CLOCK
+create_clock -name clk -period 832 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# SCAN ENABLE
+# Hold scan_en low in function instead of timing it. It changes only between shift and capture, with idle tester cycles
+# around the change, and its tree to every scan flop can't meet a port budget at 1 GHz.
+set_case_analysis 0 [get_ports scan_en]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their derate is doubled.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# PORT LOADS AND DRIVERS
+set_load 10 [all_outputs]
+
+# Hold at the outputs is timed with a light load, near what the top puts on a pin. At 10 fF the hold cells before
+# the pins counted up to 25 ps more delay than they gave at the top, where ack_data[6] sees 1.6 fF.
+set_load -min 1 [all_outputs]
+
+# Timing views are written with ::timing_view set, so that the clock port's driver is not counted into every arc of the view.
+if {![info exists ::timing_view]} {
+    source constraints/rdt_slice.drivers.sdc
+}
+
+# PORT BUDGETS
+# Every slice port meets a register inside the slice. Registers that drive the east pins, and the pass-through
+# stations, sit beside their spine-side pins, so the outside takes most of the cycle there. The ways across the
+# slice, from a west pin to a station or from a station to a west pin, get the rest. Each figure was set about
+# 20 ps beyond the worst copy at the top, because the slice repairs to it and the top does not.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max 550 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 590 [get_ports {res_valid res_data[*]}]
-set_output_delay {*}$outside -min -15 [get_ports {res_valid res_data[*]}]
+# REQUEST
+set_input_delay {*}$outside -max 550 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max 620 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
+
+# PASS-THROUGH TO OUTER
+# The hops from an inner to an outer slice got as little as 12 ps of hold at the top.
+set outer_inputs [get_ports {thru_spine_req_valid thru_spine_req_data[*] thru_spine_ack_credit}]
+set outer_outputs [get_ports {thru_outer_req_valid thru_outer_req_data[*] thru_outer_ack_credit}]
+set_input_delay {*}$outside -max 600 $outer_inputs
+set_input_delay {*}$outside -min -10 $outer_inputs
+set_output_delay {*}$outside -max 400 $outer_outputs
+set_output_delay {*}$outside -min -10 $outer_outputs
+
+# RESULT
+# The top gives the result bits as little as 6 ps of hold in some copies.
+set_output_delay {*}$outside -max 660 [get_ports res_valid]
+set_output_delay {*}$outside -min -15 [get_ports res_valid]
+set_output_delay {*}$outside -max 660 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min -15 [get_ports {res_data[*]}]
+
+# ACKNOWLEDGMENT
+# The spine's acknowledgment registers may be clocked after the inner slices' mean. The slice holds its outputs
+# 25 ps past the mean edge, and the top pads any hop that needs more.
+set ack_inputs [get_ports ack_credit]
+set_input_delay {*}$outside -max 550 $ack_inputs
+set_input_delay {*}$outside -min -50 $ack_inputs
+set_output_delay {*}$outside -max 600 [get_ports ack_valid]
+set_output_delay {*}$outside -min -25 [get_ports ack_valid]
+set_output_delay {*}$outside -max 600 [get_ports {ack_data[*]}]
+set_output_delay {*}$outside -min -25 [get_ports {ack_data[*]}]
+
+# PASS-THROUGH TO SPINE
+# The stations' outputs are held as the acknowledgment's. Inputs cross the slice, so their hold comes free.
+set spine_inputs [get_ports {thru_outer_res_valid thru_outer_res_data[*] thru_outer_ack_valid thru_outer_ack_data[*]
+    thru_outer_req_credit}]
+set spine_valid_outputs [get_ports {thru_spine_res_valid thru_spine_ack_valid thru_spine_req_credit}]
+set spine_data_outputs [get_ports {thru_spine_res_data[*] thru_spine_ack_data[*]}]
+set_input_delay {*}$outside -max 350 $spine_inputs
+set_input_delay {*}$outside -min -55 $spine_inputs
+set_output_delay {*}$outside -max 600 $spine_valid_outputs
+set_output_delay {*}$outside -min -25 $spine_valid_outputs
+set_output_delay {*}$outside -max 600 $spine_data_outputs
+set_output_delay {*}$outside -min -25 $spine_data_outputs
+
+# RESET AND SCAN ENABLE
+set control_inputs [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max 550 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# SCAN CHAINS
+# In func the chains run between the top's scan ports and the slice's end flops, which sit beside their pins.
+# The top's scan pins lie below each slice's, so the outside takes most of the specification's 450 ps in and
+# 500 ps out.
+set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
