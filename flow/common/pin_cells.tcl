@@ -102,10 +102,9 @@ proc pin_sites_take {x0 y0 x1 y1} {
   }
 }
 
-# Puts a cell on the free site nearest to (x, y), its lower left corner, searching rows up to reach_rows away.
-# The cell is fixed there, so that global placement keeps it and places the rest around it.
-proc place_beside {inst x y {reach_rows 12}} {
-  set width [[$inst getMaster] getWidth]
+# The free site nearest to (x, y) for a cell of the given width, its lower left corner, searching rows up to
+# reach_rows away, as {x y orient row}. The site is taken.
+proc take_site {width x y {reach_rows 12}} {
   set best ""
   set start [expr {int(round(double($y - [lindex $::pin_rows 0 0]) / $::pin_row_height))}]
   for {set index [expr {max(0, $start - $reach_rows)}]} \
@@ -143,14 +142,95 @@ proc place_beside {inst x y {reach_rows 12}} {
     }
   }
   if {$best eq ""} {
-    error "no free site near [$inst getName]"
+    return ""
   }
   lassign $best cost x y orient index
+  dict lappend ::pin_taken $index [list $x [expr {$x + $width}]]
+  return [list $x $y $orient $index]
+}
+
+# Puts a cell on the free site nearest to (x, y) and fixes it there, so that global placement keeps it and places
+# the rest around it.
+proc place_beside {inst x y} {
+  set site [take_site [[$inst getMaster] getWidth] $x $y]
+  if {$site eq ""} {
+    error "no free site near [$inst getName]"
+  }
+  lassign $site x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  dict lappend ::pin_taken $index [list $x [expr {$x + $width}]]
-  return $cost
+}
+
+# The middle of a port's first pin.
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# PORT BUFFER SLOTS
+# The site next to each data pin is kept for its port buffer, which placement inserts later, so that the
+# registers placed beside the pins do not take it.
+proc reserve_pin_slots {bterms master_name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [[[ord::get_db] findMaster $master_name] getWidth]
+  set ::pin_slots [dict create]
+  foreach bterm $bterms {
+    lassign [pin_centre $bterm] pin_x pin_y
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $::pin_row_height / 2, [$core yMin]), [$core yMax] - $::pin_row_height)}]
+    set site [take_site $width $x $y]
+    if {$site eq ""} {
+      error "no free site beside [$bterm getName]"
+    }
+    dict set ::pin_slots [$bterm getName] [list {*}$site $width]
+  }
+}
+
+# Moves each port's buffer into its slot and keeps it and the pin's net from repair. Returns the number of
+# buffers placed and the largest distance from a pin in um.
+proc place_port_buffers {} {
+  set block [ord::get_db_block]
+  set placed 0
+  set farthest 0
+  dict for {name slot} $::pin_slots {
+    lassign $slot x y orient index width
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set cells {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        lappend cells [$iterm getInst]
+      }
+    }
+    # An unread input has nothing to buffer.
+    if {![llength $cells] && [$bterm getIoType] eq "INPUT"} {
+      continue
+    }
+    if {[llength $cells] != 1 || ![regexp {^BUF} [[[lindex $cells 0] getMaster] getName]]} {
+      error "$name has no port buffer of its own"
+    }
+    set buffer [lindex $cells 0]
+    # A buffer that repair sized up beyond the slot takes the nearest free site that fits it.
+    if {[[$buffer getMaster] getWidth] > $width} {
+      set site [take_site [[$buffer getMaster] getWidth] $x $y]
+      if {$site eq ""} {
+        error "no free site beside $name for its port buffer"
+      }
+      lassign $site x y orient
+    }
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [$net getName]]
+    lassign [pin_centre $bterm] pin_x pin_y
+    set distance [expr {abs($x + [[$buffer getMaster] getWidth] / 2 - $pin_x) + abs($y - $pin_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr placed
+  }
+  return [list $placed [ord::dbu_to_microns $farthest]]
 }
 
 # Places each chain of cells beside its pin, in the order given, the first cell nearest the pin. Returns the
@@ -161,9 +241,7 @@ proc place_at_pins {chains} {
   set placed 0
   set farthest 0
   foreach {bterm cells} $chains {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [pin_centre $bterm] pin_x pin_y
     foreach inst $cells {
       if {[$inst isFixed]} {
         continue

@@ -20,6 +20,13 @@ global_placement -density $PLACE_DENSITY
 # slice's share of each path to the spine is a register, its inverter and the port buffer. The request and
 # credit stations towards the outer slice, found by their outputs, are placed at their spine-side inputs too.
 pin_sites_init $MACRO_PLACE_HALO
+set data_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+    lappend data_ports $bterm
+  }
+}
+reserve_pin_slots $data_ports $PORT_BUFFER_CELL
 set pin_chains {}
 set pin_cells {}
 foreach bterm [$block getBTerms] {
@@ -76,6 +83,11 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 # repair_design would leave its 5,000 loads alone. It still switches between shift and
 # capture, so it gets its port buffer here and its tree from -case_ports.
 insert_buffer -buffer_cell $PORT_BUFFER_CELL -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+
+# Every data pin's buffer stands in the slot kept beside it, and repair leaves the pin's net alone, so that the
+# timing views count only a short wire and one input pin there.
+lassign [place_port_buffers] placed farthest
+puts [format "port buffers beside their pins: %d, at most %.2f um away" $placed $farthest]
 
 # SPARE CELLS
 # Placed once the scan chains are stitched, so that no spare flop joins a chain, and after the ties of the

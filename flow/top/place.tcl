@@ -29,6 +29,13 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # it steers (the output clock gate, the skid and ack_valid registers) sit at its pin too.
 set block [ord::get_db_block]
 pin_sites_init {0 0}
+set data_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
+    lappend data_ports $bterm
+  }
+}
+reserve_pin_slots $data_ports $PORT_BUFFER
 set pin_chains {}
 set pin_cells {}
 foreach bterm [$block getBTerms] {
@@ -183,6 +190,11 @@ release_pin_cells $pin_cells
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports -buffer_cell $PORT_BUFFER
+insert_buffer -buffer_cell $PORT_BUFFER -net scan_en -buffer_name scan_en_port -net_name scan_en_port
+
+# Every data pin's buffer stands in the slot kept beside it, and repair leaves the pin's net alone.
+lassign [place_port_buffers] placed farthest
+puts [format "port buffers beside their pins: %d, at most %.2f um away" $placed $farthest]
 
 # scan_en may be held by case analysis in a mode, and repair then leaves its
 # net whole unless told, although it reaches every flop and all four slices.
