@@ -7,6 +7,7 @@ source $flow_dir/top/corners.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/pin_cells.tcl
+source $flow_dir/top/balance.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -38,25 +39,6 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 # SLICE BRANCHES
-# A clock buffer takes over the given pins from their net, and is placed at the first of them.
-proc insert_clock_buffer {iterms master name} {
-  set block [ord::get_db_block]
-  set source [[lindex $iterms 0] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  set box [[lindex $iterms 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
 # Each branch is a chain of buffers along the south margin, one every
 # CTS_BRANCH_SPACING from the clock port to the slice's clock pin.
 set clock_port [$block findBTerm clk]
@@ -88,47 +70,11 @@ foreach slice $slices {
 detailed_placement
 
 # BALANCE
-# A slice's registers are taken to sit at their mean arrival after the clock pin, which the slice's views stage
-# writes for SS. Branches and the spine are balanced at SS by buffers in front of the later side.
-proc slice_insertion {file} {
-  if {![file exists $file]} {
-    error "no register insertion delay of the slice at $file"
-  }
-  set handle [open $file]
-  set delay [string trim [read $handle]]
-  close $handle
-  if {![string is double -strict $delay] || $delay <= 0} {
-    error "$file holds no insertion delay: $delay"
-  }
-  return $delay
-}
-
-proc pin_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
+# Branches and the spine are balanced at SS by buffers in front of the later side.
 set insertion [slice_insertion [file join $::env(SLICE_VIEWS) rdt_slice_SS.insertion]]
 set pad_count 0
-proc balance_report {slices insertion} {
-  estimate_parasitics -placement
-  set spine [mean_clock_arrival clk slow]
-  set report [format "spine %.1f ps" $spine]
-  set arrivals {}
-  foreach slice $slices {
-    set arrival [expr {[pin_arrival [$slice getName]/clk] + $insertion}]
-    lappend arrivals $arrival
-    append report [format ", %s %.1f" [$slice getName] $arrival]
-  }
-  puts "clock balance at SS: $report"
-  return [list $spine $arrivals]
-}
-
 # The step of one pad is measured on the first one, so a small gap gets no pad.
-lassign [balance_report $slices $insertion] spine arrivals
+lassign [balance_report $slices $insertion {estimate_parasitics -placement}] spine arrivals
 set step 0
 while {[tcl::mathfunc::max {*}$arrivals] - $spine > $step / 2} {
   foreach iterm [$clock_root getITerms] {
@@ -138,7 +84,7 @@ while {[tcl::mathfunc::max {*}$arrivals] - $spine > $step / 2} {
   }
   insert_clock_buffer [list $spine_root] $CTS_PAD_BUFFER clkpad_spine_[incr pad_count]
   set before $spine
-  lassign [balance_report $slices $insertion] spine arrivals
+  lassign [balance_report $slices $insertion {estimate_parasitics -placement}] spine arrivals
   set step [expr {$spine - $before}]
   if {$step <= 0} {
     error "a pad buffer in front of the spine's tree did not delay it"
@@ -148,7 +94,7 @@ foreach slice $slices index {0 1 2 3} {
   while {$spine - [lindex $arrivals $index] > $step / 2} {
     insert_clock_buffer [list [$slice findITerm clk]] $CTS_PAD_BUFFER clkpad_[$slice getName]_[incr pad_count]
     set before [lindex $arrivals $index]
-    lassign [balance_report $slices $insertion] spine arrivals
+    lassign [balance_report $slices $insertion {estimate_parasitics -placement}] spine arrivals
     set step [expr {[lindex $arrivals $index] - $before}]
     if {$step <= 0} {
       error "a pad buffer in front of [$slice getName] did not delay it"

@@ -22,7 +22,7 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 if {$setup_slack < 0 || $hold_slack < $ECO_HOLD_MARGIN} {
   global_route -start_incremental
   repair_timing -setup
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

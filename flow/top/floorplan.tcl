@@ -115,8 +115,11 @@ foreach name $slices k {0 1 2 3} {
   for {set bit [expr {4 * $k}]} {$bit < 4 * $k + 4} {incr bit} {
     lappend chain_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
+  # Right below the slice's own scan pins, which lie either side of its clock pin in the middle of its south edge
   set box [[$block findInst $name] getBBox]
-  set_io_pin_constraint -pin_names $chain_ports -region bottom:[edge_range [$box xMin] [$box xMax]]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set reach [ord::microns_to_dbu $SCAN_PIN_REACH]
+  set_io_pin_constraint -pin_names $chain_ports -region bottom:[edge_range [expr {$middle - $reach}] [expr {$middle + $reach}]]
 }
 
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -corner_avoidance 2 \

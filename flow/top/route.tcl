@@ -6,6 +6,7 @@ read_db $::env(INPUT_DB)
 source $flow_dir/top/corners.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/timing.tcl
+source $flow_dir/top/balance.tcl
 read_constraints_on_tree $::env(SDC_FILE) {estimate_parasitics -placement}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -17,9 +18,43 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The tree was balanced on placement estimates, and the routed branches left the outer slices up to 29 ps early
+# at SS. A slice early by more than half a pad gets as many pads in front of its clock pin as the gap holds. A
+# pad's delay is read on one that the tree stage put in.
+set block [ord::get_db_block]
+set slices {}
+set pad ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rdt_slice"} {
+    lappend slices $inst
+  } elseif {[string match clkpad_* [$inst getName]] && $pad eq ""} {
+    set pad $inst
+  }
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+set insertion [slice_insertion [file join $::env(SLICE_VIEWS) rdt_slice_SS.insertion]]
+lassign [balance_report $slices $insertion {estimate_parasitics -global_routing}] spine arrivals
+if {$pad eq ""} {
+  error "no pad buffer of the tree stage to measure"
+}
+set step [expr {[pin_arrival [$pad getName]/Y] - [pin_arrival [$pad getName]/A]}]
+puts [format "pad step at SS: %.1f ps" $step]
+
+global_route -start_incremental
+set pads 0
+foreach slice $slices arrival $arrivals {
+  set count [expr {int(round(($spine - $arrival) / $step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_clock_buffer [list [$slice findITerm clk]] $CTS_PAD_BUFFER clkpad_route_[$slice getName]_$index
+    incr pads
+  }
+}
+puts "pads added in front of the slices: $pads"
+detailed_placement
+
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-global_route -start_incremental
 
 # scan_en is held by case analysis in both modes, which leaves its tree without
 # slews in the timer, and sign-off found 44 scan enables at 0.323 ns against the
@@ -29,7 +64,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $SLEW_MARGIN
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+# Only ends that miss hold get padding. Kept in hand on ends that met it, 590 hold buffers for one miss put up to
+# 94 ps of delay on the scan outputs, whose setup at SS has little to spare.
+repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
