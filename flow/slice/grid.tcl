@@ -55,6 +55,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name band -voltage_domains CORE
 add_pdn_stripe -grid band -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.05
+add_pdn_stripe -grid band -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid band -layers {M2 M5}
 define_pdn_grid -name band_sram -macro -cells fakeram_256x128 -halo "$halo_x $halo_y"
 add_pdn_connect -grid band_sram -layers {M4 M5}
