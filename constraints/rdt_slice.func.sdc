@@ -32,68 +32,62 @@ if {![info exists ::timing_view]} {
 
 # PORT BUDGETS
 # Every slice port meets a register inside the slice. Registers that drive the east pins, and the pass-through
-# stations, sit beside their spine-side pins, so the outside takes most of the cycle there. The ways across the
-# slice, from a west pin to a station or from a station to a west pin, get the rest. Each figure was set about
-# 20 ps beyond the worst copy at the top, because the slice repairs to it and the top does not.
+# stations, sit beside their spine-side pins. Each figure lies between the top's use in the worst copy and what
+# the slice meets, from flat timing at 832 ps (make port-budgets). The top gets up to 80 ps of it for setup and
+# 60 ps for hold, or half where the range is narrower, because the top's use moves with each build of its tree
+# and repair.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # REQUEST
-set_input_delay {*}$outside -max 550 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -max 480 [get_ports {req_valid req_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$outside -max 620 [get_ports req_credit]
-set_output_delay {*}$outside -min 0 [get_ports req_credit]
+set_output_delay {*}$outside -max 470 [get_ports req_credit]
+set_output_delay {*}$outside -min 10 [get_ports req_credit]
 
 # PASS-THROUGH TO OUTER
-# The hops from an inner to an outer slice got as little as 12 ps of hold at the top.
 set outer_inputs [get_ports {thru_spine_req_valid thru_spine_req_data[*] thru_spine_ack_credit}]
 set outer_outputs [get_ports {thru_outer_req_valid thru_outer_req_data[*] thru_outer_ack_credit}]
-set_input_delay {*}$outside -max 600 $outer_inputs
-set_input_delay {*}$outside -min -10 $outer_inputs
-set_output_delay {*}$outside -max 400 $outer_outputs
-set_output_delay {*}$outside -min -10 $outer_outputs
+set_input_delay {*}$outside -max 250 $outer_inputs
+set_input_delay {*}$outside -min -20 $outer_inputs
+set_output_delay {*}$outside -max 325 $outer_outputs
+set_output_delay {*}$outside -min -25 $outer_outputs
 
 # RESULT
-# The top gives the result bits as little as 6 ps of hold in some copies.
-set_output_delay {*}$outside -max 660 [get_ports res_valid]
-set_output_delay {*}$outside -min -15 [get_ports res_valid]
-set_output_delay {*}$outside -max 660 [get_ports {res_data[*]}]
-set_output_delay {*}$outside -min -15 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -max 600 [get_ports res_valid]
+set_output_delay {*}$outside -min 10 [get_ports res_valid]
+set_output_delay {*}$outside -max 385 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min -5 [get_ports {res_data[*]}]
 
 # ACKNOWLEDGMENT
-# The spine's acknowledgment registers may be clocked after the inner slices' mean. The slice holds its outputs
-# 25 ps past the mean edge, and the top pads any hop that needs more.
 set ack_inputs [get_ports ack_credit]
-set_input_delay {*}$outside -max 550 $ack_inputs
-set_input_delay {*}$outside -min -50 $ack_inputs
-set_output_delay {*}$outside -max 600 [get_ports ack_valid]
-set_output_delay {*}$outside -min -25 [get_ports ack_valid]
-set_output_delay {*}$outside -max 600 [get_ports {ack_data[*]}]
-set_output_delay {*}$outside -min -25 [get_ports {ack_data[*]}]
+set_input_delay {*}$outside -max 415 $ack_inputs
+set_input_delay {*}$outside -min -10 $ack_inputs
+set_output_delay {*}$outside -max 510 [get_ports ack_valid]
+set_output_delay {*}$outside -min -10 [get_ports ack_valid]
+set_output_delay {*}$outside -max 410 [get_ports {ack_data[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {ack_data[*]}]
 
 # PASS-THROUGH TO SPINE
-# The stations' outputs are held as the acknowledgment's. Inputs cross the slice, so their hold comes free.
 set spine_inputs [get_ports {thru_outer_res_valid thru_outer_res_data[*] thru_outer_ack_valid thru_outer_ack_data[*]
     thru_outer_req_credit}]
 set spine_valid_outputs [get_ports {thru_spine_res_valid thru_spine_ack_valid thru_spine_req_credit}]
 set spine_data_outputs [get_ports {thru_spine_res_data[*] thru_spine_ack_data[*]}]
-set_input_delay {*}$outside -max 350 $spine_inputs
-set_input_delay {*}$outside -min -55 $spine_inputs
-set_output_delay {*}$outside -max 600 $spine_valid_outputs
+set_input_delay {*}$outside -max 295 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 560 $spine_valid_outputs
 set_output_delay {*}$outside -min -25 $spine_valid_outputs
-set_output_delay {*}$outside -max 600 $spine_data_outputs
-set_output_delay {*}$outside -min -25 $spine_data_outputs
+set_output_delay {*}$outside -max 225 $spine_data_outputs
+set_output_delay {*}$outside -min -40 $spine_data_outputs
 
 # RESET AND SCAN ENABLE
 set control_inputs [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -max 550 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -max 385 $control_inputs
+set_input_delay {*}$outside -min -20 $control_inputs
 
 # SCAN CHAINS
 # In func the chains run between the top's scan ports and the slice's end flops, which sit beside their pins.
-# The top's scan pins lie below each slice's, so the outside takes most of the specification's 450 ps in and
-# 500 ps out.
-set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -25 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

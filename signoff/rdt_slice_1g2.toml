@@ -25,53 +25,81 @@ name = "shift"
 sdc = ["constraints/rdt_slice.shift.sdc"]
 
 # PARTITION BUDGETS
-# As constraints/rdt_slice.func.sdc gives them: groups that leave the slice at a register beside its east pin first,
-# then the ways across the slice, then 550 ps and 0 ps for every other port.
+# As constraints/rdt_slice.func.sdc gives them, group by group.
 [[timing.port]]
-name = ["res_*"]
+name = ["req_valid", "req_data*"]
 modes = ["func"]
-output_ns = [-0.015, 0.66]
-
-[[timing.port]]
-name = ["ack_valid", "ack_data*", "thru_spine_res_*", "thru_spine_ack_valid", "thru_spine_ack_data*",
-    "thru_spine_req_credit"]
-modes = ["func"]
-output_ns = [-0.025, 0.60]
+input_ns = [0, 0.48]
 
 [[timing.port]]
 name = ["req_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.62]
+output_ns = [0.01, 0.47]
+
+[[timing.port]]
+name = ["res_valid"]
+modes = ["func"]
+output_ns = [0.01, 0.6]
+
+[[timing.port]]
+name = ["res_data*"]
+modes = ["func"]
+output_ns = [-0.005, 0.385]
+
+[[timing.port]]
+name = ["ack_valid"]
+modes = ["func"]
+output_ns = [-0.01, 0.51]
+
+[[timing.port]]
+name = ["ack_data*"]
+modes = ["func"]
+output_ns = [-0.03, 0.41]
 
 [[timing.port]]
 name = ["ack_credit"]
 modes = ["func"]
-input_ns = [-0.05, 0.55]
+input_ns = [-0.01, 0.415]
 
 [[timing.port]]
 name = ["thru_spine_req_valid", "thru_spine_req_data*", "thru_spine_ack_credit"]
 modes = ["func"]
-input_ns = [-0.01, 0.60]
+input_ns = [-0.02, 0.25]
 
 [[timing.port]]
 name = ["thru_outer_req_valid", "thru_outer_req_data*", "thru_outer_ack_credit"]
 modes = ["func"]
-output_ns = [-0.01, 0.40]
+output_ns = [-0.025, 0.325]
 
 [[timing.port]]
 name = ["thru_outer_res_*", "thru_outer_ack_valid", "thru_outer_ack_data*", "thru_outer_req_credit"]
 modes = ["func"]
-input_ns = [-0.055, 0.35]
+input_ns = [0, 0.295]
+
+[[timing.port]]
+name = ["thru_spine_res_valid", "thru_spine_ack_valid", "thru_spine_req_credit"]
+modes = ["func"]
+output_ns = [-0.025, 0.56]
+
+[[timing.port]]
+name = ["thru_spine_res_data*", "thru_spine_ack_data*"]
+modes = ["func"]
+output_ns = [-0.04, 0.225]
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [-0.02, 0.385]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.01, 0.60]
+input_ns = [-0.025, 0.55]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.025, 0.65]
+output_ns = [-0.01, 0.6]
 
 [[timing.port]]
 name = ["*"]
