@@ -6,6 +6,13 @@ synth = "build/plaster_rdt/synth/plaster_rdt.v"
 def = "build/plaster_rdt/final/plaster_rdt.def"
 gds = "build/plaster_rdt/final/plaster_rdt.gds"
 
+# OUTLINE
+# Four slices of 158.436 um, the 40 um spine, channels of 6.5 um and edge strips (doc/plan.rst, Sizes): a die of
+# 712.8 x 180.65 um.
+[[goal]]
+figure = "die_area_um2"
+max = 128768
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -6,6 +6,12 @@ synth = "build/rdt_slice/synth/rdt_slice.v"
 def = "build/rdt_slice/final/rdt_slice.def"
 gds = "build/rdt_slice/final/rdt_slice.gds"
 
+# OUTLINE
+# The slice at 52% utilization of its 2.0 cell area (doc/plan.rst, Sizes): a die of 158.436 x 160.650 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25453
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
