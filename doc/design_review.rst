@@ -224,7 +224,8 @@ Review of release 1.2
 ---------------------
 
 The duplicate acknowledgment release of release 1.2, made as a metal-only ECO on release 1.1
-(runs/eco_dup_release.rst), was worked through case by case. The release rule held against take order, one
+(runs/eco_dup_release.rst), was worked through case by case. The make targets named in this table ran at
+release 1.2 (commit 4ec0be2) and are rebuilt there. The release rule held against take order, one
 entry per context, a hot source every cycle, pressure release, eviction and credits, with the new term
 registered as the count flag is. Five faults were shown.
 
@@ -291,6 +292,64 @@ registered as the count flag is. Five faults were shown.
 Setup on the paths that the change lengthens was watched, not shown to fail. The ECO script writes the slack of
 every tapped net and its distance to each kind of free spare (``taps.rpt``), and takes a near form for the entries
 whose AO22 would lie over 50 um away. The count flags kept +71 ps at SS after routing.
+
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.2's function at 832 ps was worked through with the released design, its budgets and flat timing.
+Every slack of 1.1 falls by 168 ps, since the top's port budgets are absolute. Five faults were shown. The
+figures in the last column come from the build of commit 243d4df (runs/speed_grade_1g2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The result, acknowledgment and pass-through-to-spine groups cannot be met with 1.1's register-to-pin
+       paths (273 to 381 ps in the slice). The slice's worst path is a port path, ``thru_outer_res_data[8]``
+       into its station, at -112 ps.
+     - serious
+     - Every result and acknowledgment word register and every station is fixed beside its spine-side pin
+       before placement; the budgets are split (valid from data, pass-through in from out) and derived
+       again from flat timing at 832 ps.
+     - ``make port-budgets``: 0 failed, every group met in all four copies; slice sign-off slack passes at
+       0.832 ns
+   * - GR-2
+     - ``scan_in[12]`` to ``u_slice3`` is -41 ps and ``scan_out`` -36 ps at 832 ps, on paths of buffers,
+       hold cells and wire to chain ends anywhere in the slice.
+     - serious
+     - Each chain's first and last flops sit beside its scan pins, the reorder after the tree keeps them,
+       and the top's scan pins lie right below each slice's; the scan groups joined the budgets.
+     - ``make flat-timing``: scan hops +45.8 to +87.1 ps (SS setup), +7.9 ps least hold; scan groups met
+       in ``make port-budgets``; ``make scan-shift-slice scan-shift-top``
+   * - GR-3
+     - A fifth stage between issue and write-back leaves the coalescing reserve one entry short, and a hot
+       source stalls at each count release.
+     - major
+     - ``PRESSURE_IDLE`` is the number of stages from issue to write-back plus 2. No stage was added in 2.0,
+       so it stays 6.
+     - ``make sim-pressure`` (14 held sources and a 64-packet train, no stall on any slice) and
+       ``make sim-pressure-selftest`` (the copy with a reserve of 5 stalls 7 and 9 cycles)
+   * - GR-4
+     - The view check's bound cannot reach 8 ps at the top, whose clock port net alone adds about 19 ps.
+     - major
+     - Each level's clock port drives one buffer at the pin, every data pin a port buffer in a slot beside
+       it, and the bounds are 8/4 ps (slice) and 10/5 ps (top) at SS/FF.
+     - ``make model-check``: largest bound 4.7/2.3 ps (slice) and 7.5/3.7 ps (top);
+       ``make model-check-selftest``: the copies moved by 10 ps (slice) and 12 ps (top) fail
+   * - GR-5
+     - ``ack_ready`` to the enable of the output clock gate is -23 ps at 832 ps and cannot be registered
+       first.
+     - serious
+     - The gate, the skid register and ``ack_valid`` are fixed beside the ``ack_ready`` pin before
+       placement.
+     - ``make flat-timing``: the ``ack_ready`` hop +32.4 ps (SS setup), +10.7 ps (FF hold); the bench's
+       backpressure runs unchanged in sign-off's bench
 
 Watched items
 -------------

@@ -67,6 +67,13 @@ the verdict, so three cycles are left for stations added during closure. The
 latency run of the testbench measures each slice, and the routed
 netlists are measured again after sign-off.
 
+Release 2.0 runs this pipeline unchanged at 832 ps. Placement met the slice's
+register paths with the registers of 1.1 (runs/speed_grade_1g2.rst), so no
+stage was added, the table holds, and the coalescing reserve stays at
+``PRESSURE_IDLE`` = 6, four stages from issue to write-back plus 2. A stage
+added there would need the reserve raised with it, and the coalescing reserve
+case of doc/test_plan.rst fails on a reserve one short.
+
 Slice stages:
 
 - Q: the queue head is checked against the write-slot scoreboard, the
@@ -480,6 +487,102 @@ The layouts came out as follows (slice at 21 coalescing entries).
      - 4 x 158.274 + 40 (spine) + 4 x 6.5 (channels) + 2 x 6.5 (edge strips),
        rounded up to 0.432 um; 160.650 + 2 x 10 high
 
+Release 2.0 at 832 ps
+---------------------
+
+Release 2.0 is a new base-layer build of release 1.2's function at 832 ps. The
+top's port budgets are absolute, so every slack of 1.1 fell by 168 ps, and the
+slice's port paths and the top's scan and ``ack_ready`` paths failed on 1.1's
+layouts (design-review GR-1, GR-2, GR-5). They are closed by placement, not by
+RTL:
+
+- The registers that drive the slice's east pins (result and acknowledgment
+  words, ``req_credit``, every pass-through station) are fixed on free sites
+  beside their pins before timing-driven placement. The stations towards the
+  outer slice sit at their spine-side inputs, so the way across the slice
+  falls on the thru_outer side, which has the time.
+- Each scan chain's first and last flops are the free flops nearest its
+  ``scan_in`` and ``scan_out`` pins, placed beside them, and the reorder after
+  the clock tree keeps both ends. At the top, each slice's scan ports sit
+  right below its own.
+- At the top, the verdict and acknowledgment output registers sit at their
+  pins, and so do the output clock gate, the skid register and ``ack_valid``,
+  which ``ack_ready`` steers.
+- The site next to every data pin is kept for its port buffer, which is fixed
+  there with its pin net kept from repair, and each level's clock port drives
+  one buffer placed at the pin (GR-4).
+- The top's clock is balanced a second time on global routes, since the routed
+  branches left the outer slices up to 29 ps early at SS.
+
+The slice budgets were derived again from flat timing at 832 ps (``make
+port-budgets``). Each figure lies between the top's use in the worst copy and
+what the slice meets. The top gets up to 80 ps of that range for setup and
+60 ps for hold, or half where the range is narrower, because its use moved by
+up to 100 ps between builds of its tree and repair. Valid is budgeted apart
+from data, and pass-through inputs apart from outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup (ps)
+     - Hold (ps)
+   * - request (``req_valid``, ``req_data``)
+     - 480
+     - 0
+   * - ``req_credit``
+     - 470
+     - 10
+   * - ``res_valid``
+     - 600
+     - 10
+   * - ``res_data``
+     - 385
+     - -5
+   * - ``ack_valid``
+     - 510
+     - -10
+   * - ``ack_data``
+     - 410
+     - -30
+   * - ``ack_credit``
+     - 415
+     - -10
+   * - pass-through to outer, inputs (``thru_spine_req_*``, ``thru_spine_ack_credit``)
+     - 250
+     - -20
+   * - pass-through to outer, outputs (``thru_outer_req_*``, ``thru_outer_ack_credit``)
+     - 325
+     - -25
+   * - pass-through to spine, inputs (``thru_outer_res_*``, ``thru_outer_ack_*``, ``thru_outer_req_credit``)
+     - 295
+     - 0
+   * - pass-through to spine, valid outputs
+     - 560
+     - -25
+   * - pass-through to spine, data outputs
+     - 225
+     - -40
+   * - reset and scan enable
+     - 385
+     - -20
+   * - scan in
+     - 550
+     - -25
+   * - scan out
+     - 600
+     - -10
+
+The outline was set at the RTL freeze. The floorplan's own measure counts the
+synthesized cells at the size of their scan twins, a port buffer for each
+port, taps, and 8,427 um2 of SRAMs, and gives a core of 154.123 x 156.240 um
+at 52% utilization. On the site and row grid that is 154.116 x 156.330 um, and
+with the 2.16 um ring a slice die of 158.436 x 160.650 um (25,452.7 um2). The
+top's die is 4 x 158.436 + 40 + 4 x 6.5 + 2 x 6.5 = 712.744 um wide, rounded
+up to 712.800 um on the 0.432 um step, and 160.650 + 2 x 10 = 180.650 um high
+(128,767.3 um2). The channels stay at 6.5 um. Each 2.0 configuration has a
+goal on ``die_area_um2`` at its outline (25,453 and 128,768 um2).
+
 RTL freeze
 ----------
 
@@ -523,6 +626,14 @@ charges 1.345 pJ on every clock edge whether the macro is enabled or not):
 
 doc/power.rst gives what each gate saved, and runs/slice_clock_gates.rst the
 runs that decided which banks are gated.
+
+Release 2.0's RTL is release 1.2's, with the patches of 1.2 folded into the
+sources (commit 7ce1380). We declare it frozen for 2.0 at that commit: the
+first full pass at 832 ps, through sign-off runs of both levels, met every
+register path inside the slice and the spine at placement without a new
+stage, and the remaining misses were closed by placement, budgets and the
+clock tree. Any later RTL change for 2.0 needs a reason from a report, a
+review or a failing test.
 
 Verification
 ------------
