@@ -93,7 +93,7 @@ Layer shares
 ~~~~~~~~~~~~
 
 Share of each bus's routed wire length on each layer, from the top's final DEF
-(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-25 00:02 UTC). A
+(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-25 01:00 UTC). A
 bus counts every net from its register to the slice pin or port, repeaters and
 hold buffers included. Wires inside the slices are not in the top's layout and
 are left out.
@@ -113,74 +113,74 @@ are left out.
      - M7 %
    * - header in
      - 98
-     - 3171
-     - 32
-     - 9
-     - 29
+     - 2777
+     - 28
      - 6
-     - 43
-     - 1
-     - 12
+     - 35
+     - 3
+     - 50
+     - 0
+     - 6
    * - verdict out
      - 33
-     - 145
+     - 117
      - 4
-     - 28
-     - 42
-     - 15
-     - 15
-     - 
+     - 26
+     - 54
+     - 17
+     - 3
+     - 0
      - 
    * - acknowledgment out
      - 130
-     - 474
+     - 519
      - 4
-     - 25
-     - 50
-     - 21
-     - 5
+     - 28
+     - 46
+     - 24
+     - 3
      - 
      - 
    * - ``u_slice1`` request
      - 90
-     - 1631
+     - 1630
      - 18
-     - 36
-     - 9
-     - 46
-     - 5
-     - 0
-     - 4
+     - 30
+     - 10
+     - 50
+     - 7
+     - 1
+     - 2
    * - ``u_slice1`` result
      - 20
-     - 2823
+     - 2826
      - 141
-     - 2
+     - 1
      - 12
-     - 13
-     - 47
-     - 6
-     - 21
+     - 12
+     - 35
+     - 8
+     - 32
    * - ``u_slice1`` acknowledgment
      - 130
-     - 7939
-     - 61
-     - 8
-     - 17
-     - 39
-     - 31
+     - 7133
+     - 55
+     - 6
+     - 14
+     - 40
+     - 35
      - 4
      - 1
    * - ``u_slice0`` request, spine hop
      - 90
-     - 1527
-     - 17
-     - 45
-     - 8
-     - 41
-     - 5
-     - 2
-     - 
+     - 1720
+     - 19
+     - 43
+     - 9
+     - 36
+     - 9
+     - 1
+     - 1
    * - ``u_slice0`` request, channel hop
      - 90
      - 592
@@ -193,17 +193,17 @@ are left out.
      - 
    * - ``u_slice0`` result, spine hop
      - 20
-     - 1407
-     - 70
-     - 4
-     - 14
-     - 42
-     - 31
-     - 6
+     - 1372
+     - 69
+     - 3
+     - 10
+     - 39
+     - 35
+     - 10
      - 4
    * - ``u_slice0`` result, channel hop
      - 20
-     - 132
+     - 131
      - 7
      - 
      - 
@@ -213,17 +213,17 @@ are left out.
      - 
    * - ``u_slice0`` acknowledgment, spine hop
      - 130
-     - 8283
-     - 64
-     - 7
-     - 17
-     - 29
-     - 38
-     - 6
+     - 7567
+     - 58
+     - 5
+     - 16
+     - 31
+     - 40
+     - 5
      - 4
    * - ``u_slice0`` acknowledgment, channel hop
      - 130
-     - 855
+     - 854
      - 7
      - 
      - 
@@ -233,47 +233,47 @@ are left out.
      - 
    * - ``u_slice2`` request
      - 90
-     - 1524
-     - 17
+     - 1231
+     - 14
+     - 37
+     - 13
      - 38
      - 11
-     - 41
-     - 9
-     - 1
      - 0
+     - 1
    * - ``u_slice2`` result
      - 20
-     - 2877
-     - 144
+     - 2831
+     - 142
      - 1
-     - 11
-     - 16
-     - 41
-     - 8
-     - 24
+     - 13
+     - 14
+     - 37
+     - 10
+     - 25
    * - ``u_slice2`` acknowledgment
      - 130
-     - 7948
-     - 61
-     - 8
-     - 18
-     - 44
-     - 26
+     - 7423
+     - 57
      - 3
+     - 14
+     - 46
+     - 31
+     - 6
      - 0
    * - ``u_slice3`` request, spine hop
      - 90
-     - 1423
+     - 1482
      - 16
-     - 56
-     - 14
-     - 22
-     - 6
+     - 58
+     - 13
+     - 13
+     - 13
      - 2
      - 
    * - ``u_slice3`` request, channel hop
      - 90
-     - 592
+     - 588
      - 7
      - 
      - 
@@ -283,14 +283,14 @@ are left out.
      - 
    * - ``u_slice3`` result, spine hop
      - 20
-     - 1370
-     - 69
-     - 5
-     - 23
-     - 40
-     - 21
+     - 1250
+     - 63
+     - 2
+     - 14
+     - 42
+     - 31
      - 11
-     - 
+     - 2
    * - ``u_slice3`` result, channel hop
      - 20
      - 131
@@ -303,17 +303,17 @@ are left out.
      - 
    * - ``u_slice3`` acknowledgment, spine hop
      - 130
-     - 9078
-     - 70
-     - 5
-     - 14
-     - 30
-     - 38
+     - 8305
+     - 64
+     - 3
+     - 11
+     - 31
+     - 40
      - 10
-     - 4
+     - 6
    * - ``u_slice3`` acknowledgment, channel hop
      - 130
-     - 854
+     - 849
      - 7
      - 
      - 
@@ -323,62 +323,62 @@ are left out.
      - 
    * - ``u_slice0`` scan
      - 8
-     - 88
-     - 11
-     - 7
-     - 91
+     - 82
+     - 10
      - 2
-     - 0
+     - 85
+     - 1
+     - 12
      - 
      - 
    * - ``u_slice1`` scan
      - 8
-     - 89
-     - 11
-     - 8
-     - 81
-     - 1
+     - 82
      - 10
+     - 3
+     - 97
+     - 0
+     - 0
      - 
      - 
    * - ``u_slice2`` scan
      - 8
-     - 89
-     - 11
-     - 7
      - 82
-     - 0
-     - 11
+     - 10
+     - 3
+     - 97
+     - 
+     - 
      - 
      - 
    * - ``u_slice3`` scan
      - 8
-     - 89
-     - 11
-     - 8
-     - 91
+     - 82
+     - 10
+     - 3
+     - 97
      - 1
      - 0
      - 
      - 
    * - scan, every chain
      - 40
-     - 393
-     - 10
-     - 10
-     - 82
-     - 2
-     - 5
+     - 359
+     - 9
+     - 7
+     - 90
+     - 1
+     - 3
      - 
      - 
    * - configuration broadcast (the four request buses, both hops)
      - 360
-     - 7289
+     - 7242
      - 20
-     - 36
-     - 9
-     - 48
-     - 5
+     - 35
+     - 10
+     - 45
+     - 8
      - 1
      - 1
 
@@ -386,7 +386,7 @@ Per-hop slack
 ~~~~~~~~~~~~~
 
 Worst slack of each hop in ps, over both modes, from flat timing of both
-levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-25 00:08
+levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-25 01:18
 UTC). A station is the pass-through register inside an inner slice.
 
 .. list-table::
@@ -404,362 +404,362 @@ UTC). A station is the pass-through register inside an inner slice.
      - ``header``
      - port to spine
      - none
-     - 43.6
-     - 30.9
-     - 177.7
-     - 11.6
+     - 56.2
+     - 27.4
+     - 179.2
+     - 12.8
    * - header in
      - ``header_ready``
      - spine to port
      - none
-     - 46.5
-     - 82.5
-     - 172.1
-     - 32.7
+     - 77.3
+     - 61.3
+     - 190.7
+     - 17.4
    * - verdict out
      - ``verdict``
      - spine to port
      - none
-     - 92.5
-     - 43.5
-     - 199.1
-     - 13.0
+     - 105.6
+     - 51.7
+     - 205.8
+     - 11.5
    * - acknowledgment out
      - ``ack``
      - spine to port
      - none
-     - 37.8
-     - 32.9
-     - 142.4
-     - 11.2
+     - 47.0
+     - 51.4
+     - 143.6
+     - 18.0
    * - acknowledgment out
      - ``ack_ready``
      - port to spine
      - none
-     - 9.3
-     - 48.2
-     - 114.1
-     - 23.9
+     - 32.4
+     - 30.7
+     - 124.8
+     - 10.7
    * - ``u_slice1`` request
      - ``req``
      - spine to u_slice1
      - none
-     - 393.4
-     - 111.1
-     - 595.8
-     - 54.9
+     - 391.1
+     - 101.0
+     - 582.1
+     - 58.9
    * - ``u_slice1`` request
      - ``req_credit``
      - u_slice1 to spine
      - none
-     - 300.0
-     - 119.6
-     - 520.8
-     - 64.1
+     - 274.5
+     - 146.7
+     - 506.8
+     - 79.4
    * - ``u_slice1`` result
      - ``res``
      - u_slice1 to spine
      - none
-     - 183.3
-     - 54.3
-     - 454.2
-     - 38.8
+     - 124.9
+     - 81.1
+     - 434.7
+     - 55.4
    * - ``u_slice1`` acknowledgment
      - ``ack``
      - u_slice1 to spine
      - none
-     - 216.9
-     - 58.9
-     - 488.1
-     - 30.6
+     - 254.5
+     - 86.5
+     - 498.2
+     - 42.8
    * - ``u_slice1`` acknowledgment
      - ``ack_credit``
      - spine to u_slice1
      - none
-     - 377.2
-     - 236.5
-     - 580.1
-     - 110.2
+     - 404.1
+     - 223.1
+     - 601.8
+     - 95.6
    * - ``u_slice0`` request, spine hop
      - ``req``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 464.6
-     - 115.1
-     - 632.8
-     - 44.8
+     - 329.2
+     - 193.1
+     - 566.5
+     - 92.0
    * - ``u_slice0`` request, spine hop
      - ``req_credit``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 300.5
-     - 116.5
-     - 529.4
-     - 55.7
+     - 274.8
+     - 145.1
+     - 510.4
+     - 76.7
    * - ``u_slice0`` request, channel hop
      - ``req``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 234.1
-     - 225.2
-     - 463.8
-     - 121.4
+     - 175.7
+     - 266.1
+     - 445.4
+     - 136.5
    * - ``u_slice0`` request, channel hop
      - ``req_credit``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 389.4
-     - 208.6
-     - 566.9
-     - 124.7
+     - 447.8
+     - 158.3
+     - 603.0
+     - 90.3
    * - ``u_slice0`` result, spine hop
      - ``res``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 156.3
-     - 67.1
-     - 456.4
-     - 32.6
+     - 151.4
+     - 119.6
+     - 449.4
+     - 65.0
    * - ``u_slice0`` result, channel hop
      - ``res``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 316.0
-     - 202.1
-     - 522.5
-     - 122.5
+     - 338.9
+     - 145.4
+     - 532.2
+     - 81.2
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 260.4
-     - 68.2
-     - 510.1
-     - 30.0
+     - 195.1
+     - 116.7
+     - 475.2
+     - 55.2
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 460.8
-     - 156.8
-     - 627.1
-     - 64.9
+     - 402.9
+     - 212.0
+     - 602.2
+     - 94.6
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 210.9
-     - 211.6
-     - 496.1
-     - 133.6
+     - 279.2
+     - 183.5
+     - 492.3
+     - 108.7
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 284.4
-     - 316.1
-     - 518.7
-     - 161.5
+     - 306.5
+     - 309.6
+     - 538.0
+     - 150.8
    * - ``u_slice2`` request
      - ``req``
      - spine to u_slice2
      - none
-     - 386.8
-     - 112.4
-     - 594.3
-     - 54.6
+     - 402.7
+     - 100.7
+     - 587.5
+     - 58.7
    * - ``u_slice2`` request
      - ``req_credit``
      - u_slice2 to spine
      - none
-     - 294.3
-     - 120.7
-     - 518.9
-     - 64.4
+     - 287.9
+     - 137.1
+     - 515.3
+     - 73.0
    * - ``u_slice2`` result
      - ``res``
      - u_slice2 to spine
      - none
-     - 148.9
-     - 54.2
-     - 433.4
-     - 41.0
+     - 114.9
+     - 76.8
+     - 429.5
+     - 52.5
    * - ``u_slice2`` acknowledgment
      - ``ack``
      - u_slice2 to spine
      - none
-     - 195.2
-     - 58.7
-     - 476.5
-     - 29.4
+     - 218.9
+     - 85.0
+     - 479.5
+     - 40.4
    * - ``u_slice2`` acknowledgment
      - ``ack_credit``
      - spine to u_slice2
      - none
-     - 359.3
-     - 249.7
-     - 574.7
-     - 114.8
+     - 411.4
+     - 217.2
+     - 604.8
+     - 93.4
    * - ``u_slice3`` request, spine hop
      - ``req``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 458.1
-     - 111.2
-     - 627.2
-     - 43.8
+     - 329.0
+     - 193.5
+     - 566.5
+     - 91.9
    * - ``u_slice3`` request, spine hop
      - ``req_credit``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 308.0
-     - 112.8
-     - 533.7
-     - 54.0
+     - 290.7
+     - 135.4
+     - 519.0
+     - 71.8
    * - ``u_slice3`` request, channel hop
      - ``req``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 234.1
-     - 225.6
-     - 463.9
-     - 121.7
+     - 175.0
+     - 267.3
+     - 444.9
+     - 137.5
    * - ``u_slice3`` request, channel hop
      - ``req_credit``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 389.6
-     - 208.8
-     - 567.1
-     - 124.8
+     - 448.9
+     - 157.6
+     - 603.9
+     - 89.9
    * - ``u_slice3`` result, spine hop
      - ``res``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 131.1
-     - 73.2
-     - 436.8
-     - 37.8
+     - 194.3
+     - 115.4
+     - 472.1
+     - 62.9
    * - ``u_slice3`` result, channel hop
      - ``res``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 316.3
-     - 202.3
-     - 522.7
-     - 122.6
+     - 340.0
+     - 144.8
+     - 533.1
+     - 80.7
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 192.8
-     - 61.4
-     - 476.1
-     - 30.1
+     - 152.2
+     - 117.0
+     - 449.9
+     - 55.1
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 468.3
-     - 149.9
-     - 630.2
-     - 62.6
+     - 409.0
+     - 206.4
+     - 605.9
+     - 91.8
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 211.1
-     - 211.7
-     - 496.3
-     - 133.8
+     - 280.4
+     - 182.9
+     - 493.2
+     - 108.2
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 284.4
-     - 316.5
-     - 518.7
-     - 161.8
+     - 305.8
+     - 310.8
+     - 537.5
+     - 151.8
    * - ``u_slice0`` scan
      - ``scan``
      - port to u_slice0
      - none
-     - 99.4
-     - 61.0
-     - 216.8
-     - 26.5
+     - 48.7
+     - 97.1
+     - 194.5
+     - 41.9
    * - ``u_slice0`` scan
      - ``scan``
      - u_slice0 to port
      - none
-     - 5.1
-     - 118.0
-     - 140.6
-     - 60.9
+     - 59.2
+     - 86.2
+     - 166.9
+     - 41.5
    * - ``u_slice1`` scan
      - ``scan``
      - port to u_slice1
      - none
-     - 113.4
-     - 49.6
-     - 221.8
-     - 23.7
+     - 51.6
+     - 95.0
+     - 191.8
+     - 46.0
    * - ``u_slice1`` scan
      - ``scan``
      - u_slice1 to port
      - none
-     - 2.6
-     - 121.5
-     - 160.9
-     - 75.0
+     - 57.1
+     - 88.9
+     - 170.9
+     - 38.6
    * - ``u_slice2`` scan
      - ``scan``
      - port to u_slice2
      - none
-     - 111.4
-     - 51.7
-     - 220.5
-     - 25.1
+     - 49.6
+     - 97.2
+     - 190.5
+     - 47.4
    * - ``u_slice2`` scan
      - ``scan``
      - u_slice2 to port
      - none
-     - 16.1
-     - 120.9
-     - 152.5
      - 59.5
+     - 86.9
+     - 172.6
+     - 37.3
    * - ``u_slice3`` scan
      - ``scan``
      - port to u_slice3
      - none
-     - 82.7
-     - 67.3
-     - 211.3
-     - 30.4
+     - 45.8
+     - 100.3
+     - 192.6
+     - 44.1
    * - ``u_slice3`` scan
      - ``scan``
      - u_slice3 to port
      - none
-     - 35.6
-     - 144.8
-     - 142.3
-     - 61.6
+     - 87.1
+     - 107.8
+     - 184.4
+     - 54.8
    * - scan, every chain
      - ``scan``
      - port to chains
      - none
-     - 82.7
-     - 43.0
-     - 211.3
-     - 19.2
+     - 45.8
+     - 37.9
+     - 190.5
+     - 19.3
    * - scan, every chain
      - ``scan``
      - chains to port
      - none
-     - 2.6
-     - 36.2
-     - 140.6
-     - 9.0
+     - 57.1
+     - 42.9
+     - 166.9
+     - 7.9
 
 .. End of the written tables.
 
