@@ -9,8 +9,11 @@ over them on M6. Ports and protocols are in the interface note
 (doc/plan.rst).
 
 Unless a figure names another run, it comes from the hand-off built by ``make
-handoff`` on the layouts of release 1.1 (commit 33e7322). The tables at the end are generated from the top's
-final DEF and from sign-off's IR run, and say which.
+handoff`` on the layouts of release 1.1 (commit 33e7322). Release 2.0 runs
+the macro at 832 ps on a new layout, and section "Release 2.0" gives what
+changes for the chip. Section "Timing model accuracy" is that of release 2.0.
+The tables at the end are generated from the top's final DEF and from
+sign-off's IR run, and say which.
 
 Outline and placement
 ---------------------
@@ -207,7 +210,7 @@ a BUFx4 in the block's own sign-off.
    :header-rows: 1
 
    * - Ports
-     - Mode ``func`` (1.0 GHz)
+     - Mode ``func``
      - Mode ``shift`` (100 MHz)
    * - ``hdr_valid``, ``hdr_data`` in
      - 450 ps max, 0 min
@@ -234,10 +237,11 @@ a BUFx4 in the block's own sign-off.
      - held at 0, not timed
      - held at 1, not timed
 
-Both modes use 30 ps of setup and 8 ps of hold uncertainty and a derate of 5%
-early and late (10% on the SRAMs). ``scan_en`` must change only between shift
-and capture, with idle tester cycles around the change, because its tree to
-every scan flop cannot meet a budget at 1 GHz.
+The ``func`` clock is 1.0 GHz in release 1.1 and 832 ps in release 2.0, with
+the same budgets. Both modes use 30 ps of setup and 8 ps of hold uncertainty
+and a derate of 5% early and late (10% on the SRAMs). ``scan_en`` must change
+only between shift and capture, with idle tester cycles around the change,
+because its tree to every scan flop cannot meet a budget at speed.
 
 Reset
 -----
@@ -303,18 +307,20 @@ block's chains 2, 6, 10 and 14 grow by one and one load takes 1,658 cycles.
 The slice then holds 6,628 scan flops and the block 32,923. The scan shift
 and floorplan checks count a spare flop as a working flop once its clock pin
 is on a net that no tie cell drives, and skip the spares whose clocks are
-still tied. ``SCAN_SLICE_NETLIST`` and ``FLOORPLAN_SLICE_DEF`` point them at
-the ECO slice.
+still tied. In release 1.2, ``SCAN_SLICE_NETLIST`` and
+``FLOORPLAN_SLICE_DEF`` pointed them at the ECO slice.
 
 Hand-off views
 --------------
 
-``make handoff`` builds build/handoff/ from the layouts as their flows left
-them, and never rebuilds a layout. It fails when a view is older than the
-layout that it is made from, or when a layout changes while it is copied.
-build/handoff/MANIFEST.txt lists every file with its sha256 and source, the
-commit at hand-off and whether the work tree was clean. The hand-off of these
-notes was built on the layouts of commit 33e7322 (release 1.1).
+``make handoff`` builds the hand-off folder from the layouts as their flows
+left them, and never rebuilds a layout. It fails when a view is older than
+the layout that it is made from, or when a layout changes while it is
+copied. The folder's MANIFEST.txt lists every file with its sha256 and
+source, the commit at hand-off and whether the work tree was clean. The
+hand-off of these notes was built into build/handoff/ on the layouts of
+commit 33e7322 (release 1.1). Release 2.0's goes to
+build/handoff/release_2_0, with the same views.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +363,7 @@ Note the following about the views:
   drivers file written in, and they load in any SDC reader. The sources pick
   the reference register of the port budgets with a helper of the sign-off
   installation. The handed-off copies name that register's clock pin instead,
-  as the helper picks it on this layout. At the top that is
+  as the helper picks it on this layout. At the top of release 1.1 that is
   ``u_spine.u_ack.g_slice[0].u_fifo.g_entry[7].value[83]$_DFF_P_/CLK``.
   ``make handoff`` times each level with the source and with the copy and
   fails unless the worst setup and hold slack agree, and its self-test sees a
@@ -404,7 +410,10 @@ sign-off, and the ideal clock edge at ``clk``. The check compares, pin by
 pin, the setup and hold requirement of each input, the latest and earliest
 clock-to-output of each output, the clock tree paths against the latency of
 the registers, and the minimum period. It fails where a pin has an arc on
-one side only, or where the two differ by more than the bound below.
+one side only, where the two differ by more than the bound below, or where
+the bound itself is over the level's limit. The limits are 8 ps at SS and
+4 ps at FF on the slice, and 10 ps and 5 ps at the top. The limit keeps a large port net from
+widening a bound until it hides an error in the view.
 
 The views are consistent with the flat timing in how they carry derates,
 and the wrapper is timed to match:
@@ -466,35 +475,60 @@ SPEF:
      - 3.0 + 1.7 C\ :sub:`clk`
      - 1.5 + 0.8 C\ :sub:`clk`
 
-For the slice most port nets are below 1 fF, but the clock port's net is 8.5
-fF in release 1.1 (0.27 fF in 1.0), since the tree's root buffer now stands 24
-um right of and 51 um above the pin. Most bounds are therefore 17.5 to 18.1 ps
-at SS and 8.3 to 8.5 ps at FF, nearly all of it the clock port's term. The
-longest pass-through nets reach a bound of 52.2 ps at SS. At the top the clock
-port's net alone adds about 19 ps at SS.
+Each level's clock port drives one buffer placed at the pin, and every data
+pin has its port buffer beside it (section "Release 2.0"), so the port nets
+stay below 1 fF. On the build of commit 243d4df the clock port's net is
+0.37 fF at the slice and 0.52 fF at the top. The largest bounds are:
 
-On the layouts of release 1.1 (``make model-check`` after ``make handoff``,
-on the layouts of 44bd968, which are those of 33e7322) the views of both
-levels pass at both corners. On the slice every port group differs by at
-most 2.9 ps at SS and 2.7 ps at FF, and the longest pass-through net
-(``thru_spine_req_data[45]``) by 4.3 ps at SS against its bound of 52.2 ps.
-The top's port arcs and checks agree within 4.6 ps. The differences are about
-2 ps larger than in release 1.0, nearly all of it one offset on every arc.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - Bound at SS (ps)
+     - Bound at FF (ps)
+     - Limit at SS, FF (ps)
+   * - ``rdt_slice``
+     - ``thru_outer_ack_data[64]``, 0.63 fF
+     - 4.7
+     - 2.3
+     - 8, 4
+   * - ``plaster_rdt``
+     - ``hdr_data[79]``, 0.35 fF
+     - 7.5
+     - 3.7
+     - 10, 5
+
+In release 1.1 the slice's clock tree root stood 24 um right of and 51 um
+above the pin, and its 8.5 fF net put most slice bounds at 17.5 ps at SS.
+
+On the build of commit 243d4df (``make model-check``) the views of both
+levels pass at SS and FF, with 0 failed. Every slice pin agrees within
+0.7 ps (``ack_data[104]``, late clock-to-output at SS) and every top pin
+within 1.3 ps (``scan_out[7]``, the same).
 
 The top's own model gives a minimum period for the spine's registers alone,
 because the slices' views hold no paths between their registers. The top's
 view is therefore written with the slice view's minimum period where that is
-larger, 918.4 ps at SS and 575.9 ps at FF in release 1.1, which equals the
-flat figure. The spine's own figures were not measured again for 1.1.
+larger, 803.9 ps at SS and 539.4 ps at FF in release 2.0, which equals the
+flat figure.
 
-The self-test makes copies of the slice's SS view with ``make
-model-check-selftest``: one without the setup check of ``req_data[5]`` (an arc
-in the layout only) and one with the late clock-to-output of ``res_data[3]``
-moved by 10 ps. The first fails. On the 1.1 layouts the second copy passes: it
-differs by 13.3 ps against a bound of 17.5 ps, which the 8.5 fF clock port net
-sets. The self-test keeps that case as a listed miss and adds a copy moved by
-25 ps, which fails (29.0 ps against 17.5 ps). An error in a view smaller than
-about 15 ps at SS is therefore not caught on the slice's pins in release 1.1.
+``make model-check-selftest`` requires the SS views of both levels to pass
+and makes copies that must fail:
+
+- a slice view without the setup check of ``req_data[5]``, an arc in the
+  layout only;
+- a slice view with the late clock-to-output of ``res_data[3]`` moved by
+  10 ps;
+- a top view with the late clock-to-output of ``vrd_data[2]`` moved by
+  12 ps;
+- at each level, a copy of the SPEF whose clock port net holds 8.5 fF, which
+  lifts the bounds over the limit.
+
+Each arc is moved by more than its level's limit, so its copy fails at any
+bound that the limit allows. The slice copy moved by
+10 ps passed in release 1.1, under a bound of 17.5 ps, and was kept there as
+a listed miss. That miss is closed, and the self-test lists none.
 
 Not covered: ``scan_en``, which is held by case analysis and has no arc on
 either side; the shift mode, which the views do not model; and the TT view.
@@ -574,10 +608,9 @@ missing from its netlist, or has a spare that is neither taken nor left, such
 as one with some inputs cut from the tie net and others still on it. The
 variables ``SPARES_SLICE_DEF`` and ``SPARES_SLICE_NETLIST`` (and their
 ``SPARES_TOP_`` pair) point it at another layout. The tables below come from
-the release 1.2 slice, whose ECO changed no cell of the top::
-
-    make spares-table SPARES_SLICE_DEF=build/rdt_slice_eco/final/rdt_slice.def \
-        SPARES_SLICE_NETLIST=build/rdt_slice_eco/final/rdt_slice.v
+the release 1.2 slice, whose ECO changed no cell of the top. They were
+written at commit 4ec0be2, where they are rebuilt, with the slice pair of
+variables pointed at the ECO slice's final DEF and netlist.
 
 Its cases are in tests/cases/spares (``make spares-table-selftest``): one
 with a taken spare that passes and is listed, and one with a half-tied spare
@@ -602,29 +635,88 @@ for cell and wire for wire.
 Inside each slice the change was made with 56 of the 256 spare cells, on M1
 (pin vias only) to M6 and V1 to V5 (runs/eco_dup_release.rst). The register is
 ``spare_6_sdfh_0`` on the ungated leaf ``clknet_leaf_92_clk``, stitched into
-chain 2, so chain 2 of each slice is one flop longer. ``make handoff`` writes
-release 1.2's views into build/handoff/release_1_2: the ECO slice's GDS, LEF,
-Liberty, netlist, SPEF and SDCs, and the top's merged GDS with Liberty and LEF
-views written against the ECO slice's views. The top's netlist and SPEF are
-release 1.1's. The 1.1 top timed flat with the ECO slice (``make
-flat-timing-eco``) had +83.0 ps of setup at SS and +8.8 ps of hold at FF, with
-every bus hop positive.
+chain 2, so chain 2 of each slice is one flop longer. The hand-off of release
+1.2 held the ECO slice's GDS, LEF, Liberty, netlist, SPEF and SDCs, and the
+top's merged GDS with Liberty and LEF views written against the ECO slice's
+views. The top's netlist and SPEF are release 1.1's.
 
-The timing views of release 1.2 were held against their layouts as in
-section "Timing model accuracy" (``make model-check-eco``): the ECO slice's
-SS and FF views against the ECO slice, and the top's views of
-build/handoff/release_1_2 against the 1.1 top with the ECO slice in all four
-copies. No pin of either level differed by more than its bound (0 failed at
-both levels). The slice's port budgets held against flat timing with the ECO
-slice in every copy (``make port-budgets-eco``, doc/port_budgets_1_2.rst);
-against release 1.1's doc/port_budgets.rst, the result group's setup
-margin at SS fell by up to 30 ps in one copy (to +91.7 ps at the least),
-since the ECO's repeat term loads two bits of the result word, and the scan
-outputs' hold margin rose by up to 22 ps, since chain 2 is one flop longer.
-The bus plan's measured tables were written again from flat timing with the
-ECO slice (``make bus-layers-eco``, doc/bus_plan_1_2.rst); its per-hop
-slacks moved by 15 ps at most and every hop stays positive. These runs read
-the layouts of commit def451d, which the later commits have not changed.
+The checks below ran at release 1.2 on the layouts of commit def451d, which
+the later commits of 1.2 did not change. Their targets and the ECO layouts
+are rebuilt at commit 4ec0be2.
+
+- The 1.1 top timed flat with the ECO slice had +83.0 ps of setup at SS and
+  +8.8 ps of hold at FF, with every bus hop positive.
+- The timing views were held against their layouts as in section "Timing
+  model accuracy" of that release: the ECO slice's SS and FF views against
+  the ECO slice, and the top's views against the 1.1 top with the ECO slice
+  in all four copies. No pin of either level differed by more than its bound
+  (0 failed at both levels).
+- The slice's port budgets held against flat timing with the ECO slice in
+  every copy (doc/port_budgets_1_2.rst). Against release 1.1's figures, the
+  result group's setup margin at SS fell by up to 30 ps in one copy (to
+  +91.7 ps at the least), since the ECO's repeat term loads two bits of the
+  result word, and the scan outputs' hold margin rose by up to 22 ps, since
+  chain 2 is one flop longer.
+- The bus plan's measured tables were written again from flat timing with
+  the ECO slice (doc/bus_plan_1_2.rst). Its per-hop slacks moved by 15 ps at
+  most and every hop stayed positive.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer build of release 1.2's function with ``clk``
+at 832 ps. The ports and their protocols, ``ACK_CONTROL`` included, and the
+reserved M6 band over the north third of the slices are those of release
+1.2. The die grows to 712.800 x 180.650 um and the slice to 158.436 x
+160.650 um (plan, section "Release 2.0 at 832 ps"), so pin coordinates must
+be taken from release 2.0's LEF abstract.
+
+The top's port budgets (section Port budgets) are unchanged in absolute time.
+The chip's side of each path keeps the time it had at 1.0 GHz, and the
+168 ps came out of the macro's side. The slice's partition budgets were
+derived again for 832 ps. They are set in constraints/rdt_slice.func.sdc and
+derived in the plan (section "Release 2.0 at 832 ps"), and the chip sees them
+only through the top's timing.
+
+We closed the port paths by placement, and the following changes show at the
+macro's edge:
+
+- Each level's clock port drives one buffer placed at the pin. Every data
+  pin has its port buffer in a slot kept beside it, within 4.4 um at the
+  slice and 1.9 um at the top, and repair leaves the buffer and its pin net
+  alone. This keeps the timing views close to the layout (section "Timing
+  model accuracy").
+- Each slice's ``scan_in`` and ``scan_out`` ports lie at the middle of its
+  south edge, and the top's scan pins of that slice lie right below them.
+- The top balances its clock a second time on global routes and puts pad
+  buffers in front of a slice's clock pin where that slice is early. The
+  chip still balances against the clock tree paths of the views (section
+  Clock).
+
+Flat timing of both levels at 832 ps on the build of commit 243d4df (``make
+flat-timing``) has every bus hop positive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slack (ps)
+     - Where
+   * - Worst setup at SS
+     - +32.4
+     - ``ack_ready`` port to the spine
+   * - Scan hops, setup at SS
+     - +45.8 to +87.1
+     - scan ports to and from the chains
+   * - Worst hold at FF
+     - +7.9
+     - scan chains to the ``scan_out`` ports
+
+``make port-budgets`` on the same build reports 0 failed, with every group of
+the slice's budgets met in all four copies (doc/port_budgets.rst).
+
+``make handoff`` writes release 2.0's views of both levels into
+build/handoff/release_2_0, as section "Hand-off views" describes.
 
 Pin and feed point tables
 -------------------------

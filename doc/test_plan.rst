@@ -308,10 +308,11 @@ Release 1.2
 
 Release 1.2 adds ``ACK_CONTROL`` and the release on a duplicate or stale
 packet (interface note, sections "Configuration registers" and
-"Acknowledgment coalescing"). The bench and model of release 1.1 stay as they
-are. eco/model.patch and eco/bench.patch change copies of them under
-build/eco/src, after eco/rtl.patch, and both ECO levels run the same twelve
-runs from there.
+"Acknowledgment coalescing"). In release 1.2 (commit 4ec0be2) the RTL, model
+and bench of release 1.1 stayed as they were, and patches changed copies of
+them in the build folder, from which both ECO levels ran the same twelve
+runs. Release 2.0 folds those changes into rtl/, model/ and tb/, so both
+levels now run them from the sources.
 
 The model holds ``DUP_RELEASE`` with the other registers and marks every
 duplicate or stale packet that it judges while the bit is set. An
@@ -327,16 +328,17 @@ We changed the runs of release 1.1 as follows:
 - ``mixed`` writes ``ACK_CONTROL`` with random data in one request of 20.
 - ``directed`` runs its hazard mix with ``DUP_RELEASE`` set.
 - ``backpressure`` adds two entry sweeps of 130 packets a source at an
-  ``ACK_COUNT`` of 255, so that the count of every entry passes 128. All
-  twelve runs of the patch without them pass on a copy with bit 6 of
-  ``count + 1`` stuck at 0 in entry 11 of ``u_slice1`` (count_bit6).
+  ``ACK_COUNT`` of 255, so that the count of every entry passes 128. Without
+  the sweeps, all twelve runs pass on a copy with bit 6 of ``count + 1``
+  stuck at 0 in entry 11 of ``u_slice1`` (count_bit6).
 
 The new cases keep ``ACK_COUNT`` at 200 and ``ACK_TIMEOUT`` at 400, so that
 only a repeated packet can release an entry early. An acknowledgment must
 leave within 30 cycles of the repeated packet's verdict, and a held entry
 must stay unacknowledged for 60 cycles. A source's duplicates come from a
 PSN lost behind its first packet, which keeps the later PSNs above the base.
-Each case also runs alone with ``+case=NAME``.
+Each case also runs alone with ``+case=NAME`` (``make dup-release-case
+DUP_RELEASE_CASE=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -397,10 +399,11 @@ Each case also runs alone with ``+case=NAME``.
        which a duplicate must release its entry.
      - release_cut, release 1.1
 
-``make eco-cases-selftest`` runs each case on the patched RTL, where it must
-pass, and on release 1.1's RTL and the faulty copies of tests/cases/eco/,
-where it must fail with ``BENCH FAIL`` wherever the table says so. The copies
-change the patched RTL as follows:
+``make dup-release-cases-selftest`` runs each case on the RTL, where it must
+pass, and on the faulty copies made with the patches of
+tests/cases/dup_release/, where it must fail with ``BENCH FAIL`` wherever the
+table says so. tests/cases/dup_release/cases.txt gives each case's run and
+the copies on which it must fail. The copies change the RTL as follows:
 
 - release_cut: the repeat term of the coalescing table tied to 0;
 - release_always: the term without ``DUP_RELEASE``;
@@ -409,25 +412,31 @@ change the patched RTL as follows:
 - control_no_reset: ``DUP_RELEASE`` kept through reset;
 - count_bit6: the count fault above, against the whole ``backpressure`` run.
 
-All 35 expectations held. Note that the two reset cases with a write of
+In release 1.2 (commit 4ec0be2, where that self-test is rebuilt) the cases
+also ran on release 1.1's RTL, which is the column's "release 1.1", and all
+35 expectations held. Release 2.0 has no copy of release 1.1's RTL, so its
+self-test holds the other 28. Note that the two reset cases with a write of
 ``ACK_COUNT`` also fail on release_cut and release 1.1, because the
 duplicate before the reset already fails there. No copy loses only the write
 in the first cycle, so the two cases with an ``ACK_CONTROL`` write are seen
 to fail only where no release works at all.
 
-``make eco-workload`` runs the workload with ``+dup_release=1``, which sets
-the bit before the measurement, and then measures the latency of single
-headers, repeated packets among them, as the latency run does. The worst
-latency of a verdict under the workload itself is printed for reference
-only, since those verdicts wait behind other headers of their slice.
+``make dup-release-workload`` runs the workload twice, with the bit clear
+and with ``+dup_release=1``, which sets the bit before the measurement. The
+second run then measures the latency of single headers, repeated packets
+among them, as the latency run does, and fails below 995 headers per 1,000
+cycles or above 15 cycles. The worst latency of a verdict under the workload
+itself is printed for reference only, since those verdicts wait behind other
+headers of their slice.
 
-The power row comes from sign-off's power check of the ECO slice. With the
-bit set the bench writes ``ACK_CONTROL`` first and measures single headers
-after the workload, so signoff/rdt_slice_eco_dup.toml counts activity up to
-7,865 ns, where the run with the bit clear ends; the two windows hold the
-same traffic a few cycles apart. Releasing entries early moved the slice's
-power by 0.01 mW. The figures are from the record run of the ECO slice and
-its power run on the same layout (commit 1984d45 and later).
+The table holds the figures of release 1.2, from the record run of the ECO
+slice and its power run on the same layout (commit 1984d45 and later). The
+power row comes from sign-off's power check of the ECO slice with the bit
+set, which ran in release 1.2 and is rebuilt at commit 4ec0be2. With the bit
+set the bench writes ``ACK_CONTROL`` first and measures single headers after
+the workload, so that run counted activity up to 7,865 ns, where the run
+with the bit clear ends. The two windows hold the same traffic a few cycles
+apart. Releasing entries early moved the slice's power by 0.01 mW.
 
 .. list-table::
    :header-rows: 1
@@ -446,22 +455,22 @@ its power run on the same layout (commit 1984d45 and later).
      - not printed
      - 24
    * - Slice power on the workload at TT, mW (sign-off's power check,
-       SRAM allowance included; ``make power-dup-release``)
+       SRAM allowance included)
      - 21.41 (1.1: 21.41)
      - 21.40
 
-Sign-off's function checks of both ECO levels (``--only
-lock,design,bench,coverage,mutants``) pass with the patched bench:
+In release 1.2, sign-off's function checks of both ECO levels (``--only
+lock,design,bench,coverage,mutants``) passed with the patched bench:
 
 - The slice caught 30 of 30 mutants over all modules and 19 of 20 in control
-  logic, and covers 332 of 332 lines and 100 of 103 branches. Its survivor
+  logic, and covered 332 of 332 lines and 100 of 103 branches. Its survivor
   93 is bit 6 of the saturated arm of ``count_next`` in entry 11, which is
   the equivalent mutant 93 of release 1.1 (table above). A repeated packet
   only sets the count flag earlier, so the argument holds, and the
-  hand-applied copy (tests/cases/mutants/rdt_slice_eco_93.patch) passes all
-  twelve runs.
+  hand-applied copy of release 1.2's RTL
+  (tests/cases/mutants/rdt_slice_eco_93.patch) passes all twelve runs.
 - The top caught 29 of 30 and 19 of 20, with one more mutant proved
-  equivalent in each draw, and covers 468 of 468 lines and 152 of 155
+  equivalent in each draw, and covered 468 of 468 lines and 152 of 155
   branches. Its survivors are mutant 14 (bit 3 of ``upper_mask`` inverted in
   the verdict arbiter) and mutant 107 (the chip enable of a tag macro in
   ``u_slice2`` stuck at 1), which are mutants 14 and 106 of release 1.1 with
