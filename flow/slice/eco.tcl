@@ -26,12 +26,12 @@ if {$setup_slack < 0 || $hold_slack < $ECO_HOLD_MARGIN || $slew_violations > 0} 
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
 
   # The hold cells come in after the slew repair, and a weak one on a long net can miss the slew limit. Slew is
   # repaired once more, and hold after it for the driver that this sized up.
   repair_design
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -51,7 +51,9 @@ file rename -force $results/hold_paths.rpt $results/global_hold_paths.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $HOLD_MARGIN
+# Only ends that miss the margin get padding. Kept in hand on the ends that met it, hold took 2,250 buffers and
+# the routed core 54.1%, over the 52% band.
+repair_timing -hold -hold_margin $HOLD_MARGIN -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
 check_placement -verbose
