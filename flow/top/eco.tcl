@@ -11,6 +11,11 @@ read_constraints_on_tree $::env(SDC_FILE) [list extract_for_timing $results/plas
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# OUTPUT HOLD AS FLAT TIMING READS IT
+# Every output of the top has a minimum delay of 0 ps, so one command lowers them all.
+source /opt/signoff/sdc.tcl
+set_output_delay {*}[at_mean_arrival clk] -min [expr {-$OUTPUT_HOLD_SHIFT}] [all_outputs]
+
 # EXTRACTED TIMING
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
