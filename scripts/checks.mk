@@ -335,8 +335,8 @@ SLICE_VIEWS := build/rdt_slice/views
 SLICE_FINAL_SPEF := build/rdt_slice/final/rdt_slice.spef
 TOP_FINAL_SPEF := build/plaster_rdt/final/plaster_rdt.spef
 TOP_BLOCK_SPEFS := $(foreach instance,u_slice0 u_slice1 u_slice2 u_slice3,$(instance)=$(SLICE_FINAL_SPEF))
-TOP_VIEWS = $(firstword $(foreach folder,build/handoff/release_2_0/plaster_rdt build/plaster_rdt/views,\
-    $(if $(wildcard $(folder)/plaster_rdt_SS.lib),$(folder))) build/plaster_rdt/views)
+# The top's views as its flow writes them. A hand-off copy can be older than the layout.
+TOP_VIEWS := build/plaster_rdt/views
 
 .PHONY: model-check model-check-selftest
 
@@ -351,6 +351,8 @@ model_check = PNR="$(PNR)" python3 scripts/model_check.py --level $(1) $(addpref
 model_check_slice = $(call model_check,rdt_slice,$(SLICE_FINAL_NETLIST),$(1),,$(2),SS,constraints/rdt_slice.func.sdc,$(3),$(4))
 model_check_top = $(call model_check,plaster_rdt,$(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST),$(1),$(TOP_BLOCK_SPEFS),$(2),SS,\
     constraints/plaster_rdt.func.sdc,$(3),$(4))
+
+model-check model-check-selftest: top-views
 
 model-check:
 	@status=0; \
