@@ -93,7 +93,7 @@ Layer shares
 ~~~~~~~~~~~~
 
 Share of each bus's routed wire length on each layer, from the top's final DEF
-(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-25 01:00 UTC). A
+(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-25 01:55 UTC). A
 bus counts every net from its register to the slice pin or port, repeaters and
 hold buffers included. Wires inside the slices are not in the top's layout and
 are left out.
@@ -113,74 +113,74 @@ are left out.
      - M7 %
    * - header in
      - 98
-     - 2777
-     - 28
-     - 6
-     - 35
-     - 3
-     - 50
+     - 2607
+     - 27
+     - 7
+     - 37
+     - 4
+     - 48
      - 0
-     - 6
+     - 4
    * - verdict out
      - 33
-     - 117
-     - 4
-     - 26
-     - 54
-     - 17
-     - 3
-     - 0
+     - 186
+     - 6
+     - 31
+     - 52
+     - 10
+     - 6
+     - 
      - 
    * - acknowledgment out
      - 130
-     - 519
-     - 4
-     - 28
+     - 937
+     - 7
+     - 25
      - 46
-     - 24
-     - 3
-     - 
-     - 
-   * - ``u_slice1`` request
-     - 90
-     - 1630
-     - 18
-     - 30
-     - 10
-     - 50
+     - 20
      - 7
      - 1
-     - 2
+     - 1
+   * - ``u_slice1`` request
+     - 90
+     - 2029
+     - 23
+     - 22
+     - 14
+     - 58
+     - 4
+     - 0
+     - 1
    * - ``u_slice1`` result
      - 20
-     - 2826
-     - 141
+     - 2879
+     - 144
      - 1
      - 12
      - 12
-     - 35
-     - 8
-     - 32
+     - 43
+     - 6
+     - 25
    * - ``u_slice1`` acknowledgment
      - 130
-     - 7133
-     - 55
-     - 6
+     - 7287
+     - 56
+     - 5
      - 14
-     - 40
+     - 43
      - 35
-     - 4
+     - 3
      - 1
    * - ``u_slice0`` request, spine hop
      - 90
-     - 1720
-     - 19
-     - 43
-     - 9
-     - 36
-     - 9
+     - 1549
+     - 17
+     - 42
+     - 8
+     - 45
+     - 4
      - 1
-     - 1
+     - 
    * - ``u_slice0`` request, channel hop
      - 90
      - 592
@@ -193,14 +193,14 @@ are left out.
      - 
    * - ``u_slice0`` result, spine hop
      - 20
-     - 1372
-     - 69
-     - 3
-     - 10
-     - 39
-     - 35
-     - 10
+     - 1172
+     - 59
      - 4
+     - 12
+     - 36
+     - 29
+     - 11
+     - 8
    * - ``u_slice0`` result, channel hop
      - 20
      - 131
@@ -213,13 +213,13 @@ are left out.
      - 
    * - ``u_slice0`` acknowledgment, spine hop
      - 130
-     - 7567
-     - 58
-     - 5
-     - 16
-     - 31
-     - 40
-     - 5
+     - 7168
+     - 55
+     - 4
+     - 12
+     - 32
+     - 43
+     - 6
      - 4
    * - ``u_slice0`` acknowledgment, channel hop
      - 130
@@ -233,43 +233,43 @@ are left out.
      - 
    * - ``u_slice2`` request
      - 90
-     - 1231
+     - 1267
      - 14
-     - 37
-     - 13
      - 38
-     - 11
-     - 0
+     - 15
+     - 35
+     - 6
      - 1
+     - 6
    * - ``u_slice2`` result
      - 20
-     - 2831
-     - 142
+     - 2962
+     - 148
      - 1
-     - 13
-     - 14
-     - 37
-     - 10
-     - 25
+     - 16
+     - 15
+     - 39
+     - 7
+     - 22
    * - ``u_slice2`` acknowledgment
      - 130
-     - 7423
-     - 57
+     - 7217
+     - 56
      - 3
-     - 14
-     - 46
-     - 31
-     - 6
+     - 15
+     - 45
+     - 33
+     - 5
      - 0
    * - ``u_slice3`` request, spine hop
      - 90
-     - 1482
-     - 16
-     - 58
+     - 1157
      - 13
-     - 13
-     - 13
-     - 2
+     - 61
+     - 15
+     - 19
+     - 6
+     - 0
      - 
    * - ``u_slice3`` request, channel hop
      - 90
@@ -283,14 +283,14 @@ are left out.
      - 
    * - ``u_slice3`` result, spine hop
      - 20
-     - 1250
-     - 63
+     - 1360
+     - 68
      - 2
      - 14
-     - 42
+     - 29
      - 31
-     - 11
-     - 2
+     - 21
+     - 3
    * - ``u_slice3`` result, channel hop
      - 20
      - 131
@@ -303,13 +303,13 @@ are left out.
      - 
    * - ``u_slice3`` acknowledgment, spine hop
      - 130
-     - 8305
+     - 8370
      - 64
-     - 3
+     - 2
      - 11
-     - 31
-     - 40
-     - 10
+     - 30
+     - 39
+     - 11
      - 6
    * - ``u_slice3`` acknowledgment, channel hop
      - 130
@@ -326,9 +326,9 @@ are left out.
      - 82
      - 10
      - 2
-     - 85
+     - 97
      - 1
-     - 12
+     - 0
      - 
      - 
    * - ``u_slice1`` scan
@@ -336,7 +336,7 @@ are left out.
      - 82
      - 10
      - 3
-     - 97
+     - 96
      - 0
      - 0
      - 
@@ -345,8 +345,8 @@ are left out.
      - 8
      - 82
      - 10
-     - 3
-     - 97
+     - 4
+     - 96
      - 
      - 
      - 
@@ -363,22 +363,22 @@ are left out.
      - 
    * - scan, every chain
      - 40
-     - 359
+     - 366
      - 9
-     - 7
-     - 90
-     - 1
-     - 3
+     - 9
+     - 91
+     - 0
+     - 0
      - 
      - 
    * - configuration broadcast (the four request buses, both hops)
      - 360
-     - 7242
+     - 7181
      - 20
-     - 35
-     - 10
-     - 45
-     - 8
+     - 32
+     - 11
+     - 52
+     - 4
      - 1
      - 1
 
@@ -386,7 +386,7 @@ Per-hop slack
 ~~~~~~~~~~~~~
 
 Worst slack of each hop in ps, over both modes, from flat timing of both
-levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-25 01:18
+levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-25 01:57
 UTC). A station is the pass-through register inside an inner slice.
 
 .. list-table::
@@ -404,362 +404,362 @@ UTC). A station is the pass-through register inside an inner slice.
      - ``header``
      - port to spine
      - none
-     - 56.2
-     - 27.4
-     - 179.2
-     - 12.8
+     - 13.2
+     - 45.8
+     - 159.5
+     - 24.1
    * - header in
      - ``header_ready``
      - spine to port
      - none
-     - 77.3
-     - 61.3
-     - 190.7
-     - 17.4
+     - 80.6
+     - 59.8
+     - 192.3
+     - 16.5
    * - verdict out
      - ``verdict``
      - spine to port
      - none
-     - 105.6
-     - 51.7
-     - 205.8
-     - 11.5
+     - 92.7
+     - 49.0
+     - 199.0
+     - 10.6
    * - acknowledgment out
      - ``ack``
      - spine to port
      - none
-     - 47.0
-     - 51.4
-     - 143.6
-     - 18.0
+     - 29.7
+     - 42.9
+     - 141.9
+     - 10.8
    * - acknowledgment out
      - ``ack_ready``
      - port to spine
      - none
-     - 32.4
-     - 30.7
-     - 124.8
-     - 10.7
+     - 11.8
+     - 44.0
+     - 112.5
+     - 22.5
    * - ``u_slice1`` request
      - ``req``
      - spine to u_slice1
      - none
-     - 391.1
-     - 101.0
-     - 582.1
-     - 58.9
+     - 420.4
+     - 85.0
+     - 605.3
+     - 34.2
    * - ``u_slice1`` request
      - ``req_credit``
      - u_slice1 to spine
      - none
-     - 274.5
-     - 146.7
-     - 506.8
-     - 79.4
+     - 273.8
+     - 147.1
+     - 503.2
+     - 81.5
    * - ``u_slice1`` result
      - ``res``
      - u_slice1 to spine
      - none
-     - 124.9
-     - 81.1
-     - 434.7
-     - 55.4
+     - 195.0
+     - 101.0
+     - 457.3
+     - 69.3
    * - ``u_slice1`` acknowledgment
      - ``ack``
      - u_slice1 to spine
      - none
-     - 254.5
-     - 86.5
-     - 498.2
-     - 42.8
+     - 275.5
+     - 82.7
+     - 508.2
+     - 41.6
    * - ``u_slice1`` acknowledgment
      - ``ack_credit``
      - spine to u_slice1
      - none
-     - 404.1
-     - 223.1
-     - 601.8
-     - 95.6
+     - 464.4
+     - 165.2
+     - 634.9
+     - 63.0
    * - ``u_slice0`` request, spine hop
      - ``req``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 329.2
-     - 193.1
-     - 566.5
-     - 92.0
+     - 422.7
+     - 134.9
+     - 615.4
+     - 57.8
    * - ``u_slice0`` request, spine hop
      - ``req_credit``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 274.8
-     - 145.1
-     - 510.4
-     - 76.7
+     - 311.1
+     - 115.0
+     - 527.8
+     - 62.2
    * - ``u_slice0`` request, channel hop
      - ``req``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 175.7
-     - 266.1
-     - 445.4
-     - 136.5
+     - 205.5
+     - 240.5
+     - 461.9
+     - 112.7
    * - ``u_slice0`` request, channel hop
      - ``req_credit``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 447.8
-     - 158.3
-     - 603.0
-     - 90.3
+     - 444.7
+     - 155.1
+     - 602.4
+     - 87.4
    * - ``u_slice0`` result, spine hop
      - ``res``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 151.4
-     - 119.6
-     - 449.4
-     - 65.0
+     - 236.1
+     - 106.4
+     - 486.2
+     - 60.9
    * - ``u_slice0`` result, channel hop
      - ``res``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 338.9
-     - 145.4
-     - 532.2
-     - 81.2
+     - 358.5
+     - 144.9
+     - 543.0
+     - 80.0
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 195.1
-     - 116.7
-     - 475.2
-     - 55.2
+     - 237.3
+     - 93.0
+     - 493.9
+     - 46.2
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 402.9
-     - 212.0
-     - 602.2
-     - 94.6
+     - 484.7
+     - 141.9
+     - 646.0
+     - 54.1
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 279.2
-     - 183.5
-     - 492.3
-     - 108.7
+     - 305.8
+     - 152.4
+     - 507.6
+     - 97.5
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 306.5
-     - 309.6
-     - 538.0
-     - 150.8
+     - 342.6
+     - 272.7
+     - 555.1
+     - 132.7
    * - ``u_slice2`` request
      - ``req``
      - spine to u_slice2
      - none
-     - 402.7
-     - 100.7
-     - 587.5
-     - 58.7
+     - 451.3
+     - 81.5
+     - 612.9
+     - 31.6
    * - ``u_slice2`` request
      - ``req_credit``
      - u_slice2 to spine
      - none
-     - 287.9
-     - 137.1
-     - 515.3
-     - 73.0
+     - 282.9
+     - 144.0
+     - 509.5
+     - 79.7
    * - ``u_slice2`` result
      - ``res``
      - u_slice2 to spine
      - none
-     - 114.9
-     - 76.8
-     - 429.5
-     - 52.5
+     - 210.9
+     - 102.9
+     - 460.4
+     - 67.5
    * - ``u_slice2`` acknowledgment
      - ``ack``
      - u_slice2 to spine
      - none
-     - 218.9
-     - 85.0
-     - 479.5
-     - 40.4
+     - 218.7
+     - 79.2
+     - 478.3
+     - 42.0
    * - ``u_slice2`` acknowledgment
      - ``ack_credit``
      - spine to u_slice2
      - none
-     - 411.4
-     - 217.2
-     - 604.8
-     - 93.4
+     - 434.8
+     - 192.2
+     - 620.6
+     - 75.8
    * - ``u_slice3`` request, spine hop
      - ``req``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 329.0
-     - 193.5
-     - 566.5
-     - 91.9
+     - 423.2
+     - 130.7
+     - 616.0
+     - 55.7
    * - ``u_slice3`` request, spine hop
      - ``req_credit``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 290.7
-     - 135.4
-     - 519.0
-     - 71.8
+     - 306.6
+     - 117.1
+     - 525.2
+     - 63.4
    * - ``u_slice3`` request, channel hop
      - ``req``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 175.0
-     - 267.3
-     - 444.9
-     - 137.5
+     - 206.2
+     - 239.7
+     - 463.1
+     - 111.5
    * - ``u_slice3`` request, channel hop
      - ``req_credit``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 448.9
-     - 157.6
-     - 603.9
-     - 89.9
+     - 443.8
+     - 155.9
+     - 601.1
+     - 88.6
    * - ``u_slice3`` result, spine hop
      - ``res``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 194.3
-     - 115.4
-     - 472.1
-     - 62.9
+     - 259.5
+     - 108.2
+     - 497.0
+     - 61.8
    * - ``u_slice3`` result, channel hop
      - ``res``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 340.0
-     - 144.8
-     - 533.1
-     - 80.7
+     - 357.6
+     - 145.7
+     - 541.8
+     - 81.2
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 152.2
-     - 117.0
-     - 449.9
-     - 55.1
+     - 120.5
+     - 100.3
+     - 431.0
+     - 48.7
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 409.0
-     - 206.4
-     - 605.9
-     - 91.8
+     - 445.4
+     - 177.0
+     - 627.6
+     - 71.0
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 280.4
-     - 182.9
-     - 493.2
-     - 108.2
+     - 305.0
+     - 153.2
+     - 506.3
+     - 98.7
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 305.8
-     - 310.8
-     - 537.5
-     - 151.8
+     - 343.3
+     - 272.0
+     - 556.3
+     - 131.5
    * - ``u_slice0`` scan
      - ``scan``
      - port to u_slice0
      - none
-     - 48.7
-     - 97.1
-     - 194.5
-     - 41.9
+     - 48.4
+     - 86.3
+     - 195.0
+     - 38.2
    * - ``u_slice0`` scan
      - ``scan``
      - u_slice0 to port
      - none
-     - 59.2
-     - 86.2
-     - 166.9
-     - 41.5
+     - 112.8
+     - 84.5
+     - 181.1
+     - 27.7
    * - ``u_slice1`` scan
      - ``scan``
      - port to u_slice1
      - none
-     - 51.6
-     - 95.0
-     - 191.8
-     - 46.0
+     - 50.4
+     - 85.6
+     - 192.4
+     - 42.1
    * - ``u_slice1`` scan
      - ``scan``
      - u_slice1 to port
      - none
-     - 57.1
-     - 88.9
-     - 170.9
-     - 38.6
+     - 79.4
+     - 65.4
+     - 182.3
+     - 27.5
    * - ``u_slice2`` scan
      - ``scan``
      - port to u_slice2
      - none
-     - 49.6
-     - 97.2
-     - 190.5
-     - 47.4
+     - 49.2
+     - 86.8
+     - 191.7
+     - 42.9
    * - ``u_slice2`` scan
      - ``scan``
      - u_slice2 to port
      - none
-     - 59.5
-     - 86.9
-     - 172.6
-     - 37.3
+     - 80.7
+     - 64.2
+     - 183.3
+     - 26.7
    * - ``u_slice3`` scan
      - ``scan``
      - port to u_slice3
      - none
-     - 45.8
-     - 100.3
-     - 192.6
-     - 44.1
+     - 48.0
+     - 86.6
+     - 195.3
+     - 37.7
    * - ``u_slice3`` scan
      - ``scan``
      - u_slice3 to port
      - none
-     - 87.1
-     - 107.8
-     - 184.4
-     - 54.8
+     - 84.5
+     - 55.5
+     - 198.0
+     - 45.6
    * - scan, every chain
      - ``scan``
      - port to chains
      - none
-     - 45.8
-     - 37.9
-     - 190.5
-     - 19.3
+     - 48.0
+     - 53.0
+     - 191.7
+     - 29.4
    * - scan, every chain
      - ``scan``
      - chains to port
      - none
-     - 57.1
-     - 42.9
-     - 166.9
-     - 7.9
+     - 79.4
+     - 55.5
+     - 181.1
+     - 15.6
 
 .. End of the written tables.
 

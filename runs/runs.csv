@@ -87,3 +87,17 @@ power_dup_release,d5b906c,rdt_slice_eco,signoff power,,,,,,,,power with DUP_RELE
 release_1_2_try,45cfae8,rdt_slice_eco,signoff whole and release,56.1,0.0,12.2,0,0,4351,53.67,fresh clone: make -j2 signoff PASS at all four configurations and --release PASS at both ECO levels; make handoff failed (1.1 manifest saw release_1_2/); fixed in 4ec0be2
 release_1_2,4ec0be2,rdt_slice_eco,signoff whole and release,56.1,0.0,12.2,0,0,4351,53.67,fresh clone: make -j2 signoff (record check passes) and --release SIGNOFF PASS; make handoff and make checks pass (runs/closing_release_1_2.rst)
 release_1_2,4ec0be2,plaster_rdt_eco,signoff whole and release,127.0,0.0,8.8,0,0,3276,,make -j2 signoff (30 checks) and --release (30 checks) SIGNOFF PASS; levels on the ECO slice's run; power 88.23 mW; IR 0.91%
+speed_grade_1g2_trial,7ce1380,rdt_slice,place,-86.6,-835.4,-12.8,,,,,first 832 ps synthesis placed with 1.1's flow and budgets; path classes in runs/speed_grade_1g2.rst
+speed_grade_1g2_trial,7ce1380,rdt_slice,final,-48.7,-8600.0,-6.4,,,,,hold at FF; port paths to the east pins fail
+speed_grade_1g2_trial,7ce1380,plaster_rdt,place,-24.0,-24.1,24.9,,,,,scan_out of a spine chain end
+speed_grade_1g2_trial,7ce1380,plaster_rdt,final,-4.0,,10.3,,,,,scan_in to u_slice3 through the slice view
+speed_grade_1g2,86a165a,rdt_slice,place,9.4,0.0,,,,,,registers at the east pins and scan ends at the scan pins; first budget split
+speed_grade_1g2,939b3b2,plaster_rdt,final,1.0,0.0,9.1,0,0,,,top registers at pins and ack_ready cells at its pin
+speed_grade_1g2,939b3b2,rdt_slice,signoff whole,-6.0,,-3.3,0,0,,,first 2.0 sign-off run: slack and ir (1.82%) fail; record not yet written
+speed_grade_1g2,243d4df,rdt_slice,place,19.9,0.0,-18.9,,,,,derived budgets; outline at 52% of the 2.0 cell area
+speed_grade_1g2,243d4df,rdt_slice,final,2.0,0.0,13.0,0,0,,,routed utilization 54.13% fails the floorplan check
+speed_grade_1g2,243d4df,plaster_rdt,final,26.2,0.0,8.1,0,0,,,clock balanced again on global routes; make port-budgets 0 failed
+speed_grade_1g2,243d4df,rdt_slice,signoff whole,3.6,0.0,12.8,0,0,4474,,every check passed but the record; not kept because of the utilization check
+speed_grade_1g2,0711c8c,rdt_slice,final,3.0,0.0,8.4,0,0,,53.78,hold padded only where it misses
+speed_grade_1g2,97b8f1f,plaster_rdt,final,20.6,0.0,8.0,0,0,,,outputs' hold repaired 30 ps beyond the SDC; flat timing passes
+speed_grade_1g2_record,97b8f1f,rdt_slice_1g2,signoff whole --record,4.0,0.0,7.9,0,0,4390,,SIGNOFF PASS (28 checks); power 25.64 mW with the SRAM allowance

@@ -109,6 +109,17 @@ stage were needed, so the RTL is frozen at the fold of 1.2's patches (doc/plan.r
      - Budgets derived again from flat timing; the outline set at 52% of the 2.0 cell area.
      - ``make port-budgets`` 0 failed; slice final +2.0 ps setup (SS), +13.0 ps hold (FF); top +26.2 and
        +8.1 ps
+   * - 0711c8c
+     - Slice hold padded only where it misses the margin. The routed floorplan check had failed utilization
+       at 54.13% (target 52% +-2), with 2,250 hold buffers from the route stage.
+     - 1,034 hold buffers, 53.78%; slice final +3.0 ps setup, +8.4 ps hold
+   * - 97b8f1f
+     - Top outputs' hold repaired 30 ps beyond the SDC. Flat timing read the spine chain end to
+       ``scan_out[19]`` at -4.1 ps of hold, where the top alone read +23.5 ps. In the top alone the reference
+       register's clock path shares most of its tree with the spine's registers, and the common-path credit
+       was 19 ps at FF; flat timing takes its reference among every register, and the credit is mostly gone.
+     - 182 hold buffers; flat timing passes (+11.8 ps setup at ``ack_ready``, +10.6 ps hold at the verdict
+       outputs); top final +20.6 ps setup, +8.0 ps hold
 
 What failed on the way
 ----------------------
@@ -122,11 +133,18 @@ What failed on the way
   group in all four copies. ``ack_credit`` needed one more step (315 -> 415 ps).
 - The first sign-off run of the slice at 832 ps (layout of 939b3b2) failed ir at 1.82% and slack at -6.0 ps
   (SS) and -3.3 ps (FF hold); the record check failed as the configuration had no row yet.
+- A top hold margin of 20 ps for every end, tried before the output shift, took 3,223 hold buffers, left
+  hold at 13.8 ps and setup at +0.8 ps, and was dropped. An output shift of 15 ps was not enough, since the
+  failing port had 23.5 ps in the top alone.
+- The sign-off run of the slice on the build of 243d4df passed every check but the record, at +3.6 ps setup
+  and +12.8 ps hold. It was not recorded, because the routed utilization check then failed (above).
 
 Figures by stage
 ----------------
 
-Build of commit 243d4df, worst slack in ps from each stage's own report (SS setup, FF hold):
+Build of commit 243d4df, worst slack in ps from each stage's own report (SS setup, FF hold). The release
+layouts (commit 97b8f1f and later) differ in the slice's hold repair and the top's ECO stage, whose final
+figures are in the table above.
 
 .. list-table::
    :header-rows: 1
