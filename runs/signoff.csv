@@ -19,6 +19,26 @@ plaster_rdt,setup_slack_ns,0.126969
 plaster_rdt,synth_cells,10942
 plaster_rdt,timed_endpoints,27918
 plaster_rdt,wire_length_um,173808
+plaster_rdt_1g2,bench_headers_per_kcycle,998
+plaster_rdt_1g2,bench_hot_source_count1_headers_per_kcycle,1000
+plaster_rdt_1g2,bench_single_packet_headers_per_kcycle,1000
+plaster_rdt_1g2,bench_verdict_latency_max,12
+plaster_rdt_1g2,bench_verdict_latency_slice0,12
+plaster_rdt_1g2,bench_verdict_latency_slice1,10
+plaster_rdt_1g2,bench_verdict_latency_slice2,10
+plaster_rdt_1g2,bench_verdict_latency_slice3,12
+plaster_rdt_1g2,cell_area_um2,3204.74
+plaster_rdt_1g2,core_area_um2,128368
+plaster_rdt_1g2,die_area_um2,128767
+plaster_rdt_1g2,excepted_endpoints,0
+plaster_rdt_1g2,exceptions,2
+plaster_rdt_1g2,hold_slack_ns,0.007465
+plaster_rdt_1g2,period_ns,0.832
+plaster_rdt_1g2,power_mw,105.481
+plaster_rdt_1g2,setup_slack_ns,0.02304
+plaster_rdt_1g2,synth_cells,10938
+plaster_rdt_1g2,timed_endpoints,27918
+plaster_rdt_1g2,wire_length_um,158634
 plaster_rdt_eco,bench_headers_per_kcycle,998
 plaster_rdt_eco,bench_hot_source_count1_headers_per_kcycle,1000
 plaster_rdt_eco,bench_single_packet_headers_per_kcycle,1000
@@ -59,6 +79,26 @@ rdt_slice,setup_slack_ns,0.056613
 rdt_slice,synth_cells,20240
 rdt_slice,timed_endpoints,29120
 rdt_slice,wire_length_um,321978
+rdt_slice_1g2,bench_headers_per_kcycle,998
+rdt_slice_1g2,bench_hot_source_count1_headers_per_kcycle,1000
+rdt_slice_1g2,bench_single_packet_headers_per_kcycle,1000
+rdt_slice_1g2,bench_verdict_latency_max,12
+rdt_slice_1g2,bench_verdict_latency_slice0,12
+rdt_slice_1g2,bench_verdict_latency_slice1,10
+rdt_slice_1g2,bench_verdict_latency_slice2,10
+rdt_slice_1g2,bench_verdict_latency_slice3,12
+rdt_slice_1g2,cell_area_um2,4390.29
+rdt_slice_1g2,core_area_um2,24093
+rdt_slice_1g2,die_area_um2,25452.7
+rdt_slice_1g2,excepted_endpoints,0
+rdt_slice_1g2,exceptions,2
+rdt_slice_1g2,hold_slack_ns,0.007896
+rdt_slice_1g2,period_ns,0.832
+rdt_slice_1g2,power_mw,25.6374
+rdt_slice_1g2,setup_slack_ns,0.004022
+rdt_slice_1g2,synth_cells,20733
+rdt_slice_1g2,timed_endpoints,29124
+rdt_slice_1g2,wire_length_um,336162
 rdt_slice_eco,bench_headers_per_kcycle,998
 rdt_slice_eco,bench_hot_source_count1_headers_per_kcycle,1000
 rdt_slice_eco,bench_single_packet_headers_per_kcycle,1000
