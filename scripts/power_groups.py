@@ -4,6 +4,7 @@ import csv
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 FIGURES = [
@@ -120,6 +121,13 @@ def report(args):
             sys.exit(f"error: {args.baseline} has no {key}")
         return baseline[key]
 
+    with open(args.limits, "rb") as handle:
+        macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    if "fakeram_256x128" not in macro_mw or "fakeram_256x64" not in macro_mw:
+        sys.exit(f"error: {args.limits} sets no power.macro_mw of both SRAMs")
+    wide, narrow = macro_mw["fakeram_256x128"], macro_mw["fakeram_256x64"]
+    allowance = 4 * wide + 4 * narrow
+
     lines = [
         "Power by group",
         "==============",
@@ -150,14 +158,15 @@ def report(args):
         low, high, mean = duty[kind]
         lines += [f"   * - {label}", f"     - {low:.1%}", f"     - {high:.1%}", f"     - {mean:.1%}"]
     lines += ["", "Figures by level", "----------------", "",
-              "Sign-off's figures in mW. From release 1.1 on, the slice's IR run adds",
-              "the specification's 2.0 mW to each 256x128 and 1.2 mW to each 256x64",
-              "macro (12.8 mW a slice), and that allowance is part of sign-off's total",
+              f"Sign-off's figures in mW. Release {args.release}'s slice IR run adds the",
+              f"specification's SRAM figures at its clock, {wide:g} mW to each 256x128 and",
+              f"{narrow:g} mW to each 256x64 macro ({allowance:.2f} mW a slice, from",
+              f"``{args.limits}``), and that allowance is part of sign-off's total",
               "and macro figures. The workload row takes it out again, so that it",
               "compares with release 1.0.", "",
               ".. list-table::", "   :header-rows: 1", "",
-              "   * - Group", "     - Slice 1.0", "     - Slice 1.1", "     - Top 1.0", "     - Top 1.1"]
-    allowance = 4 * 2.0 + 4 * 1.2
+              "   * - Group", "     - Slice 1.0", f"     - Slice {args.release}", "     - Top 1.0",
+              f"     - Top {args.release}"]
     for name, label in FIGURES:
         lines += [f"   * - {label}",
                   f"     - {old('rdt_slice', 'figure', name):.2f}", f"     - {slice_figures[name]:.2f}",
@@ -173,7 +182,7 @@ def report(args):
               "The request input and the three pass-through stations stay ungated",
               "(doc/plan.rst, RTL freeze) and are listed for comparison.", "",
               ".. list-table::", "   :header-rows: 1", "",
-              "   * - Bank", "     - Release 1.0", "     - Release 1.1", "     - Saved"]
+              "   * - Bank", "     - Release 1.0", f"     - Release {args.release}", "     - Saved"]
     for bank, _ in BANKS:
         before = old("rdt_slice", "bank", bank)
         lines += [f"   * - {bank}", f"     - {before:.3f}", f"     - {totals[bank]:.3f}",
@@ -195,6 +204,8 @@ def main():
     reporting.add_argument("--top", required=True)
     reporting.add_argument("--baseline", required=True)
     reporting.add_argument("--out", required=True)
+    reporting.add_argument("--limits", required=True, help="the slice's limits file with power.macro_mw")
+    reporting.add_argument("--release", required=True, help="the release of the runs, as the tables name it")
     args = parser.parse_args()
     save(args) if args.command == "save" else report(args)
 
