@@ -1,4 +1,4 @@
-# expect slice pin scan_out\[1\] has no -max output delay
+# expect slice pin scan_out\[0\] has no -max output delay
 # CLOCK
 create_clock -name clk -period 832 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
