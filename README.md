@@ -3,20 +3,83 @@
 Plaster-RDT is the reliable-datagram receive tracker of one 800 GbE port of a scale-out AI Ethernet NIC. It takes
 one transport header descriptor per cycle from the receive parser, keeps a 128-packet receive window for each of
 4,096 sources in 32 SRAMs, returns a deliver or drop verdict to the receive buffer within 15 cycles, and sends
-coalesced acknowledgments to the transmit scheduler. It is built in ASAP7 at 1.0 GHz as a top level,
-`plaster_rdt` (712.368 x 180.650 um), holding a spine and four mirrored copies of one hardened partition,
-`rdt_slice` (158.274 x 160.650 um).
+coalesced acknowledgments to the transmit scheduler. Release 2.0 builds it in ASAP7 at 832 ps (1.202 GHz), the
+speed grade that carries minimum frames at line rate, as a top level, `plaster_rdt` (712.800 x 180.650 um), holding
+a spine and four mirrored copies of one hardened partition, `rdt_slice` (158.436 x 160.650 um).
 
-![The merged top GDS of release 1.1: four slices in one row around the spine, each with its eight SRAMs in four columns, pin edges in red; u_slice2 and u_slice3, marked MY with a mirrored F, are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
+![The merged top GDS of release 2.0: four slices in one row around the spine, each with its eight SRAMs in four columns, pin edges in red; u_slice2 and u_slice3, marked MY with a mirrored F, are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
 
 ## Status
+
+Release 2.0 is release 1.2's function at 832 ps, a new base-layer build (runs/speed_grade_1g2.rst). Its record is
+commit 55f1195: whole sign-off runs with `--record` in the working tree on the layouts of 97b8f1f gave **SIGNOFF
+PASS** at `rdt_slice_1g2` (28 checks) and `plaster_rdt_1g2` (29 checks). The release steps from a fresh clone of
+55f1195 are under way and reported in runs/closing_release_2_0.rst; until that file says they passed, 2.0 is not
+named a release.
+
+What changed for the speed grade, all by placement, budgets and the clock tree, with no RTL change (doc/plan.rst,
+Release 2.0 at 832 ps):
+
+- The slice's result and acknowledgment word registers and every pass-through station sit beside their
+  spine-side pins, and the budgets are split by group and derived again from flat timing (GR-1).
+- Each scan chain starts and ends beside its scan pins, and the top's scan pins lie below each slice's (GR-2).
+- The output clock gate, skid register and `ack_valid` sit at the `ack_ready` pin (GR-5).
+- Each level's clock port drives one buffer at the pin and every data pin a port buffer beside it (GR-4).
+- The top balances its clock again on global routes and repairs its outputs' hold as flat timing reads it; the
+  slice pads hold only where it misses, and the reserved band carries a third set of M5 straps for IR.
+
+Earlier releases are rebuilt from their own commits ([Rebuilding earlier releases](#rebuilding-earlier-releases)).
+
+### Open items and weak points of release 2.0
+
+- The slice's margins are small: +4.0 ps setup at SS and +7.9 ps hold at FF at sign-off. Flat timing passes with
+  +11.8 ps setup and +10.6 ps hold, and the top keeps +23.0 and +7.5 ps.
+- The slice budgets rest on the top's use in this build. The top's use moved by up to 110 ps between builds
+  during the work, so a later rebuild must run `make port-budgets` again (doc/port_budgets.rst).
+- The top's outputs are repaired for hold 30 ps beyond the SDC, because flat timing takes its budget reference
+  among every register and loses the common-path credit that the top alone gives (runs/speed_grade_1g2.rst).
+- Mutant survivors, coverage exclusions and the MY orientation argument are those of release 1.2
+  (doc/test_plan.rst, doc/integration.rst).
+- The SRAM power rests on typical-only views, and the clock duty on the bench's workload alone. DRC is sampled by
+  10 um windows.
+- The own equivalence proof of 1.2's ECO netlist (`make equiv-eco-slice` at 4ec0be2) ended undecided; 2.0 has no
+  ECO netlist, and sign-off's equiv and rtl checks pass on its netlists.
+
+## Targets and results of release 2.0
+
+Sign-off figures come from the record runs of 55f1195 (layouts of 97b8f1f); the own checks ran on the same
+layouts.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| 832 ps at SS, slice | setup +4.0 ps (SS), hold +7.9 ps (FF) | slice record run |
+| 832 ps at SS, top | setup +23.0 ps (SS), hold +7.5 ps (FF), on the slice's views; levels check passes | top record run |
+| Flat timing, both levels | setup +11.8 ps (SS, `ack_ready`), hold +10.6 ps (FF, verdict), every bus and scan hop positive | `make flat-timing` (doc/bus_plan.rst) |
+| Slice budgets by group in every copy | every group met on both sides in all four copies | `make port-budgets` (doc/port_budgets.rst) |
+| Timing views against the layout | largest bound 4.6/2.3 ps (slice) and 7.2/3.6 ps (top) at SS/FF, against 8/4 and 10/5; 0 failed | `make model-check` |
+| Scan shift at 100 MHz | setup +5.60 ns (slice), +5.64 ns (top); 4 slice chains of 1,657 flops, 20 top chains, 32,923 flops, every flop shifts | sign-off shift mode, `make scan-shift-slice scan-shift-top` |
+| One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
+| Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make latency-routed` |
+| Slice near-square at 52% | core 154.116 x 156.330 um at 52% of the 2.0 cell area, 53.78% routed | doc/plan.rst, `make check-floorplan-routed` |
+| Die area goals | slice 25,452.7 um2 (goal 25,453), top 128,767.3 um2 (goal 128,768) | record runs, goals |
+| SLVT at most 35% of cells | slice 6.5%, top 0.8% | `make check-floorplan-routed` |
+| Top channels at most 10 um | 6.48 to 6.52 um | `make check-floorplan-routed` |
+| Static IR within 1.5% a level | slice 0.76%, top 1.09%; 0.95% with each slice's current placed by its power map | record runs; `make ir-top` |
+| Workload power at TT within 75 mW | 44.0 mW for the block, 10.3 mW a slice, without the SRAM allowance of 15.36 mW a slice that sign-off's IR figure adds (105.5 mW) | record runs, doc/power.rst |
+| Spare cells | 256 a slice and 160 in the spine, all left and tied | `make spares-table` (doc/spares.rst) |
+| Coverage 90% lines and branches | slice 100% / 97.1%, top 100% / 98.1% | record runs |
+| Mutants | slice 100% (control 95%), top 96.7% (control 95%); survivors as in 1.2 | record runs |
+| Coalescing reserve (GR-3) | no stall with 14 held sources and a 64-packet train on any slice; a reserve one short stalls | `make sim-pressure sim-pressure-selftest` |
+| DRC and LVS | clean at both levels (the deck samples 10 um windows) | record runs |
+
+## Earlier releases
 
 Release 1.2 is commit 4ec0be2, and it is signed off. It adds the configuration register `ACK_CONTROL` (address
 0x000002, bit 0 `DUP_RELEASE`): with the bit set, a duplicate or stale packet releases its coalescing entry at once,
 so its sender gets the acknowledgment it missed (doc/interface.rst). It is made as a metal-only ECO on release 1.1's
 routed slice with 56 of its 256 spare cells, and the top keeps release 1.1's layout (runs/eco_dup_release.rst).
-The RTL, model and bench changes are patches in eco/, which make applies to a copy, so the sources of release 1.1
-stay as they are. From a fresh clone of 4ec0be2, which holds the record of both ECO levels (run at d5b906c in the
+At that commit the RTL, model and bench changes are patches in eco/, which make applies to a copy; release 2.0
+folds them into the sources. From a fresh clone of 4ec0be2, which holds the record of both ECO levels (run at d5b906c in the
 working tree on the same layouts, committed as 45cfae8), with build/ empty (runs/closing_release_1_2.rst):
 
 - `make -j2 signoff` without `SIGNOFF_ARGS` gave **SIGNOFF PASS** at all four configurations: `rdt_slice` and
@@ -26,11 +89,7 @@ working tree on the same layouts, committed as 45cfae8), with build/ empty (runs
 - `make handoff` (both releases, each with its manifest) and `make checks` passed on the same layouts. CI from a
   clean clone of 4ec0be2 with an empty HOME printed "12 passed, 0 failed" in 12 min 58 s.
 
-Its details are in [Release 1.2](#release-12) below.
-
-To rebuild release 1.1, run `make signoff-plaster_rdt` at this commit, which builds both releases and signs off 1.1
-from its unchanged sources, or `git checkout 33e7322` and `make signoff`. To rebuild release 1.0, `git checkout 1fc74e8`
-and `make signoff`.
+The doc/signoff/ excerpts of 1.1 and 1.2 stay beside those of 2.0. Its details are in [Release 1.2](#release-12) below.
 
 Release 1.1 is commit 33e7322, and it is signed off. It takes the block's power on the workload from 118.7 mW to
 37.0 mW, with the same targets met (doc/plan.rst, RTL freeze; doc/power.rst):
@@ -57,7 +116,8 @@ Release 1.0 is commit 1fc74e8, which holds the record of its own layouts; rebuil
 and `make signoff`. It was first named at 421f5af, whose runs/signoff.csv still held older figures, so a clean `make
 signoff` there fails the record check. The layouts of the two commits are the same (runs/closing_release.rst).
 
-### Open items and weak points
+
+### Open items of release 1.1
 
 - The MY orientation of the whole macro is argued in doc/integration.rst, not run.
 - The timing-view check (`make model-check`) allows 17.5 ps at SS on most slice pins in 1.1, because the slice's clock
@@ -73,7 +133,7 @@ signoff` there fails the record check. The layouts of the two commits are the sa
 - One make call that builds the slice's views and the top together synthesizes the top before the slice's view
   exists; `make signoff` then synthesizes the top again, since it reads the makefiles afresh.
 
-## Targets and results
+## Release 1.1 targets and results
 
 Every figure comes from the release runs of commit 33e7322 (doc/signoff/) or from the own checks named beside it, run
 on the same layouts. Release 1.0's figures are in runs/closing_release.rst.
@@ -202,9 +262,8 @@ signoff/plaster_rdt_1g2.toml beside the slice flow through placement with the eq
 `signoff run --early` at both levels, the floorplan check on the placed slice with its self-test, the four-state
 reset run with its self-test, the workload with `DUP_RELEASE` set with the self-test of its judge, and the
 coalescing reserve run with its self-test. FLOW_HOME names the flow's install, and defaults to the machine's.
-Release 1.2's CI, from a clean
-clone of 4ec0be2 with an empty HOME and only PATH set, printed "12 passed, 0 failed" in 12 min 58 s; release
-2.0's has not run yet. Other targets:
+Release 2.0's CI, from a clean clone of 97781d7 with an empty HOME and only PATH set, printed "14 passed, 0 failed"
+in 13 min 19 s, beside a sign-off run on the same machine. Other targets:
 
 | Target | What it does |
 |---|---|
