@@ -298,7 +298,7 @@ Release 2.0: the 1.2 GHz speed grade
 
 Release 1.2's function at 832 ps was worked through with the released design, its budgets and flat timing.
 Every slack of 1.1 falls by 168 ps, since the top's port budgets are absolute. Five faults were shown. The
-figures in the last column come from the build of commit 243d4df (runs/speed_grade_1g2.rst).
+figures in the last column come from the release layouts of commit 97b8f1f (runs/speed_grade_1g2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -318,15 +318,15 @@ figures in the last column come from the build of commit 243d4df (runs/speed_gra
        before placement; the budgets are split (valid from data, pass-through in from out) and derived
        again from flat timing at 832 ps.
      - ``make port-budgets``: 0 failed, every group met in all four copies; slice sign-off slack passes at
-       0.832 ns
+       0.832 ns (+4.0 ps setup, +7.9 ps hold)
    * - GR-2
      - ``scan_in[12]`` to ``u_slice3`` is -41 ps and ``scan_out`` -36 ps at 832 ps, on paths of buffers,
        hold cells and wire to chain ends anywhere in the slice.
      - serious
      - Each chain's first and last flops sit beside its scan pins, the reorder after the tree keeps them,
        and the top's scan pins lie right below each slice's; the scan groups joined the budgets.
-     - ``make flat-timing``: scan hops +45.8 to +87.1 ps (SS setup), +7.9 ps least hold; scan groups met
-       in ``make port-budgets``; ``make scan-shift-slice scan-shift-top``
+     - ``make flat-timing``: scan hops +48.0 to +112.8 ps (SS setup), +15.6 ps least hold (FF); scan
+       groups met in ``make port-budgets``; ``make scan-shift-slice scan-shift-top`` (every flop shifts)
    * - GR-3
      - A fifth stage between issue and write-back leaves the coalescing reserve one entry short, and a hot
        source stalls at each count release.
@@ -340,7 +340,7 @@ figures in the last column come from the build of commit 243d4df (runs/speed_gra
      - major
      - Each level's clock port drives one buffer at the pin, every data pin a port buffer in a slot beside
        it, and the bounds are 8/4 ps (slice) and 10/5 ps (top) at SS/FF.
-     - ``make model-check``: largest bound 4.7/2.3 ps (slice) and 7.5/3.7 ps (top);
+     - ``make model-check``: largest bound 4.6/2.3 ps (slice) and 7.2/3.6 ps (top);
        ``make model-check-selftest``: the copies moved by 10 ps (slice) and 12 ps (top) fail
    * - GR-5
      - ``ack_ready`` to the enable of the output clock gate is -23 ps at 832 ps and cannot be registered
@@ -348,7 +348,7 @@ figures in the last column come from the build of commit 243d4df (runs/speed_gra
      - serious
      - The gate, the skid register and ``ack_valid`` are fixed beside the ``ack_ready`` pin before
        placement.
-     - ``make flat-timing``: the ``ack_ready`` hop +32.4 ps (SS setup), +10.7 ps (FF hold); the bench's
+     - ``make flat-timing``: the ``ack_ready`` hop +11.8 ps (SS setup), +22.5 ps (FF hold); the bench's
        backpressure runs unchanged in sign-off's bench
 
 Watched items
