@@ -477,8 +477,8 @@ SPEF:
 
 Each level's clock port drives one buffer placed at the pin, and every data
 pin has its port buffer beside it (section "Release 2.0"), so the port nets
-stay below 1 fF. On the build of commit 243d4df the clock port's net is
-0.37 fF at the slice and 0.52 fF at the top. The largest bounds are:
+stay below 1 fF. On the release layouts (commit 97b8f1f) the clock port's
+net is 0.37 fF at the slice and 0.42 fF at the top. The largest bounds are:
 
 .. list-table::
    :header-rows: 1
@@ -489,28 +489,28 @@ stay below 1 fF. On the build of commit 243d4df the clock port's net is
      - Bound at FF (ps)
      - Limit at SS, FF (ps)
    * - ``rdt_slice``
-     - ``thru_outer_ack_data[64]``, 0.63 fF
-     - 4.7
+     - ``thru_outer_res_data[1]``, 0.59 fF
+     - 4.6
      - 2.3
      - 8, 4
    * - ``plaster_rdt``
-     - ``hdr_data[79]``, 0.35 fF
-     - 7.5
-     - 3.7
+     - ``hdr_data[67]``, 0.27 fF
+     - 7.2
+     - 3.6
      - 10, 5
 
 In release 1.1 the slice's clock tree root stood 24 um right of and 51 um
 above the pin, and its 8.5 fF net put most slice bounds at 17.5 ps at SS.
 
-On the build of commit 243d4df (``make model-check``) the views of both
-levels pass at SS and FF, with 0 failed. Every slice pin agrees within
-0.7 ps (``ack_data[104]``, late clock-to-output at SS) and every top pin
-within 1.3 ps (``scan_out[7]``, the same).
+On the release layouts (``make model-check``) the views of both levels pass
+at SS and FF, with 0 failed. Every slice pin agrees within 0.7 ps
+(``ack_data[71]``, late clock-to-output at SS) and every top pin within
+1.2 ps (``scan_out[5]``, the same).
 
 The top's own model gives a minimum period for the spine's registers alone,
 because the slices' views hold no paths between their registers. The top's
 view is therefore written with the slice view's minimum period where that is
-larger, 803.9 ps at SS and 539.4 ps at FF in release 2.0, which equals the
+larger, 802.1 ps at SS and 541.2 ps at FF in release 2.0, which equals the
 flat figure.
 
 ``make model-check-selftest`` requires the SS views of both levels to pass
@@ -693,7 +693,7 @@ macro's edge:
   chip still balances against the clock tree paths of the views (section
   Clock).
 
-Flat timing of both levels at 832 ps on the build of commit 243d4df (``make
+Flat timing of both levels at 832 ps on the release layouts (``make
 flat-timing``) has every bus hop positive:
 
 .. list-table::
@@ -703,14 +703,14 @@ flat-timing``) has every bus hop positive:
      - Slack (ps)
      - Where
    * - Worst setup at SS
-     - +32.4
+     - +11.8
      - ``ack_ready`` port to the spine
    * - Scan hops, setup at SS
-     - +45.8 to +87.1
+     - +48.0 to +112.8
      - scan ports to and from the chains
    * - Worst hold at FF
-     - +7.9
-     - scan chains to the ``scan_out`` ports
+     - +10.6
+     - the spine to the verdict ports
 
 ``make port-budgets`` on the same build reports 0 failed, with every group of
 the slice's budgets met in all four copies (doc/port_budgets.rst).
