@@ -101,3 +101,5 @@ speed_grade_1g2,243d4df,rdt_slice,signoff whole,3.6,0.0,12.8,0,0,4474,,every che
 speed_grade_1g2,0711c8c,rdt_slice,final,3.0,0.0,8.4,0,0,,53.78,hold padded only where it misses
 speed_grade_1g2,97b8f1f,plaster_rdt,final,20.6,0.0,8.0,0,0,,,outputs' hold repaired 30 ps beyond the SDC; flat timing passes
 speed_grade_1g2_record,97b8f1f,rdt_slice_1g2,signoff whole --record,4.0,0.0,7.9,0,0,4390,,SIGNOFF PASS (28 checks); power 25.64 mW with the SRAM allowance
+release_2_0,55f1195,rdt_slice_1g2,signoff whole and release,4.0,0.0,7.9,0,0,4390,53.78,fresh clone: make signoff (record check passes) and --release SIGNOFF PASS; make handoff and make checks pass (runs/closing_release_2_0.rst)
+release_2_0,55f1195,plaster_rdt_1g2,signoff whole and release,23.0,0.0,7.5,0,0,,,make signoff and --release SIGNOFF PASS (29 checks); levels on the slice's run; power 105.48 mW with the SRAM allowance; IR 1.09%

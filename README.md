@@ -11,11 +11,19 @@ a spine and four mirrored copies of one hardened partition, `rdt_slice` (158.436
 
 ## Status
 
-Release 2.0 is release 1.2's function at 832 ps, a new base-layer build (runs/speed_grade_1g2.rst). Its record is
-commit 55f1195: whole sign-off runs with `--record` in the working tree on the layouts of 97b8f1f gave **SIGNOFF
-PASS** at `rdt_slice_1g2` (28 checks) and `plaster_rdt_1g2` (29 checks). The release steps from a fresh clone of
-55f1195 are under way and reported in runs/closing_release_2_0.rst; until that file says they passed, 2.0 is not
-named a release.
+Release 2.0 is commit 55f1195, and it is signed off. It is release 1.2's function at 832 ps, a new base-layer
+build (runs/speed_grade_1g2.rst). From a fresh clone of 55f1195, which holds the record of both levels (whole
+`--record` runs in the working tree on the layouts of 97b8f1f), with build/ empty (runs/closing_release_2_0.rst):
+
+- `make signoff` without `SIGNOFF_ARGS` gave **SIGNOFF PASS** at `rdt_slice_1g2` (28 checks) and `plaster_rdt_1g2`
+  (29 checks), the record check included (doc/signoff/rdt_slice_1g2.txt, doc/signoff/plaster_rdt_1g2.txt).
+- `signoff run --release` gave **SIGNOFF PASS** at both levels on the same layouts.
+- `make handoff` (build/handoff/release_2_0 with its manifest) and `make checks` passed on the same layouts. CI
+  from a clean clone with an empty HOME printed "14 passed, 0 failed" in 14 min 7 s.
+
+Later commits change documents, the power table's script (it now reads the SRAM allowance from the locked
+limits) and the port-budget self-test's sessions; sign-off reads none of them, and `make checks-selftest` passes on
+them.
 
 What changed for the speed grade, all by placement, budgets and the clock tree, with no RTL change (doc/plan.rst,
 Release 2.0 at 832 ps):
@@ -47,8 +55,8 @@ Earlier releases are rebuilt from their own commits ([Rebuilding earlier release
 
 ## Targets and results of release 2.0
 
-Sign-off figures come from the record runs of 55f1195 (layouts of 97b8f1f); the own checks ran on the same
-layouts.
+Sign-off figures come from the release runs of 55f1195 in a fresh clone, which equal the record's (layouts of
+97b8f1f, byte for byte); the own checks ran on the same layouts.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
