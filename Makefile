@@ -42,6 +42,7 @@ include scripts/checks.mk
 include scripts/path_classes.mk
 include scripts/dup_release.mk
 include scripts/pressure.mk
+include scripts/pin_access.mk
 
 .PHONY: synth-slice synth-top synth sim model ci signoff equiv-slice ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt
 
@@ -191,3 +192,34 @@ ci-early-rdt_slice: $(SLICE_PLACED_DEF)
 
 ci-early-plaster_rdt: $(TOP_SYNTH)/plaster_rdt.v
 	signoff run signoff/plaster_rdt_1g2.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)/plaster_rdt.v --out build/signoff/plaster_rdt_1g2.early
+
+# WIDE-TAG DERIVATIVE
+# The derivative is built by this Makefile in a tree of the project in which the files that flow/wide/files.txt
+# lists are the derivative's own (scripts/variant_tree.py). Release 2.0's files are not touched, and the tree's
+# build folder is build/wide/out. 'make wide-TARGET' makes TARGET there, for example wide-slice-final.
+WIDE_TREE := build/wide/tree
+WIDE_OUT := build/wide/out
+
+.PHONY: wide-tree signoff-rdt_slice_wide signoff-plaster_rdt_wide signoff-wide-build
+
+wide-tree:
+	@python3 scripts/variant_tree.py flow/wide/files.txt $(WIDE_TREE) $(WIDE_OUT)
+
+wide-%: wide-tree
+	$(MAKE) --no-print-directory -C $(WIDE_TREE) $*
+
+signoff-wide-build: wide-tree
+	$(MAKE) --no-print-directory -C $(WIDE_TREE) slice-final slice-views
+	$(MAKE) --no-print-directory -C $(WIDE_TREE) top-final
+
+signoff-rdt_slice_wide: signoff-wide-build
+	signoff run signoff/rdt_slice_wide.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-plaster_rdt_wide: signoff-rdt_slice_wide
+	signoff run signoff/plaster_rdt_wide.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The derivative's path classes count its tag SRAM with the others.
+.PHONY: wide-path-classes-slice wide-path-classes-top
+
+wide-path-classes-slice wide-path-classes-top: wide-path-classes-%: wide-tree
+	$(MAKE) --no-print-directory -C $(WIDE_TREE) path-classes-$* PATTERN_FILE=$(CURDIR)/flow/wide/path_classes.tcl
