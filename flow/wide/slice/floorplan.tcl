@@ -131,21 +131,21 @@ odb::dbObstruction_create $block [$tech findLayer M6] \
   0 $band_bottom [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
 
 # SRAM PLACEMENT
-# Every macro is turned by SRAM_ORIENTATION so that its pins face east and its read data the logic to the north,
-# and stands SRAM_ROW_OFFSET above the core's edge, where its pins meet the M4 tracks. The bitmap macros stand MACRO_CHANNEL apart (between halos), and
-# the tag macro follows at the same spacing, which leaves the core east of it to the lookup and the spine side.
+# The five macros stand in one row under the north edge, so that the reserved band, which has no M6 supply, holds
+# SRAMs instead of logic. Mirrored, each has its pins on the east and its read data at the south end, facing the
+# logic below. The bitmap macros stand MACRO_CHANNEL apart (between halos), the tag macro follows at the same
+# spacing, and the core east of it takes the lookup beside the tag macro's pin edge and the spine side.
 set pitch [expr {ceil(($bitmap_width + 2 * $halo_x + $MACRO_CHANNEL) / $site_width) * $site_width}]
 set channel [expr {$pitch - $bitmap_width - 2 * $halo_x}]
 if {$channel < $MACRO_CHANNEL_MIN} {
   error "channel of $channel um between SRAMs is below $MACRO_CHANNEL_MIN um"
 }
-set row_y [expr {$core_bottom + $SRAM_ROW_OFFSET}]
+set row_y [expr {$core_bottom + floor(($core_height - $column_height) / $macro_step) * $macro_step}]
 foreach bitmap $bitmaps column {0 1 2 3} {
-  place_macro -macro_name $bitmap -location "[expr {$core_left + $column * $pitch}] $row_y" \
-    -orientation $SRAM_ORIENTATION
+  place_macro -macro_name $bitmap -location "[expr {$core_left + $column * $pitch}] $row_y" -orientation MY
 }
 set tag_x [expr {$core_left + 4 * $pitch}]
-place_macro -macro_name [lindex $tags 0] -location "$tag_x $row_y" -orientation $SRAM_ORIENTATION
+place_macro -macro_name [lindex $tags 0] -location "$tag_x $row_y" -orientation MY
 
 # place_macro moves a macro until its pins meet the M4 tracks. It must stay where it was put, on a row boundary.
 foreach name [list {*}$bitmaps {*}$tags] {
@@ -156,27 +156,15 @@ foreach name [list {*}$bitmaps {*}$tags] {
   }
 }
 set east_room [expr {$core_right - $tag_x - $tag_width - $halo_x}]
-puts [format "SRAM row: pitch %.3f um, channels %.3f um, %.3f um of core east of the tag macro" \
-  $pitch $channel $east_room]
+puts [format "SRAM row at y %.3f um: pitch %.3f um, channels %.3f um, %.3f um of core east of the tag macro" \
+  $row_y $pitch $channel $east_room]
 if {$east_room < $TAG_EAST_MIN} {
   error "only $east_room um of core east of the tag macro, below $TAG_EAST_MIN um"
 }
 
-# The south pins enter the core in the channel nearest the middle of the south edge.
-set channel_middles {}
-for {set column 0} {$column < 4} {incr column} {
-  lappend channel_middles [expr {$core_left + $column * $pitch + $bitmap_width + ($pitch - $bitmap_width) / 2}]
-}
-set south_middle [lindex $channel_middles 0]
-foreach candidate $channel_middles {
-  if {abs($candidate - $die_width / 2) < abs($south_middle - $die_width / 2)} {
-    set south_middle $candidate
-  }
-}
-
 # EAST AND WEST PINS
-# Own pins run north to south (acknowledgment, result, request) in the strip above
-# the columns. Each thru_outer_ pin takes exactly the height and layer of its
+# Own pins run north to south (acknowledgment, result, request) in the strip under
+# the SRAM row. Each thru_outer_ pin takes exactly the height and layer of its
 # partner, so the wire between neighbouring slices is straight in either orientation.
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
 lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
@@ -185,7 +173,7 @@ foreach group {ack res req} {
   lappend ordered {*}[lsort -dictionary [lsearch -all -inline $own_pins ${group}_*]]
 }
 set pin_step [expr {round($IO_PIN_PITCH * $dbu / $track_step) * $track_step}]
-set strip_top [ord::microns_to_dbu [expr {$core_top - $halo_y}]]
+set strip_top [ord::microns_to_dbu [expr {$row_y - 2 * $halo_y}]]
 set y [expr {$track_origin + ($strip_top - $track_origin) / $track_step * $track_step}]
 foreach name $ordered {
   set y_um [expr {double($y) / $dbu}]
@@ -203,8 +191,8 @@ foreach name $ordered {
     error "thru_outer_$name is not level with $name"
   }
 }
-if {$strip_bottom < $core_bottom + $column_height + $halo_y} {
-  error "own-interface pins reach down to $strip_bottom um, into the SRAM columns"
+if {$strip_bottom < $core_bottom + 4 * $halo_y} {
+  error "own-interface pins reach down to $strip_bottom um, below the room for the spine-side pins"
 }
 
 # The spine-side copies spread over the east edge below the strip, in the same order.
@@ -219,9 +207,9 @@ foreach name $ordered {
 }
 
 # SOUTH PINS
-# Clock in the middle of the channel nearest the middle of the edge, reset and scan inputs to its west, the rest
-# to its east, on M3, which is free in the channel.
-set middle $south_middle
+# Clock in the middle, reset and scan inputs to its west, the rest to its east, on
+# M3.
+set middle [expr {$die_width / 2}]
 set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
 set south_west [list rst_n {*}[lsort -dictionary -decreasing [lsearch -all -inline $port_names scan_in*]]]
 set south_east [list scan_en {*}[lsort -dictionary [lsearch -all -inline $port_names scan_out*]]]

@@ -1,5 +1,5 @@
 # FLOORPLAN
-# The wide-tag derivative: one tag and four bitmap SRAMs in one row along the south edge.
+# The wide-tag derivative: one tag and four bitmap SRAMs in one row under the north edge.
 set CORE_UTILIZATION 52
 set CORE_SIZE {154.926 154.98}
 set CORE_ASPECT_LIMITS {0.9 1.1}
@@ -8,9 +8,6 @@ set MACRO_PLACE_HALO {1.0 2.0}
 set MACRO_CHANNEL_MIN 6.0
 set MACRO_CHANNEL 6.0
 set TAG_EAST_MIN 15.0
-# Turned by 180 degrees, the SRAMs' pins are on the tracks only from a row that lies 1.08 um above the core's edge.
-set SRAM_ORIENTATION R180
-set SRAM_ROW_OFFSET 1.08
 set IO_PIN_PITCH 0.096
 
 # TAPS AND GRID
@@ -29,8 +26,8 @@ set SPINE_SIDE_OUTPUTS {^(res_|ack_valid|ack_data|req_credit|thru_spine_(res_|ac
 set SPINE_SIDE_STATIONS {^(thru_spine_req_|thru_spine_ack_credit)}
 
 # SPARE CELLS
-# A cluster of 16 cells at each point of a 22 x 31 um grid outside the SRAM row, its halos and channels: 16
-# clusters, about 1% of the placed cells, as in 2.0. Each TIELO cell ties at most 12 of their inputs.
+# A cluster of 16 cells at each point of a 22 x 31 um grid outside the SRAM row, its halos and channels: 16 clusters,
+# about 1% of the placed cells, as in 2.0. Each TIELO cell ties at most 12 of their inputs.
 set SPARE_MIX {NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2
   SDFHx1_ASAP7_75t_L 1}
 set SPARE_PITCH {22.0 31.0}
