@@ -1,0 +1,444 @@
+// SRAM pipeline of the slice, from the queue head through read, compare and update to write-back.
+module rdt_slice_pipeline
+  import rdt_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              scan_en,
+
+  input  logic              head_valid,
+  input  logic [REQ_W-1:0]  head_data,
+  output logic              issue,
+  output logic              table_ready,
+
+  input  logic              reserve_ready,
+  output logic              reserve,
+
+  output logic              result_valid,
+  output logic [RES_W-1:0]  result_data,
+
+  output logic              done_valid,
+  output logic [KEY_W-1:0]  done_key,
+  output logic [SET_W-1:0]  done_set,
+  output logic [1:0]        done_way,
+  output logic [PSN_W-1:0]  done_base,
+  output logic [WINDOW-1:0] done_bitmap,
+  output logic              done_evict,
+
+  output logic              config_valid,
+  output logic [PSN_W-1:0]  config_address,
+  output logic [TIMEOUT_W-1:0] config_data
+);
+
+  // TAG WORD LAYOUT
+  localparam int TAG_BASE_LSB = 33;
+  localparam int TAG_RANK_LSB = 57;
+
+  // QUEUE HEAD
+  logic [KEY_W-1:0]    head_key;
+  logic [PSN_W-1:0]    head_psn;
+  logic [HANDLE_W-1:0] head_handle;
+  logic [SET_W-1:0]    head_set;
+  logic [DIST_W-1:0]   head_dist;
+  logic                head_config;
+
+  // ISSUE
+  logic                match_r;
+  logic                match_c;
+  logic                match_u;
+  logic [3:1]          merge;             // one-hot distance to the in-flight copy taken
+  logic                set_busy;
+  logic                read_free;
+  logic                issue_packet;
+  logic                issue_config;
+  logic [3:0]          write_slot;        // bit k: a write-back in k cycles
+
+  // TABLE CLEAR
+  logic                clearing;
+  logic [SET_W-1:0]    clear_set;
+
+  // STAGE R
+  logic                r_valid;
+  logic                r_config;
+  logic [KEY_W-1:0]    r_key;
+  logic [PSN_W-1:0]    r_psn;
+  logic [HANDLE_W-1:0] r_handle;
+  logic [SET_W-1:0]    r_set;
+  logic [DIST_W-1:0]   r_dist;
+  logic [3:1]          r_merge;
+  logic                r_read;
+
+  // STAGE C
+  logic                     c_valid;
+  logic                     c_config;
+  logic [KEY_W-1:0]         c_key;
+  logic [PSN_W-1:0]         c_psn;
+  logic [HANDLE_W-1:0]      c_handle;
+  logic [SET_W-1:0]         c_set;
+  logic [DIST_W-1:0]        c_dist;
+  logic [3:1]               c_merge;
+  logic [1:0]               c_forward_way;
+  logic [WAYS-1:0][TAG_W-1:0] c_forward_tags;
+  logic [PSN_W-1:0]         c_forward_base;
+  logic [WINDOW-1:0]        c_forward_bitmap;
+  logic [WAYS-1:0][TAG_W-1:0]  tag_read;
+  logic [WAYS-1:0][WINDOW-1:0] bitmap_read;
+  logic [1:0]               lookup_way;
+  logic [WAYS-1:0][TAG_W-1:0] lookup_tags;
+  logic [PSN_W-1:0]         lookup_base;
+  logic [WINDOW-1:0]        lookup_bitmap;
+  logic                     lookup_evict;
+
+  // STAGE U
+  logic                     u_valid;
+  logic                     u_config;
+  logic [KEY_W-1:0]         u_key;
+  logic [PSN_W-1:0]         u_psn;
+  logic [PAGE_W-1:0]        u_next_page;
+  logic [PAGE_W-1:0]        u_previous_page;
+  logic [HANDLE_W-1:0]      u_handle;
+  logic [SET_W-1:0]         u_set;
+  logic [WINDOW-1:0]        u_psn_bit;
+  logic [WINDOW-2:0]        u_upper_mask;  // bit 127 is always set
+  logic [1:0]               u_way;
+  logic [WAYS-1:0][TAG_W-1:0] u_tags;
+  logic [PSN_W-1:0]         u_base;
+  logic [WINDOW-1:0]        u_bitmap;
+  logic [PSN_W-1:0]         other_base;
+  logic [WINDOW-1:0]        other_bitmap;
+  logic                     u_evict;
+  logic [PSN_W-1:0]         next_base;
+  logic [WINDOW-1:0]        next_bitmap;
+  logic [1:0]               reason;
+  logic                     deliver;
+
+  // STAGE W
+  logic                     w_valid;
+  logic                     w_config;
+  logic [KEY_W-1:0]         w_key;
+  logic [PSN_W-1:0]         w_psn;
+  logic [SET_W-1:0]         w_set;
+  logic [1:0]               w_way;
+  logic [WAYS-1:0][TAG_W-1:0] w_tags;
+  logic [PSN_W-1:0]         w_base;
+  logic [WINDOW-1:0]        w_bitmap;
+  logic                     w_evict;
+  logic                     write_back;
+
+  // STAGE CLOCKS
+  logic                     u_window_clk;
+  logic                     u_mask_clk;
+  logic                     read_previous;     // checks only
+
+  // QUEUE HEAD
+  assign head_key = head_data[REQ_KEY_LSB +: KEY_W];
+  assign head_psn = head_data[REQ_PSN_LSB +: PSN_W];
+  assign head_handle = head_data[REQ_HANDLE_LSB +: HANDLE_W];
+  assign head_set = head_data[REQ_SET_LSB +: SET_W];
+  assign head_dist = head_data[REQ_DIST_LSB +: DIST_W];
+  assign head_config = head_data[REQ_CONFIG_BIT];
+
+  // MERGE AND SET INTERLOCK
+  // A packet of a source still in R, C or U takes that request's output instead of reading,
+  // because its own read would come before the earlier write-back.
+  assign match_r = r_valid & !r_config & (r_key == head_key);
+  assign match_c = c_valid & !c_config & (c_key == head_key);
+  assign match_u = u_valid & !u_config & (u_key == head_key);
+  assign merge[1] = match_r;
+  assign merge[2] = !match_r & match_c;
+  assign merge[3] = !match_r & !match_c & match_u;
+
+  assign set_busy = (r_valid & !r_config & (r_set == head_set))
+                  | (c_valid & !c_config & (c_set == head_set))
+                  | (u_valid & !u_config & (u_set == head_set));
+
+  // ISSUE
+  assign read_free = !write_slot[1];
+  assign issue_packet = head_valid & !head_config & table_ready & reserve_ready
+                      & ((|merge) | (read_free & !set_busy));
+  assign issue_config = head_valid & head_config & table_ready;
+  assign issue = issue_packet | issue_config;
+  assign reserve = issue_packet;
+
+  // WRITE SLOT SCOREBOARD
+  // Every packet books the write slot three cycles after its read slot. A merge at distance 1 or 2
+  // cancels the slot of the request it merges onto, because only the last of a merged run writes back.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_slot <= '0;
+    end else begin
+      write_slot[3] <= issue_packet;
+      write_slot[2] <= write_slot[3] & !(issue_packet & merge[1]);
+      write_slot[1] <= write_slot[2] & !(issue_packet & merge[2]);
+      write_slot[0] <= write_slot[1];
+    end
+  end
+
+  assign write_back = write_slot[0];
+
+  // TABLE CLEAR
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clearing <= 1'b1;
+      clear_set <= '0;
+    end else if (clearing) begin
+      clearing <= (clear_set != '1);
+      clear_set <= clear_set + SET_W'(1);
+    end
+  end
+
+  assign table_ready = !clearing;
+
+  // STAGE CLOCK GATES
+  // Only the U banks that load through logic are gated. A register copied straight from a bank on another
+  // branch of the tree needed hold cells on every bit, which cost more area than the gate saved power.
+  rdt_clock_gate u_u_window_gate (
+    .clk(clk), .enable(c_valid), .test_enable(scan_en), .gated_clk(u_window_clk)
+  );
+  rdt_clock_gate u_u_mask_gate (
+    .clk(clk), .enable(c_valid), .test_enable(scan_en), .gated_clk(u_mask_clk)
+  );
+
+  // STAGE R
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_config <= head_config;
+    r_key <= head_key;
+    r_psn <= head_psn;
+    r_handle <= head_handle;
+    r_set <= head_set;
+    r_dist <= head_dist;
+    r_merge <= merge;
+  end
+
+  assign r_read = r_valid & !r_config & !(|r_merge);
+
+  // SRAMS
+  for (genvar index = 0; index < WAYS; index++) begin : g_way
+    logic [TAG_W-1:0] tag_write_data;
+    logic             bitmap_write;
+
+    always_comb begin
+      tag_write_data = w_tags[index];
+      if (clearing) begin
+        tag_write_data = TAG_W'(index) << TAG_RANK_LSB;
+      end else if (w_way == 2'(index)) begin
+        tag_write_data[TAG_BASE_LSB +: PSN_W] = w_base;
+      end
+    end
+
+    assign bitmap_write = write_back & (w_way == 2'(index));
+
+    rdt_sram_256x64 u_tags (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .read_enable  (r_read),
+      .read_address (r_set),
+      .write_enable (clearing | write_back),
+      .write_address(clearing ? clear_set : w_set),
+      .write_data   (tag_write_data),
+      .read_data    (tag_read[index])
+    );
+
+    rdt_sram_256x128 u_bitmap (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .read_enable  (r_read),
+      .read_address (r_set),
+      .write_enable (bitmap_write),
+      .write_address(w_set),
+      .write_data   (w_bitmap),
+      .read_data    (bitmap_read[index])
+    );
+  end
+
+  // STAGE C
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= r_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_config <= r_config;
+    c_key <= r_key;
+    c_psn <= r_psn;
+    c_handle <= r_handle;
+    c_set <= r_set;
+    c_dist <= r_dist;
+    c_merge <= r_merge;
+  end
+
+  // At distance 3 the copy is in stage W only during this request's R cycle and is held here.
+  always_ff @(posedge clk) begin
+    c_forward_way <= w_way;
+    c_forward_tags <= w_tags;
+    c_forward_base <= w_base;
+    c_forward_bitmap <= w_bitmap;
+  end
+
+  // READ DATA CHECK
+  // A gated macro keeps its last read data instead of turning it to X, so a lookup that took the data a cycle
+  // late would still pass the bench. The data is taken only in the cycle after its read.
+  always_ff @(posedge clk) begin
+    read_previous <= r_read;
+    if (!reset & c_valid & !c_config & !(|c_merge)) begin
+      assert (read_previous);
+    end
+  end
+
+  rdt_slice_lookup u_lookup (
+    .key        (c_key),
+    .psn        (c_psn),
+    .psn_dist   (c_dist),
+    .tag_word   (tag_read),
+    .bitmap_word(bitmap_read),
+    .way        (lookup_way),
+    .ranked_word(lookup_tags),
+    .base       (lookup_base),
+    .bitmap     (lookup_bitmap),
+    .evict      (lookup_evict)
+  );
+
+  // STAGE U
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_config <= c_config;
+    u_key <= c_key;
+    u_psn <= c_psn;
+    u_next_page <= c_psn[PSN_W-1 -: PAGE_W] + PAGE_W'(1);
+    u_previous_page <= c_psn[PSN_W-1 -: PAGE_W] - PAGE_W'(1);
+    u_handle <= c_handle;
+    u_set <= c_set;
+  end
+
+  always_ff @(posedge u_mask_clk) begin
+    u_psn_bit <= WINDOW'(1) << c_psn[$clog2(WINDOW)-1:0];
+    u_upper_mask <= (WINDOW-1)'({WINDOW{1'b1}} << c_psn[$clog2(WINDOW)-1:0]);
+  end
+
+  // CONTEXT INTO U
+  // A request right behind keeps the way and tags of the request ahead, which are still in U.
+  always_ff @(posedge clk) begin
+    if (c_merge[2]) begin
+      u_way <= w_way;
+      u_tags <= w_tags;
+    end else if (c_merge[3]) begin
+      u_way <= c_forward_way;
+      u_tags <= c_forward_tags;
+    end else if (!c_merge[1]) begin
+      u_way <= lookup_way;
+      u_tags <= lookup_tags;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    u_evict <= !(|c_merge) & lookup_evict;
+  end
+
+  // MERGE LOOP
+  // The request right behind takes U's own result straight into the U registers. The one-cycle loop
+  // then runs from them through the window update and one mux, and stage W stays out of it. The
+  // other sources are selected first, so the loop meets only the last mux.
+  always_comb begin
+    if (c_merge[2]) begin
+      other_base = w_base;
+      other_bitmap = w_bitmap;
+    end else if (c_merge[3]) begin
+      other_base = c_forward_base;
+      other_bitmap = c_forward_bitmap;
+    end else begin
+      other_base = lookup_base;
+      other_bitmap = lookup_bitmap;
+    end
+  end
+
+  always_ff @(posedge u_window_clk) begin
+    if (c_merge[1]) begin
+      u_base <= next_base;
+      u_bitmap <= next_bitmap;
+    end else begin
+      u_base <= other_base;
+      u_bitmap <= other_bitmap;
+    end
+  end
+
+  // WINDOW UPDATE
+  rdt_slice_window u_window (
+    .psn          (u_psn),
+    .next_page    (u_next_page),
+    .previous_page(u_previous_page),
+    .psn_bit      (u_psn_bit),
+    .upper_mask   ({1'b1, u_upper_mask}),
+    .base         (u_base),
+    .bitmap       (u_bitmap),
+    .next_base    (next_base),
+    .next_bitmap  (next_bitmap),
+    .reason       (reason),
+    .deliver      (deliver)
+  );
+
+  // The window update takes a packet at the base as fresh without reading its bit, which holds only
+  // while the bit at the base is clear in every context.
+  always_ff @(posedge clk) begin
+    if (!reset & u_valid & !u_config) begin
+      assert (!u_bitmap[u_base[$clog2(WINDOW)-1:0]]);
+    end
+  end
+
+  // RESULT
+  assign result_valid = u_valid & !u_config;
+  assign result_data = {reason, deliver, u_handle};
+
+  // STAGE W
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= u_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_config <= u_config;
+    w_key <= u_key;
+    w_psn <= u_psn;
+    w_set <= u_set;
+    w_way <= u_way;
+    w_tags <= u_tags;
+    w_base <= next_base;
+    w_bitmap <= next_bitmap;
+    w_evict <= u_evict;
+  end
+
+  // COALESCING UPDATE
+  assign done_valid = w_valid & !w_config;
+  assign done_key = w_key;
+  assign done_set = w_set;
+  assign done_way = w_way;
+  assign done_base = w_base;
+  assign done_bitmap = w_bitmap;
+  assign done_evict = w_evict;
+
+  // CONFIGURATION WRITE
+  assign config_valid = w_valid & w_config;
+  assign config_address = w_psn;
+  assign config_data = w_key[TIMEOUT_W-1:0];
+
+endmodule
