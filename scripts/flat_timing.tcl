@@ -24,7 +24,41 @@ read_parasitics
 if {$::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
+
+# TOP REFERENCE
+# With FLAT_TOP_REFERENCE = top, the top SDC's mean clock arrival counts only the top's own registers, as sign-off
+# counts it at the top, where each slice is a block. By default every register of the flat design counts.
+set top_reference [expr {[info exists ::env(FLAT_TOP_REFERENCE)] ? $::env(FLAT_TOP_REFERENCE) : "all"}]
+if {$top_reference ni {all top}} {
+  error "FLAT_TOP_REFERENCE must be all or top, not $top_reference"
+}
+if {$top_reference eq "top"} {
+  rename all_registers ::flat_all_registers
+  proc all_registers {args} {
+    set kept {}
+    foreach object [::flat_all_registers {*}$args] {
+      set name [get_full_name $object]
+      set inside 0
+      foreach instance $::env(BLOCK_INSTANCES) {
+        if {[string match $instance/* $name]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend kept $object
+      }
+    }
+    return $kept
+  }
+}
 read_sdc $::env(SDC_FILE)
+set reference_pin [lindex [at_mean_arrival clk] end]
+set reference_pin [expr {$reference_pin eq "clk" ? "none" : [get_full_name $reference_pin]}]
+if {$top_reference eq "top"} {
+  rename all_registers {}
+  rename ::flat_all_registers all_registers
+}
 if {$::env(CLOCK_TREE_BUILT)} {
   set_propagated_clock [all_clocks]
 }
@@ -155,3 +189,26 @@ foreach hop $hops {
 
 puts $result "end"
 close $result
+
+# OUTPUT HOLD BY REGISTER
+# Each output port of the top with the register that launches its earliest path, that register's clock arrival
+# and the hold slack, beside the result.
+set outputs [open [file rootname $::env(RESULT_FILE)].outputs w]
+puts $outputs "# reference $top_reference, at $reference_pin: port slack_ps start start_clock_arrival_ps"
+foreach port [lsort -dictionary [lmap port [all_outputs] {get_full_name $port}]] {
+  set path [lindex [find_timing_paths -to [get_ports $port] -path_delay min -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts $outputs "$port untimed"
+    continue
+  }
+  set start [get_property $path startpoint]
+  with_output_to_variable text {report_arrival $start}
+  set clock_arrival ""
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  if {[info exists early]} {
+    set clock_arrival [format "%.2f" [expr {($early + $late) / 2}]]
+    unset early late
+  }
+  puts $outputs [format "%s %.2f %s %s" $port [get_property $path slack] [get_full_name $start] $clock_arrival]
+}
+close $outputs

@@ -58,7 +58,8 @@ set SLEW_MARGIN 10
 # Flat timing reads the top's hold a few ps apart from the top alone, so the routed top keeps 8 ps of its own.
 set ECO_HOLD_MARGIN 8
 
-# Flat timing takes the port budgets from the mean clock arrival of every register, the slices' too, which at FF
-# lies up to 12 ps after the spine's alone. An output with 8 ps of hold in the top read -4.1 ps flat, so the
-# outputs' hold is repaired with their minimum delay lowered by this much.
-set OUTPUT_HOLD_SHIFT 30
+# The top's port budgets count from the mean clock arrival of the top's own registers, as sign-off takes it at the
+# top, where the slices are blocks. 2.0's flat timing took it from every register and so from a register inside a
+# slice, 26 ps later at FF, and 2.0 padded the outputs 30 ps beyond the SDC for it. The derivative's flat timing
+# takes the top's reference as sign-off does (FLAT_TOP_REFERENCE = top), so its outputs get no extra padding.
+set OUTPUT_HOLD_SHIFT 0
