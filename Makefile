@@ -43,6 +43,8 @@ include scripts/path_classes.mk
 include scripts/dup_release.mk
 include scripts/pressure.mk
 include scripts/pin_access.mk
+include scripts/budget_view.mk
+include scripts/wide.mk
 
 .PHONY: synth-slice synth-top synth sim model ci signoff equiv-slice ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt
 
@@ -199,6 +201,7 @@ ci-early-plaster_rdt: $(TOP_SYNTH)/plaster_rdt.v
 # build folder is build/wide/out. 'make wide-TARGET' makes TARGET there, for example wide-slice-final.
 WIDE_TREE := build/wide/tree
 WIDE_OUT := build/wide/out
+WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_TREE) TOP_USES_BUDGET_VIEWS=1
 
 .PHONY: wide-tree signoff-rdt_slice_wide signoff-plaster_rdt_wide signoff-wide-build
 
@@ -206,11 +209,12 @@ wide-tree:
 	@python3 scripts/variant_tree.py flow/wide/files.txt $(WIDE_TREE) $(WIDE_OUT)
 
 wide-%: wide-tree
-	$(MAKE) --no-print-directory -C $(WIDE_TREE) $*
+	$(WIDE_MAKE) $*
 
 signoff-wide-build: wide-tree
-	$(MAKE) --no-print-directory -C $(WIDE_TREE) slice-final slice-views
-	$(MAKE) --no-print-directory -C $(WIDE_TREE) top-final
+	$(WIDE_MAKE) slice-final slice-views
+	$(WIDE_MAKE) budget-views
+	$(WIDE_MAKE) top-final
 
 signoff-rdt_slice_wide: signoff-wide-build
 	signoff run signoff/rdt_slice_wide.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -222,4 +226,11 @@ signoff-plaster_rdt_wide: signoff-rdt_slice_wide
 .PHONY: wide-path-classes-slice wide-path-classes-top
 
 wide-path-classes-slice wide-path-classes-top: wide-path-classes-%: wide-tree
-	$(MAKE) --no-print-directory -C $(WIDE_TREE) path-classes-$* PATTERN_FILE=$(CURDIR)/flow/wide/path_classes.tcl
+	$(WIDE_MAKE) path-classes-$* PATTERN_FILE=$(CURDIR)/flow/wide/path_classes.tcl
+
+# Flat timing of the derivative: the top's port budgets count from the top's own registers, as at its sign-off.
+.PHONY: wide-flat-timing wide-port-budgets
+
+wide-flat-timing wide-port-budgets: wide-%: wide-tree
+	FLAT_TOP_REFERENCE=top $(WIDE_MAKE) $* \
+	    SIGNOFF_SLICE_DIR=$(CURDIR)/build/signoff/rdt_slice_wide SIGNOFF_TOP_DIR=$(CURDIR)/build/signoff/plaster_rdt_wide

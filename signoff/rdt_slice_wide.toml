@@ -32,81 +32,81 @@ name = "shift"
 sdc = ["constraints/wide/rdt_slice.shift.sdc"]
 
 # PARTITION BUDGETS
-# As constraints/rdt_slice.func.sdc gives them, group by group.
+# As constraints/wide/rdt_slice.func.sdc gives them, group by group.
 [[timing.port]]
 name = ["req_valid", "req_data*"]
 modes = ["func"]
-input_ns = [0, 0.48]
+input_ns = [-0.005, 0.415]
 
 [[timing.port]]
 name = ["req_credit"]
 modes = ["func"]
-output_ns = [0.01, 0.47]
+output_ns = [0, 0.62]
 
 [[timing.port]]
 name = ["res_valid"]
 modes = ["func"]
-output_ns = [0.01, 0.6]
+output_ns = [0, 0.63]
 
 [[timing.port]]
 name = ["res_data*"]
 modes = ["func"]
-output_ns = [-0.005, 0.385]
+output_ns = [0, 0.59]
 
 [[timing.port]]
 name = ["ack_valid"]
 modes = ["func"]
-output_ns = [-0.01, 0.51]
+output_ns = [-0.005, 0.625]
 
 [[timing.port]]
 name = ["ack_data*"]
 modes = ["func"]
-output_ns = [-0.03, 0.41]
+output_ns = [-0.035, 0.55]
 
 [[timing.port]]
 name = ["ack_credit"]
 modes = ["func"]
-input_ns = [-0.01, 0.415]
+input_ns = [0, 0.415]
 
 [[timing.port]]
 name = ["thru_spine_req_valid", "thru_spine_req_data*", "thru_spine_ack_credit"]
 modes = ["func"]
-input_ns = [-0.02, 0.25]
+input_ns = [-0.01, 0.185]
 
 [[timing.port]]
 name = ["thru_outer_req_valid", "thru_outer_req_data*", "thru_outer_ack_credit"]
 modes = ["func"]
-output_ns = [-0.025, 0.325]
+output_ns = [-0.005, 0.41]
 
 [[timing.port]]
 name = ["thru_outer_res_*", "thru_outer_ack_valid", "thru_outer_ack_data*", "thru_outer_req_credit"]
 modes = ["func"]
-input_ns = [0, 0.295]
+input_ns = [-0.01, 0.28]
 
 [[timing.port]]
 name = ["thru_spine_res_valid", "thru_spine_ack_valid", "thru_spine_req_credit"]
 modes = ["func"]
-output_ns = [-0.025, 0.56]
+output_ns = [-0.01, 0.435]
 
 [[timing.port]]
 name = ["thru_spine_res_data*", "thru_spine_ack_data*"]
 modes = ["func"]
-output_ns = [-0.04, 0.225]
+output_ns = [-0.04, 0.17]
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]
 modes = ["func"]
-input_ns = [-0.02, 0.385]
+input_ns = [0, 0.38]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.025, 0.55]
+input_ns = [-0.025, 0.54]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.01, 0.6]
+output_ns = [-0.01, 0.595]
 
 [[timing.port]]
 name = ["*"]

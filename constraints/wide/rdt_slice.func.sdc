@@ -32,62 +32,65 @@ if {![info exists ::timing_view]} {
 
 # PORT BUDGETS
 # Every slice port meets a register inside the slice. Registers that drive the east pins, and the pass-through
-# stations, sit beside their spine-side pins. Each figure lies between the top's use in the worst copy and what
-# the slice meets, from flat timing at 832 ps (make port-budgets). The top gets up to 80 ps of it for setup and
-# 60 ps for hold, or half where the range is narrower, because the top's use moves with each build of its tree
-# and repair.
+# stations, sit beside their spine-side pins. The figures were derived once, from the derivative's first routed
+# flat timing at 832 ps (make wide-port-budgets, runs/wide_tag.rst): the top's use in the worst copy and about 20
+# ps. A hop between an inner slice's station and an outer slice's own pin has a budget at both ends, and the two
+# must fit in one cycle however far each slice goes towards its own: there the slice's own side gets its use and
+# 20 ps, the partner's end the rest. The top is optimized against a view of the slice whose arcs are these budgets
+# (scripts/budget_view.py), so that a rebuild of its tree and repair stays inside them. No hold budget is above
+# 0 ps, the shift mode's figure for every port, since the flow repairs hold in func alone.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # REQUEST
-set_input_delay {*}$outside -max 480 [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$outside -max 470 [get_ports req_credit]
-set_output_delay {*}$outside -min 10 [get_ports req_credit]
+set_input_delay {*}$outside -max 415 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min -5 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max 620 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # PASS-THROUGH TO OUTER
 set outer_inputs [get_ports {thru_spine_req_valid thru_spine_req_data[*] thru_spine_ack_credit}]
 set outer_outputs [get_ports {thru_outer_req_valid thru_outer_req_data[*] thru_outer_ack_credit}]
-set_input_delay {*}$outside -max 250 $outer_inputs
-set_input_delay {*}$outside -min -20 $outer_inputs
-set_output_delay {*}$outside -max 325 $outer_outputs
-set_output_delay {*}$outside -min -25 $outer_outputs
+set_input_delay {*}$outside -max 185 $outer_inputs
+set_input_delay {*}$outside -min -10 $outer_inputs
+set_output_delay {*}$outside -max 410 $outer_outputs
+set_output_delay {*}$outside -min -5 $outer_outputs
 
 # RESULT
-set_output_delay {*}$outside -max 600 [get_ports res_valid]
-set_output_delay {*}$outside -min 10 [get_ports res_valid]
-set_output_delay {*}$outside -max 385 [get_ports {res_data[*]}]
-set_output_delay {*}$outside -min -5 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -max 630 [get_ports res_valid]
+set_output_delay {*}$outside -min 0 [get_ports res_valid]
+set_output_delay {*}$outside -max 590 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {res_data[*]}]
 
 # ACKNOWLEDGMENT
 set ack_inputs [get_ports ack_credit]
 set_input_delay {*}$outside -max 415 $ack_inputs
-set_input_delay {*}$outside -min -10 $ack_inputs
-set_output_delay {*}$outside -max 510 [get_ports ack_valid]
-set_output_delay {*}$outside -min -10 [get_ports ack_valid]
-set_output_delay {*}$outside -max 410 [get_ports {ack_data[*]}]
-set_output_delay {*}$outside -min -30 [get_ports {ack_data[*]}]
+set_input_delay {*}$outside -min 0 $ack_inputs
+set_output_delay {*}$outside -max 625 [get_ports ack_valid]
+set_output_delay {*}$outside -min -5 [get_ports ack_valid]
+set_output_delay {*}$outside -max 550 [get_ports {ack_data[*]}]
+set_output_delay {*}$outside -min -35 [get_ports {ack_data[*]}]
 
 # PASS-THROUGH TO SPINE
 set spine_inputs [get_ports {thru_outer_res_valid thru_outer_res_data[*] thru_outer_ack_valid thru_outer_ack_data[*]
     thru_outer_req_credit}]
 set spine_valid_outputs [get_ports {thru_spine_res_valid thru_spine_ack_valid thru_spine_req_credit}]
 set spine_data_outputs [get_ports {thru_spine_res_data[*] thru_spine_ack_data[*]}]
-set_input_delay {*}$outside -max 295 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 560 $spine_valid_outputs
-set_output_delay {*}$outside -min -25 $spine_valid_outputs
-set_output_delay {*}$outside -max 225 $spine_data_outputs
+set_input_delay {*}$outside -max 280 $spine_inputs
+set_input_delay {*}$outside -min -10 $spine_inputs
+set_output_delay {*}$outside -max 435 $spine_valid_outputs
+set_output_delay {*}$outside -min -10 $spine_valid_outputs
+set_output_delay {*}$outside -max 170 $spine_data_outputs
 set_output_delay {*}$outside -min -40 $spine_data_outputs
 
 # RESET AND SCAN ENABLE
 set control_inputs [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -max 385 $control_inputs
-set_input_delay {*}$outside -min -20 $control_inputs
+set_input_delay {*}$outside -max 380 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
 
 # SCAN CHAINS
 # In func the chains run between the top's scan ports and the slice's end flops, which sit beside their pins.
-set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 540 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 595 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]
