@@ -201,7 +201,9 @@ ci-early-plaster_rdt: $(TOP_SYNTH)/plaster_rdt.v
 # build folder is build/wide/out. 'make wide-TARGET' makes TARGET there, for example wide-slice-final.
 WIDE_TREE := build/wide/tree
 WIDE_OUT := build/wide/out
-WIDE_MAKE = $(MAKE) --no-print-directory -C $(WIDE_TREE) TOP_USES_BUDGET_VIEWS=1
+WIDE_SIGNOFF_DIRS = SIGNOFF_SLICE_DIR=$(CURDIR)/build/signoff/rdt_slice_wide SIGNOFF_TOP_DIR=$(CURDIR)/build/signoff/plaster_rdt_wide
+WIDE_MAKE = FLAT_TOP_REFERENCE=top $(MAKE) --no-print-directory -C $(WIDE_TREE) WIDE_VARIANT=1 TOP_USES_BUDGET_VIEWS=1 \
+    $(WIDE_SIGNOFF_DIRS)
 
 .PHONY: wide-tree signoff-rdt_slice_wide signoff-plaster_rdt_wide signoff-wide-build
 
@@ -232,5 +234,24 @@ wide-path-classes-slice wide-path-classes-top: wide-path-classes-%: wide-tree
 .PHONY: wide-flat-timing wide-port-budgets
 
 wide-flat-timing wide-port-budgets: wide-%: wide-tree
-	FLAT_TOP_REFERENCE=top $(WIDE_MAKE) $* \
-	    SIGNOFF_SLICE_DIR=$(CURDIR)/build/signoff/rdt_slice_wide SIGNOFF_TOP_DIR=$(CURDIR)/build/signoff/plaster_rdt_wide
+	$(WIDE_MAKE) $*
+
+# OWN CHECKS OF BOTH PRODUCTS
+# make checks runs release 2.0's checks here and the same checks of the derivative in its tree, with its own
+# function checks. 2.0's two RTL-copy self-tests patch files that the derivative does not build from; wide.mk has
+# the derivative's versions.
+.PHONY: checks-wide checks-wide-selftest
+
+WIDE_TREE_SELFTESTS := sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
+    sim-timer-selftest ir-top-selftest spares-table-selftest port-budgets-selftest
+
+checks-wide: wide-tree wide-checks
+	$(WIDE_MAKE) checks
+
+checks-wide-selftest: wide-tree wide-checks-selftest
+	$(WIDE_MAKE) $(WIDE_TREE_SELFTESTS)
+
+ifndef WIDE_VARIANT
+checks: checks-wide
+checks-selftest: checks-wide-selftest
+endif
