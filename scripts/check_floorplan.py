@@ -6,7 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
-SRAM_MASTERS = {"fakeram_256x64": "tag", "fakeram_256x128": "bitmap"}
+SRAM_MASTERS = {"fakeram_256x64": "tag", "fakeram_256x128": "bitmap", "fakeram7_256x256": "tag"}
+# The wide-tag derivative keeps a set's four tag words in one macro of this master, in one row with the bitmaps.
+WIDE_TAG_MASTER = "fakeram7_256x256"
 OWN_PREFIXES = ("req_", "res_", "ack_")
 SOUTH_PINS = re.compile(r"^(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 FLOP_MASTERS = re.compile(r"^(DFF|SDF|DHL|DLL)")
@@ -388,7 +390,9 @@ def srams(design):
 def check_sram(design, masters, settings, sites):
     results = []
     found = srams(design)
-    results.append((len(found["tag"]) == 4 and len(found["bitmap"]) == 4,
+    wide = any(design.components[name]["master"] == WIDE_TAG_MASTER for name in found["tag"])
+    tags_expected = 1 if wide else 4
+    results.append((len(found["tag"]) == tags_expected and len(found["bitmap"]) == 4,
                     "%d tag and %d bitmap SRAMs" % (len(found["tag"]), len(found["bitmap"]))))
     core = core_box(design, sites)
     site_width, row_height = row_site(design, sites)
@@ -419,6 +423,9 @@ def check_sram(design, masters, settings, sites):
         results.append((not off_rows, "%s at (%.3f, %.3f) %s the site and row grid" % (
             name, design.um(box[0]), design.um(box[1]), "off" if off_rows else "on")))
 
+    if wide:
+        return results + sram_row(design, settings, found, boxes)
+
     columns = []
     for tag in found["tag"]:
         if tag not in boxes:
@@ -438,6 +445,27 @@ def check_sram(design, masters, settings, sites):
         channel = design.um(next_left - right)
         results.append((channel >= channel_min - 1e-6, "channel of %.3f um at x %.3f (least %.1f)" % (
             channel, design.um(right), channel_min)))
+    return results
+
+
+# The derivative's five SRAMs stand in one row, the four bitmaps from the west and the tag macro east of them, so
+# that its pin edge faces the core east of the row, with channels of at least MACRO_CHANNEL_MIN between halos.
+def sram_row(design, settings, found, boxes):
+    results = []
+    halo_x = float(settings["MACRO_PLACE_HALO"][0])
+    placed = sorted((box[0], name) for name, box in boxes.items())
+    rows = {boxes[name][1] for _, name in placed}
+    results.append((len(rows) == 1, "SRAMs in %d row%s, at y %s" % (
+        len(rows), "" if len(rows) == 1 else "s", ", ".join("%.3f" % design.um(y) for y in sorted(rows)))))
+    if placed:
+        east = placed[-1][1]
+        results.append((east in found["tag"], "the east-most SRAM is %s, %s" % (
+            east, "the tag macro" if east in found["tag"] else "not the tag macro")))
+    channel_min = float(settings["MACRO_CHANNEL_MIN"]) + 2 * halo_x
+    for (_, left), (_, right) in zip(placed, placed[1:]):
+        channel = design.um(boxes[right][0] - boxes[left][2])
+        results.append((channel >= channel_min - 1e-6, "channel of %.3f um at x %.3f (least %.1f)" % (
+            channel, design.um(boxes[left][2]), channel_min)))
     return results
 
 

@@ -189,3 +189,18 @@ wide-mutant-103-selftest:
 
 wide-mutant-update-15:
 	$(call wide_mutant_runs,mutant_update_15,coalesce_update_15)
+
+# FLOORPLAN CHECK OF THE DERIVATIVE
+# The SRAM row passes, and a row whose east-most macro is a bitmap fails the sram check and nothing else.
+.PHONY: check-floorplan-wide-selftest
+wide-checks-selftest: check-floorplan-wide-selftest
+
+check-floorplan-wide-selftest:
+	@passed=0; failed=0; $(wide_expect); \
+	run() { python3 scripts/check_floorplan.py --level rdt_slice --settings $(CHECK_CASES)/floorplan_wide/settings.tcl \
+	    $(CHECK_CASES)/floorplan_wide/$$1.def 2>&1; }; \
+	output=$$(run pass); expect $$? 0 "derivative row passes" "^0 failed" "$$output"; \
+	output=$$(run sram_order); status=$$?; \
+	if grep "^FAIL" <<< "$$output" | grep -qv "^FAIL sram:"; then status=9; fi; \
+	expect $$status 1 "tag macro west of the bitmaps fails sram" "^FAIL sram: the east-most SRAM is g_way" "$$output"; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -162,16 +162,17 @@ if {$east_room < $TAG_EAST_MIN} {
   error "only $east_room um of core east of the tag macro, below $TAG_EAST_MIN um"
 }
 
-# BAND EAST OF THE TAG MACRO
+# NO CELLS IN THE BAND
 # The band has no M6 supply, so its cells draw their current down M5 from below it. Placed there, the lookup beside
-# the tag macro dropped 2.3% (16 mV) in the slice's first whole sign-off run. Cells stay out of the band east of the
-# tag macro; its read data pins lie below the band, and its input pins are reached by wires.
+# the tag macro dropped 2.3% in the slice's first whole sign-off run, and with the lookup kept out, the SRAM clock
+# buffers and address registers in the channel next to it dropped 2.1%. Cells stay out of the band; the SRAMs'
+# read data pins lie below it, and their other pins in it are reached by wires. The blockage is soft, since the taps
+# and end caps stand there.
 set band_bottom_um [expr {double($band_bottom) / $dbu}]
-# Soft, since the taps and end caps stand there.
-set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$tag_x + $tag_width}]] $band_bottom \
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $core_left] $band_bottom \
   [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $core_top]]
 $blockage setSoft
-puts [format "placement blockage east of the tag macro above y %.3f um" $band_bottom_um]
+puts [format "placement blockage over the band above y %.3f um" $band_bottom_um]
 
 # EAST AND WEST PINS
 # Own pins run north to south (acknowledgment, result, request) in the strip under
