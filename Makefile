@@ -153,10 +153,11 @@ SLICE_PLACED_NETLIST ?= build/rdt_slice/place/rdt_slice.v
 
 # The sign-off function checks of both levels (bench, coverage, mutants) take most of the time, so they run beside the
 # flow and the other checks, and their logs are printed at the end.
-CI_BACKGROUND := ci-design-rdt_slice_1g2 ci-design-plaster_rdt_1g2
+CI_BACKGROUND := ci-design-rdt_slice_1g2 ci-design-plaster_rdt_1g2 ci-design-rdt_slice_wide ci-design-plaster_rdt_wide
 CI_CHECKS := slice-place ci-equiv-rdt_slice ci-early-rdt_slice ci-early-plaster_rdt check-floorplan \
     check-floorplan-selftest sim-reset sim-reset-selftest dup-release-workload dup-release-judge-selftest sim-pressure \
-    sim-pressure-selftest
+    sim-pressure-selftest ci-early-rdt_slice_wide ci-early-plaster_rdt_wide wide-checks wide-checks-selftest \
+    pin-access-selftest
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -255,3 +256,26 @@ ifndef WIDE_VARIANT
 checks: checks-wide
 checks-selftest: checks-wide-selftest
 endif
+
+# The derivative's early sign-off: its slice placed in its tree, its top synthesized there.
+.PHONY: ci-early-rdt_slice_wide ci-early-plaster_rdt_wide
+
+ci-early-rdt_slice_wide: wide-tree
+	$(WIDE_MAKE) slice-place
+	signoff run signoff/rdt_slice_wide.toml -j $(SIGNOFF_JOBS) --early $(WIDE_OUT)/rdt_slice/place/rdt_slice.def \
+	    --out build/signoff/rdt_slice_wide.early
+
+ci-early-plaster_rdt_wide: wide-tree
+	$(WIDE_MAKE) synth-top
+	signoff run signoff/plaster_rdt_wide.toml -j $(SIGNOFF_JOBS) --early $(WIDE_OUT)/plaster_rdt/synth/plaster_rdt.v \
+	    --out build/signoff/plaster_rdt_wide.early
+
+# POWER BY GROUP OF THE DERIVATIVE
+# Sign-off's power figures of the derivative's closing runs by group and gated bank, beside release 2.0's in
+# runs/power_2.0.csv, which 'power_groups.py save' wrote from 2.0's closing runs of both levels.
+.PHONY: power-groups-wide
+
+power-groups-wide:
+	python3 scripts/power_groups.py report --slice build/signoff/rdt_slice_wide --top build/signoff/plaster_rdt_wide \
+	    --baseline runs/power_2.0.csv --baseline-release 2.0 --limits signoff/rdt_slice_wide.limits.toml \
+	    --release "3.0 wide" --variant wide --out doc/power_wide.rst
