@@ -56,6 +56,7 @@ set MIN_CLK_ROUTING_LAYER M4
 # Hold inside a block reads 4 to 6 ps worse in flat timing with its top than alone, so the routed slice
 # keeps 8 ps of hold slack of its own.
 set ECO_HOLD_MARGIN 8
+set ECO_SLEW_MARGIN 5
 
 # FILL
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
