@@ -8,11 +8,16 @@ BUDGET_KEEP ?= thru_outer_.*
 
 .PHONY: budget-views
 
+# The budgets are derived and judged for setup at SS and for hold at FF, so the SS view takes the setup budgets and
+# the FF view the hold budgets; each keeps its own arcs of the other kind.
+BUDGET_CHECKS_SS := setup
+BUDGET_CHECKS_FF := hold
+
 $(BUDGET_VIEWS)/rdt_slice_%.lib: $(SLICE_DIR)/views/rdt_slice_%.lib $(SLICE_DIR)/views/rdt_slice_%.insertion $(SLICE_SDC) \
     scripts/budget_view.py scripts/port_budgets.py
 	mkdir -p $(@D)
 	python3 scripts/budget_view.py --view $< --insertion $(SLICE_DIR)/views/rdt_slice_$*.insertion --sdc $(SLICE_SDC) \
-	    --keep '$(BUDGET_KEEP)' --out $@
+	    --keep '$(BUDGET_KEEP)' --checks $(BUDGET_CHECKS_$*) --out $@
 
 budget-views: $(BUDGET_VIEWS)/rdt_slice_SS.lib $(BUDGET_VIEWS)/rdt_slice_FF.lib
 

@@ -13,6 +13,10 @@ arc I + min - Uh; an output budget [min, max] gives a clock-to-output of I + P -
 meets this view uses no more of a budget than its share, whatever the slice's own margin. A pin without a budget, or
 an arc of another kind on a data pin, fails the script.
 
+With --checks setup, only the setup and late clock-to-output arcs are set, and with --checks hold only the hold
+and early ones: the budgets are derived and judged for setup at SS and for hold at FF (scripts/port_budgets.py),
+so the SS view sets setup and the FF view hold.
+
 Pins that --keep matches keep their own arcs. Between two slices a hop has a budget at each end, and each budget
 counts the other slice's own delay as outside; the derivative's top keeps the pass-through pins' own arcs, so that
 the hop is repaired against the budget at the other slice's pin, as flat timing counts that pin's use.
@@ -53,7 +57,7 @@ def constants(args):
 DELAY_TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")
 
 
-def rewrite(lines, figure, keep):
+def rewrite(lines, figure, keep, checks):
     pin, direction, in_timing, group, table = None, None, False, [], None
     rewritten, arcs = [], 0
     for number, line in enumerate(lines, 1):
@@ -82,7 +86,12 @@ def rewrite(lines, figure, keep):
         if pin is None or pin == "clk" or (keep and keep.match(pin)) or kind in clock_arcs:
             rewritten.extend(group)
             continue
-        value = figure(pin, direction, kind, "sdf_cond" in body)
+        early = "sdf_cond" in body
+        late_arc = kind == "setup_rising" or (kind == "rising_edge" and not early)
+        if checks != "both" and late_arc != (checks == "setup"):
+            rewritten.extend(group)
+            continue
+        value = figure(pin, direction, kind, early)
         arcs += 1
         out, inside = [], None
 
@@ -109,18 +118,22 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--keep", help="pattern of pins that keep the view's own arcs")
+    parser.add_argument("--checks", choices=("setup", "hold", "both"), default="both",
+                        help="set the setup and late arcs, the hold and early arcs, or both")
     args = parser.parse_args()
     keep = re.compile("(%s)$" % args.keep) if args.keep else None
     try:
         figure, period, insertion = constants(args)
         with open(args.view) as handle:
             lines = handle.readlines()
-        rewritten, arcs = rewrite(lines, figure, keep)
+        rewritten, arcs = rewrite(lines, figure, keep, args.checks)
     except (port_budgets.BudgetError, OSError, ValueError) as error:
         sys.exit("FAIL budget_view: %s" % error)
     header = ("/* Budget view written by scripts/budget_view.py from %s and the budgets of %s: period %.1f ps,\n"
-              "   insertion %.2f ps. Every data pin's setup, hold and clock-to-output arc is its budget%s. */\n"
+              "   insertion %.2f ps. Every data pin's %s arcs are its budget%s. */\n"
               % (args.view, args.sdc, period, insertion,
+                 {"both": "setup, hold and clock-to-output", "setup": "setup and late clock-to-output",
+                  "hold": "hold and early clock-to-output"}[args.checks],
                  ", except on pins matching %s" % args.keep if args.keep else ""))
     with open(args.out, "w") as handle:
         handle.write(header)
