@@ -203,8 +203,11 @@ ci-early-plaster_rdt: $(TOP_SYNTH)/plaster_rdt.v
 WIDE_TREE := build/wide/tree
 WIDE_OUT := build/wide/out
 WIDE_SIGNOFF_DIRS = SIGNOFF_SLICE_DIR=$(CURDIR)/build/signoff/rdt_slice_wide SIGNOFF_TOP_DIR=$(CURDIR)/build/signoff/plaster_rdt_wide
+# The top's IR check maps each slice's current by its cells and SRAMs, whose LEFs name the derivative's macros.
+WIDE_IR_TOP_MAP_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram7_256x256.lef fakeram_256x128.lef)
 WIDE_MAKE = FLAT_TOP_REFERENCE=top $(MAKE) --no-print-directory -C $(WIDE_TREE) WIDE_VARIANT=1 TOP_USES_BUDGET_VIEWS=1 \
-    $(WIDE_SIGNOFF_DIRS)
+    $(WIDE_SIGNOFF_DIRS) IR_TOP_MAP_LEFS="$(WIDE_IR_TOP_MAP_LEFS)"
 
 .PHONY: wide-tree signoff-rdt_slice_wide signoff-plaster_rdt_wide signoff-wide-build
 
@@ -240,11 +243,12 @@ wide-flat-timing wide-port-budgets: wide-%: wide-tree
 # OWN CHECKS OF BOTH PRODUCTS
 # make checks runs release 2.0's checks here and the same checks of the derivative in its tree, with its own
 # function checks. 2.0's two RTL-copy self-tests patch files that the derivative does not build from; wide.mk has
-# the derivative's versions.
+# the derivative's versions. The port budget self-test judges 2.0's committed sessions against the slice SDC, so it
+# runs here alone: the script is the same, the derivative's budgets are not those sessions'.
 .PHONY: checks-wide checks-wide-selftest
 
 WIDE_TREE_SELFTESTS := sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
-    sim-timer-selftest ir-top-selftest spares-table-selftest port-budgets-selftest
+    sim-timer-selftest ir-top-selftest spares-table-selftest
 
 checks-wide: wide-tree wide-checks
 	$(WIDE_MAKE) checks
@@ -277,7 +281,8 @@ ci-early-plaster_rdt_wide: wide-tree
 
 power-groups-wide:
 	python3 scripts/power_groups.py report --slice build/signoff/rdt_slice_wide --top build/signoff/plaster_rdt_wide \
-	    --baseline runs/power_2.0.csv --baseline-release 2.0 --limits signoff/rdt_slice_wide.limits.toml \
+	    --baseline runs/power_2.0.csv --baseline-release 2.0 --baseline-allowance 15.36 \
+	    --limits signoff/rdt_slice_wide.limits.toml \
 	    --release "3.0 wide" --variant wide --out doc/power_wide.rst
 
 # HAND-OFF OF THE DERIVATIVE
@@ -291,4 +296,11 @@ handoff-wide: wide-tree
 
 ifndef WIDE_VARIANT
 handoff: handoff-wide
+endif
+
+# SIGN-OFF OF BOTH PRODUCTS
+# make signoff signs off release 2.0 and the derivative; with -j2 the two run side by side, each top after its own
+# slice.
+ifndef WIDE_VARIANT
+signoff: signoff-plaster_rdt_wide
 endif

@@ -59,6 +59,26 @@ plaster_rdt_eco,setup_slack_ns,0.127038
 plaster_rdt_eco,synth_cells,10942
 plaster_rdt_eco,timed_endpoints,27918
 plaster_rdt_eco,wire_length_um,173808
+plaster_rdt_wide,bench_headers_per_kcycle,998
+plaster_rdt_wide,bench_hot_source_count1_headers_per_kcycle,1000
+plaster_rdt_wide,bench_single_packet_headers_per_kcycle,1000
+plaster_rdt_wide,bench_verdict_latency_max,12
+plaster_rdt_wide,bench_verdict_latency_slice0,12
+plaster_rdt_wide,bench_verdict_latency_slice1,10
+plaster_rdt_wide,bench_verdict_latency_slice2,10
+plaster_rdt_wide,bench_verdict_latency_slice3,12
+plaster_rdt_wide,cell_area_um2,3190.25
+plaster_rdt_wide,core_area_um2,128024
+plaster_rdt_wide,die_area_um2,128425
+plaster_rdt_wide,excepted_endpoints,0
+plaster_rdt_wide,exceptions,2
+plaster_rdt_wide,hold_slack_ns,0.007187
+plaster_rdt_wide,period_ns,0.832
+plaster_rdt_wide,power_mw,97.138
+plaster_rdt_wide,setup_slack_ns,0.004258
+plaster_rdt_wide,synth_cells,10934
+plaster_rdt_wide,timed_endpoints,27918
+plaster_rdt_wide,wire_length_um,155507
 rdt_slice,bench_headers_per_kcycle,998
 rdt_slice,bench_hot_source_count1_headers_per_kcycle,1000
 rdt_slice,bench_single_packet_headers_per_kcycle,1000
@@ -119,3 +139,23 @@ rdt_slice_eco,setup_slack_ns,0.056109
 rdt_slice_eco,synth_cells,20643
 rdt_slice_eco,timed_endpoints,29124
 rdt_slice_eco,wire_length_um,324654
+rdt_slice_wide,bench_headers_per_kcycle,998
+rdt_slice_wide,bench_hot_source_count1_headers_per_kcycle,1000
+rdt_slice_wide,bench_single_packet_headers_per_kcycle,1000
+rdt_slice_wide,bench_verdict_latency_max,12
+rdt_slice_wide,bench_verdict_latency_slice0,12
+rdt_slice_wide,bench_verdict_latency_slice1,10
+rdt_slice_wide,bench_verdict_latency_slice2,10
+rdt_slice_wide,bench_verdict_latency_slice3,12
+rdt_slice_wide,cell_area_um2,4398.41
+rdt_slice_wide,core_area_um2,24010.4
+rdt_slice_wide,die_area_um2,25367.9
+rdt_slice_wide,excepted_endpoints,0
+rdt_slice_wide,exceptions,2
+rdt_slice_wide,hold_slack_ns,0.006944
+rdt_slice_wide,period_ns,0.832
+rdt_slice_wide,power_mw,23.5465
+rdt_slice_wide,setup_slack_ns,0.042127
+rdt_slice_wide,synth_cells,21833
+rdt_slice_wide,timed_endpoints,29058
+rdt_slice_wide,wire_length_um,294998

@@ -42,8 +42,9 @@ WIDE_BANKS = [
 ] + [(name, pattern, name) for name, pattern in BANKS[4:]]
 VARIANTS = {
     "2.0": {"banks": [(name, pattern, name) for name, pattern in BANKS], "macros": 8, "tag": "fakeram_256x64",
-            "tag_label": "256x64 (tags)", "tags": 4},
-    "wide": {"banks": WIDE_BANKS, "macros": 5, "tag": "fakeram7_256x256", "tag_label": "256x256 (tags)", "tags": 1},
+            "tag_label": "256x64 (tags)", "tags": 4, "allowance_source": "specification's SRAM figures"},
+    "wide": {"banks": WIDE_BANKS, "macros": 5, "tag": "fakeram7_256x256", "tag_label": "256x256 (tags)", "tags": 1,
+             "allowance_source": "SRAM figures of its limits (the 256x256 one derived, doc/plan.rst)"},
 }
 
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -175,7 +176,7 @@ def report(args):
         lines += [f"   * - {label}", f"     - {low:.1%}", f"     - {high:.1%}", f"     - {mean:.1%}"]
     lines += ["", "Figures by level", "----------------", "",
               f"Sign-off's figures in mW. Release {args.release}'s slice IR run adds the",
-              f"specification's SRAM figures at its clock, {wide:g} mW to each 256x128 and",
+              variant["allowance_source"] + f" at its clock, {wide:g} mW to each 256x128 and",
               f"{narrow:g} mW to each {variant['tag_label'].split()[0]} macro ({allowance:.2f} mW a slice, from",
               f"``{args.limits}``), and that allowance is part of sign-off's total",
               "and macro figures. The workload row takes it out again, so that it",
@@ -190,9 +191,10 @@ def report(args):
                   f"     - {old('plaster_rdt', 'figure', name):.2f}", f"     - {top_figures[name]:.2f}"]
     slice_workload = slice_figures["power_mw"] - allowance
     top_workload = top_figures["power_mw"] - 4 * allowance
+    base = args.baseline_allowance
     lines += ["   * - Workload power, without the IR allowance",
-              f"     - {old('rdt_slice', 'figure', 'power_mw'):.2f}", f"     - {slice_workload:.2f}",
-              f"     - {old('plaster_rdt', 'figure', 'power_mw'):.2f}", f"     - {top_workload:.2f}"]
+              f"     - {old('rdt_slice', 'figure', 'power_mw') - base:.2f}", f"     - {slice_workload:.2f}",
+              f"     - {old('plaster_rdt', 'figure', 'power_mw') - 4 * base:.2f}", f"     - {top_workload:.2f}"]
     lines += ["", "Gated banks of the slice", "------------------------", "",
               "Each bank's registers and gate, from the instance tables (mW). The SRAM",
               "rows hold each macro's own power from its view, without the IR allowance.",
@@ -224,6 +226,8 @@ def main():
     reporting.add_argument("--limits", required=True, help="the slice's limits file with power.macro_mw")
     reporting.add_argument("--release", required=True, help="the release of the runs, as the tables name it")
     reporting.add_argument("--baseline-release", default="1.0", help="the release of the baseline figures")
+    reporting.add_argument("--baseline-allowance", type=float, default=0.0,
+                           help="the SRAM allowance a slice in the baseline's power figures, in mW")
     reporting.add_argument("--variant", default="2.0", choices=sorted(VARIANTS), help="the SRAM organization of the runs")
     args = parser.parse_args()
     save(args) if args.command == "save" else report(args)
