@@ -382,3 +382,48 @@ through the layouts instead.
        worst setup paths of the slice are pass-through inputs under their
        565 ps budget, the worst at +56.6 ps (doc/signoff/rdt_slice.txt), and
        no U-stage path is among them.
+
+Release 3.0: the wide-tag derivative
+------------------------------------
+
+The plan's section on the wide-tag derivative (one 256x256 SRAM for a set's four tag words) was worked through
+with the pipeline's tag reads, writes, table clear, merges and set interlock. No new hazard was found there; three
+faults were shown. The figures in the last column come from the derivative's closing layouts (runs/wide_tag.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WT-1
+     - The derivative departs from the specification's memories (20 SRAMs against 32), and the specification
+       gives no power figure for a 256x256 macro; its two figures are not in proportion to bits, so the
+       allowance reads 4.81 or 5.77 mW at 832 ps depending on the base.
+     - major
+     - Release 2.0 stays the product with the specification's memories and stays signed off. The derivative's
+       documents state the departure and its allowance as derived: the four replaced 256x64 macros summed,
+       5.76 mW, the larger reading, so IR is not eased.
+     - the derivative's slice sign-off ``ir`` check with ``macro_mw`` 5.76 on the tag macro: passes at 0.35% (2.45 mV), and at the top 1.07%;
+       doc/plan.rst (Release 3.0) and the README name the departure
+   * - WT-2
+     - Pin access at the tag macro cannot be judged at global route: 523 signal pins 0.144 um apart on M4, on one
+       edge inside the macro's M1 to M4 obstruction, and the hold padding of its 266 inputs is not there when
+       the outline would be fixed.
+     - serious
+     - Before the outline was fixed, a trial detailed route of the placed slice with its hold repair; the
+       check is kept on every routed slice.
+     - ``make wide-pin-access`` (``make pin-access-selftest`` fails an unreached pin, a violation at the edge and
+       an unparsed report): 523 of 523 pins with access points, 503 of 503 connected pins reached by a wire, 0 violations within 5 um of the pin edge, on the trial route of c64bd87 and on the release layout
+   * - WT-3
+     - Choosing the variant by a define changes the files that 2.0 builds from, so 2.0's levels and
+       equivalence checks would have to run again, and a rebuilt 2.0 top could lose the padding it needed.
+     - serious
+     - The variant is chosen by file set alone: the derivative's design files list ``rtl/wide/``, its layout
+       settings stand in ``flow/wide/files.txt``, and its tree (``scripts/variant_tree.py``) builds it with 2.0's
+       Makefile and scripts unchanged. 2.0's RTL keeps its tag SRAMs in the pipeline's way loop, so the
+       derivative's pipeline is generated from 2.0's (``scripts/wide_rtl.py``).
+     - ``git diff 55f1195`` over 2.0's RTL, constraint and flow-setting files is empty; 2.0's final DEF and GDS built from clean clones of e4f0cc6 and of the release commit equal 55f1195's (runs/closing_release_3_0.rst); ``make wide-rtl-check`` and ``make wide-rtl-selftest``

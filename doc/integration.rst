@@ -718,6 +718,54 @@ the slice's budgets met in all four copies (doc/port_budgets.rst).
 ``make handoff`` writes release 2.0's views of both levels into
 build/handoff/release_2_0, as section "Hand-off views" describes.
 
+Release 3.0: the wide-tag derivative
+------------------------------------
+
+Release 3.0 ships release 2.0 unchanged and a derivative whose slices keep the
+four tag words of a set in one 256x256 SRAM (plan, section "Release 3.0").
+A chip takes either; the sections above hold for both except where this one
+says otherwise.
+
+Unchanged for a chip that takes the derivative: every port of
+``plaster_rdt`` with its protocol, the clock ``clk`` at 832 ps and the modes,
+the top's port budgets in absolute time, reset and scan, the slices'
+instance names and orientations (R0, R0, MY, MY), the channels (6.50 to
+6.55 um), the reserved M6 band over the north third of each slice, and the
+function and latency on the ports.
+
+What differs:
+
+- Memories. Each slice holds one ``fakeram7_256x256`` and four
+  ``fakeram_256x128``, 20 SRAMs in the block, against the specification's
+  32. The derivative's GDS leaves them as references to empty cells, as
+  2.0's does its eight a slice.
+- Outline. The slice is 159.246 x 159.300 um and the top 716.256 x
+  179.300 um; pin coordinates must be taken from the derivative's LEF
+  abstract. The slice's own-interface pins hang under its SRAM row instead of
+  at the top of its east and west edges, so the top's wires between the
+  spine and the slices run lower.
+- Power map. Each slice's five SRAMs stand in one row under its north edge,
+  inside the reserved band, which holds no standard cells; the logic lies in
+  the south two thirds, under the M6 straps. The tag macro draws 5.76 mW, a
+  derived allowance (plan), and the slice's SRAMs 15.36 mW as in 2.0. The
+  static drop is 0.35% in the slice and 1.07% at the top; with each slice's
+  current placed by its power map, 0.89% (``make wide-ir-top``). Workload
+  power at TT is 35.7 mW for the block without the SRAM allowance (2.0:
+  44.0 mW), doc/power_wide.rst.
+- Partition budgets. The slice's port budgets were derived for the
+  derivative (constraints/wide/rdt_slice.func.sdc); the chip sees them only
+  through the top's timing.
+- Views. ``make handoff-wide`` (also run by ``make handoff``) writes the
+  derivative's GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into
+  build/wide/out/handoff/wide_3_0 with its own manifest. 2.0's stay in
+  build/handoff/release_2_0.
+
+Flat timing of the derivative's levels (``make wide-flat-timing``, with the
+top SDC's reference taken from the top's own registers, as sign-off takes it)
+has every hop positive: worst setup +4.8 ps at SS (``ack_ready``), worst hop
+hold +9.8 ps at FF (header). The timing views agree with flat timing within
+4.7/2.3 ps (slice) and 7.0/3.5 ps (top) at SS/FF.
+
 Pin and feed point tables
 -------------------------
 

@@ -464,3 +464,29 @@ Pass-through: each ``thru_outer_`` input passes one register in the slice and
 leaves on its ``thru_spine_`` partner, and each ``thru_spine_`` input likewise
 leaves on ``thru_outer_``. Each ``thru_outer_`` pin sits at the height of the
 own-interface pin that it connects to in the neighbouring slice.
+
+The wide-tag derivative
+-----------------------
+
+Release 3.0 ships two products from one commit: release 2.0 and a derivative
+whose slices keep the four tag words of a set in one 256x256 SRAM. A chip can
+take either.
+
+What is the same
+  Every port of ``plaster_rdt`` and ``rdt_slice``, its width, direction and
+  meaning; the clock ``clk`` at 832 ps, the modes ``func`` and ``shift``, the
+  top's port budgets, reset, scan (4 chains a slice, 20 at the top), the
+  function on the ports (the same testbench and model pass unchanged), the
+  latency table and throughput, the instance names and orientations of the
+  slices, and the reserved M6 band.
+
+What differs
+  The memories: each slice holds one ``fakeram7_256x256`` and four
+  ``fakeram_256x128``, 20 SRAMs in the block against the specification's 32.
+  The tag macro takes 5.76 mW of the slice's 15.36 mW SRAM allowance, a figure
+  derived from the four 256x64 macros that it replaces (doc/plan.rst,
+  Release 3.0). The outlines: the derivative's slice is 159.246 x 159.300 um and
+  its top 716.256 x 179.300 um (2.0: 158.436 x 160.650 and 712.8 x 180.65 um).
+  Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) stand in their own
+  folder, with their own manifest; the slice's internal port budgets differ
+  (doc/integration.rst, Release 3.0), the top's do not.

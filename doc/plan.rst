@@ -583,6 +583,114 @@ up to 712.800 um on the 0.432 um step, and 160.650 + 2 x 10 = 180.650 um high
 (128,767.3 um2). The channels stay at 6.5 um. Each 2.0 configuration has a
 goal on ``die_area_um2`` at its outline (25,453 and 128,768 um2).
 
+Release 3.0: the wide-tag derivative
+------------------------------------
+
+Release 3.0 adds a derivative of release 2.0 beside it, built from the same
+sources, and keeps release 2.0 signed off from the same commit. Each slice of
+the derivative keeps the four 64-bit tag words of a set in one
+``fakeram7_256x256`` (33.25 x 84 um) instead of four ``fakeram_256x64``, and
+keeps its four ``fakeram_256x128`` bitmap macros. Function, ports, clock
+(832 ps), modes, the latency table and every target are 2.0's.
+
+Departure from the specification's memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification lists four 256x64 and four 256x128 SRAMs a slice, 32 in the
+block. The derivative has 20, so it departs from that list by design, and
+release 2.0 stays the product with the specification's memories. The
+specification gives IR figures for its two macros only, and they are not in
+proportion to bits (1.2 mW for 16 kbit, 2.0 mW for 32 kbit). The 256x256 macro
+takes the place of four 256x64 macros with the same accesses, so its allowance
+is theirs summed: 4 x 1.44 = 5.76 mW at 832 ps, with 2.0's scaling. This is a
+derived figure, the larger of the two per-bit readings (4.8 mW from the 256x128
+figure), so the IR check is not eased. Each slice's SRAM allowance stays
+15.36 mW, a third of it now in one macro; the derivative's slice limits carry it
+as ``power.macro_mw``.
+
+One macro serves the pipeline's tag accesses as they are: stage R reads all
+four ways of a set, and every write (write-back, which changes the ranks of all
+four ways, and the table clear, which writes all four ranks of a set) writes
+all four, with no write mask. Way k takes bits 64k+63 to 64k.
+
+Variant by file set
+~~~~~~~~~~~~~~~~~~~
+
+No define, ``ifdef`` or bench parameter selects the derivative. Its design files
+(``designs/*_wide.json``) list ``rtl/wide/``: the tag store
+``rdt_slice_tags``, its SRAM wrapper ``rdt_sram_256x256`` (clock gate and the
+checks of the other wrappers) and the pipeline, which
+``scripts/wide_rtl.py`` writes from 2.0's ``rtl/rdt_slice_pipeline.sv`` with
+the way loop's four tag SRAMs replaced by one ``rdt_slice_tags``. In 2.0 the
+tag SRAMs stand inside the pipeline's way loop, not in a module of their own,
+and 2.0's RTL stays byte for byte as released, so the derivative's pipeline is
+this generated copy and ``make wide-rtl-check`` fails when it is not what the
+script writes from 2.0's file.
+
+The derivative's layout settings stand in its own flow configuration,
+``flow/wide/files.txt``: ``scripts/variant_tree.py`` links every project file
+into ``build/wide/tree`` except those that the list names, which are the
+derivative's (design files, constraints, the kit and grid lists, the slice's
+settings and floorplan, the top's settings and corners, and the synthesis and
+equivalence scripts). 2.0's Makefile and stage scripts then build the derivative
+there unchanged (``make wide-TARGET``), into ``build/wide/out``. Every RTL,
+constraint and flow-setting file that 2.0 builds from is as at 55f1195; shared
+scripts and the Makefile only grew.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+All five macros are 84 um tall and stand in one row under the north edge:
+the four bitmap macros from the west, 24.732 um apart (channels of 6.012 um
+between halos), then the tag macro, all mirrored so that their pins face east
+and their read data pins are at their south ends, facing the logic below. The
+tag macro's pin edge faces the core east of the row (21.7 um wide) and the
+lookup below it. The row fills the reserved band, which has no M6 supply, and a
+soft placement blockage keeps cells out of the band; the own-interface pin
+strip hangs under the row, the spine-side copies below it, and the south pins
+are in the middle of the south edge. Spare cells keep 16 clusters, on a
+22 x 31 um grid.
+
+The first layouts stood the row on the south edge. That put most of the logic
+in the band, and the slice's whole sign-off run failed ir at 1.64%; with the
+row in the band, the lookup beside the tag macro and then the SRAM clock buffers
+in the channel beside it still failed it (2.31%, 2.13%), until no cells were
+left in the band.
+
+The outline is frozen at 52% of the derivative's own cell area: a core of
+154.926 x 154.980 um and a die of 159.246 x 159.300 um (goal
+``die_area_um2`` at most 25,368); the top is 716.256 x 179.300 um (at most
+128,425). The tag macro's 523 signal pins, 0.144 um apart on M4, all have router
+access points on the routed slice with its hold repair, a wire ends on each of
+the 503 that share a net, and the router leaves no violation within 5 um of the
+pin edge (``make wide-pin-access``).
+
+Budgets and the derivative's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's port budgets were derived once, from the derivative's first routed
+flat timing, as the top's use in the worst copy and about 20 ps. A hop between
+an inner slice's station and an outer slice's own pin has a budget at each end,
+and each counts the other slice's delay as outside; the first derivation left
+those pairs more than a cycle apart once the slice relaxed towards its own
+budget. On those hops the slice's own side gets its use and 20 ps, and the
+partner's end the rest. No hold budget is above 0 ps, the shift mode's figure,
+since the flow repairs hold in func only.
+
+The derivative's top is repaired against its own share of each budget: every
+stage after placement reads the slice as a budget view, whose data pin arcs are
+the budgets at the slice's insertion delay (``scripts/budget_view.py``), so that
+a rebuild of the top's tree and repair stays within them. The pass-through pins
+keep their own arcs, because the partner pin holds that hop's budget.
+
+2.0 repairs the top's outputs for hold 30 ps beyond the SDC, because its flat
+timing takes the top SDC's mean clock arrival from every register, which put the
+reference on a register inside ``u_slice0``, 26 ps later at FF than the top's
+own. Sign-off takes it from the top's registers, where each slice is a block.
+The derivative's flat timing takes it as sign-off does
+(``FLAT_TOP_REFERENCE=top``), and its top's outputs get no padding beyond the
+SDC.
+
 RTL freeze
 ----------
 

@@ -546,3 +546,28 @@ Every stall cycle of the short copy was a cycle in which the queue head could
 not reserve an entry. The bench reads the table's parameters and
 ``reserve``, ``done_valid``, ``head_valid`` and ``reserve_ready`` inside each
 slice, so the case runs on RTL only and is in no bench list of designs/.
+
+The wide-tag derivative
+-----------------------
+
+The derivative runs the same bench and model unchanged: the bench sees only the ports and the coalescing table. Its
+record runs caught, at the slice, 30 of 30 mutants over all (100%) and 18 of 20 of the control draw (90%), and at
+the top 29 of 30 (96.7%) and 20 of 20. Coverage is 100% of lines at both levels and 97.1% and 98.1% of branches.
+
+- Slice survivor 93 is 2.0's (``rdt_slice_coalesce.sv:185``), equivalent as above.
+- Slice survivor 103 (``rdt_slice_coalesce.sv:167``, the reset term of entry 19's field enable stuck at 0) is
+  new only in name: the file is 2.0's, and in 2.0's runs the same mutant was set aside by sign-off's relaxed
+  proof, which ran out of its time on the derivative's netlist. It is equivalent: in reset it only stops entry 19's
+  count, cumulative PSN, selective map and reached flag from loading, reset clears the entry's held and frozen
+  flags, and its next take loads all four before any output can read them. ``make wide-mutant-103`` applies it
+  to every slice and all twelve bench runs pass; its self-test applies a mutant of the same expression that can
+  be caught (entry 15 without its update term), and 7 of the 12 runs fail.
+- Every mutant drawn in rtl/wide/ was caught.
+- The derivative's uncovered branches are 2.0's, with the idle check's ``scan_en`` arm moved into its new SRAM
+  wrapper (``rtl/wide/rdt_sram_256x256.sv:34``), reached only in scan.
+
+Two weaknesses of the bench, found while testing the derivative, are covered by own tests: a tag store with its
+ways in the wrong order reads back correctly at the ports, and a chip enable stuck at 1 in the new wrapper changes
+only power. ``make wide-tags`` checks way k at bits 64k+63 to 64k at the macro's pins and in its array, the
+writes of all four ways on clear and write-back, and one macro edge per access; its self-test fails on a store
+with reversed ways, a wrapper with 64-bit write data and a chip enable tied high.

@@ -103,3 +103,11 @@ speed_grade_1g2,97b8f1f,plaster_rdt,final,20.6,0.0,8.0,0,0,,,outputs' hold repai
 speed_grade_1g2_record,97b8f1f,rdt_slice_1g2,signoff whole --record,4.0,0.0,7.9,0,0,4390,,SIGNOFF PASS (28 checks); power 25.64 mW with the SRAM allowance
 release_2_0,55f1195,rdt_slice_1g2,signoff whole and release,4.0,0.0,7.9,0,0,4390,53.78,fresh clone: make signoff (record check passes) and --release SIGNOFF PASS; make handoff and make checks pass (runs/closing_release_2_0.rst)
 release_2_0,55f1195,plaster_rdt_1g2,signoff whole and release,23.0,0.0,7.5,0,0,,,make signoff and --release SIGNOFF PASS (29 checks); levels on the slice's run; power 105.48 mW with the SRAM allowance; IR 1.09%
+wide_trial,c64bd87,rdt_slice_wide,route,5.1,0.0,8.0,0,0,,53.8,trial detailed route of the placed slice with its hold repair (row on the south edge): tag macro 523 of 523 pins with access points and 0 violations within 5 um
+wide_first_pass,c64bd87,rdt_slice_wide,signoff whole,14.3,0.0,8.3,0,0,4416,,SIGNOFF FAIL: ir 1.64% and clocks (port skew 58 ps); row on the south edge put the logic in the band
+wide_row_north,73eeb51,rdt_slice_wide,signoff whole,,,,0,0,,,SIGNOFF FAIL: ir 2.31% in the lookup in the band east of the tag macro
+wide_band_east,8338d01,rdt_slice_wide,signoff whole,,,,0,0,,,SIGNOFF FAIL: ir 2.13% in the channel beside the tag macro (SRAM clock buffers)
+wide_band_free,f7aed68,rdt_slice_wide,signoff whole,,,,0,0,,,SIGNOFF FAIL: electrical only (slew 327 ps against 320 on a hold cell); ir passes
+wide_record,e4f0cc6,rdt_slice_wide,signoff whole --record,42.1,0.0,6.9,0,0,4398,53.90,SIGNOFF PASS (28 checks); IR 0.35%; power 23.55 mW with the SRAM allowance
+wide_top_both_views,304ffb1,plaster_rdt_wide,signoff whole --record,,,,0,0,,,SIGNOFF PASS with budget views at both corners; 2917 hold buffers; record replaced
+wide_record,6951007,plaster_rdt_wide,signoff whole --record,4.3,0.0,7.2,0,0,3190,,SIGNOFF PASS (29 checks); 750 hold buffers; IR 1.07%; power 97.14 mW with the allowance

@@ -2,41 +2,100 @@
 
 Plaster-RDT is the reliable-datagram receive tracker of one 800 GbE port of a scale-out AI Ethernet NIC. It takes
 one transport header descriptor per cycle from the receive parser, keeps a 128-packet receive window for each of
-4,096 sources in 32 SRAMs, returns a deliver or drop verdict to the receive buffer within 15 cycles, and sends
-coalesced acknowledgments to the transmit scheduler. Release 2.0 builds it in ASAP7 at 832 ps (1.202 GHz), the
-speed grade that carries minimum frames at line rate, as a top level, `plaster_rdt` (712.800 x 180.650 um), holding
-a spine and four mirrored copies of one hardened partition, `rdt_slice` (158.436 x 160.650 um).
+4,096 sources, returns a deliver or drop verdict to the receive buffer within 15 cycles, and sends coalesced
+acknowledgments to the transmit scheduler. It is built in ASAP7 at 832 ps (1.202 GHz), the speed grade that carries
+minimum frames at line rate, as a top level, `plaster_rdt`, holding a spine and four mirrored copies of one hardened
+partition, `rdt_slice`.
+
+Release 3.0 holds two products, built from one source tree and signed off from one commit:
+
+- **Release 2.0**, with the specification's 32 SRAMs (four 256x64 tag and four 256x128 bitmap macros a slice):
+  `plaster_rdt` 712.800 x 180.650 um, `rdt_slice` 158.436 x 160.650 um; sign-off levels `rdt_slice_1g2` and
+  `plaster_rdt_1g2`. Every file that it builds from is as at its release, 55f1195.
+- **The wide-tag derivative**, whose slices keep the four tag words of a set in one 256x256 SRAM, 20 SRAMs in the
+  block: `plaster_rdt` 716.256 x 179.300 um, `rdt_slice` 159.246 x 159.300 um; levels `rdt_slice_wide` and
+  `plaster_rdt_wide`. It departs from the specification's memory list by design; its tag macro's IR allowance,
+  5.76 mW, is derived from the four macros it replaces (doc/plan.rst, Release 3.0). Ports, function, timing and
+  every other target are 2.0's.
 
 ![The merged top GDS of release 2.0: four slices in one row around the spine, each with its eight SRAMs in four columns, pin edges in red; u_slice2 and u_slice3, marked MY with a mirrored F, are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
 
+![The merged top GDS of the wide-tag derivative: each slice holds its four bitmap macros and its tag macro in one row under the north edge, pins facing east, mirrored in u_slice2 and u_slice3](doc/images/wide/plaster_rdt_gds.png)
+
 ## Status
 
-Release 2.0 is commit 55f1195, and it is signed off. It is release 1.2's function at 832 ps, a new base-layer
-build (runs/speed_grade_1g2.rst). From a fresh clone of 55f1195, which holds the record of both levels (whole
-`--record` runs in the working tree on the layouts of 97b8f1f), with build/ empty (runs/closing_release_2_0.rst):
+Release 3.0 is commit @REL@. It signs off both products from one commit (runs/closing_release_3_0.rst):
 
-- `make signoff` without `SIGNOFF_ARGS` gave **SIGNOFF PASS** at `rdt_slice_1g2` (28 checks) and `plaster_rdt_1g2`
-  (29 checks), the record check included (doc/signoff/rdt_slice_1g2.txt, doc/signoff/plaster_rdt_1g2.txt).
-- `signoff run --release` gave **SIGNOFF PASS** at both levels on the same layouts.
-- `make handoff` (build/handoff/release_2_0 with its manifest) and `make checks` passed on the same layouts. CI
-  from a clean clone with an empty HOME printed "14 passed, 0 failed" in 14 min 7 s.
+- The derivative is **signed off**: whole `--record` runs gave SIGNOFF PASS at `rdt_slice_wide` (28 checks, layouts
+  of e4f0cc6) and `plaster_rdt_wide` (29 checks, layouts of 6951007), doc/signoff/rdt_slice_wide.txt and
+  doc/signoff/plaster_rdt_wide.txt.
+- Release 2.0 is unchanged: `git diff 55f1195` over every RTL, constraint and flow-setting file that it builds from
+  is empty, and its final DEF and GDS of both levels, built from a clean clone of e4f0cc6, have the MD5 sums of
+  55f1195's (96ccc29e..., ead5d929..., 1f347611..., 2c330147...).
 
-Later commits change documents, the power table's script (it now reads the SRAM allowance from the locked
-limits) and the port-budget self-test's sessions; sign-off reads none of them, and `make checks-selftest` passes on
-them.
+@FRESH@
 
-What changed for the speed grade, all by placement, budgets and the clock tree, with no RTL change (doc/plan.rst,
-Release 2.0 at 832 ps):
+What the derivative changed, and why (runs/wide_tag.rst, doc/plan.rst Release 3.0):
 
-- The slice's result and acknowledgment word registers and every pass-through station sit beside their
-  spine-side pins, and the budgets are split by group and derived again from flat timing (GR-1).
-- Each scan chain starts and ends beside its scan pins, and the top's scan pins lie below each slice's (GR-2).
-- The output clock gate, skid register and `ack_valid` sit at the `ack_ready` pin (GR-5).
-- Each level's clock port drives one buffer at the pin and every data pin a port buffer beside it (GR-4).
-- The top balances its clock again on global routes and repairs its outputs' hold as flat timing reads it; the
-  slice pads hold only where it misses, and the reserved band carries a third set of M5 straps for IR.
+- The tag store is its own module in the derivative's file set; its pipeline is generated from 2.0's, whose tag
+  SRAMs stand in the way loop (WT-3).
+- The five 84 um SRAMs stand in one row under the north edge, in the reserved band, with no cell in the band; the
+  tag macro's pin edge faces the lookup. SRAM read to compare rose from +19.9 to +66.8 ps at placement.
+- Every one of the tag macro's 523 pins has router access, and no router violation lies within 5 um of its edge
+  (WT-2, `make wide-pin-access`).
+- The slice's port budgets were derived once and have not moved since; the top is repaired against a budget view
+  of the slice, so it stays inside its share of each budget.
+- The top's outputs carry no hold padding beyond the SDC: the top SDC's reference in flat timing is now taken as
+  sign-off takes it, from the top's own registers.
 
-Earlier releases are rebuilt from their own commits ([Rebuilding earlier releases](#rebuilding-earlier-releases)).
+### Open items and weak points of the derivative
+
+- The derivative departs from the specification's memory list (20 SRAMs against 32), and its tag macro's IR
+  allowance of 5.76 mW is derived, not the specification's (WT-1). Release 2.0 is the product with the
+  specification's memories.
+- The tag macro's timing and power rest on its typical-only view, as the other SRAMs'.
+- The top meets its shares of the budgets by +2.2 ps (SS setup) and +8.1 ps (FF hold) in the flow, and sign-off
+  gives the top +4.3 ps setup on the `ack_ready` gate enable, a path of the spine alone, as in 2.0. Flat timing's
+  worst hop is `ack_ready` at +4.8 ps.
+- The slice's hold margin is +6.9 ps at sign-off (2.0: +7.9).
+- The budget views keep the pass-through pins' own arcs: a hop between two slices is repaired against the budget
+  at the other slice's own pin alone. The hold of the budgets is judged at FF only, as in 2.0.
+- Mutant 103 of the slice's control draw survives sign-off and is argued equivalent (`make wide-mutant-103`); 93
+  survives as in 2.0. The tag store module has no lines or branches of its own for sign-off's coverage; its own
+  test is `make wide-tags`.
+- The derivative's SRAM wrapper and bench model are hand copies of 2.0's with new widths; only the pipeline is
+  checked to follow 2.0's source.
+- 2.0's open items below that concern sign-off's tools (typical-only SRAM views, DRC by sampled windows) hold for
+  the derivative too.
+
+## Targets and results of the derivative
+
+Sign-off figures come from the derivative's record runs (slice on the layouts of e4f0cc6, top of 6951007); the
+own checks ran on the same layouts.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| 832 ps at SS, slice | setup +42.1 ps (SS), hold +6.9 ps (FF) | slice record run |
+| 832 ps at SS, top | setup +4.3 ps (SS, `ack_ready`), hold +7.2 ps, on the slice's views; levels check passes | top record run |
+| Flat timing, both levels | setup +4.8 ps (SS, `ack_ready`), hold +7.0 ps (FF), every hop positive | `make wide-flat-timing` |
+| Slice budgets by group in every copy | every group met on both sides in all four copies, budgets unchanged since they were derived | `make wide-port-budgets` |
+| Timing views against the layout | largest bound 4.7/2.3 ps (slice) and 7.0/3.5 ps (top) at SS/FF, against 8/4 and 10/5; 0 failed | `make checks-wide` (model-check) |
+| Scan shift | 4 slice chains of 1,657 flops, 20 top chains, every flop shifts | `make checks-wide` (scan-shift) |
+| One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
+| Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make checks-wide` (latency-routed) |
+| Slice near-square at 52% | core 154.926 x 154.980 um at 52% of the derivative's cell area, 53.90% routed | doc/plan.rst, `make wide-check-floorplan-routed` |
+| Die area goals | slice 25,367.9 um2 (goal 25,368), top 128,424.7 um2 (goal 128,425) | record runs, goals |
+| SLVT at most 35% of cells | slice 2.8%, top 2.1% | `make wide-check-floorplan-routed` |
+| Top channels at most 10 um | 6.50 to 6.55 um | `make wide-check-floorplan-routed` |
+| Static IR within 1.5% a level | slice 0.35%, top 1.07%; 0.89% with each slice's current placed by its power map | record runs; `make wide-ir-top` |
+| Workload power at TT within 75 mW | 35.7 mW for the block, 8.2 mW a slice, without the SRAM allowance of 15.36 mW a slice (97.1 mW with it) | record runs, doc/power_wide.rst |
+| Spare cells | 256 a slice and 160 in the spine, all left and tied | `make wide-spares-table` |
+| Coverage 90% lines and branches | slice 100% / 97.1%, top 100% / 98.1% | record runs |
+| Mutants | slice 100% (control 90%), top 96.7% (control 100%); survivors 93 and 103 (slice), 14 (top) | record runs, doc/test_plan.rst |
+| Coalescing reserve | no stall with 14 held sources and a 64-packet train on any slice | `make wide-sim-pressure` |
+| Reset, four-state | every run passes | `make checks-wide` (sim-reset) |
+| Tag macro pin access (WT-2) | 523 of 523 pins with access points, 503 of 503 connected pins reached, 0 violations within 5 um | `make wide-pin-access` |
+| DRC and LVS | clean at both levels (the deck samples 10 um windows) | record runs |
 
 ### Open items and weak points of release 2.0
 
@@ -265,13 +324,12 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs sign-off's function checks (lock, design, bench, coverage, mutants) of signoff/rdt_slice_1g2.toml and
-signoff/plaster_rdt_1g2.toml beside the slice flow through placement with the equivalence proof of its netlist,
-`signoff run --early` at both levels, the floorplan check on the placed slice with its self-test, the four-state
-reset run with its self-test, the workload with `DUP_RELEASE` set with the self-test of its judge, and the
-coalescing reserve run with its self-test. FLOW_HOME names the flow's install, and defaults to the machine's.
-Release 2.0's CI, from a clean clone of 97781d7 with an empty HOME and only PATH set, printed "14 passed, 0 failed"
-in 13 min 19 s, beside a sign-off run on the same machine. Other targets:
+It runs sign-off's function checks (lock, design, bench, coverage, mutants) of both products' four configurations
+side by side, beside 2.0's slice flow through placement with the equivalence proof of its netlist, `signoff run
+--early` at all four levels (the derivative's slice placed in its tree), the floorplan check on the placed slice with
+its self-test, the four-state reset run with its self-test, the workload with `DUP_RELEASE` set with the self-test
+of its judge, the coalescing reserve run with its self-test, and the derivative's own function checks with their
+self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. @CI@ Other targets:
 
 | Target | What it does |
 |---|---|
@@ -279,10 +337,10 @@ in 13 min 19 s, beside a sign-off run on the same machine. Other targets:
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
 | `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
-| `make signoff` | both levels built, then `signoff run signoff/rdt_slice_1g2.toml` and then `signoff run signoff/plaster_rdt_1g2.toml`, with no stage rebuilt between |
+| `make -j2 signoff` | both products built, then `signoff run` of `rdt_slice_1g2` and `plaster_rdt_1g2`, and beside them of `rdt_slice_wide` and `plaster_rdt_wide`, each top after its slice, with no stage rebuilt between |
 | `make handoff` | the hand-off views of both levels into build/handoff/release_2_0/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
-| `make checks` | own checks: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map |
+| `make checks` | own checks of both products: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map; for the derivative also its function checks |
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail, among them the RTL copies that read the tables a cycle early or keep an idle SRAM's gate open (`make sim-read-late-selftest sim-idle-edge-selftest`) |
 | `make ir-top-abstract ir-top-grid-trials` | the top's IR in sign-off's solver with the slices as instances: the abstract with its pins cut, and the top grid built again with other M8 and M9 straps (runs/top_ir_slice_straps.rst) |
 | `make port-budgets bus-layers integration-pins power-groups` | the generated tables of doc/port_budgets.rst, doc/bus_plan.rst, doc/integration_pins.rst and doc/power.rst |
@@ -290,6 +348,13 @@ in 13 min 19 s, beside a sign-off run on the same machine. Other targets:
 | `make dup-release-cases-selftest dup-release-judge-selftest` | each directed `DUP_RELEASE` case on the RTL and on the copies of tests/cases/dup_release/ that it must catch, and the workload judge on logs that must fail |
 | `make sim-pressure sim-pressure-selftest` | the coalescing table held at its idle reserve while one source sends a header a cycle, and a copy with the reserve one entry short that must stall |
 | `make spares-table spares-table-selftest` | the spare cell tables of doc/spares.rst from both final layouts, and the generator on inputs that must fail |
+| `make wide-TARGET` | TARGET of the derivative, in its tree build/wide/tree (from flow/wide/files.txt), into build/wide/out; for example `make wide-slice-final wide-slice-views wide-budget-views wide-top-final` |
+| `make signoff-wide-build` | the derivative's slice, its views and budget views, and its top, from synthesis to GDS |
+| `make wide-pin-access pin-access-selftest` | the tag macro's 523 pins on the routed slice (access points, a wire on each connected pin, no router violation within 5 um of the edge), and the check on inputs that must fail |
+| `make wide-checks wide-checks-selftest` | the derivative's own function checks (tag store and wrapper on the macro model, the generated pipeline, mutant 103) and their bad copies; `make check-floorplan-wide-selftest` |
+| `make wide-port-budgets wide-flat-timing` | the slice budgets and flat timing of the derivative, with the top SDC's reference taken from the top's own registers |
+| `make wide-path-classes-slice wide-path-classes-top` | the derivative's path classes, its tag macro counted with the other SRAMs |
+| `make handoff-wide power-groups-wide` | the derivative's hand-off views into build/wide/out/handoff/wide_3_0/ with a manifest (also run by `make handoff`), and doc/power_wide.rst |
 
 Releasing a commit takes these steps, in this order:
 
