@@ -111,3 +111,4 @@ wide_band_free,f7aed68,rdt_slice_wide,signoff whole,,,,0,0,,,SIGNOFF FAIL: elect
 wide_record,e4f0cc6,rdt_slice_wide,signoff whole --record,42.1,0.0,6.9,0,0,4398,53.90,SIGNOFF PASS (28 checks); IR 0.35%; power 23.55 mW with the SRAM allowance
 wide_top_both_views,304ffb1,plaster_rdt_wide,signoff whole --record,,,,0,0,,,SIGNOFF PASS with budget views at both corners; 2917 hold buffers; record replaced
 wide_record,6951007,plaster_rdt_wide,signoff whole --record,4.3,0.0,7.2,0,0,3190,,SIGNOFF PASS (29 checks); 750 hold buffers; IR 1.07%; power 97.14 mW with the allowance
+release_3_0,e78cad1,all four levels,signoff whole and release,,,,0,0,,,fresh clone: make -j2 signoff SIGNOFF PASS at rdt_slice_1g2 rdt_slice_wide plaster_rdt_1g2 plaster_rdt_wide (record check passes); --release SIGNOFF PASS at both derivative levels; make handoff and make checks pass; 2.0 DEF and GDS equal 55f1195's (runs/closing_release_3_0.rst)

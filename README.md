@@ -24,16 +24,29 @@ Release 3.0 holds two products, built from one source tree and signed off from o
 
 ## Status
 
-Release 3.0 is commit @REL@. It signs off both products from one commit (runs/closing_release_3_0.rst):
+Release 3.0 is commit e78cad1. It signs off both products from one commit (runs/closing_release_3_0.rst):
 
 - The derivative is **signed off**: whole `--record` runs gave SIGNOFF PASS at `rdt_slice_wide` (28 checks, layouts
   of e4f0cc6) and `plaster_rdt_wide` (29 checks, layouts of 6951007), doc/signoff/rdt_slice_wide.txt and
   doc/signoff/plaster_rdt_wide.txt.
-- Release 2.0 is unchanged: `git diff 55f1195` over every RTL, constraint and flow-setting file that it builds from
+- Release 2.0 is unchanged and stays signed off, as at its own release (commit 55f1195, runs/closing_release_2_0.rst):
+  `git diff 55f1195` over every RTL, constraint and flow-setting file that it builds from
   is empty, and its final DEF and GDS of both levels, built from a clean clone of e4f0cc6, have the MD5 sums of
   55f1195's (96ccc29e..., ead5d929..., 1f347611..., 2c330147...).
 
-@FRESH@
+From a fresh clone of e78cad1, alone in a new folder, with build/ empty (runs/closing_release_3_0.rst):
+
+- `make -j2 signoff` without `SIGNOFF_ARGS` built both products and gave **SIGNOFF PASS** at `rdt_slice_1g2` and
+  `rdt_slice_wide` (28 checks each) and at `plaster_rdt_1g2` and `plaster_rdt_wide` (29 checks each), the record
+  check passing at all four, in 96 minutes.
+- `signoff run --release` gave **SIGNOFF PASS** at `rdt_slice_wide` and `plaster_rdt_wide` on the same layouts.
+- `make handoff` wrote both products' views, each folder with its manifest (build/handoff/release_2_0 and
+  build/wide/out/handoff/wide_3_0, tree clean), and `make checks` passed for both.
+- 2.0's final DEF and GDS of both levels there have 55f1195's MD5 sums, and the derivative's equal the record
+  layouts byte for byte.
+- CI from a clean clone of e78cad1 with an empty HOME printed "21 passed, 0 failed" in 19 min 9 s.
+
+Later commits change documents only.
 
 What the derivative changed, and why (runs/wide_tag.rst, doc/plan.rst Release 3.0):
 
@@ -329,7 +342,7 @@ side by side, beside 2.0's slice flow through placement with the equivalence pro
 --early` at all four levels (the derivative's slice placed in its tree), the floorplan check on the placed slice with
 its self-test, the four-state reset run with its self-test, the workload with `DUP_RELEASE` set with the self-test
 of its judge, the coalescing reserve run with its self-test, and the derivative's own function checks with their
-self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. @CI@ Other targets:
+self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. Release 3.0's CI, from a clean clone of e78cad1 with an empty HOME and only PATH set, printed "21 passed, 0 failed" in 19 min 9 s, beside release runs on the same machine. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -386,6 +399,9 @@ step), OpenROAD, KLayout with Python, Verilator, and rumur for `make model`. `bu
 - doc/design_review.rst: the review findings with their fixes and the tests that cover them
 - doc/models.rst: the Murphi models and what they decided
 - doc/power.rst: the power of each level by group and of each gated bank, beside release 1.0's
+- doc/power_wide.rst: the derivative's power by group and gated bank, beside release 2.0's
+- runs/wide_tag.rst: the derivative against release 2.0, with every change, failed attempt and the pin access,
+  budget and output hold records; runs/closing_release_3_0.rst: the release runs
 - doc/spares.rst: the spare cells of both levels by type and cluster
 - doc/signoff/: excerpts of the release sign-off reports
 - runs/: the table of runs (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something
