@@ -25,7 +25,7 @@ Release 2.0 at the release commit
 
 ``git diff 55f1195`` over every RTL, constraint and flow-setting file that 2.0 builds from (rtl/*.sv,
 constraints/*.sdc, flow/common, flow/slice, flow/top, flow/*.mk, designs/rdt_slice.json, designs/plaster_rdt.json,
-tools/synth.tcl, tools/eqcheck*.sh, tools/tools.mk, tools/sim.sh, signoff/*_1g2.toml) is empty at e78cad1. Its final
+the scripts of tools/ outside tools/wide/, signoff/*_1g2.toml) is empty at e78cad1. Its final
 DEF and GDS of both levels, built from clean clones of e4f0cc6 and of e78cad1, have these MD5 sums, which are
 55f1195's:
 

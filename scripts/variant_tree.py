@@ -3,7 +3,8 @@
 
     variant_tree.py MAP TREE OUT
 
-MAP lists the derivative's own files, one 'PATH FILE' pair a line: in TREE, PATH is a link to FILE. Every other file
+MAP lists the derivative's own files, one 'PATH FILE' pair a line: in TREE, PATH is a link to FILE. A line
+'include OTHER' reads the pairs of OTHER as well. Every other file
 of the project is a link to itself, and TREE/build is a link to OUT, where the derivative's stages write. Each file
 is a link of its own and every folder a real one, so that a stage script finds its settings beside itself
 (flow/slice/settings.tcl in TREE is the derivative's). The folders doc/ and runs/ start empty in TREE.
@@ -31,11 +32,14 @@ def project_files(root):
             yield os.path.normpath(os.path.join(relative, name))
 
 
-def read_map(path, root):
-    replaced = {}
-    for number, line in enumerate(open(path), 1):
+def read_map(path, root, replaced=None):
+    replaced = {} if replaced is None else replaced
+    for number, line in enumerate(open(os.path.join(root, path)), 1):
         line = line.split("#", 1)[0].split()
         if not line:
+            continue
+        if line[0] == "include" and len(line) == 2:
+            read_map(line[1], root, replaced)
             continue
         if len(line) != 2:
             sys.exit(f"FAIL {path}:{number}: expected 'PATH FILE'")

@@ -46,7 +46,9 @@ From a fresh clone of e78cad1, alone in a new folder, with build/ empty (runs/cl
   layouts byte for byte.
 - CI from a clean clone of e78cad1 with an empty HOME printed "21 passed, 0 failed" in 19 min 9 s.
 
-Later commits change documents only.
+Later commits change documents, and move the derivative's three script lines of flow/wide/files.txt into
+tools/wide/files.txt, which it includes; the tree maps the same 20 files, and a build there is unchanged (no stage
+reruns, same GDS).
 
 What the derivative changed, and why (runs/wide_tag.rst, doc/plan.rst Release 3.0):
 
