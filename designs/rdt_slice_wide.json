@@ -9,6 +9,7 @@
     "rtl/rdt_slice_coalesce.sv",
     "rtl/rdt_slice_config.sv",
     "rtl/rdt_slice_lookup.sv",
+    "rtl/rdt_slice_jump.sv",
     "rtl/wide/rdt_slice_pipeline.sv",
     "rtl/wide/rdt_slice_tags.sv",
     "rtl/rdt_slice_prefix_and.sv",

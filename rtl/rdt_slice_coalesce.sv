@@ -63,6 +63,7 @@ module rdt_slice_coalesce
   // RELEASE
   logic [ENTRIES-1:0]   oldest_held;
   logic [ENTRIES-1:0]   oldest_frozen;
+  logic [ENTRIES-1:0]   held_next;
   logic [TALLY_W-1:0]   held_count;
   logic                 pressure;
   logic [ENTRIES-1:0]   freeze;
@@ -97,11 +98,12 @@ module rdt_slice_coalesce
   end
 
   // TABLE PRESSURE
-  // Pressure is registered and acts one cycle after the table runs short.
+  // Pressure is registered, so it counts the entries held at the end of this cycle: the entry taken is in and the
+  // entries released are out. It then releases in the next cycle, and exactly one entry for each one taken.
   always_comb begin
     held_count = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      held_count = held_count + TALLY_W'(held[index]);
+      held_count = held_count + TALLY_W'(held_next[index]);
     end
   end
 
@@ -125,12 +127,14 @@ module rdt_slice_coalesce
   assign take = {ENTRIES{take_any}} & free & (~free + ENTRIES'(1));
 
   // ENTRY FLAGS
+  assign held_next = (held | take) & ~freeze;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= '0;
       frozen <= '0;
     end else begin
-      held <= (held | take) & ~freeze;
+      held <= held_next;
       frozen <= (frozen | freeze) & ~send_entry;
     end
   end

@@ -3,10 +3,13 @@ module rdt_slice_window
   import rdt_pkg::*;
 (
   input  logic [PSN_W-1:0]  psn,
-  input  logic [PAGE_W-1:0] next_page,     // psn page plus one
   input  logic [PAGE_W-1:0] previous_page, // psn page minus one
   input  logic [WINDOW-1:0] psn_bit,      // one-hot psn mod 128
-  input  logic [WINDOW-1:0] upper_mask,   // positions at or above psn mod 128
+  input  logic              jump,         // base moved to the oldest PSN, slide from there
+  input  logic [PAGE_W-1:0] start_page,   // page of the slide start: the psn, or the base after a jump
+  input  logic [PAGE_W-1:0] start_next_page,
+  input  logic [$clog2(WINDOW)-1:0] start_offset,
+  input  logic [WINDOW-1:0] upper_mask,   // positions at or above the slide start
   input  logic [PSN_W-1:0]  base,
   input  logic [WINDOW-1:0] bitmap,
   output logic [PSN_W-1:0]  next_base,
@@ -59,9 +62,10 @@ module rdt_slice_window
   assign distance = psn - base;
   assign stale = distance[PSN_W-1];
 
-  // The bit at the base is never set. A packet at the base is therefore always fresh, and the
-  // slide needs only the equality, not the subtraction.
-  assign slide = same_page & (psn[OFFSET_W-1:0] == base[OFFSET_W-1:0]);
+  // Without a jump the bit at the base is never set. A packet at the base is therefore always fresh,
+  // and the slide needs only the equality, not the subtraction. A jump leaves the base on the oldest
+  // PSN, which may have been received, so it always slides.
+  assign slide = jump | (same_page & (psn[OFFSET_W-1:0] == base[OFFSET_W-1:0]));
 
   // VERDICT
   always_comb begin
@@ -77,8 +81,9 @@ module rdt_slice_window
   assign deliver = fresh;
 
   // RUNS OF RECEIVED BITS
-  // The slide only happens at the base, and the run search starts from the packet's own bit.
-  // Positions below it are filled with ones, and one prefix AND from bit 0 then gives the run above it.
+  // The slide only happens at the base, and the run search starts there: at the packet's own bit, or
+  // at the oldest PSN after a jump. Positions below it are filled with ones, and one prefix AND from
+  // bit 0 then gives the run above it.
   assign marked = bitmap | psn_bit;
   assign upper_fill = marked | ~upper_mask;
 
@@ -112,19 +117,19 @@ module rdt_slice_window
     end
   end
 
-  // With all 128 bits set the base moves up by exactly 128, back to the packet's own offset.
+  // With all 128 bits set the base moves up by exactly 128, back to the start's offset.
   always_comb begin
     if (!wraps) begin
       first_zero_offset = upper_offset;
     end else if (all_marked) begin
-      first_zero_offset = psn[OFFSET_W-1:0];
+      first_zero_offset = start_offset;
     end else begin
       first_zero_offset = lower_offset;
     end
   end
 
   // NEXT CONTEXT
-  assign slide_page = wraps ? next_page : psn_page;
+  assign slide_page = wraps ? start_next_page : start_page;
   assign next_base = slide ? {slide_page, first_zero_offset} : base;
 
   // A slide always marks the packet's bit first, and every passed bit is marked.

@@ -45,11 +45,16 @@ module rdt_slice_pipeline
   logic                head_config;
 
   // ISSUE
+  logic                same_r;
+  logic                same_c;
+  logic                same_u;
   logic                match_r;
   logic                match_c;
   logic                match_u;
+  logic                steady;            // no jump can follow the request in R
   logic [3:1]          merge;             // one-hot distance to the in-flight copy taken
-  logic                set_busy;
+  logic                forward;           // another key's row taken from W in stage C
+  logic                set_free;
   logic                read_free;
   logic                issue_packet;
   logic                issue_config;
@@ -67,8 +72,12 @@ module rdt_slice_pipeline
   logic [HANDLE_W-1:0] r_handle;
   logic [SET_W-1:0]    r_set;
   logic [DIST_W-1:0]   r_dist;
+  logic [PSN_W-1:0]    r_next_psn;
+  logic [DIST_W:0]     r_next_dist;
   logic [3:1]          r_merge;
+  logic                r_forward;
   logic                r_read;
+  logic [PSN_W-1:0]    r_oldest;
 
   // STAGE C
   logic                     c_valid;
@@ -77,8 +86,18 @@ module rdt_slice_pipeline
   logic [PSN_W-1:0]         c_psn;
   logic [HANDLE_W-1:0]      c_handle;
   logic [SET_W-1:0]         c_set;
-  logic [DIST_W-1:0]        c_dist;
   logic [3:1]               c_merge;
+  logic                     c_forward;
+  logic [PSN_W-1:0]         c_oldest;
+  logic [WINDOW-1:0]        c_oldest_upper;
+  logic [TAG_W-1:0]         w_word;
+  logic [WAYS-1:0][1:0]     w_rank;
+  logic                     w_jump;
+  logic [WINDOW-1:0]        w_passed;
+  logic                     forward_jump;
+  logic [WINDOW-1:0]        forward_passed;
+  logic                     other_jump;
+  logic [WINDOW-1:0]        other_passed;
   logic [1:0]               c_forward_way;
   logic [WAYS-1:0][TAG_W-1:0] c_forward_tags;
   logic [PSN_W-1:0]         c_forward_base;
@@ -89,6 +108,8 @@ module rdt_slice_pipeline
   logic [WAYS-1:0][TAG_W-1:0] lookup_tags;
   logic [PSN_W-1:0]         lookup_base;
   logic [WINDOW-1:0]        lookup_bitmap;
+  logic                     lookup_jump;
+  logic [WINDOW-1:0]        lookup_passed;
   logic                     lookup_evict;
 
   // STAGE U
@@ -96,12 +117,17 @@ module rdt_slice_pipeline
   logic                     u_config;
   logic [KEY_W-1:0]         u_key;
   logic [PSN_W-1:0]         u_psn;
-  logic [PAGE_W-1:0]        u_next_page;
   logic [PAGE_W-1:0]        u_previous_page;
+  logic                     u_jump;
+  logic [WINDOW-1:0]        u_clear;       // positions a jump passed
+  logic [PAGE_W-1:0]        u_start_page;  // the slide starts at the psn, or at the oldest PSN after a jump
+  logic [PAGE_W-1:0]        u_start_next_page;
+  logic [$clog2(WINDOW)-1:0] u_start_offset;
+  logic [WINDOW-1:0]        u_window_bitmap;
   logic [HANDLE_W-1:0]      u_handle;
   logic [SET_W-1:0]         u_set;
   logic [WINDOW-1:0]        u_psn_bit;
-  logic [WINDOW-2:0]        u_upper_mask;  // bit 127 is always set
+  logic [WINDOW-2:0]        u_upper_mask;  // at or above the slide start, bit 127 always set
   logic [1:0]               u_way;
   logic [WAYS-1:0][TAG_W-1:0] u_tags;
   logic [PSN_W-1:0]         u_base;
@@ -141,23 +167,32 @@ module rdt_slice_pipeline
   assign head_config = head_data[REQ_CONFIG_BIT];
 
   // MERGE AND SET INTERLOCK
-  // A packet of a source still in R, C or U takes that request's output instead of reading,
-  // because its own read would come before the earlier write-back.
-  assign match_r = r_valid & !r_config & (r_key == head_key);
-  assign match_c = c_valid & !c_config & (c_key == head_key);
-  assign match_u = u_valid & !u_config & (u_key == head_key);
-  assign merge[1] = match_r;
-  assign merge[2] = !match_r & match_c;
-  assign merge[3] = !match_r & !match_c & match_u;
+  // The newest request of the set in R, C or U decides. A packet of the same source takes that request's output
+  // instead of reading, because its own read would come before the earlier write-back. A packet of another source
+  // reads when that request is in C and takes its row from W, and otherwise waits.
+  assign same_r = r_valid & !r_config & (r_set == head_set);
+  assign same_c = c_valid & !c_config & (c_set == head_set);
+  assign same_u = u_valid & !u_config & (u_set == head_set);
+  assign match_r = same_r & (r_key == head_key);
+  assign match_c = same_c & (c_key == head_key);
+  assign match_u = same_u & (u_key == head_key);
 
-  assign set_busy = (r_valid & !r_config & (r_set == head_set))
-                  | (c_valid & !c_config & (c_set == head_set))
-                  | (u_valid & !u_config & (u_set == head_set));
+  // The loop at distance 1 has no jump, so it takes a request whose oldest PSN is the one in R, or one above
+  // it behind a packet with dist 0. Both leave the base at or above that PSN. The check uses only equalities.
+  assign steady = ((head_psn == r_psn) & (head_dist == r_dist))
+                | ((head_psn == r_next_psn) & (({1'b0, head_dist} == r_next_dist)
+                                                | ((head_dist == '0) & (r_dist == '0))));
+
+  assign merge[1] = match_r & steady;
+  assign merge[2] = !same_r & match_c;
+  assign merge[3] = !same_r & !same_c & match_u;
+  assign forward = !same_r & same_c & !match_c & !match_u;
+  assign set_free = !same_r & !same_c & !same_u;
 
   // ISSUE
   assign read_free = !write_slot[1];
   assign issue_packet = head_valid & !head_config & table_ready & reserve_ready
-                      & ((|merge) | (read_free & !set_busy));
+                      & ((|merge) | (read_free & (forward | set_free)));
   assign issue_config = head_valid & head_config & table_ready;
   assign issue = issue_packet | issue_config;
   assign reserve = issue_packet;
@@ -217,10 +252,14 @@ module rdt_slice_pipeline
     r_handle <= head_handle;
     r_set <= head_set;
     r_dist <= head_dist;
+    r_next_psn <= head_psn + PSN_W'(1);
+    r_next_dist <= {1'b0, head_dist} + (DIST_W+1)'(1);
     r_merge <= merge;
+    r_forward <= forward;
   end
 
   assign r_read = r_valid & !r_config & !(|r_merge);
+  assign r_oldest = r_psn - PSN_W'(r_dist);
 
   // SRAMS
   logic [WAYS-1:0][TAG_W-1:0] tag_write_word;
@@ -281,8 +320,10 @@ module rdt_slice_pipeline
     c_psn <= r_psn;
     c_handle <= r_handle;
     c_set <= r_set;
-    c_dist <= r_dist;
     c_merge <= r_merge;
+    c_forward <= r_forward;
+    c_oldest <= r_oldest;
+    c_oldest_upper <= {WINDOW{1'b1}} << r_oldest[$clog2(WINDOW)-1:0];
   end
 
   // At distance 3 the copy is in stage W only during this request's R cycle and is held here.
@@ -303,17 +344,50 @@ module rdt_slice_pipeline
     end
   end
 
+  // ROW FROM STAGE W
+  // W's way gets its new base here, as at write-back.
+  always_comb begin
+    w_word = w_tags[w_way];
+    w_word[TAG_BASE_LSB +: PSN_W] = w_base;
+    for (int index = 0; index < WAYS; index++) begin
+      w_rank[index] = w_tags[index][TAG_RANK_LSB +: 2];
+    end
+  end
+
   rdt_slice_lookup u_lookup (
-    .key        (c_key),
-    .psn        (c_psn),
-    .psn_dist   (c_dist),
-    .tag_word   (tag_read),
-    .bitmap_word(bitmap_read),
-    .way        (lookup_way),
-    .ranked_word(lookup_tags),
-    .base       (lookup_base),
-    .bitmap     (lookup_bitmap),
-    .evict      (lookup_evict)
+    .key         (c_key),
+    .oldest      (c_oldest),
+    .oldest_upper(c_oldest_upper),
+    .tag_word    (tag_read),
+    .bitmap_word (bitmap_read),
+    .overlay     (c_forward),
+    .overlay_way (w_way),
+    .overlay_word(w_word),
+    .overlay_rank(w_rank),
+    .way         (lookup_way),
+    .ranked_word (lookup_tags),
+    .base        (lookup_base),
+    .bitmap      (lookup_bitmap),
+    .jump        (lookup_jump),
+    .passed      (lookup_passed),
+    .evict       (lookup_evict)
+  );
+
+  // BASE JUMP OF THE IN-FLIGHT COPIES
+  rdt_slice_jump u_w_jump (
+    .base        (w_base),
+    .oldest      (c_oldest),
+    .oldest_upper(c_oldest_upper),
+    .jump        (w_jump),
+    .passed      (w_passed)
+  );
+
+  rdt_slice_jump u_forward_jump (
+    .base        (c_forward_base),
+    .oldest      (c_oldest),
+    .oldest_upper(c_oldest_upper),
+    .jump        (forward_jump),
+    .passed      (forward_passed)
   );
 
   // STAGE U
@@ -329,15 +403,26 @@ module rdt_slice_pipeline
     u_config <= c_config;
     u_key <= c_key;
     u_psn <= c_psn;
-    u_next_page <= c_psn[PSN_W-1 -: PAGE_W] + PAGE_W'(1);
     u_previous_page <= c_psn[PSN_W-1 -: PAGE_W] - PAGE_W'(1);
     u_handle <= c_handle;
     u_set <= c_set;
   end
 
+  // SLIDE START
+  // A jump starts the slide at the oldest PSN, whose bit may already be set.
   always_ff @(posedge u_mask_clk) begin
     u_psn_bit <= WINDOW'(1) << c_psn[$clog2(WINDOW)-1:0];
-    u_upper_mask <= (WINDOW-1)'({WINDOW{1'b1}} << c_psn[$clog2(WINDOW)-1:0]);
+    if (other_jump & !c_merge[1]) begin
+      u_upper_mask <= c_oldest_upper[WINDOW-2:0];
+      u_start_page <= c_oldest[PSN_W-1 -: PAGE_W];
+      u_start_next_page <= c_oldest[PSN_W-1 -: PAGE_W] + PAGE_W'(1);
+      u_start_offset <= c_oldest[$clog2(WINDOW)-1:0];
+    end else begin
+      u_upper_mask <= (WINDOW-1)'({WINDOW{1'b1}} << c_psn[$clog2(WINDOW)-1:0]);
+      u_start_page <= c_psn[PSN_W-1 -: PAGE_W];
+      u_start_next_page <= c_psn[PSN_W-1 -: PAGE_W] + PAGE_W'(1);
+      u_start_offset <= c_psn[$clog2(WINDOW)-1:0];
+    end
   end
 
   // CONTEXT INTO U
@@ -362,17 +447,24 @@ module rdt_slice_pipeline
   // MERGE LOOP
   // The request right behind takes U's own result straight into the U registers. The one-cycle loop
   // then runs from them through the window update and one mux, and stage W stays out of it. The
-  // other sources are selected first, so the loop meets only the last mux.
+  // other sources are selected first, so the loop meets only the last mux. A request in the loop never
+  // jumps, so the jumps of the other sources are settled here too.
   always_comb begin
     if (c_merge[2]) begin
-      other_base = w_base;
+      other_base = w_jump ? c_oldest : w_base;
       other_bitmap = w_bitmap;
+      other_jump = w_jump;
+      other_passed = w_passed;
     end else if (c_merge[3]) begin
-      other_base = c_forward_base;
+      other_base = forward_jump ? c_oldest : c_forward_base;
       other_bitmap = c_forward_bitmap;
+      other_jump = forward_jump;
+      other_passed = forward_passed;
     end else begin
       other_base = lookup_base;
       other_bitmap = lookup_bitmap;
+      other_jump = lookup_jump;
+      other_passed = lookup_passed;
     end
   end
 
@@ -380,32 +472,41 @@ module rdt_slice_pipeline
     if (c_merge[1]) begin
       u_base <= next_base;
       u_bitmap <= next_bitmap;
+      u_jump <= 1'b0;
+      u_clear <= '0;
     end else begin
       u_base <= other_base;
       u_bitmap <= other_bitmap;
+      u_jump <= other_jump;
+      u_clear <= other_jump ? other_passed : '0;
     end
   end
 
+  assign u_window_bitmap = u_bitmap & ~u_clear;
+
   // WINDOW UPDATE
   rdt_slice_window u_window (
-    .psn          (u_psn),
-    .next_page    (u_next_page),
-    .previous_page(u_previous_page),
-    .psn_bit      (u_psn_bit),
-    .upper_mask   ({1'b1, u_upper_mask}),
-    .base         (u_base),
-    .bitmap       (u_bitmap),
+    .psn            (u_psn),
+    .previous_page  (u_previous_page),
+    .psn_bit        (u_psn_bit),
+    .jump           (u_jump),
+    .start_page     (u_start_page),
+    .start_next_page(u_start_next_page),
+    .start_offset   (u_start_offset),
+    .upper_mask     ({1'b1, u_upper_mask}),
+    .base           (u_base),
+    .bitmap         (u_window_bitmap),
     .next_base    (next_base),
     .next_bitmap  (next_bitmap),
     .reason       (reason),
     .deliver      (deliver)
   );
 
-  // The window update takes a packet at the base as fresh without reading its bit, which holds only
-  // while the bit at the base is clear in every context.
+  // The window update slides without reading the bit at the base, which holds only while that bit is clear in
+  // every context. After a jump the slide is forced.
   always_ff @(posedge clk) begin
-    if (!reset & u_valid & !u_config) begin
-      assert (!u_bitmap[u_base[$clog2(WINDOW)-1:0]]);
+    if (!reset & u_valid & !u_config & !u_jump) begin
+      assert (!u_window_bitmap[u_base[$clog2(WINDOW)-1:0]]);
     end
   end
 
