@@ -1,40 +1,33 @@
-// Base jump of a held context to the sender's oldest unacknowledged PSN, with the bitmap positions it passes.
+// Jump check of a held context's base against the sender's oldest unacknowledged PSN.
 module rdt_slice_jump
   import rdt_pkg::*;
 (
-  input  logic [PSN_W-1:0]  base,
-  input  logic [PSN_W-1:0]  oldest,        // psn - dist
-  input  logic [WINDOW-1:0] oldest_upper,  // positions at or above oldest mod 128
-  output logic              jump,
-  output logic [WINDOW-1:0] passed         // positions of PSNs from base up to oldest, valid with jump
+  input  logic [PSN_W-1:0] base,
+  input  logic [PSN_W-1:0] oldest,        // psn - dist
+  output logic             jump,
+  output logic             far,           // a whole window or more: every position is passed
+  output logic             wraps,         // the passed positions wrap past 127
+  output logic [7:0]       row_above,     // positions base + 16 and up, by rows of 16
+  output logic [7:0]       row_at,
+  output logic [15:0]      column_from    // columns at or above the base's in its own row
 );
 
   localparam int OFFSET_W = $clog2(WINDOW);
 
-  logic [PSN_W-1:0]  ahead;
-  logic              far;
-  logic [WINDOW-1:0] base_upper;
-  logic              wraps;
+  logic [PSN_W-1:0] ahead;
 
   // JUMP CHECK
   // The oldest PSN lies above the base by less than half the PSN space.
   assign ahead = oldest - base;
   assign jump = (ahead != '0) & !ahead[PSN_W-1];
   assign far = |ahead[PSN_W-2:OFFSET_W];
-
-  // PASSED POSITIONS
-  // Equal offsets with a jump mean a whole window or more, which clears every position.
-  assign base_upper = {WINDOW{1'b1}} << base[OFFSET_W-1:0];
   assign wraps = (oldest[OFFSET_W-1:0] < base[OFFSET_W-1:0]);
 
-  always_comb begin
-    if (far) begin
-      passed = '1;
-    end else if (wraps) begin
-      passed = base_upper | ~oldest_upper;
-    end else begin
-      passed = base_upper & ~oldest_upper;
-    end
-  end
+  // BASE POSITION
+  // Rows and columns are selected by the hit before the 128 positions are expanded, which keeps four full masks
+  // out of the compare stage.
+  assign row_at = 8'(1) << base[OFFSET_W-1:4];
+  assign row_above = (8'hFF << base[OFFSET_W-1:4]) & ~row_at;
+  assign column_from = 16'hFFFF << base[3:0];
 
 endmodule

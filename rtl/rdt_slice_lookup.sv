@@ -4,19 +4,22 @@ module rdt_slice_lookup
 (
   input  logic [KEY_W-1:0]            key,
   input  logic [PSN_W-1:0]            oldest,        // psn - dist
-  input  logic [WINDOW-1:0]           oldest_upper,
   input  logic [WAYS-1:0][TAG_W-1:0]  tag_word,
   input  logic [WAYS-1:0][WINDOW-1:0] bitmap_word,
   input  logic                        overlay,       // the row's newest copy is in stage W
   input  logic [1:0]                  overlay_way,
-  input  logic [TAG_W-1:0]            overlay_word,
-  input  logic [WAYS-1:0][1:0]        overlay_rank,
+  input  logic [WAYS-1:0][TAG_W-1:0]  overlay_word,  // ranked, without the new base
+  input  logic [PSN_W-1:0]            overlay_base,
   output logic [1:0]                  way,
   output logic [WAYS-1:0][TAG_W-1:0]  ranked_word,
   output logic [PSN_W-1:0]            base,
   output logic [WINDOW-1:0]           bitmap,
   output logic                        jump,
-  output logic [WINDOW-1:0]           passed,
+  output logic                        far,
+  output logic                        wraps,
+  output logic [7:0]                  row_above,
+  output logic [7:0]                  row_at,
+  output logic [15:0]                 column_from,
   output logic                        evict
 );
 
@@ -30,7 +33,11 @@ module rdt_slice_lookup
   logic [WAYS-1:0]       occupied;
   logic [WAYS-1:0][1:0]  rank;
   logic [WAYS-1:0]       way_jump;
-  logic [WAYS-1:0][WINDOW-1:0] way_passed;
+  logic [WAYS-1:0]       way_far;
+  logic [WAYS-1:0]       way_wraps;
+  logic [WAYS-1:0][7:0]  way_row_above;
+  logic [WAYS-1:0][7:0]  way_row_at;
+  logic [WAYS-1:0][15:0] way_column_from;
   logic [WAYS-1:0][PSN_W-1:0] way_base;
   logic [WAYS-1:0]       hit;
   logic [WAYS-1:0]       victim;
@@ -46,13 +53,20 @@ module rdt_slice_lookup
   // request's own or was evicted by it.
   for (genvar index = 0; index < WAYS; index++) begin : g_overlay
     assign replaced[index] = overlay & (overlay_way == 2'(index));
-    assign row[index] = replaced[index] ? overlay_word : tag_word[index];
+
+    always_comb begin
+      row[index] = tag_word[index];
+      if (replaced[index]) begin
+        row[index] = overlay_word[index];
+        row[index][TAG_BASE_LSB +: PSN_W] = overlay_base;
+      end
+    end
   end
 
   // WAY COMPARE
   for (genvar index = 0; index < WAYS; index++) begin : g_compare
     assign occupied[index] = row[index][TAG_VALID_BIT];
-    assign rank[index] = overlay ? overlay_rank[index] : tag_word[index][TAG_RANK_LSB +: 2];
+    assign rank[index] = overlay ? overlay_word[index][TAG_RANK_LSB +: 2] : tag_word[index][TAG_RANK_LSB +: 2];
     assign hit[index] = tag_word[index][TAG_VALID_BIT] & (tag_word[index][KEY_W-1:0] == key) & !replaced[index];
     assign victim[index] = (rank[index] == 2'd3);
   end
@@ -61,11 +75,14 @@ module rdt_slice_lookup
   // Each way is checked in parallel with its key compare, so the jump adds no depth after the hit.
   for (genvar index = 0; index < WAYS; index++) begin : g_jump
     rdt_slice_jump u_jump (
-      .base        (tag_word[index][TAG_BASE_LSB +: PSN_W]),
-      .oldest      (oldest),
-      .oldest_upper(oldest_upper),
-      .jump        (way_jump[index]),
-      .passed      (way_passed[index])
+      .base       (tag_word[index][TAG_BASE_LSB +: PSN_W]),
+      .oldest     (oldest),
+      .jump       (way_jump[index]),
+      .far        (way_far[index]),
+      .wraps      (way_wraps[index]),
+      .row_above  (way_row_above[index]),
+      .row_at     (way_row_at[index]),
+      .column_from(way_column_from[index])
     );
 
     assign way_base[index] = way_jump[index] ? oldest : tag_word[index][TAG_BASE_LSB +: PSN_W];
@@ -82,13 +99,21 @@ module rdt_slice_lookup
     hit_base = '0;
     bitmap = '0;
     jump = 1'b0;
-    passed = '0;
+    far = 1'b0;
+    wraps = 1'b0;
+    row_above = '0;
+    row_at = '0;
+    column_from = '0;
     for (int index = 0; index < WAYS; index++) begin
       chosen_rank |= chosen[index] ? rank[index] : 2'd0;
       hit_base |= hit[index] ? way_base[index] : '0;
       bitmap |= hit[index] ? bitmap_word[index] : '0;
       jump |= hit[index] & way_jump[index];
-      passed |= hit[index] ? way_passed[index] : '0;
+      far |= hit[index] & way_far[index];
+      wraps |= hit[index] & way_wraps[index];
+      row_above |= hit[index] ? way_row_above[index] : '0;
+      row_at |= hit[index] ? way_row_at[index] : '0;
+      column_from |= hit[index] ? way_column_from[index] : '0;
     end
   end
 

@@ -49,7 +49,7 @@ module rdt_slice_pipeline
   logic                match_r;
   logic                match_c;
   logic                match_u;
-  logic                steady;            // no jump can follow the request in R
+  logic                steady_r;          // no jump can follow the request in R
   logic [3:1]          merge;             // one-hot distance to the in-flight copy taken
   logic                forward;           // another key's row taken from W in stage C
   logic                set_free;
@@ -88,14 +88,27 @@ module rdt_slice_pipeline
   logic                     c_forward;
   logic [PSN_W-1:0]         c_oldest;
   logic [WINDOW-1:0]        c_oldest_upper;
-  logic [TAG_W-1:0]         w_word;
-  logic [WAYS-1:0][1:0]     w_rank;
   logic                     w_jump;
-  logic [WINDOW-1:0]        w_passed;
+  logic                     w_far;
+  logic                     w_wraps;
+  logic [7:0]               w_row_above;
+  logic [7:0]               w_row_at;
+  logic [15:0]              w_column_from;
   logic                     forward_jump;
-  logic [WINDOW-1:0]        forward_passed;
+  logic                     forward_far;
+  logic                     forward_wraps;
+  logic [7:0]               forward_row_above;
+  logic [7:0]               forward_row_at;
+  logic [15:0]              forward_column_from;
   logic                     other_jump;
+  logic                     other_far;
+  logic                     other_wraps;
+  logic [7:0]               other_row_above;
+  logic [7:0]               other_row_at;
+  logic [15:0]              other_column_from;
+  logic [WINDOW-1:0]        other_upper;
   logic [WINDOW-1:0]        other_passed;
+  logic                     start_jump;
   logic [1:0]               c_forward_way;
   logic [WAYS-1:0][TAG_W-1:0] c_forward_tags;
   logic [PSN_W-1:0]         c_forward_base;
@@ -107,7 +120,11 @@ module rdt_slice_pipeline
   logic [PSN_W-1:0]         lookup_base;
   logic [WINDOW-1:0]        lookup_bitmap;
   logic                     lookup_jump;
-  logic [WINDOW-1:0]        lookup_passed;
+  logic                     lookup_far;
+  logic                     lookup_wraps;
+  logic [7:0]               lookup_row_above;
+  logic [7:0]               lookup_row_at;
+  logic [15:0]              lookup_column_from;
   logic                     lookup_evict;
 
   // STAGE U
@@ -175,13 +192,18 @@ module rdt_slice_pipeline
   assign match_c = same_c & (c_key == head_key);
   assign match_u = same_u & (u_key == head_key);
 
-  // The loop at distance 1 has no jump, so it takes a request whose oldest PSN is the one in R, or one above
-  // it behind a packet with dist 0. Both leave the base at or above that PSN. The check uses only equalities.
-  assign steady = ((head_psn == r_psn) & (head_dist == r_dist))
-                | ((head_psn == r_next_psn) & (({1'b0, head_dist} == r_next_dist)
-                                                | ((head_dist == '0) & (r_dist == '0))));
+  // The one-cycle loop has no jump. A request at distance 1 must have the oldest PSN of the request in R, or one
+  // above it behind a packet with dist 0, and either leaves the base at or above that PSN. The check uses only
+  // equalities, and any other request of the source waits a cycle and merges at distance 2.
+  function automatic logic steady(logic [PSN_W-1:0] psn, logic [DIST_W-1:0] distance, logic [PSN_W-1:0] next_psn,
+                                  logic [DIST_W:0] next_distance);
+    return ((head_psn == psn) & (head_dist == distance))
+         | ((head_psn == next_psn) & (({1'b0, head_dist} == next_distance) | ((head_dist == '0) & (distance == '0))));
+  endfunction
 
-  assign merge[1] = match_r & steady;
+  assign steady_r = steady(r_psn, r_dist, r_next_psn, r_next_dist);
+
+  assign merge[1] = match_r & steady_r;
   assign merge[2] = !same_r & match_c;
   assign merge[3] = !same_r & !same_c & match_u;
   assign forward = !same_r & same_c & !match_c & !match_u;
@@ -316,8 +338,9 @@ module rdt_slice_pipeline
     c_merge <= r_merge;
     c_forward <= r_forward;
     c_oldest <= r_oldest;
-    c_oldest_upper <= {WINDOW{1'b1}} << r_oldest[$clog2(WINDOW)-1:0];
   end
+
+  assign c_oldest_upper = {WINDOW{1'b1}} << c_oldest[$clog2(WINDOW)-1:0];
 
   // At distance 3 the copy is in stage W only during this request's R cycle and is held here.
   always_ff @(posedge clk) begin
@@ -337,50 +360,49 @@ module rdt_slice_pipeline
     end
   end
 
-  // ROW FROM STAGE W
-  // W's way gets its new base here, as at write-back.
-  always_comb begin
-    w_word = w_tags[w_way];
-    w_word[TAG_BASE_LSB +: PSN_W] = w_base;
-    for (int index = 0; index < WAYS; index++) begin
-      w_rank[index] = w_tags[index][TAG_RANK_LSB +: 2];
-    end
-  end
-
   rdt_slice_lookup u_lookup (
     .key         (c_key),
     .oldest      (c_oldest),
-    .oldest_upper(c_oldest_upper),
     .tag_word    (tag_read),
     .bitmap_word (bitmap_read),
     .overlay     (c_forward),
     .overlay_way (w_way),
-    .overlay_word(w_word),
-    .overlay_rank(w_rank),
+    .overlay_word(w_tags),
+    .overlay_base(w_base),
     .way         (lookup_way),
     .ranked_word (lookup_tags),
     .base        (lookup_base),
     .bitmap      (lookup_bitmap),
     .jump        (lookup_jump),
-    .passed      (lookup_passed),
+    .far         (lookup_far),
+    .wraps       (lookup_wraps),
+    .row_above   (lookup_row_above),
+    .row_at      (lookup_row_at),
+    .column_from (lookup_column_from),
     .evict       (lookup_evict)
   );
 
-  // BASE JUMP OF THE IN-FLIGHT COPIES
+  // JUMP CHECK OF THE IN-FLIGHT COPIES
   rdt_slice_jump u_w_jump (
-    .base        (w_base),
-    .oldest      (c_oldest),
-    .oldest_upper(c_oldest_upper),
-    .jump        (w_jump),
-    .passed      (w_passed)
+    .base       (w_base),
+    .oldest     (c_oldest),
+    .jump       (w_jump),
+    .far        (w_far),
+    .wraps      (w_wraps),
+    .row_above  (w_row_above),
+    .row_at     (w_row_at),
+    .column_from(w_column_from)
   );
 
   rdt_slice_jump u_forward_jump (
-    .base        (c_forward_base),
-    .oldest      (c_oldest),
-    .oldest_upper(c_oldest_upper),
-    .jump        (forward_jump),
-    .passed      (forward_passed)
+    .base       (c_forward_base),
+    .oldest     (c_oldest),
+    .jump       (forward_jump),
+    .far        (forward_far),
+    .wraps      (forward_wraps),
+    .row_above  (forward_row_above),
+    .row_at     (forward_row_at),
+    .column_from(forward_column_from)
   );
 
   // STAGE U
@@ -405,7 +427,7 @@ module rdt_slice_pipeline
   // A jump starts the slide at the oldest PSN, whose bit may already be set.
   always_ff @(posedge u_mask_clk) begin
     u_psn_bit <= WINDOW'(1) << c_psn[$clog2(WINDOW)-1:0];
-    if (other_jump & !c_merge[1]) begin
+    if (start_jump) begin
       u_upper_mask <= c_oldest_upper[WINDOW-2:0];
       u_start_page <= c_oldest[PSN_W-1 -: PAGE_W];
       u_start_next_page <= c_oldest[PSN_W-1 -: PAGE_W] + PAGE_W'(1);
@@ -446,33 +468,51 @@ module rdt_slice_pipeline
     if (c_merge[2]) begin
       other_base = w_jump ? c_oldest : w_base;
       other_bitmap = w_bitmap;
-      other_jump = w_jump;
-      other_passed = w_passed;
+      {other_jump, other_far, other_wraps} = {w_jump, w_far, w_wraps};
+      {other_row_above, other_row_at, other_column_from} = {w_row_above, w_row_at, w_column_from};
     end else if (c_merge[3]) begin
       other_base = forward_jump ? c_oldest : c_forward_base;
       other_bitmap = c_forward_bitmap;
-      other_jump = forward_jump;
-      other_passed = forward_passed;
+      {other_jump, other_far, other_wraps} = {forward_jump, forward_far, forward_wraps};
+      {other_row_above, other_row_at, other_column_from} = {forward_row_above, forward_row_at, forward_column_from};
     end else begin
       other_base = lookup_base;
       other_bitmap = lookup_bitmap;
-      other_jump = lookup_jump;
-      other_passed = lookup_passed;
+      {other_jump, other_far, other_wraps} = {lookup_jump, lookup_far, lookup_wraps};
+      {other_row_above, other_row_at, other_column_from} = {lookup_row_above, lookup_row_at, lookup_column_from};
     end
   end
+
+  // PASSED POSITIONS
+  // From the old base up to the oldest PSN, wrapping past 127, or all of them for a window or more. Only the
+  // selected source's rows and columns are expanded to the 128 positions.
+  for (genvar position = 0; position < WINDOW; position++) begin : g_position
+    assign other_upper[position] = other_row_above[position / 16]
+                                 | (other_row_at[position / 16] & other_column_from[position % 16]);
+  end
+
+  always_comb begin
+    if (other_far) begin
+      other_passed = '1;
+    end else if (other_wraps) begin
+      other_passed = other_upper | ~c_oldest_upper;
+    end else begin
+      other_passed = other_upper & ~c_oldest_upper;
+    end
+  end
+
+  assign start_jump = other_jump & !c_merge[1];
 
   always_ff @(posedge u_window_clk) begin
     if (c_merge[1]) begin
       u_base <= next_base;
       u_bitmap <= next_bitmap;
-      u_jump <= 1'b0;
-      u_clear <= '0;
     end else begin
       u_base <= other_base;
       u_bitmap <= other_bitmap;
-      u_jump <= other_jump;
-      u_clear <= other_jump ? other_passed : '0;
     end
+    u_jump <= start_jump;
+    u_clear <= start_jump ? other_passed : '0;
   end
 
   assign u_window_bitmap = u_bitmap & ~u_clear;
