@@ -8,8 +8,7 @@ module rdt_slice_lookup
   input  logic [WAYS-1:0][WINDOW-1:0] bitmap_word,
   input  logic                        overlay,       // the row's newest copy is in stage W
   input  logic [1:0]                  overlay_way,
-  input  logic [WAYS-1:0][TAG_W-1:0]  overlay_word,  // ranked, without the new base
-  input  logic [PSN_W-1:0]            overlay_base,
+  input  logic [WAYS-1:0][1:0]        overlay_rank,
   output logic [1:0]                  way,
   output logic [WAYS-1:0][TAG_W-1:0]  ranked_word,
   output logic [PSN_W-1:0]            base,
@@ -28,7 +27,6 @@ module rdt_slice_lookup
   localparam int TAG_BASE_LSB = 33;
   localparam int TAG_RANK_LSB = 57;
 
-  logic [WAYS-1:0][TAG_W-1:0] row;
   logic [WAYS-1:0]       replaced;
   logic [WAYS-1:0]       occupied;
   logic [WAYS-1:0][1:0]  rank;
@@ -48,25 +46,17 @@ module rdt_slice_lookup
   logic [WAYS-1:0][1:0]  next_rank;
 
   // ROW OVERLAY
-  // A request of another key right behind in the same set reads the SRAM before that request's write-back. The way
-  // it wrote and the new ranks come from stage W instead, and the key read in that way can't hit, since it was that
-  // request's own or was evicted by it.
+  // A request of another key right behind in the same set reads the SRAM before that request's write-back. Its
+  // ranks come from stage W instead, and the key read in the way it wrote can't hit, since it was that request's
+  // own or was evicted by it. The pipeline puts that way's word into the row on the way to W.
   for (genvar index = 0; index < WAYS; index++) begin : g_overlay
     assign replaced[index] = overlay & (overlay_way == 2'(index));
-
-    always_comb begin
-      row[index] = tag_word[index];
-      if (replaced[index]) begin
-        row[index] = overlay_word[index];
-        row[index][TAG_BASE_LSB +: PSN_W] = overlay_base;
-      end
-    end
   end
 
   // WAY COMPARE
   for (genvar index = 0; index < WAYS; index++) begin : g_compare
-    assign occupied[index] = row[index][TAG_VALID_BIT];
-    assign rank[index] = overlay ? overlay_word[index][TAG_RANK_LSB +: 2] : tag_word[index][TAG_RANK_LSB +: 2];
+    assign occupied[index] = tag_word[index][TAG_VALID_BIT];
+    assign rank[index] = overlay ? overlay_rank[index] : tag_word[index][TAG_RANK_LSB +: 2];
     assign hit[index] = tag_word[index][TAG_VALID_BIT] & (tag_word[index][KEY_W-1:0] == key) & !replaced[index];
     assign victim[index] = (rank[index] == 2'd3);
   end
@@ -134,7 +124,7 @@ module rdt_slice_lookup
 
     // The chosen way's base field is filled in at write-back.
     always_comb begin
-      ranked_word[index] = row[index];
+      ranked_word[index] = tag_word[index];
       ranked_word[index][TAG_W-1:TAG_RANK_LSB] = {(TAG_W - TAG_RANK_LSB - 2)'(0), next_rank[index]};
       if (chosen[index]) begin
         ranked_word[index][TAG_VALID_BIT] = 1'b1;

@@ -109,6 +109,7 @@ module rdt_slice_pipeline
   logic [WINDOW-1:0]        other_upper;
   logic [WINDOW-1:0]        other_passed;
   logic                     start_jump;
+  logic [WAYS-1:0][1:0]     w_rank;
   logic [1:0]               c_forward_way;
   logic [WAYS-1:0][TAG_W-1:0] c_forward_tags;
   logic [PSN_W-1:0]         c_forward_base;
@@ -133,6 +134,8 @@ module rdt_slice_pipeline
   logic [KEY_W-1:0]         u_key;
   logic [PSN_W-1:0]         u_psn;
   logic [PAGE_W-1:0]        u_previous_page;
+  logic                     u_forward;
+  logic [WAYS-1:0][TAG_W-1:0] u_row;
   logic                     u_jump;
   logic [WINDOW-1:0]        u_clear;       // positions a jump passed
   logic [PAGE_W-1:0]        u_start_page;  // the slide starts at the psn, or at the oldest PSN after a jump
@@ -360,6 +363,10 @@ module rdt_slice_pipeline
     end
   end
 
+  for (genvar index = 0; index < WAYS; index++) begin : g_rank
+    assign w_rank[index] = w_tags[index][TAG_RANK_LSB +: 2];
+  end
+
   rdt_slice_lookup u_lookup (
     .key         (c_key),
     .oldest      (c_oldest),
@@ -367,8 +374,7 @@ module rdt_slice_pipeline
     .bitmap_word (bitmap_read),
     .overlay     (c_forward),
     .overlay_way (w_way),
-    .overlay_word(w_tags),
-    .overlay_base(w_base),
+    .overlay_rank(w_rank),
     .way         (lookup_way),
     .ranked_word (lookup_tags),
     .base        (lookup_base),
@@ -418,6 +424,7 @@ module rdt_slice_pipeline
     u_config <= c_config;
     u_key <= c_key;
     u_psn <= c_psn;
+    u_forward <= c_forward;
     u_previous_page <= c_psn[PSN_W-1 -: PAGE_W] - PAGE_W'(1);
     u_handle <= c_handle;
     u_set <= c_set;
@@ -441,15 +448,18 @@ module rdt_slice_pipeline
   end
 
   // CONTEXT INTO U
-  // A request right behind keeps the way and tags of the request ahead, which are still in U.
+  // A request right behind keeps the way of the request ahead, which is still in U, and takes its row as it goes
+  // to W.
   always_ff @(posedge clk) begin
-    if (c_merge[2]) begin
+    if (c_merge[1]) begin
+      u_tags <= u_row;
+    end else if (c_merge[2]) begin
       u_way <= w_way;
       u_tags <= w_tags;
     end else if (c_merge[3]) begin
       u_way <= c_forward_way;
       u_tags <= c_forward_tags;
-    end else if (!c_merge[1]) begin
+    end else begin
       u_way <= lookup_way;
       u_tags <= lookup_tags;
     end
@@ -547,6 +557,17 @@ module rdt_slice_pipeline
   assign result_valid = u_valid & !u_config;
   assign result_data = {reason, deliver, u_handle};
 
+  // ROW INTO W
+  // A request that took another key's row from W gets that request's way word here, from the copy held after
+  // W, with the ranks it computed itself.
+  always_comb begin
+    u_row = u_tags;
+    if (u_forward) begin
+      u_row[c_forward_way][TAG_RANK_LSB-1:0] = c_forward_tags[c_forward_way][TAG_RANK_LSB-1:0];
+      u_row[c_forward_way][TAG_BASE_LSB +: PSN_W] = c_forward_base;
+    end
+  end
+
   // STAGE W
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -562,7 +583,7 @@ module rdt_slice_pipeline
     w_psn <= u_psn;
     w_set <= u_set;
     w_way <= u_way;
-    w_tags <= u_tags;
+    w_tags <= u_row;
     w_base <= next_base;
     w_bitmap <= next_bitmap;
     w_evict <= u_evict;
