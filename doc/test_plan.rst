@@ -14,10 +14,11 @@ live in every run. A run passes when its last line is ``BENCH PASS``.
 Bench runs
 ----------
 
-We run twelve, the most that sign-off takes. Both designs/rdt_slice.json and
-designs/plaster_rdt.json list the same runs. The cycle counts come from one
-pass of all twelve in the simulator on the frozen RTL, as ``make sim`` runs
-them.
+We run twelve, the most that sign-off takes. Every design file of both
+products (designs/rdt_slice.json, designs/plaster_rdt.json and their
+``_wide`` counterparts) lists the same runs. The cycle counts come from one
+pass of all twelve in the simulator, as ``make sim`` runs them, and are the
+same for both products.
 
 .. list-table::
    :header-rows: 1
@@ -27,61 +28,65 @@ them.
      - Cycles
      - What it covers
    * - ``+test=workload +seed=1``
-     - 7,865
+     - 7,861
      - Sustained traffic from 4,096 sources with ``hdr_valid`` held high,
        reordering and duplicates. Header rate over 6,000 cycles (goal 995 per
        1,000) and the activity for power.
    * - ``+test=latency +seed=1``
      - 3,817
      - Single headers on every slice with nothing else in flight: new
-       contexts, hits, duplicates, stale and beyond-window packets, full sets.
+       contexts, hits, duplicates, stale packets, packets far above the base,
+       full sets.
        Latency bound of 15 cycles and the figure of each slice.
    * - ``+test=resets +seed=2``
-     - 9,048
+     - 12,241
      - Resets of the minimum 16 cycles in mid-traffic at 16 offsets from a
        marked header, with ``ack_ready`` high, low and random, and two resets
        in a row. First header after each reset within the bound,
        configuration back at its reset values.
    * - ``+test=backpressure +seed=3``
-     - 8,593
+     - 26,767
      - ``ack_ready`` low until the tables fill and intake stops. Count and
        timeout release on every coalescing entry, full request queues with
        their pointers at every place.
    * - ``+test=window +seed=4``
-     - 3,640
-     - Eviction with a pending acknowledgment, window edges at 127, 128 and
-       2\ :sup:`23`, whole-window slides, a run that wraps the bitmap, PSN
-       wraparound at 2\ :sup:`24`.
+     - 3,711
+     - Eviction with a pending acknowledgment, packets 127, 128 and
+       2\ :sup:`23` above the base, whole-window slides, a run that wraps the
+       bitmap, base jumps at the limits of the rule, PSN wraparound at
+       2\ :sup:`24`.
    * - ``+test=hazards +seed=5``
-     - 5,635
+     - 20,921
      - One source at distances 1 to 3 around other headers, two new sources
-       of one set, gaps of 1 to 5 cycles, merged runs of 1 to 8, then a
-       random mix over a few sets.
+       of one set, gaps of 1 to 5 cycles, merged runs of 1 to 8, a random mix
+       over a few sets, then the set rate (below).
    * - ``+test=config +seed=6``
-     - 7,404
+     - 7,031
      - Configuration writes between packets, writes to addresses without a
        register, a packet whose key equals the data of the write ahead of it,
        a count of 1, timeouts of 7 to 150 cycles, hot source at a count of 1.
    * - ``+test=review +seed=7``
-     - 5,838
+     - 6,952
      - Design-review cases: restart after an eviction and a lost PSN, stale
        resend after a lost acknowledgment, a full table, early release order
-       under pressure, single-packet sources at line rate.
+       under pressure, single-packet sources at line rate, then the pressure
+       count (below).
    * - ``+test=cases +seed=8``
-     - 5,889
+     - 8,395
      - Counterexamples and collisions of the protocol models on every slice,
        reservations with a full table and ``ack_ready`` low, an entry released
-       in the cycle the next packet of its source arrives.
+       in the cycle the next packet of its source arrives, then the late copy
+       (below).
    * - ``+test=mixed +seed=9``
-     - 4,481
+     - 4,285
      - Random gaps, ``ack_ready``, kinds and configuration over a small key
        pool, for the hold rules and wide coverage.
    * - ``+test=directed +seed=10``
-     - 11,145
+     - 13,559
      - Interlock rate and release order (below), then the hazard mix of
        ``hazards`` with this seed.
    * - ``+test=mixed +seed=11``
-     - 4,233
+     - 4,359
      - As ``mixed``, another seed.
 
 The directed run starts with two cases written for mutants that the other
@@ -104,6 +109,86 @@ runs let through:
   both entries in one cycle, so entry n, taken first, must leave first and on
   its own. The case runs for n from 1 to 14, the most entries that can be held
   without an early release.
+
+Base jump, pressure count and set rate
+--------------------------------------
+
+Three cases at the ports check the base jump on a hit (interface note,
+section "Source contexts"), the held count that pressure release reads
+(section "Acknowledgment coalescing") and the rate of new contexts of one set
+(the specification, Function). They run on every slice at the end of the runs
+named below, and each also runs alone with ``+case=NAME``. The bench keeps the
+last acknowledgment of each key, the number of its acknowledgments and the
+reason of each handle's verdict for them. ``+error_limit=N`` lets a run go on
+past 20 errors, so that a failing case still prints its figures.
+
+- Late copy (``late_copy``, in ``cases``). At an ``ACK_COUNT`` of 1 and an
+  ``ACK_TIMEOUT`` of 50, source A sends PSN 100 with ``dist`` 0 and 101 with
+  ``dist`` 1, four other sources of its set evict it, and a late copy of 101
+  with ``dist`` 1 rebuilds the context at base 100. The sender then holds
+  ``cum_psn`` 102 and sends 102 to 401, each with ``dist`` counted from the
+  last ``cum_psn`` it was given and never 128 or more ahead of it, and resends
+  that PSN after 200 cycles without progress, three times at most. The last
+  acknowledgment of A must carry ``cum_psn`` 402, and no verdict of A may be
+  reason 3.
+- Pressure count (``pressure_count``, in ``review``). At an ``ACK_COUNT`` of
+  255 and an ``ACK_TIMEOUT`` of 8,000, 21 new sources per slice send one
+  packet each, in sets of their own and 40 cycles apart. After the k-th
+  source, exactly the k - 15 oldest must have been acknowledged. A write of
+  ``ACK_COUNT`` = 1 then empties the table, 15 new sources are held again,
+  and a 16th source's packet is followed at once by a second packet of the
+  oldest source. That packet reaches the table in the cycle after the take
+  that crosses the limit, when the entry it would join is released, so the
+  oldest source's acknowledgment must cover its first packet alone.
+- Set rate (``set_rate``, in ``hazards`` and not in ``directed``, which runs
+  the same hazard task). At an ``ACK_TIMEOUT`` of 2,000, one slice at a time
+  gets one packet of each source and then 400 packets back to back, in turn
+  and in order within each source: two sources of one set, four of one set,
+  three with two of them in one set, and eight of one set, which evict each
+  other. From the 100th to the 300th header each pattern must reach 500
+  headers per 1,000 cycles.
+
+The window run also gives each slice a source whose packets move the base by
+jumps of 0, 1, 127, 128 and 2\ :sup:`23` - 1 and by none at
+2\ :sup:`23`. The jump of 127 lands on a received PSN, over which the base
+then slides, and the packet after the jump of 128 must be new, since every
+bit was cleared. Note that no packet can now be judged beyond the window
+(reason 3). After a jump it lies inside the new window, and without one it
+lies inside the window or is stale.
+
+The figures are the same on all four slices and in both products. Each case
+was run alone on the RTL of commit 8763344 with ``+case=NAME
++error_limit=100000``, where it fails, and passes as part of its run on the
+present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure, on each slice
+     - RTL of 8763344
+     - Present RTL
+   * - Late copy: PSNs sent, last ``cum_psn`` of A
+     - 102 to 229 and three resends, 100
+     - 102 to 401, 402
+   * - Late copy: packets of A dropped as beyond the window
+     - 2 (PSNs 228 and 229)
+     - 0
+   * - Pressure count: early releases after 16 to 21 sources
+     - 2, 2, 4, 4, 6, 6
+     - 1, 2, 3, 4, 5, 6
+   * - Pressure count: packets in the oldest source's acknowledgment
+     - 2
+     - 1
+   * - Set rate, headers per 1,000 cycles: 2, 4, 3 (two of one set) and 8
+       sources
+     - 250, 250, 333, 250
+     - 500, 500, 500, 500
+
+The model's rules for early release were left as they were. It allows one
+once 14 sources of the slice have packets not yet acknowledged, which the
+held count of the cycle before can reach only later, so the count of
+releases is the pressure case's own check.
 
 Mutant survivors
 ----------------
