@@ -24,9 +24,9 @@ First review of the plan
        bit 10 clear and overwrites A10's update, so a resent A10 is delivered
        twice. Two new sources in one set take the same victim.
      - serious
-     - A request whose key is in C, U or W takes the newest in-flight copy
-       and does not read; another key of an in-flight set waits for its
-       write-back.
+     - The newest in-flight request of the set decides. A request of its key
+       merges and does not read. A request of another key reads with that
+       request's row forwarded from W when it is in C, and waits otherwise.
      - ``hazards`` (A,X,A and A,X,X,A on every slice), pipeline model
    * - DR-2
      - A new context issued three cycles after another reads in the cycle the
@@ -132,8 +132,9 @@ Second review of the plan
        5,000 out of window for ever.
      - serious
      - The header carries the distance to the sender's oldest unacknowledged
-       PSN (``dist``), and a new context starts its base there. An eviction
-       revokes earlier selective acknowledgments.
+       PSN (``dist``). A new context starts its base there, and a held
+       context's base jumps up to it when it lies above. An eviction revokes
+       earlier selective acknowledgments.
      - ``review`` (eviction then 102 with dist 2, then 100; swapped first
        packets of a new source), message model
    * - R2-2
@@ -141,8 +142,9 @@ Second review of the plan
        slice until a timeout, so a single header waits about 900 cycles, and
        the in-order spine stops every slice.
      - serious
-     - While more than ``COALESCE_ENTRIES`` - 6 entries are held, the entry
-       held longest is released early, one a cycle.
+     - While more than ``COALESCE_ENTRIES`` - 6 entries were held at the end
+       of the cycle before, the entry held longest is released early, one a
+       cycle.
      - ``review`` (one header after sixteen single-packet sources within the
        bound; single-packet sources at line rate)
    * - R2-3

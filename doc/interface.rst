@@ -87,7 +87,9 @@ Top-level ports
 
 A transfer on a valid/ready pair completes at a rising edge of ``clk`` at
 which both are high. ``hdr_ready`` does not depend on ``hdr_valid``, and
-``ack_valid`` does not depend on ``ack_ready``. Once ``ack_valid`` is high it
+``ack_valid`` does not depend on ``ack_ready``. ``hdr_valid`` may fall and
+``hdr_data`` may change in any cycle in which the header is not taken, and a
+withdrawn offer gets no verdict. Once ``ack_valid`` is high it
 stays high, with ``ack_data`` unchanged, until the acknowledgment is taken or
 a reset starts. In the RTL the scan outputs are driven low; the chains exist
 only in the netlists.
@@ -222,7 +224,7 @@ The reset values apply after every reset.
      - ``ACK_TIMEOUT``
      - 15:0
      - 1024
-     - release an entry once it has been held this many cycles
+     - an entry taken in cycle c is released in cycle c + 1 + ``ACK_TIMEOUT``
    * - 0x000002
      - ``ACK_CONTROL``
      - 0
@@ -247,25 +249,39 @@ window base ``base`` (24 bits) and a received bitmap over the 128 PSNs from
 ``base`` to ``base`` + 127. PSNs compare modulo 2\ :sup:`24`: with
 ``d = (psn - base) mod 2^24``, a packet is inside the window for d below 128,
 beyond it for d from 128 to 2\ :sup:`23` - 1, and stale for d of 2\ :sup:`23`
-or more.
+or more. The header gives the sender's oldest unacknowledged PSN as
+``t = (psn - dist) mod 2^24``.
 
-A packet whose key is held in its set (a hit) is judged against that context:
+A packet whose key is held in its set (a hit) is applied to that context in
+three steps, in this order:
 
-1. Inside the window and already received: duplicate, reason 1.
-2. Inside the window and not received: its bit is set and it is delivered,
-   reason 0. If its PSN equals ``base``, the base then moves up past every
-   received PSN, and the bits it passes are cleared.
-3. Stale: reason 2. Beyond the window: reason 3. The context is unchanged.
+1. Jump. When ``(t - base) mod 2^24`` lies from 1 to 2\ :sup:`23` - 1, the
+   base moves up to ``t`` and the bits of the PSNs below ``t`` are cleared
+   (every bit when ``t`` is 128 or more above the old base). Since ``dist``
+   is at most 127, the packet is then inside the window.
+2. Judge. Inside the window and already received: duplicate, reason 1.
+   Inside the window and not received: its bit is set and it is delivered,
+   reason 0. Stale: reason 2. Beyond the window: reason 3.
+3. Slide. While the bit at ``base`` is set, it is cleared and the base moves
+   up by one.
+
+Without a jump, a stale packet leaves the context unchanged, and the base
+slides only when a packet at the base is delivered. Since ``dist`` is at most
+127, a packet is never beyond the window of its context after these steps, so
+the slices give no verdict of reason 3.
 
 A packet whose key is not held (a miss) takes the least recently used way of
 its set, evicting the context there if that way is valid. The new context
-starts with ``base = psn - dist`` and an empty bitmap, and the packet is then
-judged as above, so it is always inside the window. A source whose first
+starts with ``base = t`` and an empty bitmap, and the packet is then judged
+and slid as above, so it is always inside the window. A source whose first
 packets arrive out of order, or which returns after an eviction, therefore
-restarts at the sender's oldest unacknowledged PSN and loses nothing that the
-sender will resend. An eviction discards the old context's selective
-information: its earlier selective acknowledgments are revoked, and the sender
-must resend every PSN at or above the last cumulative PSN it was given.
+restarts at the sender's oldest unacknowledged PSN. A late copy can rebuild
+an evicted context below that PSN, and the next packet that the sender sends
+moves the base up to its own ``t``, so the acknowledgments follow the sender
+and nothing that the sender will resend is lost. An eviction discards the old
+context's selective information: its earlier selective acknowledgments are
+revoked, and the sender must resend every PSN at or above the last cumulative
+PSN it was given.
 
 Every packet, hit or miss and whatever its verdict, makes its context the most
 recently used of its set. When a set holds fewer than four contexts, a miss
@@ -285,17 +301,24 @@ of a source whose acknowledgment was lost.
 An entry is released when any of these holds:
 
 - its count is at least ``ACK_COUNT``;
-- it has been held for at least ``ACK_TIMEOUT`` cycles since it was taken;
+- it was taken in cycle c and the current cycle is c + 1 +
+  ``ACK_TIMEOUT``, so a packet that reaches the table up to ``ACK_TIMEOUT``
+  cycles after the one that took the entry still updates it;
 - its context is evicted (the entry keeps its own key and figures);
-- more than ``COALESCE_ENTRIES`` - 6 entries were held in the cycle before,
-  in which case the entry held longest is released early, one entry a cycle;
+- more than ``COALESCE_ENTRIES`` - 6 entries were held at the end of the
+  cycle before (those held, plus the entry taken, less the entries released
+  in that cycle), in which case the entry held longest is released early,
+  one entry a cycle;
 - ``DUP_RELEASE`` is set and a duplicate or stale packet updated or took it
   (from release 1.2).
 
 The six entries kept out of holds cover the four requests between issue and
 write-back, the request at the queue head and a source that moves to a new
 entry after a count release. Released entries that wait for an
-acknowledgment credit count as not held.
+acknowledgment credit count as not held. With k new sources of one slice,
+one packet each and no count or timeout release, k - (``COALESCE_ENTRIES`` -
+6) entries leave early, each in the cycle after the take that brought the
+held count above ``COALESCE_ENTRIES`` - 6.
 
 A released entry takes no more updates: the next packet of its context takes
 a new entry. Released entries leave the slice in the order in which they were
@@ -316,8 +339,10 @@ The count includes the packet, the entry takes no later update, its
 acknowledgment leaves in take order behind any credit wait, and the context's
 next packet takes a new entry. The setting that counts is the one in force
 when the packet's header is accepted. With ``DUP_RELEASE`` clear the block
-behaves as release 1.1, and verdicts and their latency are the same at either
-setting.
+behaves as release 1.1. Verdicts are the same at either setting, and so is
+their latency while released acknowledgments do not back up into the
+coalescing tables. With the bit set more entries are released, so under
+back-pressure the slices stop sooner.
 
 Flow control and ordering
 -------------------------
@@ -328,11 +353,16 @@ Flow control and ordering
   and the verdict of a configuration write or reserved kind against packet
   verdicts, leave in a free order.
 - A configuration write applies to every header accepted after it. Headers
-  accepted before it are judged and acknowledged with the old values.
+  accepted before it are judged with the old values. A new ``ACK_COUNT`` or
+  ``ACK_TIMEOUT`` also applies to entries already held, from the cycle the
+  write reaches their slice.
 - A verdict leaves at most 15 cycles after its header was accepted, for any
   slice, when no other header contends for the same slice, set or output.
   Cycle 0 is the edge at which the header is accepted, and the count ends at
   the edge at which the receive buffer samples ``vrd_valid`` high for it.
+  The bound holds with ``ack_ready`` low while the slice has a free
+  coalescing entry. Acknowledgments that wait for ``ack_ready`` contend once
+  they fill the table.
 
 Where requests meet
 -------------------
@@ -346,6 +376,11 @@ Where requests meet
      - judged in header order; the second sees the first one's bit and base
    * - Two new sources in one set, back to back
      - the first takes the least recently used way, the second the next one
+   * - A late copy after an eviction: A 100 ``dist`` 0, A 101 ``dist`` 1,
+       A evicted, the late A 101 ``dist`` 1, then A 102 ``dist`` 0
+     - the late copy rebuilds A at base 100 and is delivered (``cum_psn``
+       100). The packet of PSN 102 then moves the base to 102, clears the bit
+       of 101 and is delivered (``cum_psn`` 103)
    * - A packet of a source whose entry is released in the same cycle
      - the packet takes a new entry; the released entry does not cover it
    * - Two slices with acknowledgments ready in one cycle
@@ -353,7 +388,8 @@ Where requests meet
    * - Verdicts of two slices, or of a slice and the spine, in one cycle
      - round-robin, order free
    * - A configuration write behind packets of any slice
-     - every earlier packet is judged and acknowledged with the old values
+     - every earlier packet is judged with the old values, and entries still
+       held follow the new ``ACK_COUNT`` and ``ACK_TIMEOUT``
    * - A header offered in the cycle ``rst_n`` is first sampled low
      - it may be taken; it gets no verdict
 

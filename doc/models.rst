@@ -9,7 +9,7 @@ cycle with its tables. Both are written from the plan and the interface, at
 the smallest size at which requests collide, and neither reads the RTL.
 
 ``make model`` translates each model with rumur, compiles the checker with
-``-O2 -mcx16``, runs it on two threads and fails when a model reports an
+``-O2 -mcx16``, runs it on four threads and fails when a model reports an
 error or runs past five minutes. It runs outside CI. Its logs are in
 ``build/model/``.
 
@@ -27,15 +27,15 @@ Results
    * - ``rdt_window``
      - 4,623,263
      - 37,606,237
-     - 94 s
+     - 66 s
      - no error
    * - ``rdt_pipeline``
-     - 2,764,052
-     - 33,242,196
-     - 172 s
+     - 2,253,727
+     - 27,200,399
+     - 72 s
      - no error
 
-The times are for two threads on the shared build machine and move with its
+The times are for four threads on the shared build machine and move with its
 load.
 
 Window model
@@ -89,6 +89,8 @@ The model checks that:
 - ``cum_psn`` never goes back while the context stays held;
 - no acknowledgment is ahead of the PSNs sent;
 - no packet lands beyond the window, since the sender keeps its window;
+- a packet that starts or jumps the base is judged inside the window, so one
+  whose bit is already set is a duplicate and never stale;
 - from every state the sender can still get every packet acknowledged, so
   loss, eviction and a lost acknowledgment never stall the source. A stale
   packet refreshes the entry, so a lost acknowledgment is repaired when the
@@ -106,23 +108,28 @@ chosen freely: a request or none, the PSN of key 0, whether the entry held
 longest times out, and whether the spine takes the acknowledgment in its
 FIFO. The stages follow the plan.
 
-- Q holds the head of a one-entry queue and issues it unless a different key
-  of the same set is in R, C or U, a reading request would land on a write
-  slot, or no coalescing entry can be reserved.
+- Q holds the head of a one-entry queue. The newest request of its set in R,
+  C or U decides, as in the plan: the same key merges (at distance 1 only
+  when no jump can be needed), another key in C gives a row-forward read
+  when no request of the head's key is in U, and another key in R or U makes
+  the head wait. A reading request waits for a free read slot, and every
+  request waits while no coalescing entry can be reserved.
 - R reads the set row (tags, ages and bitmaps of both ways) from a
   single-port SRAM unless the request is merged.
-- C and U carry the row. U selects the way, applies the window rule, updates
-  the ages and gives the verdict.
+- C carries the row. A row-forward read replaces the line of W's way, and
+  the ages of the other ways, with those of the W register.
+- U selects the way, applies the jump, judge and slide, updates the ages and
+  gives the verdict. In the one-cycle merge loop it applies no jump.
 - W writes the row back if it is the last request of its key in flight, and
   updates or takes the coalescing entry.
 
-A request whose key is in C, U or W at its R cycle is merged and reads
-nothing. It takes the newest copy of the row from the W register, which holds
-the U output of the request ahead of it. The copy is taken at R for a request
-three behind, at C for one two behind, and at U for the one directly behind
-(the one-cycle merge loop). The write-slot scoreboard has four slots, one per
-stage from R to W. An issued request claims the slot four cycles ahead, and a
-merged request clears the slot of the request it merges with.
+A merged request reads nothing. It takes the newest copy of the row from the
+W register, which holds the U output of the request ahead of it. The copy is
+taken at R for a merge at distance 3, at C for distance 2, and at U for
+distance 1 (the one-cycle merge loop). The write-slot scoreboard has four
+slots, one per stage from R to W. An issued request claims the slot four
+cycles ahead, and a merged request clears the slot of the request it merges
+with.
 
 The coalescing table has two entries of key, way, count and age order, and
 the acknowledgment FIFO in the spine has one entry and one credit, returned
@@ -141,8 +148,8 @@ one cycle after the spine takes the acknowledgment.
      - keys 0 to 2 in set 0, key 3 in set 1
      - 2\ :sup:`32`
    * - PSNs
-     - modulus 4, window 2, ``dist`` 1 on every request, any PSN for key 0
-       and PSN 0 for keys 1 to 3
+     - modulus 8, window 2, ``dist`` 1 on every request, PSN 0 to 3 for key
+       0 and PSN 0 for keys 1 to 3
      - modulus 2\ :sup:`24`, window 128
    * - Request queue
      - 1 entry
@@ -157,8 +164,12 @@ one cycle after the spine takes the acknowledgment.
 Two sets of two ways are enough for requests to collide. Three keys in one
 set make it overflow and evict, and the key of the other set takes SRAM slots
 without the interlock. Only key 0 moves its window, because the merge and
-interlock rules do not depend on which key carries the data. The modulus of 4
-has no beyond region, so the verdicts are deliver, duplicate and stale.
+interlock rules do not depend on which key carries the data. After a request
+the base lies at most ``dist`` plus the window, 3, above its ``t``, so with a
+modulus of 8 the jump's compare (``t`` above the base by less than half the
+modulus) still tells a later ``t`` from an earlier one. With ``dist`` 1 on every
+request a packet more than one above the base jumps it, so the verdicts are
+deliver, duplicate and stale.
 
 A sequential reference in the same model holds its own copy of the tables
 and takes each request, one at a time and in order, when the request reaches
@@ -174,6 +185,9 @@ U. The model checks that:
   request's reservation, and outstanding reservations never exceed the free
   entries;
 - the acknowledgment FIFO never overruns;
+- a queue head loses at most one cycle to its set while it could read and
+  reserve an entry, so two sources of one set alternate at one header every
+  second cycle (the rate of new contexts);
 - nothing deadlocks. From any state the model may start a drain with no new
   requests, an always-ready transmit scheduler and timeouts in every cycle.
   The drain inputs are fixed, so a drain that does not empty the pipeline
@@ -187,15 +201,14 @@ the value of the timer.
 Decisions
 ---------
 
-The plan and the interface left these rules open. The models use them.
+The models use these rules. The plan and the interface left them open,
+except the first, which the interface states.
 
-- After any move of the base, whether by a packet that fills it or by the
-  rule below, the base slides over every received PSN.
-- On a hit, when ``psn - dist`` lies above the base (serially, less than
-  half the modulus ahead), the base moves up to ``psn - dist`` and the bits
-  it passes are cleared, before the packet is judged. The interface as
-  written uses ``dist`` only on a miss. This rule is our proposal (see M-1)
-  and is not yet in the interface.
+- On a hit the base jumps to ``t`` when ``t`` lies above it by less than
+  half the modulus, and the bits it passes are cleared. The packet is then
+  judged, and the base slides over every received PSN last (interface,
+  Source contexts). Judging before the slide makes a packet whose bit is set
+  a duplicate, not stale. This is the rule of M-1.
 - A hit rewrites the age fields of every way of its set, not only a new
   context, because every packet makes its context the most recently used.
   The write-back therefore writes the whole row.
@@ -213,10 +226,10 @@ The plan and the interface left these rules open. The models use them.
   held longest is the only one that can time out.
 - Pressure release applies when the head of the queue cannot reserve an
   entry, and it releases the entry held longest. The slice releases early
-  while more than ``COALESCE_ENTRIES`` - 6 entries are held (interface,
-  Acknowledgment coalescing). With the model's two entries that threshold
-  would hold all the time, so the model keeps only the case the rule exists
-  for, a queue head that can't reserve.
+  while more than ``COALESCE_ENTRIES`` - 6 entries were held at the end of
+  the cycle before (interface, Acknowledgment coalescing). With the model's
+  two entries that threshold would hold all the time, so the model keeps
+  only the case the rule exists for, a queue head that can't reserve.
 - An eviction detaches the victim's entry at the W stage of the evicting
   request, before that request looks up its own entry.
 
@@ -238,13 +251,13 @@ means one packet from each of B to E, so that E evicts A.
        while the sender still waits for 14. The acknowledgment of 14
        arrives, and the context is evicted. The late copy of 15 rebuilds
        the context at base 14, a PSN that the sender will never send again.
-     - With the interface as written the source stalls for good (the
-       liveness check fails after 4,186,437 states). With the jump rule the
-       model passes.
+     - Without a jump on a hit the source stalls for good (the liveness
+       check fails after 4,186,437 states). With the jump, judge and slide
+       of the interface the model passes.
      - A psn 100 ``dist`` 0 and psn 101 ``dist`` 1, evict A, A psn 101
-       ``dist`` 1 (delivered, base 100), A psn 102 ``dist`` 0. With the
-       jump rule psn 102 is delivered and the acknowledgment carries
-       ``cum_psn`` 103. As written it carries 100.
+       ``dist`` 1 (delivered, base 100), A psn 102 ``dist`` 0. Psn 102 jumps
+       the base to 102, is delivered, and the acknowledgment carries
+       ``cum_psn`` 103 (100 without the jump).
    * - M-2
      - PSN 14 is delivered and the context evicted. A resend of 14, sent
        before the acknowledgment arrived, rebuilds the context.
@@ -266,36 +279,65 @@ means one packet from each of B to E, so that E evicts A.
 The three testbench cases run in the bench's ``cases`` run.
 
 No counterexample was found against the pipeline rules in the plan. Each
-pipeline check was seen to fail on a copy of the model with one rule taken
-out. The traces are the testbench patterns of DR-1 and DR-2: a new source
-of the other set three cycles behind key 0, and two new sources of one set
-back to back.
+check was seen to fail on a copy of its model with one rule taken out or
+changed. The state counts are from runs on one thread.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rule taken out
+   * - Pipeline rule taken out or changed
      - Check that failed
      - States
    * - write-slot scoreboard at issue (DR-2)
-     - SRAM read and written in one cycle, for key 0 and then key 3
-       issued three cycles later
-     - 2,865
+     - SRAM read and written in one cycle
+     - 2,847
    * - only the last of a merged run writes back (DR-2)
      - scoreboard disagrees with the write-back
-     - 2,543
-   * - merge for keys two or three behind, as in the first plan (DR-1)
+     - 2,525
+   * - merges at distance 2 and 3, which read instead (DR-1)
      - scoreboard disagrees with the write-back
-     - 2,473
-   * - set interlock (DR-1)
+     - 2,389
+   * - set interlock, so another key of the set reads at once (DR-1)
      - context differs from the reference, for keys 0 and 1 back to back
-     - 3,743
+     - 3,291
+   * - row forwarding at distance 1, behind another key in R
+     - context differs from the reference, for keys 0 and 1 back to back
+     - 3,291
+   * - the ``t`` condition of the merge at distance 1
+     - verdict differs from the reference, for key 0 with PSN 0 and then
+       PSN 1 back to back
+     - 3,009
+   * - the ranks of a row-forward read
+     - context differs from the reference
+     - 148,261
+   * - row forwarding, replaced by a wait for the write-back
+     - the rate check, for key 1 behind key 0
+     - 408
    * - reservation at issue, stop on a full table only (DR-3)
      - coalescing table overrun
-     - 735,967
+     - 290,927
 
-The window checks were likewise seen to fail with the selective map shifted
-by one PSN and with stale packets judged as beyond the window.
+.. list-table::
+   :header-rows: 1
+
+   * - Window rule taken out or changed
+     - Check that failed
+     - States
+   * - the jump on a hit
+     - liveness, every packet acknowledged (M-1)
+     - 4,186,437
+   * - the clear of the bits that a jump passes
+     - selective bit for a PSN never sent
+     - 19,619
+   * - the slide before the judge
+     - packet stale or beyond right after its base jump
+     - 1,890
+   * - selective map shifted by one PSN
+     - selective bit for a PSN not received
+     - 65
+   * - stale packets judged as beyond the window
+     - packet beyond the window from a sender that keeps its window
+     - 38
 
 Open points
 -----------
@@ -317,3 +359,14 @@ Open points
   made.
 - Without pressure release no deadlock appears, because a timeout ends every
   hold. Pressure release only shortens the wait of a full table.
+- Every request carries ``dist`` 1, so the model's condition for a merge at
+  distance 1 comes down to equal PSNs, the first of the plan's three cases.
+  We ran the pipeline model once with ``dist`` 0 or 1 on key 0's requests
+  and a wider condition that contains all three: the same oldest PSN
+  ``t = psn - dist``, or ``dist`` 0 on the request in R and a ``t`` one
+  above its own. It found no error in 6,752,708 states but took 332 s on
+  four threads, past the limit.
+- A row-forward read also waits while a request of the head's key is in U.
+  In the model that request always holds the read slot, so taking the
+  condition out changes nothing (the same 2,253,727 states), and the model
+  does not cover it on its own.

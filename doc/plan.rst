@@ -80,7 +80,8 @@ Slice stages:
   in-flight keys and sets, and the free coalescing entries, and issues.
 - R: all four tag SRAMs and all four bitmap SRAMs read the set.
 - C: four key compares on the SRAM outputs, hit, way select and LRU ranks,
-  and the packet's page plus and minus one for the window check.
+  the base jump, and the packet's page plus and minus one for the window
+  check.
 - U: window check, bitmap bit set and base slide, verdict. The window check
   compares pages instead of subtracting the base, so the merge loop holds no
   carry chain (runs/merge_loop.rst).
@@ -94,13 +95,47 @@ most every second cycle. Since a source always maps to one of four slices,
 the block's load of new contexts is a quarter of the header rate per slice at
 random keys, against the half that a slice can take.
 
-A request whose key matches a request in C, U or W does not read. U takes the
-newest in-flight copy of that context, and for the request right behind it
-that is U's own registered output (the one-cycle merge loop, which holds only
-the bitmap and base update). Only the last request of a merged run writes
-back. A request of another key whose set is in C, U or W waits until that
-write-back has been done. This closes the stale reads of design-review DR-1
-and the read-write collisions of DR-2.
+At issue, the newest packet request of the head's set in R, C or U (R being
+the newest) decides what the head does. With none of its set there, the head
+reads when the read slot is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Newest of the set
+     - Same key
+     - Other key
+   * - R
+     - merge at distance 1 when no jump can be needed, else wait
+     - wait
+   * - C
+     - merge at distance 2
+     - row-forward read, when no request of the head's key is in U and the
+       read slot is free
+   * - U
+     - merge at distance 3
+     - wait
+
+A merged request does not read. U takes the newest in-flight copy of its
+context, and at distance 1 that is U's own registered output (the one-cycle
+merge loop, which holds only the bitmap and base update). The loop has no
+base jump, so the head merges there only when no jump can be needed. The
+check uses equalities only: the head's ``psn`` and ``dist`` equal those of
+the request in R, or its ``psn`` is one above and either its ``dist`` is one
+above too or both carry ``dist`` 0. Each case leaves the base after the
+request in R at or above the head's oldest PSN (``t = psn - dist``, interface
+note, Source contexts). Any other head of that source waits a cycle and
+merges at distance 2. Only the last request of a merged run writes back.
+
+A row-forward read reads the SRAMs in R as usual. In C it takes the LRU
+ranks of the request then in W, the one that was in C at issue, in place of
+the ranks it read, and a hit in the way that request wrote is masked. That
+way's word, with its base, joins the row at the transfer from U to W, from
+the copy held after W, so the forwarded row never crosses the SRAM columns.
+Both requests write back. Two or more sources of one set therefore alternate
+at one header every second cycle, the rate of new contexts. These rules
+close the stale reads of design-review DR-1 and the read-write collisions of
+DR-2.
 
 Memories and entry formats
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +205,8 @@ Every request that may need a coalescing entry reserves one at issue, and U
 returns what it did not use. The slice stops issuing while nothing can be
 reserved. To keep a full table from stopping the slice until a timeout, the
 entry held longest is released early, one a cycle, while more than
-``COALESCE_ENTRIES`` - 6 entries are held (the interface note gives the rule).
+``COALESCE_ENTRIES`` - 6 entries were held at the end of the cycle before
+(the interface note gives the rule).
 
 Reset
 -----

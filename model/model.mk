@@ -1,7 +1,7 @@
 MODEL_SOURCES := $(wildcard model/murphi/*.m)
 MODEL_NAMES := $(notdir $(basename $(MODEL_SOURCES)))
 MODEL_BUILD := build/model
-MODEL_THREADS := 2
+MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # The window model ends in a state with nothing left to do, so it checks

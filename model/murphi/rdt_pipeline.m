@@ -1,11 +1,12 @@
 -- SIZES
 const
   KEYS : 4;                    -- keys 0 to 2 share set 0, key 3 has set 1
-  WINDOW_KEYS : 1;             -- key 0 carries any PSN, the others PSN 0
+  WINDOW_KEYS : 1;             -- key 0 carries PSN 0 to 3, the others PSN 0
   SETS : 2;
   WAYS : 2;
-  PSN_MOD : 4;
-  HALF_MOD : 2;
+  PSN_MOD : 8;
+  HALF_MOD : 4;
+  ARRIVAL_PSNS : 4;
   WINDOW : 2;
   DIST : 1;                    -- every request carries the same distance
   ENTRIES : 2;
@@ -18,6 +19,7 @@ type
   SetIndex : 0..SETS - 1;
   Way : 0..WAYS - 1;
   Psn : 0..PSN_MOD - 1;
+  PsnInput : 0..ARRIVAL_PSNS - 1;
   BitIndex : 0..WINDOW - 1;
   EntryIndex : 0..ENTRIES - 1;
   EntryInput : 0..ENTRIES;     -- ENTRIES is no entry
@@ -40,6 +42,7 @@ type
     key : Key;
     psn : Psn;
     reads : boolean;
+    forwards : boolean;        -- takes W's way word and ranks in C
     reserved : boolean;
     row : Row;
     way : Way;
@@ -63,6 +66,7 @@ var
   stage_u : Request;
   stage_w : Request;
   write_slot : array [Slot] of boolean;
+  head_waited : boolean;       -- the head lost a cycle with its read slot and an entry free
 
   -- TABLES
   sram : array [SetIndex] of Row;
@@ -105,9 +109,21 @@ begin
   return busy(stage) & stage.key = key;
 end;
 
-function other_key_in_set(stage : Request; key : Key) : boolean;
+function same_set(stage : Request; key : Key) : boolean;
 begin
-  return busy(stage) & stage.key != key & set_of(stage.key) = set_of(key);
+  return busy(stage) & set_of(stage.key) = set_of(key);
+end;
+
+-- The one-cycle loop has no base jump. It is safe behind a request with the
+-- same oldest PSN, or behind one with dist 0 and an oldest PSN one lower.
+function loop_safe(ahead : Request; head : Request) : boolean;
+var
+  ahead_oldest : Psn;
+  head_oldest : Psn;
+begin
+  ahead_oldest := (ahead.psn + PSN_MOD - DIST) % PSN_MOD;
+  head_oldest := (head.psn + PSN_MOD - DIST) % PSN_MOD;
+  return head_oldest = ahead_oldest | (DIST = 0 & head_oldest = (ahead_oldest + 1) % PSN_MOD);
 end;
 
 function busy_ack() : boolean;
@@ -196,13 +212,14 @@ begin
   row[way].age := 0;
 end;
 
-procedure judge(var line : Line; hit : boolean; key : Key; psn : Psn; var verdict : Verdict);
+procedure judge(var line : Line; hit : boolean; key : Key; psn : Psn; may_jump : boolean; var verdict : Verdict);
 var
   start : Psn;
   offset : Psn;
 begin
   start := (psn + PSN_MOD - DIST) % PSN_MOD;
 
+  -- Miss or jump
   if !hit then
     line.valid := true;
     line.key := key;
@@ -210,13 +227,14 @@ begin
     for b : BitIndex do
       line.received[b] := false;
     end;
-  elsif psn_distance(line.base, start) < HALF_MOD then
+  elsif may_jump & psn_distance(line.base, start) < HALF_MOD then
     while line.base != start do
       line.received[line.base % WINDOW] := false;
       line.base := (line.base + 1) % PSN_MOD;
     end;
   end;
 
+  -- Judge
   offset := psn_distance(line.base, psn);
   if offset < WINDOW then
     if line.received[psn % WINDOW] then
@@ -231,6 +249,7 @@ begin
     verdict := STALE;
   end;
 
+  -- Slide
   while line.received[line.base % WINDOW] do
     line.received[line.base % WINDOW] := false;
     line.base := (line.base + 1) % PSN_MOD;
@@ -238,8 +257,8 @@ begin
 end;
 
 -- One request against a row, shared by the pipeline's U stage and the
--- sequential reference.
-procedure process(var row : Row; key : Key; psn : Psn; var verdict : Verdict; var way : Way; var evicts : boolean);
+-- sequential reference. The one-cycle merge loop runs without the jump.
+procedure process(var row : Row; key : Key; psn : Psn; may_jump : boolean; var verdict : Verdict; var way : Way; var evicts : boolean);
 var
   hit : boolean;
   old_age : Way;
@@ -250,7 +269,7 @@ begin
   else
     old_age := WAYS - 1;
   end;
-  judge(row[way], hit, key, psn, verdict);
+  judge(row[way], hit, key, psn, may_jump, verdict);
   touch(row, way, old_age);
 end;
 
@@ -277,6 +296,7 @@ begin
   for k : Slot do
     write_slot[k] := false;
   end;
+  undefine head_waited;
   for s : SetIndex do
     for w : Way do
       clear_line(sram[s][w]);
@@ -305,7 +325,7 @@ end;
 -- A drain fixes the inputs (no request, the scheduler always ready, a timeout
 -- every cycle), so a drain that stops short of empty repeats a state and the
 -- checker reports a deadlock.
-ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; drain : boolean do
+ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolean; drain : boolean do
   rule "cycle"
     (arrival < WINDOW_KEYS | psn = 0)
     & (!expire | free_entries() < ENTRIES)
@@ -325,7 +345,11 @@ ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; dr
     reference_evicts : boolean;
     release : EntryInput;
     issue : boolean;
+    ready : boolean;
     merged : boolean;
+    forward : boolean;
+    can_reserve : boolean;
+    in_loop : boolean;
     pressure : boolean;
     taken : boolean;
     next_r : Request;
@@ -355,11 +379,22 @@ ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; dr
     end;
 
     -- C TO U
+    -- A row-forward read keeps the other ways as read, since W's request
+    -- changed only its own way word and the ranks.
     undefine next_u;
     if busy(stage_c) then
       next_u := stage_c;
+      undefine next_u.forwards;
       if same_key(stage_w, stage_c.key) then
         next_u.row := stage_w.row;
+      elsif stage_c.forwards & same_set(stage_w, stage_c.key) then
+        for w : Way do
+          if w = stage_w.way then
+            next_u.row[w] := stage_w.row[w];
+          elsif next_u.row[w].valid & stage_w.row[w].valid then
+            next_u.row[w].age := stage_w.row[w].age;
+          end;
+        end;
       end;
     end;
 
@@ -367,15 +402,16 @@ ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; dr
     undefine next_w;
     if busy(stage_u) then
       next_w := stage_u;
-      if same_key(stage_w, stage_u.key) then
+      in_loop := same_key(stage_w, stage_u.key);
+      if in_loop then
         source := stage_w.row;
       else
         source := stage_u.row;
       end;
-      process(source, stage_u.key, stage_u.psn, verdict, way, evicts);
+      process(source, stage_u.key, stage_u.psn, !in_loop, verdict, way, evicts);
 
       -- The reference takes the requests one at a time in the same order.
-      process(reference[set_of(stage_u.key)], stage_u.key, stage_u.psn, expected, reference_way, reference_evicts);
+      process(reference[set_of(stage_u.key)], stage_u.key, stage_u.psn, true, expected, reference_way, reference_evicts);
       assert verdict = expected "verdict differs from the sequential reference";
       assert forall w : Way do lines_equal(source[w], reference[set_of(stage_u.key)][w]) end
         "context differs from the sequential reference";
@@ -398,18 +434,34 @@ ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; dr
     end;
 
     -- ISSUE
+    -- The newest request of the head's set in R, C or U decides.
     issue := false;
+    merged := false;
+    forward := false;
     pressure := false;
     if busy(queue) then
-      merged := same_key(stage_r, queue.key) | same_key(stage_c, queue.key) | same_key(stage_u, queue.key);
-      if other_key_in_set(stage_r, queue.key) | other_key_in_set(stage_c, queue.key) | other_key_in_set(stage_u, queue.key) then
-        issue := false;
-      elsif !merged & write_slot[1] then
-        issue := false;
-      elsif free_entries() < reserved_now + 1 then
-        pressure := true;
+      if same_set(stage_r, queue.key) then
+        merged := stage_r.key = queue.key & loop_safe(stage_r, queue);
+        ready := merged;
+      elsif same_set(stage_c, queue.key) then
+        merged := stage_c.key = queue.key;
+        forward := !merged & !same_key(stage_u, queue.key);
+        ready := merged | (forward & !write_slot[1]);
+      elsif same_set(stage_u, queue.key) then
+        merged := stage_u.key = queue.key;
+        ready := merged;
       else
-        issue := true;
+        ready := !write_slot[1];
+      end;
+      can_reserve := free_entries() >= reserved_now + 1;
+      pressure := ready & !can_reserve;
+      issue := ready & can_reserve;
+
+      -- Rate: a head loses at most one cycle to the set while it could read
+      -- and reserve, so two sources of one set alternate every second cycle.
+      if !issue & !write_slot[1] & can_reserve then
+        assert !head_waited "head of the set waited twice with its read slot and an entry free";
+        head_waited := true;
       end;
     end;
 
@@ -517,9 +569,11 @@ ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; dr
     if issue then
       next_r := queue;
       next_r.reads := !merged;
+      next_r.forwards := forward;
       next_r.reserved := true;
       reserved := reserved + 1;
       undefine queue;
+      undefine head_waited;
     end;
 
     stage_w := next_w;
@@ -533,6 +587,7 @@ ruleset arrival : KeyInput; psn : Psn; expire : boolean; ack_ready : boolean; dr
     if arrival < KEYS & !busy(queue) then
       queue.key := arrival;
       queue.psn := psn;
+      head_waited := false;
     end;
 
     if drain then

@@ -194,23 +194,32 @@ procedure judge(packet : Packet);
 var
   start : Psn;
   offset : 0..PSN_MOD - 1;
+  moved : boolean;
 begin
   start := (packet.psn + PSN_MOD - packet.dist) % PSN_MOD;
+  moved := true;
 
+  -- Miss or jump
   if !context_held then
     context_held := true;
     base := start;
     for b : BitIndex do
       received[b] := false;
     end;
-  elsif psn_distance(base, start) < HALF_MOD then
+  elsif psn_distance(base, start) >= 1 & psn_distance(base, start) < HALF_MOD then
     -- Every PSN below the sender's oldest unacknowledged one was delivered
     -- once, so the base may jump there. Without this a context rebuilt from a
     -- late retransmission keeps a base that the sender has passed.
     clear_below(start);
+  else
+    moved := false;
   end;
 
+  -- Judge
   offset := psn_distance(base, packet.psn);
+  if moved then
+    assert offset < WINDOW "packet stale or beyond right after its base jump";
+  end;
   if offset < WINDOW then
     if !received[packet.psn % WINDOW] then
       received[packet.psn % WINDOW] := true;
@@ -220,8 +229,9 @@ begin
     error "packet beyond the window from a sender that keeps its window";
   end;
 
-  -- A jump can land the base on a PSN that is already received, so the slide
-  -- runs after every packet and not only when the packet fills the base.
+  -- Slide
+  -- A jump can land the base on a received PSN, so the slide runs after every
+  -- packet and not only when the packet fills the base.
   while received[base % WINDOW] do
     received[base % WINDOW] := false;
     base := psn_add(base, 1);
