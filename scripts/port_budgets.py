@@ -471,6 +471,7 @@ def write_document(args, rows, notes, sources, sessions, failures):
         lines += ["- %s" % failure for failure in failures] + [""]
     else:
         lines += paragraph("Every budget now in the SDC is met on both sides in every copy.")
+    os.makedirs(os.path.dirname(args.document) or ".", exist_ok=True)
     with open(args.document, "w") as handle:
         handle.write("\n".join(lines).rstrip("\n") + "\n")
 
