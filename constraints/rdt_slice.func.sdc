@@ -35,37 +35,40 @@ if {![info exists ::timing_view]} {
 # stations, sit beside their spine-side pins. Each figure lies between the top's use in the worst copy and what
 # the slice meets, from flat timing at 832 ps (make port-budgets). The top gets up to 80 ps of it for setup and
 # 60 ps for hold, or half where the range is narrower, because the top's use moves with each build of its tree
-# and repair.
+# and repair. A hop between an inner slice's station and its outer neighbour's own pin has a budget at both ends,
+# each counting the other slice as outside, so the two are set as a pair that closes the hop at 832 ps: the
+# driving end lies about 20 ps inside what its slice meets, and the receiving end takes the rest of the cycle with
+# 10 ps over the channel. No hold budget on such a hop is above 0 ps, the shift mode's figure.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # REQUEST
-set_input_delay {*}$outside -max 480 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -max 425 [get_ports {req_valid req_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$outside -max 470 [get_ports req_credit]
-set_output_delay {*}$outside -min 10 [get_ports req_credit]
+set_output_delay {*}$outside -max 640 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # PASS-THROUGH TO OUTER
 set outer_inputs [get_ports {thru_spine_req_valid thru_spine_req_data[*] thru_spine_ack_credit}]
 set outer_outputs [get_ports {thru_outer_req_valid thru_outer_req_data[*] thru_outer_ack_credit}]
 set_input_delay {*}$outside -max 250 $outer_inputs
 set_input_delay {*}$outside -min -20 $outer_inputs
-set_output_delay {*}$outside -max 325 $outer_outputs
+set_output_delay {*}$outside -max 390 $outer_outputs
 set_output_delay {*}$outside -min -25 $outer_outputs
 
 # RESULT
-set_output_delay {*}$outside -max 600 [get_ports res_valid]
-set_output_delay {*}$outside -min 10 [get_ports res_valid]
-set_output_delay {*}$outside -max 385 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -max 640 [get_ports res_valid]
+set_output_delay {*}$outside -min 0 [get_ports res_valid]
+set_output_delay {*}$outside -max 605 [get_ports {res_data[*]}]
 set_output_delay {*}$outside -min -5 [get_ports {res_data[*]}]
 
 # ACKNOWLEDGMENT
 set ack_inputs [get_ports ack_credit]
-set_input_delay {*}$outside -max 415 $ack_inputs
+set_input_delay {*}$outside -max 425 $ack_inputs
 set_input_delay {*}$outside -min -10 $ack_inputs
-set_output_delay {*}$outside -max 510 [get_ports ack_valid]
+set_output_delay {*}$outside -max 615 [get_ports ack_valid]
 set_output_delay {*}$outside -min -10 [get_ports ack_valid]
-set_output_delay {*}$outside -max 410 [get_ports {ack_data[*]}]
+set_output_delay {*}$outside -max 540 [get_ports {ack_data[*]}]
 set_output_delay {*}$outside -min -30 [get_ports {ack_data[*]}]
 
 # PASS-THROUGH TO SPINE
@@ -73,7 +76,7 @@ set spine_inputs [get_ports {thru_outer_res_valid thru_outer_res_data[*] thru_ou
     thru_outer_req_credit}]
 set spine_valid_outputs [get_ports {thru_spine_res_valid thru_spine_ack_valid thru_spine_req_credit}]
 set spine_data_outputs [get_ports {thru_spine_res_data[*] thru_spine_ack_data[*]}]
-set_input_delay {*}$outside -max 295 $spine_inputs
+set_input_delay {*}$outside -max 275 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 560 $spine_valid_outputs
 set_output_delay {*}$outside -min -25 $spine_valid_outputs

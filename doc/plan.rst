@@ -519,7 +519,8 @@ port-budgets``). Each figure lies between the top's use in the worst copy and
 what the slice meets. The top gets up to 80 ps of that range for setup and
 60 ps for hold, or half where the range is narrower, because its use moved by
 up to 100 ps between builds of its tree and repair. Valid is budgeted apart
-from data, and pass-through inputs apart from outputs.
+from data, and pass-through inputs apart from outputs. The groups at the two
+ends of a hop between slices are set as a pair, as the next table shows.
 
 .. list-table::
    :header-rows: 1
@@ -528,34 +529,34 @@ from data, and pass-through inputs apart from outputs.
      - Setup (ps)
      - Hold (ps)
    * - request (``req_valid``, ``req_data``)
-     - 480
+     - 425
      - 0
    * - ``req_credit``
-     - 470
-     - 10
+     - 640
+     - 0
    * - ``res_valid``
-     - 600
-     - 10
+     - 640
+     - 0
    * - ``res_data``
-     - 385
+     - 605
      - -5
    * - ``ack_valid``
-     - 510
+     - 615
      - -10
    * - ``ack_data``
-     - 410
+     - 540
      - -30
    * - ``ack_credit``
-     - 415
+     - 425
      - -10
    * - pass-through to outer, inputs (``thru_spine_req_*``, ``thru_spine_ack_credit``)
      - 250
      - -20
    * - pass-through to outer, outputs (``thru_outer_req_*``, ``thru_outer_ack_credit``)
-     - 325
+     - 390
      - -25
    * - pass-through to spine, inputs (``thru_outer_res_*``, ``thru_outer_ack_*``, ``thru_outer_req_credit``)
-     - 295
+     - 275
      - 0
    * - pass-through to spine, valid outputs
      - 560
@@ -572,6 +573,68 @@ from data, and pass-through inputs apart from outputs.
    * - scan out
      - 600
      - -10
+
+A hop between an inner slice's station and its outer neighbour's own pin
+passes an output budget at the driving pin and an input budget at the
+receiving pin, and each counts the other slice as outside. Two slices that
+each just meet their budgets close such a hop only if the two add to at least
+832 - 30 = 802 ps plus the channel for setup, and to at most the 8 ps of hold
+uncertainty plus the channel. The channel is the wire between the two slices'
+cells and the difference of the two copies' mean clock arrivals, 3.1 ps at
+most for setup in the layouts. A channel that would loosen the pair counts as
+zero, since the copies' arrivals move with each build of the top's tree. We
+derived the pairs as the derivative's were: the driving end's budget lies
+about 20 ps inside what its slice meets, and the receiving end takes the rest
+of the cycle with 10 ps over the channel. No hold budget on these hops is above
+0 ps, the shift mode's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Driving budget (ps)
+     - Receiving budget (ps)
+     - Setup sum (ps)
+     - Hold sum (ps)
+   * - station to outer request
+     - 390 (``thru_outer_req_*``)
+     - 425 (``req_*``)
+     - 815
+     - -25
+   * - station to outer ``ack_credit``
+     - 390 (``thru_outer_ack_credit``)
+     - 425 (``ack_credit``)
+     - 815
+     - -35
+   * - outer ``res_valid`` to station
+     - 640
+     - 275 (``thru_outer_*``)
+     - 915
+     - 0
+   * - outer ``res_data`` to station
+     - 605
+     - 275
+     - 880
+     - -5
+   * - outer ``ack_valid`` to station
+     - 615
+     - 275
+     - 890
+     - -10
+   * - outer ``ack_data`` to station
+     - 540
+     - 275
+     - 815
+     - -30
+   * - outer ``req_credit`` to station
+     - 640
+     - 275
+     - 915
+     - 0
+
+``make port-budgets`` checks every pair against the channel of the layout, pin
+by pin in both pairs of copies, and fails where one does not close
+(doc/port_budgets.rst, section "Hops between slices").
 
 The outline was set at the RTL freeze. The floorplan's own measure counts the
 synthesized cells at the size of their scan twins, a port buffer for each

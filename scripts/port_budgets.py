@@ -15,6 +15,9 @@ POSITIONS = {"u_slice0": "outer, R0", "u_slice1": "inner, R0", "u_slice2": "inne
 SESSION_LIMIT_S = 1800
 SESSIONS = (("SS", "max"), ("FF", "min"))
 TOP_MARGIN_PS = 20
+SLICE_MARGIN_PS = 20
+CHANNEL_ALLOWANCE_PS = 10
+HOLD_CEILING_PS = 0
 
 # PORT GROUPS
 # The slice SDC's split at 832 ps: registers that drive the east pins and the stations sit beside their spine-side
@@ -36,6 +39,21 @@ GROUPS = [
     ("reset and scan enable", r"rst_n|scan_en"),
     ("scan in", r"scan_in\[\d+\]"),
     ("scan out", r"scan_out\[\d+\]"),
+]
+
+# HOPS BETWEEN SLICES
+# Each inner slice's stations face the own pins of its outer neighbour, pin by pin: thru_outer_NAME against NAME.
+# A hop passes an output budget at the driving pin and an input budget at the receiving pin, and each of the two
+# counts the other slice as outside. Each entry is (driving group, receiving group).
+NEIGHBOURS = (("u_slice1", "u_slice0"), ("u_slice2", "u_slice3"))
+HOPS = [
+    ("pass-through to outer out", "request"),
+    ("pass-through to outer out", "acknowledgment credit"),
+    ("result valid", "pass-through to spine in"),
+    ("result data", "pass-through to spine in"),
+    ("acknowledgment valid", "pass-through to spine in"),
+    ("acknowledgment data", "pass-through to spine in"),
+    ("request credit", "pass-through to spine in"),
 ]
 
 LINES = {
@@ -310,11 +328,82 @@ def margin_failures(rows):
     return failures
 
 
+# HOP PAIRS
+# Both ends of a hop met at their budgets must still close it. For setup the two budgets must add to at least the
+# period less the setup uncertainty plus the channel, and for hold to at most the hold uncertainty plus the channel.
+# The channel is the wire from the driver inside one slice to the load inside the other, with the difference of the
+# two copies' mean clock arrivals, since each budget counts from its own copy's mean. A channel that would loosen
+# the pair (below zero for setup, above zero for hold) counts as zero, because the copies' clock arrivals move with
+# every build of the top's tree.
+def hop_pairs(session):
+    for inner, outer in NEIGHBOURS:
+        for instance, name in sorted(session["pins"]):
+            station = (inner, "thru_outer_" + name)
+            if instance != outer or station not in session["pins"]:
+                continue
+            own, through = pin_group(name), pin_group(station[1])
+            if (through, own) in HOPS:
+                yield station, (outer, name)
+            elif (own, through) in HOPS:
+                yield (outer, name), station
+
+
+def hop_rows(sessions, uncertainty, budget_of):
+    rows = []
+    for corner, delay in SESSIONS:
+        session = sessions[(corner, delay)]
+        means = session["means"]
+        found = {}
+        for driver, receiver in hop_pairs(session):
+            _, driver_arrival, _ = session["pins"][driver]
+            _, receiver_arrival, _ = session["pins"][receiver]
+            if driver_arrival is None or receiver_arrival is None:
+                continue
+            channel = receiver_arrival - driver_arrival + means[driver[0]] - means[receiver[0]]
+            output = budget_of(driver[1], "output", delay)[0]
+            input_ = budget_of(receiver[1], "input", delay)[0]
+            if delay == "max":
+                limit = session["period"] - uncertainty["setup"] + max(channel, 0.0)
+                margin = output + input_ - limit
+            else:
+                limit = uncertainty["hold"] + min(channel, 0.0)
+                margin = limit - output - input_
+            hop = (pin_group(driver[1]), pin_group(receiver[1]))
+            entry = found.setdefault(hop, {"pairs": 0, "limits": []})
+            entry["pairs"] += 1
+            entry["limits"].append(limit)
+            if "margin" not in entry or margin < entry["margin"]:
+                entry.update(margin=margin, limit=limit, channel=channel, output=output, input=input_,
+                             pin="%s %s" % driver)
+        for hop in HOPS:
+            row = dict(found.get(hop, {"pairs": 0, "limits": []}), hop=hop, corner=corner, delay=delay)
+            rows.append(row)
+    return rows
+
+
+def hop_failures(rows):
+    failures = []
+    for row in rows:
+        check = "%s %s" % (row["corner"], "setup" if row["delay"] == "max" else "hold")
+        name = "%s -> %s" % row["hop"]
+        if not row["pairs"]:
+            failures.append("%s: hop %s has no timed pin pair" % (check, name))
+        elif row["margin"] < 0:
+            failures.append("%s: hop %s does not close on its budgets: %.0f + %.0f ps against %s %.1f ps, short by "
+                            "%.1f ps at %s (channel %.1f ps)" % (
+                                check, name, row["output"], row["input"], "at least" if row["delay"] == "max"
+                                else "at most", row["limit"], -row["margin"], row["pin"], row["channel"]))
+    return failures
+
+
 # DERIVED BUDGETS
 # The figures that both sides meet in all four copies run from the largest top use to the smallest slice figure
 # (setup), or from the largest slice need to the least the top gives (hold). Within that range the budget leaves
 # the top about 20 ps, because the slice flow repairs to its budget and the top does not. Where the range is
 # narrower, the budget goes to the slice's end. It is rounded to 5 ps, or to 1 ps, where that stays inside.
+# On a hop between slices the driving end leaves its slice about 20 ps instead, and the receiving end takes the rest
+# of the cycle beyond it, with 10 ps over the widest channel measured, because the next top may route the channel
+# longer. No hold budget is set above 0 ps, the shift mode's figure, since the flow repairs hold in func alone.
 def derive(low, high, preferred):
     value = min(max(preferred, low), high)
     for step in (5, 1):
@@ -324,10 +413,15 @@ def derive(low, high, preferred):
     return round(value, 1)
 
 
-def findings(rows):
+def findings(rows, hops):
     notes = []
+    driving = {driver for driver, _ in HOPS}
+    receiving = {receiver for _, receiver in HOPS}
     for corner, delay in SESSIONS:
-        for group, _ in GROUPS:
+        derived = {}
+        ordered = [group for group, _ in GROUPS if group not in receiving] + [group for group, _ in GROUPS
+                                                                             if group in receiving]
+        for group in ordered:
             timed = [row for row in rows if row["group"] == group and row["delay"] == delay and row["timed"]]
             if not timed:
                 continue
@@ -336,29 +430,41 @@ def findings(rows):
                 low_row = max(timed, key=lambda row: row["used"])
                 high_row = min(timed, key=lambda row: row["allowed"])
                 low, high = low_row["used"], high_row["allowed"]
-                preferred = low + TOP_MARGIN_PS
+                preferred = high - SLICE_MARGIN_PS if group in driving else low + TOP_MARGIN_PS
             else:
                 low_row = max(timed, key=lambda row: row["allowed"])
                 high_row = min(timed, key=lambda row: row["used"])
                 low, high = low_row["allowed"], high_row["used"]
-                preferred = high - TOP_MARGIN_PS
+                preferred = min(high - TOP_MARGIN_PS, HOLD_CEILING_PS)
+            floor = low
+            if delay == "max" and group in receiving:
+                for hop in hops:
+                    if hop["delay"] == delay and hop["hop"][1] == group and hop["pairs"] and hop["hop"][0] in derived:
+                        rest = max(hop["limits"]) + CHANNEL_ALLOWANCE_PS - derived[hop["hop"][0]]
+                        floor = max(floor, rest)
+                        preferred = max(preferred, rest)
             note = {"group": group, "delay": delay, "budget": budget, "low": low, "high": high,
                     "low_instance": low_row["instance"], "high_instance": high_row["instance"]}
-            if low > high:
-                note["verdict"] = "no single figure"
+            note["floor"] = floor
+            if floor > high:
                 note["derived"] = None
             else:
-                note["derived"] = derive(low, high, preferred)
+                note["derived"] = derive(floor, high, preferred)
+                derived[group] = note["derived"]
                 note["derived_top"], note["derived_slice"] = (
                     (note["derived"] - low, high - note["derived"]) if delay == "max" else
                     (high - note["derived"], note["derived"] - low))
-                if not low <= budget <= high:
-                    note["verdict"] = ("too kind to the slice" if (budget < low) == (delay == "max")
-                                       else "too tight for the slice")
-                else:
-                    note["verdict"] = "met in every copy"
+            if low > high:
+                note["verdict"] = "no single figure"
+            elif not low <= budget <= high:
+                note["verdict"] = ("too kind to the slice" if (budget < low) == (delay == "max")
+                                   else "too tight for the slice")
+            else:
+                note["verdict"] = "met in every copy"
             notes.append(note)
-    return notes
+    order = {(group, delay): index for index, (delay, group) in enumerate(
+        (delay, group) for _, delay in SESSIONS for group, _ in GROUPS)}
+    return sorted(notes, key=lambda note: order[(note["group"], note["delay"])])
 
 
 # DOCUMENT
@@ -378,7 +484,7 @@ def paragraph(text):
     return textwrap.fill(text, 78).split("\n") + [""]
 
 
-def write_document(args, rows, notes, sources, sessions, failures):
+def write_document(args, rows, hops, notes, sources, sessions, failures):
     period = sessions[SESSIONS[0]]["period"]
     lines = ["Slice port budgets in context", "=============================", ""]
     lines += paragraph(
@@ -446,6 +552,30 @@ def write_document(args, rows, notes, sources, sessions, failures):
         lines += table(["Group", "Copy", "Budget (ps)", "Top (ps)", "Slice (ps)", "Top margin", "Slice margin",
                         "Worst pin"], body)
 
+    lines += ["Hops between slices", "-------------------", ""]
+    lines += paragraph(
+        "Each inner slice's stations drive the outer slice's own request and acknowledgment credit pins, and the "
+        "outer slice's result, acknowledgment and request credit pins drive the inner slice's stations. Such a hop "
+        "passes an output budget at the driving pin and an input budget at the receiving pin, and each counts the "
+        "other slice as outside. Two slices that each meet their budget close the hop only if the two budgets add "
+        "to at least the period less the setup uncertainty plus the channel, and for hold to at most the hold "
+        "uncertainty plus the channel. The channel is taken pin by pin from the sessions above: the wire from the "
+        "driver in one slice to the load in the other, and the difference of the two copies' mean clock arrivals. "
+        "A channel that would loosen the pair counts as zero, because the clock arrivals move with every build of "
+        "the top's tree. The table gives each hop's worst pin over both pairs of copies, and the command fails "
+        "where a hop does not close.")
+    body = []
+    for hop in hops:
+        check = "setup" if hop["delay"] == "max" else "hold"
+        name = "%s to %s" % hop["hop"]
+        if not hop["pairs"]:
+            body.append([name, check, "", "", "no timed pin", "", ""])
+            continue
+        body.append([name, check, "%s + %s" % (figure(hop["output"]), figure(hop["input"])),
+                     "%s %.1f" % (">=" if hop["delay"] == "max" else "<=", hop["limit"]), "%+.1f" % hop["margin"],
+                     "%.1f" % hop["channel"], "``%s``" % hop["pin"]])
+    lines += table(["Hop", "Check", "Budgets (ps)", "Needed (ps)", "Margin", "Channel (ps)", "Worst pin"], body)
+
     lines += ["Derived budgets", "---------------", ""]
     lines += paragraph(
         "The figures that the layouts support are those that both sides meet in all four copies. For setup they "
@@ -453,6 +583,12 @@ def write_document(args, rows, notes, sources, sessions, failures):
         "*top*. The derived budget leaves the top about %d ps inside that range where it is wide enough, because "
         "the slice flow repairs to its budget and the top does not, and otherwise sits at the slice's end. It is "
         "rounded to 5 ps, or else to 1 ps, where that stays inside." % TOP_MARGIN_PS)
+    lines += paragraph(
+        "The groups at either end of a hop between slices are derived as a pair. The driving end leaves its slice "
+        "about %d ps, and the receiving end takes the rest of the cycle beyond it, with %d ps over the widest "
+        "channel measured, because the next top may route the channel longer. No hold budget is derived above "
+        "%d ps, the figure of the shift mode, since the flow repairs hold in ``func`` alone." % (
+            SLICE_MARGIN_PS, CHANNEL_ALLOWANCE_PS, HOLD_CEILING_PS))
     body = []
     for note in notes:
         check = "setup" if note["delay"] == "max" else "hold"
@@ -460,7 +596,7 @@ def write_document(args, rows, notes, sources, sessions, failures):
                                                     note["high_instance"])
         if note["derived"] is None:
             body.append([note["group"], check, figure(note["budget"]), support, "none, short by %.0f" % (
-                note["low"] - note["high"]), "", "", note["verdict"]])
+                note["floor"] - note["high"]), "", "", note["verdict"]])
             continue
         body.append([note["group"], check, figure(note["budget"]), support, figure(note["derived"]),
                      "%+.0f" % note["derived_top"], "%+.0f" % note["derived_slice"], note["verdict"]])
@@ -477,7 +613,7 @@ def write_document(args, rows, notes, sources, sessions, failures):
 
 
 # REPORT
-def print_rows(rows, notes):
+def print_rows(rows, hops, notes):
     for corner, delay in SESSIONS:
         check = "setup" if delay == "max" else "hold"
         print("%s %s%s" % (corner, check, " (ps)"))
@@ -493,6 +629,18 @@ def print_rows(rows, notes):
                 row["group"], row["instance"], row["budget"], row["used"], row["allowed"], row["top_margin"],
                 row["slice_margin"]))
         print()
+    print("Hops between slices (ps)")
+    print("%-60s %-5s %7s %7s %8s %8s %8s  %s" % ("hop", "check", "output", "input", "needed", "margin", "channel",
+                                                 "worst pin"))
+    for hop in hops:
+        check = "setup" if hop["delay"] == "max" else "hold"
+        name = "%s -> %s" % hop["hop"]
+        if not hop["pairs"]:
+            print("%-60s %-5s %7s" % (name, check, "no timed pin"))
+            continue
+        print("%-60s %-5s %7.0f %7.0f %8.1f %+8.1f %8.1f  %s" % (name, check, hop["output"], hop["input"], hop["limit"],
+                                                              hop["margin"], hop["channel"], hop["pin"]))
+    print()
     print("Derived budgets (ps)")
     print("%-33s %-5s %7s %17s %8s %8s %8s  %s" % ("group", "check", "budget", "layouts support", "derived", "top mg",
                                                    "slice mg", "budget now"))
@@ -553,11 +701,13 @@ def main():
         failures += split_failures(sessions, budget_of)
         rows = group_rows(sessions, uncertainty, budget_of)
         failures += margin_failures(rows)
-        notes = findings(rows)
+        hops = hop_rows(sessions, uncertainty, budget_of)
+        failures += hop_failures(hops)
+        notes = findings(rows, hops)
         print("clock period %.0f ps from %s" % (period, args.sdc))
         print()
-        print_rows(rows, notes)
-        write_document(args, rows, notes, sources, sessions, failures)
+        print_rows(rows, hops, notes)
+        write_document(args, rows, hops, notes, sources, sessions, failures)
         print("wrote %s" % args.document)
     except (BudgetError, OSError, ValueError) as error:
         failures.append(str(error))

@@ -35,37 +35,37 @@ sdc = ["constraints/rdt_slice.shift.sdc"]
 [[timing.port]]
 name = ["req_valid", "req_data*"]
 modes = ["func"]
-input_ns = [0, 0.48]
+input_ns = [0, 0.425]
 
 [[timing.port]]
 name = ["req_credit"]
 modes = ["func"]
-output_ns = [0.01, 0.47]
+output_ns = [0, 0.64]
 
 [[timing.port]]
 name = ["res_valid"]
 modes = ["func"]
-output_ns = [0.01, 0.6]
+output_ns = [0, 0.64]
 
 [[timing.port]]
 name = ["res_data*"]
 modes = ["func"]
-output_ns = [-0.005, 0.385]
+output_ns = [-0.005, 0.605]
 
 [[timing.port]]
 name = ["ack_valid"]
 modes = ["func"]
-output_ns = [-0.01, 0.51]
+output_ns = [-0.01, 0.615]
 
 [[timing.port]]
 name = ["ack_data*"]
 modes = ["func"]
-output_ns = [-0.03, 0.41]
+output_ns = [-0.03, 0.54]
 
 [[timing.port]]
 name = ["ack_credit"]
 modes = ["func"]
-input_ns = [-0.01, 0.415]
+input_ns = [-0.01, 0.425]
 
 [[timing.port]]
 name = ["thru_spine_req_valid", "thru_spine_req_data*", "thru_spine_ack_credit"]
@@ -75,12 +75,12 @@ input_ns = [-0.02, 0.25]
 [[timing.port]]
 name = ["thru_outer_req_valid", "thru_outer_req_data*", "thru_outer_ack_credit"]
 modes = ["func"]
-output_ns = [-0.025, 0.325]
+output_ns = [-0.025, 0.39]
 
 [[timing.port]]
 name = ["thru_outer_res_*", "thru_outer_ack_valid", "thru_outer_ack_data*", "thru_outer_req_credit"]
 modes = ["func"]
-input_ns = [0, 0.295]
+input_ns = [0, 0.275]
 
 [[timing.port]]
 name = ["thru_spine_res_valid", "thru_spine_ack_valid", "thru_spine_req_credit"]
