@@ -138,6 +138,7 @@ signoff: signoff-plaster_rdt_1g2
 
 signoff-build:
 	$(MAKE) --no-print-directory slice-final slice-views
+	$(MAKE) --no-print-directory budget-views
 	$(MAKE) --no-print-directory top-final
 
 signoff-rdt_slice_1g2: signoff-build
@@ -206,8 +207,8 @@ WIDE_SIGNOFF_DIRS = SIGNOFF_SLICE_DIR=$(CURDIR)/build/signoff/rdt_slice_wide SIG
 # The top's IR check maps each slice's current by its cells and SRAMs, whose LEFs name the derivative's macros.
 WIDE_IR_TOP_MAP_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     fakeram7_256x256.lef fakeram_256x128.lef)
-WIDE_MAKE = FLAT_TOP_REFERENCE=top $(MAKE) --no-print-directory -C $(WIDE_TREE) WIDE_VARIANT=1 TOP_USES_BUDGET_VIEWS=1 \
-    $(WIDE_SIGNOFF_DIRS) IR_TOP_MAP_LEFS="$(WIDE_IR_TOP_MAP_LEFS)"
+WIDE_MAKE = FLAT_TOP_REFERENCE=top $(MAKE) --no-print-directory -C $(WIDE_TREE) WIDE_VARIANT=1 $(WIDE_SIGNOFF_DIRS) \
+    IR_TOP_MAP_LEFS="$(WIDE_IR_TOP_MAP_LEFS)"
 
 .PHONY: wide-tree signoff-rdt_slice_wide signoff-plaster_rdt_wide signoff-wide-build
 

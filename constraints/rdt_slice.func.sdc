@@ -38,7 +38,9 @@ if {![info exists ::timing_view]} {
 # and repair. A hop between an inner slice's station and its outer neighbour's own pin has a budget at both ends,
 # each counting the other slice as outside, so the two are set as a pair that closes the hop at 832 ps: the
 # driving end lies about 20 ps inside what its slice meets, and the receiving end takes the rest of the cycle with
-# 10 ps over the channel. No hold budget on such a hop is above 0 ps, the shift mode's figure.
+# 10 ps over the channel. No hold budget on such a hop is above 0 ps, the shift mode's figure. The top is repaired
+# against a view of the slice whose arcs are these budgets (scripts/budget_view.py), so that a rebuild of its tree
+# and repair stays inside them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

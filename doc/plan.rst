@@ -634,7 +634,10 @@ of the cycle with 10 ps over the channel. No hold budget on these hops is above
 
 ``make port-budgets`` checks every pair against the channel of the layout, pin
 by pin in both pairs of copies, and fails where one does not close
-(doc/port_budgets.rst, section "Hops between slices").
+(doc/port_budgets.rst, section "Hops between slices"). The top is repaired
+against its share of each budget through the slice's budget views, as the
+derivative's is (section "Budgets and the derivative's top"), because the
+slice's own views show its real margin, which the top's repair can then spend.
 
 The outline was set at the RTL freeze. The floorplan's own measure counts the
 synthesized cells at the size of their scan twins, a port buffer for each
@@ -740,11 +743,12 @@ budget. On those hops the slice's own side gets its use and 20 ps, and the
 partner's end the rest. No hold budget is above 0 ps, the shift mode's figure,
 since the flow repairs hold in func only.
 
-The derivative's top is repaired against its own share of each budget: every
-stage after placement reads the slice as a budget view, whose data pin arcs are
-the budgets at the slice's insertion delay (``scripts/budget_view.py``), so that
-a rebuild of the top's tree and repair stays within them. The pass-through pins
-keep their own arcs, because the partner pin holds that hop's budget.
+The top of each product is repaired against its own share of each budget:
+every stage after placement reads the slice as a budget view, whose data pin
+arcs are the budgets at the slice's insertion delay
+(``scripts/budget_view.py``), so that a rebuild of the top's tree and repair
+stays within them. The pass-through pins keep their own arcs, because the
+partner pin holds that hop's budget.
 
 2.0 repairs the top's outputs for hold 30 ps beyond the SDC, because its flat
 timing takes the top SDC's mean clock arrival from every register, which put the

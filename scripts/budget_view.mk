@@ -1,7 +1,7 @@
 # BUDGET VIEWS
 # The slice's timing views with every data pin's arcs set to its port budget (scripts/budget_view.py), for a top
-# that is optimized against its share of each budget. Release 2.0's top reads the slice's own views; the derivative's
-# reads these (flow/wide/top/corners.tcl).
+# that is optimized against its share of each budget. Every stage of the top after placement reads these
+# (flow/top/corners.tcl), in both products.
 BUDGET_VIEWS := $(SLICE_DIR)/views/budget
 # Pass-through pins face the other slice of a hop, whose own pin holds the hop's budget.
 BUDGET_KEEP ?= thru_outer_.*
@@ -21,11 +21,8 @@ $(BUDGET_VIEWS)/rdt_slice_%.lib: $(SLICE_DIR)/views/rdt_slice_%.lib $(SLICE_DIR)
 
 budget-views: $(BUDGET_VIEWS)/rdt_slice_SS.lib $(BUDGET_VIEWS)/rdt_slice_FF.lib
 
-# A top that reads the budget views is built again when their content changes. The derivative's tree sets
-# TOP_USES_BUDGET_VIEWS; release 2.0's top does not read them.
-ifeq ($(TOP_USES_BUDGET_VIEWS),1)
+# The top is built again when the content of the budget views changes.
 $(BUDGET_VIEWS)/inputs.sha: $(call stamp,$(BUDGET_VIEWS)/inputs.sha,\
     $(wildcard $(BUDGET_VIEWS)/rdt_slice_SS.lib $(BUDGET_VIEWS)/rdt_slice_FF.lib),)
 
 $(TOP_DIR)/cts/plaster_rdt.odb: $(BUDGET_VIEWS)/inputs.sha
-endif

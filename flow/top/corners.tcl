@@ -1,7 +1,6 @@
 # SLOW AND FAST CORNERS
 # Stages after placement repair setup at SS and hold at FF in one session, so each corner gets its own libraries.
-# The slice views are read when the slice flow has written them. Without them the paths into and out of the slices
-# are not timed, which the stage logs say.
+# The slice is read as its budget views, which must have been written.
 set platform_dir $::env(PLATFORM_DIR)
 set kit_corners {slow fast}
 define_corners {*}$kit_corners
@@ -19,18 +18,13 @@ foreach {corner tag} {slow SS fast FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 
-  # A corner without its own slice view borrows the other one, since the shared
-  # SDC names the slice's cell. Hold at the slice pins is then only an estimate.
-  set slice_view [file join $::env(SLICE_VIEWS) rdt_slice_${tag}.lib]
-  set other_view [file join $::env(SLICE_VIEWS) rdt_slice_[expr {$tag eq "SS" ? "FF" : "SS"}].lib]
-  if {[file exists $slice_view]} {
-    read_liberty -corner $corner $slice_view
-  } elseif {[file exists $other_view]} {
-    puts "No slice view $slice_view: the $corner corner times the slice pins with $other_view."
-    read_liberty -corner $corner $other_view
-  } else {
-    puts "No slice view $slice_view: paths into and out of the slices are not timed at the $corner corner."
+  # The top is repaired against its share of each port budget: the slice is read as its budget view, whose data pin
+  # arcs are the slice SDC's budgets (make budget-views). Sign-off reads the slice's own views.
+  set slice_view [file join $::env(SLICE_VIEWS) budget rdt_slice_${tag}.lib]
+  if {![file exists $slice_view]} {
+    error "no budget view $slice_view of the slice: make budget-views"
   }
+  read_liberty -corner $corner $slice_view
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
