@@ -112,3 +112,8 @@ wide_record,e4f0cc6,rdt_slice_wide,signoff whole --record,42.1,0.0,6.9,0,0,4398,
 wide_top_both_views,304ffb1,plaster_rdt_wide,signoff whole --record,,,,0,0,,,SIGNOFF PASS with budget views at both corners; 2917 hold buffers; record replaced
 wide_record,6951007,plaster_rdt_wide,signoff whole --record,4.3,0.0,7.2,0,0,3190,,SIGNOFF PASS (29 checks); 750 hold buffers; IR 1.07%; power 97.14 mW with the allowance
 release_3_0,e78cad1,all four levels,signoff whole and release,,,,0,0,,,fresh clone: make -j2 signoff SIGNOFF PASS at rdt_slice_1g2 rdt_slice_wide plaster_rdt_1g2 plaster_rdt_wide (record check passes); --release SIGNOFF PASS at both derivative levels; make handoff and make checks pass; 2.0 DEF and GDS equal 55f1195's (runs/closing_release_3_0.rst)
+hop_budgets_release,8763344,both 2.0 levels,flat timing,11.1,0.0,8.0,,,,,release layouts rebuilt (55f1195's MD5); make port-budgets pair check fails 4 setup and 2 hold hops between slices (runs/hop_budgets_2_0.rst)
+hop_budgets_own_views,bd98baf,both 2.0 levels,flat timing,14.2,0.0,8.1,,,,,new budget pairs with the top on the slice's own views: scan out not met at the top (-0.1 ps) and 4 hops short on paper; 765 top hold buffers
+hop_budgets,d69ab0b,both 2.0 levels,flat timing,10.4,0.0,7.3,,,,,new budget pairs with the top on budget views: make port-budgets 0 failed; 816 top hold buffers
+hop_budgets,d69ab0b,rdt_slice_1g2,signoff --only sdc slack electrical,2.9,0.0,7.4,,,,,PASS; setup on scan_in[2] (budget unchanged)
+hop_budgets,d69ab0b,plaster_rdt_1g2,signoff --only slack electrical,23.8,0.0,7.1,,,,,PASS
