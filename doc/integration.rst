@@ -748,10 +748,18 @@ What differs:
   inside the reserved band, which holds no standard cells; the logic lies in
   the south two thirds, under the M6 straps. The tag macro draws 5.76 mW, a
   derived allowance (plan), and the slice's SRAMs 15.36 mW as in 2.0. The
-  static drop is 0.35% in the slice and 1.07% at the top; with each slice's
-  current placed by its power map, 0.89% (``make wide-ir-top``). Workload
+  static drop is 0.35% in the slice, and 0.89% at the top with each slice's
+  current placed by its power map (``make wide-ir-top``). Workload
   power at TT is 35.7 mW for the block without the SRAM allowance (2.0:
   44.0 mW), doc/power_wide.rst.
+- Power pins and feed points. The M9 straps are those of section Power on the
+  wider die: VDD at x = 2.000 + 10.8k um for k = 0 to 66 and VSS at
+  x = 7.400 + 10.8k um for k = 0 to 65. Sign-off feeds each strap at
+  y = 14.650, 64.650, 114.650 and 164.650 um, 268 VDD and 264 VSS points,
+  which the derivative's own grid stage writes to
+  build/wide/out/plaster_rdt/grid/power_sources.toml and
+  signoff/plaster_rdt_wide.toml copies. At these points the top's drop is
+  1.01% (VDD) and 1.07% (VSS) with each slice at its own run's 23.55 mW.
 - Partition budgets. The slice's port budgets were derived for the
   derivative (constraints/wide/rdt_slice.func.sdc); the chip sees them only
   through the top's timing.
