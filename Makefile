@@ -132,9 +132,9 @@ sim-timer-selftest:
 # Every stage is built first, and none during the runs, so that the top's check of levels finds exactly the GDS that
 # the slice's run judged. The slice GDS is written without time stamps, so a rebuild from the same database gives
 # the same file. The stages are made one call at a time, in the order of the flow.
-.PHONY: signoff-build signoff-rdt_slice_1g2 signoff-plaster_rdt_1g2
+.PHONY: signoff-build signoff-rdt_slice_1g2 signoff-plaster_rdt_1g2 signoff-checks
 
-signoff: signoff-plaster_rdt_1g2
+signoff: signoff-checks
 
 signoff-build:
 	$(MAKE) --no-print-directory slice-final slice-views
@@ -147,6 +147,12 @@ signoff-rdt_slice_1g2: signoff-build
 # The top's levels check reads the slice run's report.
 signoff-plaster_rdt_1g2: signoff-rdt_slice_1g2
 	signoff run signoff/plaster_rdt_1g2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The own checks read the netlists, parasitics and power that the two runs leave, so they start after the top's run
+# and extract nothing again. They run one at a time, because sim-reset-netlist and its random runs write one stubs
+# file, and -k lets every check run before the target fails.
+signoff-checks: signoff-plaster_rdt_1g2
+	$(MAKE) --no-print-directory -j1 -k $(OWN_CHECKS)
 
 # CONTINUOUS INTEGRATION
 SLICE_PLACED_DEF ?= build/rdt_slice/place/rdt_slice.def
@@ -300,8 +306,13 @@ handoff: handoff-wide
 endif
 
 # SIGN-OFF OF BOTH PRODUCTS
-# make signoff signs off release 2.0 and the derivative; with -j2 the two run side by side, each top after its own
-# slice.
+# make signoff signs off release 2.0 and the derivative and runs each product's own checks after its top; with -j2
+# the two products run side by side.
+.PHONY: signoff-checks-wide
+
+signoff-checks-wide: signoff-plaster_rdt_wide
+	$(MAKE) --no-print-directory -j1 -k checks-wide
+
 ifndef WIDE_VARIANT
-signoff: signoff-plaster_rdt_wide
+signoff: signoff-checks-wide
 endif

@@ -5,8 +5,10 @@ CHECK_CASES := tests/cases
     scan-shift-slice scan-shift-top scan-shift-selftest latency-routed latency-selftest flat-extract flat-timing \
     flat-timing-placed flat-timing-selftest check-floorplan-routed
 
-checks: sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
+OWN_CHECKS := sim-reset sim-reset-random sim-reset-netlist sim-reset-netlist-random scan-shift-slice scan-shift-top \
     latency-routed flat-timing model-check sim-timer ir-top
+
+checks: $(OWN_CHECKS)
 checks-selftest: sim-reset-selftest scan-shift-selftest latency-selftest flat-timing-selftest model-check-selftest \
     sim-timer-selftest ir-top-selftest sim-read-late-selftest sim-idle-edge-selftest spares-table-selftest port-budgets-selftest
 
