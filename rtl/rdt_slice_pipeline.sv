@@ -71,7 +71,6 @@ module rdt_slice_pipeline
   logic [SET_W-1:0]    r_set;
   logic [DIST_W-1:0]   r_dist;
   logic [PSN_W-1:0]    r_next_psn;
-  logic [DIST_W:0]     r_next_dist;
   logic [3:1]          r_merge;
   logic                r_forward;
   logic                r_read;
@@ -196,15 +195,20 @@ module rdt_slice_pipeline
   assign match_u = same_u & (u_key == head_key);
 
   // The one-cycle loop has no jump. A request at distance 1 must have the oldest PSN of the request in R, or one
-  // above it behind a packet with dist 0, and either leaves the base at or above that PSN. The check uses only
-  // equalities, and any other request of the source waits a cycle and merges at distance 2.
-  function automatic logic steady(logic [PSN_W-1:0] psn, logic [DIST_W-1:0] distance, logic [PSN_W-1:0] next_psn,
-                                  logic [DIST_W:0] next_distance);
-    return ((head_psn == psn) & (head_dist == distance))
-         | ((head_psn == next_psn) & (({1'b0, head_dist} == next_distance) | ((head_dist == '0) & (distance == '0))));
+  // above it behind a packet with dist 0, and either leaves the base at or above that PSN. Any other request of the
+  // source waits a cycle and merges at distance 2.
+  // The oldest PSN of the head is compared without a carry chain: a + b == c holds exactly when, with the carries
+  // that the sum would need (a ^ b ^ c), each bit's carry out is the next bit's carry in and bit 0 needs none.
+  function automatic logic sum_equals(logic [PSN_W-1:0] a, logic [PSN_W-1:0] b, logic [PSN_W-1:0] c);
+    logic [PSN_W-1:0] carry_in;
+    logic [PSN_W-2:0] carry_out;
+    carry_in = a ^ b ^ c;
+    carry_out = (a[PSN_W-2:0] & b[PSN_W-2:0]) | ((a[PSN_W-2:0] ^ b[PSN_W-2:0]) & ~c[PSN_W-2:0]);
+    return !carry_in[0] & (carry_out == carry_in[PSN_W-1:1]);
   endfunction
 
-  assign steady_r = steady(r_psn, r_dist, r_next_psn, r_next_dist);
+  assign steady_r = sum_equals(r_oldest, PSN_W'(head_dist), head_psn)
+                  | ((r_dist == '0) & sum_equals(r_next_psn, PSN_W'(head_dist), head_psn));
 
   assign merge[1] = match_r & steady_r;
   assign merge[2] = !same_r & match_c;
@@ -276,13 +280,12 @@ module rdt_slice_pipeline
     r_set <= head_set;
     r_dist <= head_dist;
     r_next_psn <= head_psn + PSN_W'(1);
-    r_next_dist <= {1'b0, head_dist} + (DIST_W+1)'(1);
+    r_oldest <= head_psn - PSN_W'(head_dist);
     r_merge <= merge;
     r_forward <= forward;
   end
 
   assign r_read = r_valid & !r_config & !(|r_merge);
-  assign r_oldest = r_psn - PSN_W'(r_dist);
 
   // SRAMS
   for (genvar index = 0; index < WAYS; index++) begin : g_way
