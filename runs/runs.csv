@@ -117,3 +117,13 @@ hop_budgets_own_views,bd98baf,both 2.0 levels,flat timing,14.2,0.0,8.1,,,,,new b
 hop_budgets,d69ab0b,both 2.0 levels,flat timing,10.4,0.0,7.3,,,,,new budget pairs with the top on budget views: make port-budgets 0 failed; 816 top hold buffers
 hop_budgets,d69ab0b,rdt_slice_1g2,signoff --only sdc slack electrical,2.9,0.0,7.4,,,,,PASS; setup on scan_in[2] (budget unchanged)
 hop_budgets,d69ab0b,plaster_rdt_1g2,signoff --only slack electrical,23.8,0.0,7.1,,,,,PASS
+slice_repairs_masks,d033597,rdt_slice_1g2,route,-181.0,-22607.5,-71.1,35717,1379,12152,56.7,full passed mask per way and copy and the forwarded row muxed in C; 25105 cells; router left 1379 violations over the channels of ways 1 and 2
+slice_repairs_codes,f6ea1b4,rdt_slice_1g2,route,-154.3,-13533.8,22.7,28737,0,,,row and column codes with one expansion; merge loop missed after global routing; 23394 cells
+slice_repairs_overlay,45795a2,rdt_slice_1g2,eco,6.3,0.0,19.0,23021,0,,,forwarded way word joined on the way to W; 23364 cells; route -9.7 ps on scan_in[1] before the ECO
+slice_repairs_overlay,45795a2,rdt_slice_1g2,signoff --only slack electrical,7.5,0.0,5.6,,,,,PASS
+slice_repairs_overlay,45795a2,rdt_slice_wide,signoff --only slack electrical,20.9,0.0,8.4,,,,,PASS
+slice_repairs_overlay,45795a2,plaster_rdt_1g2,signoff --only slack electrical,8.5,0.0,7.4,,,,,PASS
+slice_repairs_overlay,45795a2,plaster_rdt_wide,signoff --only slack electrical,5.7,0.0,6.9,,,,,PASS
+slice_outline_52,5b66e8b+,rdt_slice_1g2,place,,,,,,,54.57,CI floorplan check failed at the 3.0 outline (target 52 +-2): the slice outgrew it by 3% of cell area
+slice_outline_52,5b66e8b+,rdt_slice_1g2,eco,1.9,0.0,26.0,23083,0,,53.32,core 157.464 x 157.410 um at 52% of the new cell area; worst setup on scan_in[2]
+slice_outline_52,5b66e8b+,plaster_rdt_wide,eco,,,,,20,,,wide slice core 157.14 square put u_slice1's edge at x 335.92: 20 M6 spacing violations after the top ECO; core width set to 2.0's 157.464

@@ -7,11 +7,11 @@ def = "build/wide/out/plaster_rdt/final/plaster_rdt.def"
 gds = "build/wide/out/plaster_rdt/final/plaster_rdt.gds"
 
 # OUTLINE
-# Four derivative slices of 159.246 um, the 40 um spine, channels of 6.5 um and edge strips (doc/plan.rst, Release
-# 3.0): a die of 716.256 x 179.300 um.
+# Four derivative slices of 161.784 um, the 40 um spine, channels of 6.5 um and edge strips (doc/plan.rst, Release
+# 3.0): a die of 726.192 x 181.460 um.
 [[goal]]
 figure = "die_area_um2"
-max = 128425
+max = 131775
 
 # MACROS
 [[macro]]
@@ -62,139 +62,143 @@ reason = "bits 95:81 of the header descriptor are reserved and ignored by the in
 # (build/wide/out/plaster_rdt/grid/power_sources.toml) when the slice outline moves.
 [power]
 sources.VDD = [
-    ["M9", 2.000, 14.650], ["M9", 2.000, 64.650], ["M9", 2.000, 114.650], ["M9", 2.000, 164.650],
-    ["M9", 12.800, 14.650], ["M9", 12.800, 64.650], ["M9", 12.800, 114.650], ["M9", 12.800, 164.650],
-    ["M9", 23.600, 14.650], ["M9", 23.600, 64.650], ["M9", 23.600, 114.650], ["M9", 23.600, 164.650],
-    ["M9", 34.400, 14.650], ["M9", 34.400, 64.650], ["M9", 34.400, 114.650], ["M9", 34.400, 164.650],
-    ["M9", 45.200, 14.650], ["M9", 45.200, 64.650], ["M9", 45.200, 114.650], ["M9", 45.200, 164.650],
-    ["M9", 56.000, 14.650], ["M9", 56.000, 64.650], ["M9", 56.000, 114.650], ["M9", 56.000, 164.650],
-    ["M9", 66.800, 14.650], ["M9", 66.800, 64.650], ["M9", 66.800, 114.650], ["M9", 66.800, 164.650],
-    ["M9", 77.600, 14.650], ["M9", 77.600, 64.650], ["M9", 77.600, 114.650], ["M9", 77.600, 164.650],
-    ["M9", 88.400, 14.650], ["M9", 88.400, 64.650], ["M9", 88.400, 114.650], ["M9", 88.400, 164.650],
-    ["M9", 99.200, 14.650], ["M9", 99.200, 64.650], ["M9", 99.200, 114.650], ["M9", 99.200, 164.650],
-    ["M9", 110.000, 14.650], ["M9", 110.000, 64.650], ["M9", 110.000, 114.650], ["M9", 110.000, 164.650],
-    ["M9", 120.800, 14.650], ["M9", 120.800, 64.650], ["M9", 120.800, 114.650], ["M9", 120.800, 164.650],
-    ["M9", 131.600, 14.650], ["M9", 131.600, 64.650], ["M9", 131.600, 114.650], ["M9", 131.600, 164.650],
-    ["M9", 142.400, 14.650], ["M9", 142.400, 64.650], ["M9", 142.400, 114.650], ["M9", 142.400, 164.650],
-    ["M9", 153.200, 14.650], ["M9", 153.200, 64.650], ["M9", 153.200, 114.650], ["M9", 153.200, 164.650],
-    ["M9", 164.000, 14.650], ["M9", 164.000, 64.650], ["M9", 164.000, 114.650], ["M9", 164.000, 164.650],
-    ["M9", 174.800, 14.650], ["M9", 174.800, 64.650], ["M9", 174.800, 114.650], ["M9", 174.800, 164.650],
-    ["M9", 185.600, 14.650], ["M9", 185.600, 64.650], ["M9", 185.600, 114.650], ["M9", 185.600, 164.650],
-    ["M9", 196.400, 14.650], ["M9", 196.400, 64.650], ["M9", 196.400, 114.650], ["M9", 196.400, 164.650],
-    ["M9", 207.200, 14.650], ["M9", 207.200, 64.650], ["M9", 207.200, 114.650], ["M9", 207.200, 164.650],
-    ["M9", 218.000, 14.650], ["M9", 218.000, 64.650], ["M9", 218.000, 114.650], ["M9", 218.000, 164.650],
-    ["M9", 228.800, 14.650], ["M9", 228.800, 64.650], ["M9", 228.800, 114.650], ["M9", 228.800, 164.650],
-    ["M9", 239.600, 14.650], ["M9", 239.600, 64.650], ["M9", 239.600, 114.650], ["M9", 239.600, 164.650],
-    ["M9", 250.400, 14.650], ["M9", 250.400, 64.650], ["M9", 250.400, 114.650], ["M9", 250.400, 164.650],
-    ["M9", 261.200, 14.650], ["M9", 261.200, 64.650], ["M9", 261.200, 114.650], ["M9", 261.200, 164.650],
-    ["M9", 272.000, 14.650], ["M9", 272.000, 64.650], ["M9", 272.000, 114.650], ["M9", 272.000, 164.650],
-    ["M9", 282.800, 14.650], ["M9", 282.800, 64.650], ["M9", 282.800, 114.650], ["M9", 282.800, 164.650],
-    ["M9", 293.600, 14.650], ["M9", 293.600, 64.650], ["M9", 293.600, 114.650], ["M9", 293.600, 164.650],
-    ["M9", 304.400, 14.650], ["M9", 304.400, 64.650], ["M9", 304.400, 114.650], ["M9", 304.400, 164.650],
-    ["M9", 315.200, 14.650], ["M9", 315.200, 64.650], ["M9", 315.200, 114.650], ["M9", 315.200, 164.650],
-    ["M9", 326.000, 14.650], ["M9", 326.000, 64.650], ["M9", 326.000, 114.650], ["M9", 326.000, 164.650],
-    ["M9", 336.800, 14.650], ["M9", 336.800, 64.650], ["M9", 336.800, 114.650], ["M9", 336.800, 164.650],
-    ["M9", 347.600, 14.650], ["M9", 347.600, 64.650], ["M9", 347.600, 114.650], ["M9", 347.600, 164.650],
-    ["M9", 358.400, 14.650], ["M9", 358.400, 64.650], ["M9", 358.400, 114.650], ["M9", 358.400, 164.650],
-    ["M9", 369.200, 14.650], ["M9", 369.200, 64.650], ["M9", 369.200, 114.650], ["M9", 369.200, 164.650],
-    ["M9", 380.000, 14.650], ["M9", 380.000, 64.650], ["M9", 380.000, 114.650], ["M9", 380.000, 164.650],
-    ["M9", 390.800, 14.650], ["M9", 390.800, 64.650], ["M9", 390.800, 114.650], ["M9", 390.800, 164.650],
-    ["M9", 401.600, 14.650], ["M9", 401.600, 64.650], ["M9", 401.600, 114.650], ["M9", 401.600, 164.650],
-    ["M9", 412.400, 14.650], ["M9", 412.400, 64.650], ["M9", 412.400, 114.650], ["M9", 412.400, 164.650],
-    ["M9", 423.200, 14.650], ["M9", 423.200, 64.650], ["M9", 423.200, 114.650], ["M9", 423.200, 164.650],
-    ["M9", 434.000, 14.650], ["M9", 434.000, 64.650], ["M9", 434.000, 114.650], ["M9", 434.000, 164.650],
-    ["M9", 444.800, 14.650], ["M9", 444.800, 64.650], ["M9", 444.800, 114.650], ["M9", 444.800, 164.650],
-    ["M9", 455.600, 14.650], ["M9", 455.600, 64.650], ["M9", 455.600, 114.650], ["M9", 455.600, 164.650],
-    ["M9", 466.400, 14.650], ["M9", 466.400, 64.650], ["M9", 466.400, 114.650], ["M9", 466.400, 164.650],
-    ["M9", 477.200, 14.650], ["M9", 477.200, 64.650], ["M9", 477.200, 114.650], ["M9", 477.200, 164.650],
-    ["M9", 488.000, 14.650], ["M9", 488.000, 64.650], ["M9", 488.000, 114.650], ["M9", 488.000, 164.650],
-    ["M9", 498.800, 14.650], ["M9", 498.800, 64.650], ["M9", 498.800, 114.650], ["M9", 498.800, 164.650],
-    ["M9", 509.600, 14.650], ["M9", 509.600, 64.650], ["M9", 509.600, 114.650], ["M9", 509.600, 164.650],
-    ["M9", 520.400, 14.650], ["M9", 520.400, 64.650], ["M9", 520.400, 114.650], ["M9", 520.400, 164.650],
-    ["M9", 531.200, 14.650], ["M9", 531.200, 64.650], ["M9", 531.200, 114.650], ["M9", 531.200, 164.650],
-    ["M9", 542.000, 14.650], ["M9", 542.000, 64.650], ["M9", 542.000, 114.650], ["M9", 542.000, 164.650],
-    ["M9", 552.800, 14.650], ["M9", 552.800, 64.650], ["M9", 552.800, 114.650], ["M9", 552.800, 164.650],
-    ["M9", 563.600, 14.650], ["M9", 563.600, 64.650], ["M9", 563.600, 114.650], ["M9", 563.600, 164.650],
-    ["M9", 574.400, 14.650], ["M9", 574.400, 64.650], ["M9", 574.400, 114.650], ["M9", 574.400, 164.650],
-    ["M9", 585.200, 14.650], ["M9", 585.200, 64.650], ["M9", 585.200, 114.650], ["M9", 585.200, 164.650],
-    ["M9", 596.000, 14.650], ["M9", 596.000, 64.650], ["M9", 596.000, 114.650], ["M9", 596.000, 164.650],
-    ["M9", 606.800, 14.650], ["M9", 606.800, 64.650], ["M9", 606.800, 114.650], ["M9", 606.800, 164.650],
-    ["M9", 617.600, 14.650], ["M9", 617.600, 64.650], ["M9", 617.600, 114.650], ["M9", 617.600, 164.650],
-    ["M9", 628.400, 14.650], ["M9", 628.400, 64.650], ["M9", 628.400, 114.650], ["M9", 628.400, 164.650],
-    ["M9", 639.200, 14.650], ["M9", 639.200, 64.650], ["M9", 639.200, 114.650], ["M9", 639.200, 164.650],
-    ["M9", 650.000, 14.650], ["M9", 650.000, 64.650], ["M9", 650.000, 114.650], ["M9", 650.000, 164.650],
-    ["M9", 660.800, 14.650], ["M9", 660.800, 64.650], ["M9", 660.800, 114.650], ["M9", 660.800, 164.650],
-    ["M9", 671.600, 14.650], ["M9", 671.600, 64.650], ["M9", 671.600, 114.650], ["M9", 671.600, 164.650],
-    ["M9", 682.400, 14.650], ["M9", 682.400, 64.650], ["M9", 682.400, 114.650], ["M9", 682.400, 164.650],
-    ["M9", 693.200, 14.650], ["M9", 693.200, 64.650], ["M9", 693.200, 114.650], ["M9", 693.200, 164.650],
-    ["M9", 704.000, 14.650], ["M9", 704.000, 64.650], ["M9", 704.000, 114.650], ["M9", 704.000, 164.650],
-    ["M9", 714.800, 14.650], ["M9", 714.800, 64.650], ["M9", 714.800, 114.650], ["M9", 714.800, 164.650],
+    ["M9", 724.116, 112.090], ["M9", 724.116, 78.886], ["M9", 724.116, 101.290], ["M9", 724.116, 89.686],
+    ["M9", 724.116, 46.486], ["M9", 724.116, 68.890], ["M9", 724.116, 57.286], ["M9", 724.116, 13.282],
+    ["M9", 724.116, 36.490], ["M9", 724.116, 24.886], ["M9", 714.800, 15.730], ["M9", 714.800, 65.730],
+    ["M9", 714.800, 115.730], ["M9", 714.800, 165.730], ["M9", 704.000, 15.730], ["M9", 704.000, 65.730],
+    ["M9", 704.000, 115.730], ["M9", 704.000, 165.730], ["M9", 693.200, 15.730], ["M9", 693.200, 65.730],
+    ["M9", 693.200, 115.730], ["M9", 693.200, 165.730], ["M9", 682.400, 15.730], ["M9", 682.400, 65.730],
+    ["M9", 682.400, 115.730], ["M9", 682.400, 165.730], ["M9", 671.600, 15.730], ["M9", 671.600, 65.730],
+    ["M9", 671.600, 115.730], ["M9", 671.600, 165.730], ["M9", 660.800, 15.730], ["M9", 660.800, 65.730],
+    ["M9", 660.800, 115.730], ["M9", 660.800, 165.730], ["M9", 650.000, 15.730], ["M9", 650.000, 65.730],
+    ["M9", 650.000, 115.730], ["M9", 650.000, 165.730], ["M9", 639.200, 15.730], ["M9", 639.200, 65.730],
+    ["M9", 639.200, 115.730], ["M9", 639.200, 165.730], ["M9", 628.400, 15.730], ["M9", 628.400, 65.730],
+    ["M9", 628.400, 115.730], ["M9", 628.400, 165.730], ["M9", 617.600, 15.730], ["M9", 617.600, 65.730],
+    ["M9", 617.600, 115.730], ["M9", 617.600, 165.730], ["M9", 606.800, 15.730], ["M9", 606.800, 65.730],
+    ["M9", 606.800, 115.730], ["M9", 606.800, 165.730], ["M9", 596.000, 15.730], ["M9", 596.000, 65.730],
+    ["M9", 596.000, 115.730], ["M9", 596.000, 165.730], ["M9", 585.200, 15.730], ["M9", 585.200, 65.730],
+    ["M9", 585.200, 115.730], ["M9", 585.200, 165.730], ["M9", 574.400, 15.730], ["M9", 574.400, 65.730],
+    ["M9", 574.400, 115.730], ["M9", 574.400, 165.730], ["M9", 563.600, 15.730], ["M9", 563.600, 65.730],
+    ["M9", 563.600, 115.730], ["M9", 563.600, 165.730], ["M9", 552.800, 15.730], ["M9", 552.800, 65.730],
+    ["M9", 552.800, 115.730], ["M9", 552.800, 165.730], ["M9", 542.000, 15.730], ["M9", 542.000, 65.730],
+    ["M9", 542.000, 115.730], ["M9", 542.000, 165.730], ["M9", 531.200, 15.730], ["M9", 531.200, 65.730],
+    ["M9", 531.200, 115.730], ["M9", 531.200, 165.730], ["M9", 520.400, 15.730], ["M9", 520.400, 65.730],
+    ["M9", 520.400, 115.730], ["M9", 520.400, 165.730], ["M9", 509.600, 15.730], ["M9", 509.600, 65.730],
+    ["M9", 509.600, 115.730], ["M9", 509.600, 165.730], ["M9", 498.800, 15.730], ["M9", 498.800, 65.730],
+    ["M9", 498.800, 115.730], ["M9", 498.800, 165.730], ["M9", 488.000, 15.730], ["M9", 488.000, 65.730],
+    ["M9", 488.000, 115.730], ["M9", 488.000, 165.730], ["M9", 477.200, 15.730], ["M9", 477.200, 65.730],
+    ["M9", 477.200, 115.730], ["M9", 477.200, 165.730], ["M9", 466.400, 15.730], ["M9", 466.400, 65.730],
+    ["M9", 466.400, 115.730], ["M9", 466.400, 165.730], ["M9", 455.600, 15.730], ["M9", 455.600, 65.730],
+    ["M9", 455.600, 115.730], ["M9", 455.600, 165.730], ["M9", 444.800, 15.730], ["M9", 444.800, 65.730],
+    ["M9", 444.800, 115.730], ["M9", 444.800, 165.730], ["M9", 434.000, 15.730], ["M9", 434.000, 65.730],
+    ["M9", 434.000, 115.730], ["M9", 434.000, 165.730], ["M9", 423.200, 15.730], ["M9", 423.200, 65.730],
+    ["M9", 423.200, 115.730], ["M9", 423.200, 165.730], ["M9", 412.400, 15.730], ["M9", 412.400, 65.730],
+    ["M9", 412.400, 115.730], ["M9", 412.400, 165.730], ["M9", 401.600, 15.730], ["M9", 401.600, 65.730],
+    ["M9", 401.600, 115.730], ["M9", 401.600, 165.730], ["M9", 390.800, 15.730], ["M9", 390.800, 65.730],
+    ["M9", 390.800, 115.730], ["M9", 390.800, 165.730], ["M9", 380.000, 15.730], ["M9", 380.000, 65.730],
+    ["M9", 380.000, 115.730], ["M9", 380.000, 165.730], ["M9", 369.200, 15.730], ["M9", 369.200, 65.730],
+    ["M9", 369.200, 115.730], ["M9", 369.200, 165.730], ["M9", 358.400, 15.730], ["M9", 358.400, 65.730],
+    ["M9", 358.400, 115.730], ["M9", 358.400, 165.730], ["M9", 347.600, 15.730], ["M9", 347.600, 65.730],
+    ["M9", 347.600, 115.730], ["M9", 347.600, 165.730], ["M9", 336.800, 15.730], ["M9", 336.800, 65.730],
+    ["M9", 336.800, 115.730], ["M9", 336.800, 165.730], ["M9", 326.000, 15.730], ["M9", 326.000, 65.730],
+    ["M9", 326.000, 115.730], ["M9", 326.000, 165.730], ["M9", 315.200, 15.730], ["M9", 315.200, 65.730],
+    ["M9", 315.200, 115.730], ["M9", 315.200, 165.730], ["M9", 304.400, 15.730], ["M9", 304.400, 65.730],
+    ["M9", 304.400, 115.730], ["M9", 304.400, 165.730], ["M9", 293.600, 15.730], ["M9", 293.600, 65.730],
+    ["M9", 293.600, 115.730], ["M9", 293.600, 165.730], ["M9", 282.800, 15.730], ["M9", 282.800, 65.730],
+    ["M9", 282.800, 115.730], ["M9", 282.800, 165.730], ["M9", 272.000, 15.730], ["M9", 272.000, 65.730],
+    ["M9", 272.000, 115.730], ["M9", 272.000, 165.730], ["M9", 261.200, 15.730], ["M9", 261.200, 65.730],
+    ["M9", 261.200, 115.730], ["M9", 261.200, 165.730], ["M9", 250.400, 15.730], ["M9", 250.400, 65.730],
+    ["M9", 250.400, 115.730], ["M9", 250.400, 165.730], ["M9", 239.600, 15.730], ["M9", 239.600, 65.730],
+    ["M9", 239.600, 115.730], ["M9", 239.600, 165.730], ["M9", 228.800, 15.730], ["M9", 228.800, 65.730],
+    ["M9", 228.800, 115.730], ["M9", 228.800, 165.730], ["M9", 218.000, 15.730], ["M9", 218.000, 65.730],
+    ["M9", 218.000, 115.730], ["M9", 218.000, 165.730], ["M9", 207.200, 15.730], ["M9", 207.200, 65.730],
+    ["M9", 207.200, 115.730], ["M9", 207.200, 165.730], ["M9", 196.400, 15.730], ["M9", 196.400, 65.730],
+    ["M9", 196.400, 115.730], ["M9", 196.400, 165.730], ["M9", 185.600, 15.730], ["M9", 185.600, 65.730],
+    ["M9", 185.600, 115.730], ["M9", 185.600, 165.730], ["M9", 174.800, 15.730], ["M9", 174.800, 65.730],
+    ["M9", 174.800, 115.730], ["M9", 174.800, 165.730], ["M9", 164.000, 15.730], ["M9", 164.000, 65.730],
+    ["M9", 164.000, 115.730], ["M9", 164.000, 165.730], ["M9", 153.200, 15.730], ["M9", 153.200, 65.730],
+    ["M9", 153.200, 115.730], ["M9", 153.200, 165.730], ["M9", 142.400, 15.730], ["M9", 142.400, 65.730],
+    ["M9", 142.400, 115.730], ["M9", 142.400, 165.730], ["M9", 131.600, 15.730], ["M9", 131.600, 65.730],
+    ["M9", 131.600, 115.730], ["M9", 131.600, 165.730], ["M9", 120.800, 15.730], ["M9", 120.800, 65.730],
+    ["M9", 120.800, 115.730], ["M9", 120.800, 165.730], ["M9", 110.000, 15.730], ["M9", 110.000, 65.730],
+    ["M9", 110.000, 115.730], ["M9", 110.000, 165.730], ["M9", 99.200, 15.730], ["M9", 99.200, 65.730],
+    ["M9", 99.200, 115.730], ["M9", 99.200, 165.730], ["M9", 88.400, 15.730], ["M9", 88.400, 65.730],
+    ["M9", 88.400, 115.730], ["M9", 88.400, 165.730], ["M9", 77.600, 15.730], ["M9", 77.600, 65.730],
+    ["M9", 77.600, 115.730], ["M9", 77.600, 165.730], ["M9", 66.800, 15.730], ["M9", 66.800, 65.730],
+    ["M9", 66.800, 115.730], ["M9", 66.800, 165.730], ["M9", 56.000, 15.730], ["M9", 56.000, 65.730],
+    ["M9", 56.000, 115.730], ["M9", 56.000, 165.730], ["M9", 45.200, 15.730], ["M9", 45.200, 65.730],
+    ["M9", 45.200, 115.730], ["M9", 45.200, 165.730], ["M9", 34.400, 15.730], ["M9", 34.400, 65.730],
+    ["M9", 34.400, 115.730], ["M9", 34.400, 165.730], ["M9", 23.600, 15.730], ["M9", 23.600, 65.730],
+    ["M9", 23.600, 115.730], ["M9", 23.600, 165.730], ["M9", 12.800, 15.730], ["M9", 12.800, 65.730],
+    ["M9", 12.800, 115.730], ["M9", 12.800, 165.730], ["M9", 2.000, 15.730], ["M9", 2.000, 65.730],
+    ["M9", 2.000, 115.730], ["M9", 2.000, 165.730]
 ]
 sources.VSS = [
-    ["M9", 7.400, 14.650], ["M9", 7.400, 64.650], ["M9", 7.400, 114.650], ["M9", 7.400, 164.650],
-    ["M9", 18.200, 14.650], ["M9", 18.200, 64.650], ["M9", 18.200, 114.650], ["M9", 18.200, 164.650],
-    ["M9", 29.000, 14.650], ["M9", 29.000, 64.650], ["M9", 29.000, 114.650], ["M9", 29.000, 164.650],
-    ["M9", 39.800, 14.650], ["M9", 39.800, 64.650], ["M9", 39.800, 114.650], ["M9", 39.800, 164.650],
-    ["M9", 50.600, 14.650], ["M9", 50.600, 64.650], ["M9", 50.600, 114.650], ["M9", 50.600, 164.650],
-    ["M9", 61.400, 14.650], ["M9", 61.400, 64.650], ["M9", 61.400, 114.650], ["M9", 61.400, 164.650],
-    ["M9", 72.200, 14.650], ["M9", 72.200, 64.650], ["M9", 72.200, 114.650], ["M9", 72.200, 164.650],
-    ["M9", 83.000, 14.650], ["M9", 83.000, 64.650], ["M9", 83.000, 114.650], ["M9", 83.000, 164.650],
-    ["M9", 93.800, 14.650], ["M9", 93.800, 64.650], ["M9", 93.800, 114.650], ["M9", 93.800, 164.650],
-    ["M9", 104.600, 14.650], ["M9", 104.600, 64.650], ["M9", 104.600, 114.650], ["M9", 104.600, 164.650],
-    ["M9", 115.400, 14.650], ["M9", 115.400, 64.650], ["M9", 115.400, 114.650], ["M9", 115.400, 164.650],
-    ["M9", 126.200, 14.650], ["M9", 126.200, 64.650], ["M9", 126.200, 114.650], ["M9", 126.200, 164.650],
-    ["M9", 137.000, 14.650], ["M9", 137.000, 64.650], ["M9", 137.000, 114.650], ["M9", 137.000, 164.650],
-    ["M9", 147.800, 14.650], ["M9", 147.800, 64.650], ["M9", 147.800, 114.650], ["M9", 147.800, 164.650],
-    ["M9", 158.600, 14.650], ["M9", 158.600, 64.650], ["M9", 158.600, 114.650], ["M9", 158.600, 164.650],
-    ["M9", 169.400, 14.650], ["M9", 169.400, 64.650], ["M9", 169.400, 114.650], ["M9", 169.400, 164.650],
-    ["M9", 180.200, 14.650], ["M9", 180.200, 64.650], ["M9", 180.200, 114.650], ["M9", 180.200, 164.650],
-    ["M9", 191.000, 14.650], ["M9", 191.000, 64.650], ["M9", 191.000, 114.650], ["M9", 191.000, 164.650],
-    ["M9", 201.800, 14.650], ["M9", 201.800, 64.650], ["M9", 201.800, 114.650], ["M9", 201.800, 164.650],
-    ["M9", 212.600, 14.650], ["M9", 212.600, 64.650], ["M9", 212.600, 114.650], ["M9", 212.600, 164.650],
-    ["M9", 223.400, 14.650], ["M9", 223.400, 64.650], ["M9", 223.400, 114.650], ["M9", 223.400, 164.650],
-    ["M9", 234.200, 14.650], ["M9", 234.200, 64.650], ["M9", 234.200, 114.650], ["M9", 234.200, 164.650],
-    ["M9", 245.000, 14.650], ["M9", 245.000, 64.650], ["M9", 245.000, 114.650], ["M9", 245.000, 164.650],
-    ["M9", 255.800, 14.650], ["M9", 255.800, 64.650], ["M9", 255.800, 114.650], ["M9", 255.800, 164.650],
-    ["M9", 266.600, 14.650], ["M9", 266.600, 64.650], ["M9", 266.600, 114.650], ["M9", 266.600, 164.650],
-    ["M9", 277.400, 14.650], ["M9", 277.400, 64.650], ["M9", 277.400, 114.650], ["M9", 277.400, 164.650],
-    ["M9", 288.200, 14.650], ["M9", 288.200, 64.650], ["M9", 288.200, 114.650], ["M9", 288.200, 164.650],
-    ["M9", 299.000, 14.650], ["M9", 299.000, 64.650], ["M9", 299.000, 114.650], ["M9", 299.000, 164.650],
-    ["M9", 309.800, 14.650], ["M9", 309.800, 64.650], ["M9", 309.800, 114.650], ["M9", 309.800, 164.650],
-    ["M9", 320.600, 14.650], ["M9", 320.600, 64.650], ["M9", 320.600, 114.650], ["M9", 320.600, 164.650],
-    ["M9", 331.400, 14.650], ["M9", 331.400, 64.650], ["M9", 331.400, 114.650], ["M9", 331.400, 164.650],
-    ["M9", 342.200, 14.650], ["M9", 342.200, 64.650], ["M9", 342.200, 114.650], ["M9", 342.200, 164.650],
-    ["M9", 353.000, 14.650], ["M9", 353.000, 64.650], ["M9", 353.000, 114.650], ["M9", 353.000, 164.650],
-    ["M9", 363.800, 14.650], ["M9", 363.800, 64.650], ["M9", 363.800, 114.650], ["M9", 363.800, 164.650],
-    ["M9", 374.600, 14.650], ["M9", 374.600, 64.650], ["M9", 374.600, 114.650], ["M9", 374.600, 164.650],
-    ["M9", 385.400, 14.650], ["M9", 385.400, 64.650], ["M9", 385.400, 114.650], ["M9", 385.400, 164.650],
-    ["M9", 396.200, 14.650], ["M9", 396.200, 64.650], ["M9", 396.200, 114.650], ["M9", 396.200, 164.650],
-    ["M9", 407.000, 14.650], ["M9", 407.000, 64.650], ["M9", 407.000, 114.650], ["M9", 407.000, 164.650],
-    ["M9", 417.800, 14.650], ["M9", 417.800, 64.650], ["M9", 417.800, 114.650], ["M9", 417.800, 164.650],
-    ["M9", 428.600, 14.650], ["M9", 428.600, 64.650], ["M9", 428.600, 114.650], ["M9", 428.600, 164.650],
-    ["M9", 439.400, 14.650], ["M9", 439.400, 64.650], ["M9", 439.400, 114.650], ["M9", 439.400, 164.650],
-    ["M9", 450.200, 14.650], ["M9", 450.200, 64.650], ["M9", 450.200, 114.650], ["M9", 450.200, 164.650],
-    ["M9", 461.000, 14.650], ["M9", 461.000, 64.650], ["M9", 461.000, 114.650], ["M9", 461.000, 164.650],
-    ["M9", 471.800, 14.650], ["M9", 471.800, 64.650], ["M9", 471.800, 114.650], ["M9", 471.800, 164.650],
-    ["M9", 482.600, 14.650], ["M9", 482.600, 64.650], ["M9", 482.600, 114.650], ["M9", 482.600, 164.650],
-    ["M9", 493.400, 14.650], ["M9", 493.400, 64.650], ["M9", 493.400, 114.650], ["M9", 493.400, 164.650],
-    ["M9", 504.200, 14.650], ["M9", 504.200, 64.650], ["M9", 504.200, 114.650], ["M9", 504.200, 164.650],
-    ["M9", 515.000, 14.650], ["M9", 515.000, 64.650], ["M9", 515.000, 114.650], ["M9", 515.000, 164.650],
-    ["M9", 525.800, 14.650], ["M9", 525.800, 64.650], ["M9", 525.800, 114.650], ["M9", 525.800, 164.650],
-    ["M9", 536.600, 14.650], ["M9", 536.600, 64.650], ["M9", 536.600, 114.650], ["M9", 536.600, 164.650],
-    ["M9", 547.400, 14.650], ["M9", 547.400, 64.650], ["M9", 547.400, 114.650], ["M9", 547.400, 164.650],
-    ["M9", 558.200, 14.650], ["M9", 558.200, 64.650], ["M9", 558.200, 114.650], ["M9", 558.200, 164.650],
-    ["M9", 569.000, 14.650], ["M9", 569.000, 64.650], ["M9", 569.000, 114.650], ["M9", 569.000, 164.650],
-    ["M9", 579.800, 14.650], ["M9", 579.800, 64.650], ["M9", 579.800, 114.650], ["M9", 579.800, 164.650],
-    ["M9", 590.600, 14.650], ["M9", 590.600, 64.650], ["M9", 590.600, 114.650], ["M9", 590.600, 164.650],
-    ["M9", 601.400, 14.650], ["M9", 601.400, 64.650], ["M9", 601.400, 114.650], ["M9", 601.400, 164.650],
-    ["M9", 612.200, 14.650], ["M9", 612.200, 64.650], ["M9", 612.200, 114.650], ["M9", 612.200, 164.650],
-    ["M9", 623.000, 14.650], ["M9", 623.000, 64.650], ["M9", 623.000, 114.650], ["M9", 623.000, 164.650],
-    ["M9", 633.800, 14.650], ["M9", 633.800, 64.650], ["M9", 633.800, 114.650], ["M9", 633.800, 164.650],
-    ["M9", 644.600, 14.650], ["M9", 644.600, 64.650], ["M9", 644.600, 114.650], ["M9", 644.600, 164.650],
-    ["M9", 655.400, 14.650], ["M9", 655.400, 64.650], ["M9", 655.400, 114.650], ["M9", 655.400, 164.650],
-    ["M9", 666.200, 14.650], ["M9", 666.200, 64.650], ["M9", 666.200, 114.650], ["M9", 666.200, 164.650],
-    ["M9", 677.000, 14.650], ["M9", 677.000, 64.650], ["M9", 677.000, 114.650], ["M9", 677.000, 164.650],
-    ["M9", 687.800, 14.650], ["M9", 687.800, 64.650], ["M9", 687.800, 114.650], ["M9", 687.800, 164.650],
-    ["M9", 698.600, 14.650], ["M9", 698.600, 64.650], ["M9", 698.600, 114.650], ["M9", 698.600, 164.650],
-    ["M9", 709.400, 14.650], ["M9", 709.400, 64.650], ["M9", 709.400, 114.650], ["M9", 709.400, 164.650],
+    ["M9", 720.200, 15.730], ["M9", 720.200, 65.730], ["M9", 720.200, 115.730], ["M9", 720.200, 165.730],
+    ["M9", 709.400, 15.730], ["M9", 709.400, 65.730], ["M9", 709.400, 115.730], ["M9", 709.400, 165.730],
+    ["M9", 698.600, 15.730], ["M9", 698.600, 65.730], ["M9", 698.600, 115.730], ["M9", 698.600, 165.730],
+    ["M9", 687.800, 15.730], ["M9", 687.800, 65.730], ["M9", 687.800, 115.730], ["M9", 687.800, 165.730],
+    ["M9", 677.000, 15.730], ["M9", 677.000, 65.730], ["M9", 677.000, 115.730], ["M9", 677.000, 165.730],
+    ["M9", 666.200, 15.730], ["M9", 666.200, 65.730], ["M9", 666.200, 115.730], ["M9", 666.200, 165.730],
+    ["M9", 655.400, 15.730], ["M9", 655.400, 65.730], ["M9", 655.400, 115.730], ["M9", 655.400, 165.730],
+    ["M9", 644.600, 15.730], ["M9", 644.600, 65.730], ["M9", 644.600, 115.730], ["M9", 644.600, 165.730],
+    ["M9", 633.800, 15.730], ["M9", 633.800, 65.730], ["M9", 633.800, 115.730], ["M9", 633.800, 165.730],
+    ["M9", 623.000, 15.730], ["M9", 623.000, 65.730], ["M9", 623.000, 115.730], ["M9", 623.000, 165.730],
+    ["M9", 612.200, 15.730], ["M9", 612.200, 65.730], ["M9", 612.200, 115.730], ["M9", 612.200, 165.730],
+    ["M9", 601.400, 15.730], ["M9", 601.400, 65.730], ["M9", 601.400, 115.730], ["M9", 601.400, 165.730],
+    ["M9", 590.600, 15.730], ["M9", 590.600, 65.730], ["M9", 590.600, 115.730], ["M9", 590.600, 165.730],
+    ["M9", 579.800, 15.730], ["M9", 579.800, 65.730], ["M9", 579.800, 115.730], ["M9", 579.800, 165.730],
+    ["M9", 569.000, 15.730], ["M9", 569.000, 65.730], ["M9", 569.000, 115.730], ["M9", 569.000, 165.730],
+    ["M9", 558.200, 15.730], ["M9", 558.200, 65.730], ["M9", 558.200, 115.730], ["M9", 558.200, 165.730],
+    ["M9", 547.400, 15.730], ["M9", 547.400, 65.730], ["M9", 547.400, 115.730], ["M9", 547.400, 165.730],
+    ["M9", 536.600, 15.730], ["M9", 536.600, 65.730], ["M9", 536.600, 115.730], ["M9", 536.600, 165.730],
+    ["M9", 525.800, 15.730], ["M9", 525.800, 65.730], ["M9", 525.800, 115.730], ["M9", 525.800, 165.730],
+    ["M9", 515.000, 15.730], ["M9", 515.000, 65.730], ["M9", 515.000, 115.730], ["M9", 515.000, 165.730],
+    ["M9", 504.200, 15.730], ["M9", 504.200, 65.730], ["M9", 504.200, 115.730], ["M9", 504.200, 165.730],
+    ["M9", 493.400, 15.730], ["M9", 493.400, 65.730], ["M9", 493.400, 115.730], ["M9", 493.400, 165.730],
+    ["M9", 482.600, 15.730], ["M9", 482.600, 65.730], ["M9", 482.600, 115.730], ["M9", 482.600, 165.730],
+    ["M9", 471.800, 15.730], ["M9", 471.800, 65.730], ["M9", 471.800, 115.730], ["M9", 471.800, 165.730],
+    ["M9", 461.000, 15.730], ["M9", 461.000, 65.730], ["M9", 461.000, 115.730], ["M9", 461.000, 165.730],
+    ["M9", 450.200, 15.730], ["M9", 450.200, 65.730], ["M9", 450.200, 115.730], ["M9", 450.200, 165.730],
+    ["M9", 439.400, 15.730], ["M9", 439.400, 65.730], ["M9", 439.400, 115.730], ["M9", 439.400, 165.730],
+    ["M9", 428.600, 15.730], ["M9", 428.600, 65.730], ["M9", 428.600, 115.730], ["M9", 428.600, 165.730],
+    ["M9", 417.800, 15.730], ["M9", 417.800, 65.730], ["M9", 417.800, 115.730], ["M9", 417.800, 165.730],
+    ["M9", 407.000, 15.730], ["M9", 407.000, 65.730], ["M9", 407.000, 115.730], ["M9", 407.000, 165.730],
+    ["M9", 396.200, 15.730], ["M9", 396.200, 65.730], ["M9", 396.200, 115.730], ["M9", 396.200, 165.730],
+    ["M9", 385.400, 15.730], ["M9", 385.400, 65.730], ["M9", 385.400, 115.730], ["M9", 385.400, 165.730],
+    ["M9", 374.600, 15.730], ["M9", 374.600, 65.730], ["M9", 374.600, 115.730], ["M9", 374.600, 165.730],
+    ["M9", 363.800, 15.730], ["M9", 363.800, 65.730], ["M9", 363.800, 115.730], ["M9", 363.800, 165.730],
+    ["M9", 353.000, 15.730], ["M9", 353.000, 65.730], ["M9", 353.000, 115.730], ["M9", 353.000, 165.730],
+    ["M9", 342.200, 15.730], ["M9", 342.200, 65.730], ["M9", 342.200, 115.730], ["M9", 342.200, 165.730],
+    ["M9", 331.400, 15.730], ["M9", 331.400, 65.730], ["M9", 331.400, 115.730], ["M9", 331.400, 165.730],
+    ["M9", 320.600, 15.730], ["M9", 320.600, 65.730], ["M9", 320.600, 115.730], ["M9", 320.600, 165.730],
+    ["M9", 309.800, 15.730], ["M9", 309.800, 65.730], ["M9", 309.800, 115.730], ["M9", 309.800, 165.730],
+    ["M9", 299.000, 15.730], ["M9", 299.000, 65.730], ["M9", 299.000, 115.730], ["M9", 299.000, 165.730],
+    ["M9", 288.200, 15.730], ["M9", 288.200, 65.730], ["M9", 288.200, 115.730], ["M9", 288.200, 165.730],
+    ["M9", 277.400, 15.730], ["M9", 277.400, 65.730], ["M9", 277.400, 115.730], ["M9", 277.400, 165.730],
+    ["M9", 266.600, 15.730], ["M9", 266.600, 65.730], ["M9", 266.600, 115.730], ["M9", 266.600, 165.730],
+    ["M9", 255.800, 15.730], ["M9", 255.800, 65.730], ["M9", 255.800, 115.730], ["M9", 255.800, 165.730],
+    ["M9", 245.000, 15.730], ["M9", 245.000, 65.730], ["M9", 245.000, 115.730], ["M9", 245.000, 165.730],
+    ["M9", 234.200, 15.730], ["M9", 234.200, 65.730], ["M9", 234.200, 115.730], ["M9", 234.200, 165.730],
+    ["M9", 223.400, 15.730], ["M9", 223.400, 65.730], ["M9", 223.400, 115.730], ["M9", 223.400, 165.730],
+    ["M9", 212.600, 15.730], ["M9", 212.600, 65.730], ["M9", 212.600, 115.730], ["M9", 212.600, 165.730],
+    ["M9", 201.800, 15.730], ["M9", 201.800, 65.730], ["M9", 201.800, 115.730], ["M9", 201.800, 165.730],
+    ["M9", 191.000, 15.730], ["M9", 191.000, 65.730], ["M9", 191.000, 115.730], ["M9", 191.000, 165.730],
+    ["M9", 180.200, 15.730], ["M9", 180.200, 65.730], ["M9", 180.200, 115.730], ["M9", 180.200, 165.730],
+    ["M9", 169.400, 15.730], ["M9", 169.400, 65.730], ["M9", 169.400, 115.730], ["M9", 169.400, 165.730],
+    ["M9", 158.600, 15.730], ["M9", 158.600, 65.730], ["M9", 158.600, 115.730], ["M9", 158.600, 165.730],
+    ["M9", 147.800, 15.730], ["M9", 147.800, 65.730], ["M9", 147.800, 115.730], ["M9", 147.800, 165.730],
+    ["M9", 137.000, 15.730], ["M9", 137.000, 65.730], ["M9", 137.000, 115.730], ["M9", 137.000, 165.730],
+    ["M9", 126.200, 15.730], ["M9", 126.200, 65.730], ["M9", 126.200, 115.730], ["M9", 126.200, 165.730],
+    ["M9", 115.400, 15.730], ["M9", 115.400, 65.730], ["M9", 115.400, 115.730], ["M9", 115.400, 165.730],
+    ["M9", 104.600, 15.730], ["M9", 104.600, 65.730], ["M9", 104.600, 115.730], ["M9", 104.600, 165.730],
+    ["M9", 93.800, 15.730], ["M9", 93.800, 65.730], ["M9", 93.800, 115.730], ["M9", 93.800, 165.730],
+    ["M9", 83.000, 15.730], ["M9", 83.000, 65.730], ["M9", 83.000, 115.730], ["M9", 83.000, 165.730],
+    ["M9", 72.200, 15.730], ["M9", 72.200, 65.730], ["M9", 72.200, 115.730], ["M9", 72.200, 165.730],
+    ["M9", 61.400, 15.730], ["M9", 61.400, 65.730], ["M9", 61.400, 115.730], ["M9", 61.400, 165.730],
+    ["M9", 50.600, 15.730], ["M9", 50.600, 65.730], ["M9", 50.600, 115.730], ["M9", 50.600, 165.730],
+    ["M9", 39.800, 15.730], ["M9", 39.800, 65.730], ["M9", 39.800, 115.730], ["M9", 39.800, 165.730],
+    ["M9", 29.000, 15.730], ["M9", 29.000, 65.730], ["M9", 29.000, 115.730], ["M9", 29.000, 165.730],
+    ["M9", 18.200, 15.730], ["M9", 18.200, 65.730], ["M9", 18.200, 115.730], ["M9", 18.200, 165.730],
+    ["M9", 7.400, 15.730], ["M9", 7.400, 65.730], ["M9", 7.400, 115.730], ["M9", 7.400, 165.730]
 ]

@@ -7,10 +7,10 @@ def = "build/rdt_slice/final/rdt_slice.def"
 gds = "build/rdt_slice/final/rdt_slice.gds"
 
 # OUTLINE
-# The slice at 52% utilization of its 2.0 cell area (doc/plan.rst, Sizes): a die of 158.436 x 160.650 um.
+# The slice at 52% utilization of its cell area (doc/plan.rst, Sizes): a die of 161.784 x 161.730 um.
 [[goal]]
 figure = "die_area_um2"
-max = 25453
+max = 26166
 
 # MACROS
 [[macro]]

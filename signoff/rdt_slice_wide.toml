@@ -7,11 +7,11 @@ def = "build/wide/out/rdt_slice/final/rdt_slice.def"
 gds = "build/wide/out/rdt_slice/final/rdt_slice.gds"
 
 # OUTLINE
-# The derivative's slice at 52% utilization of its own cell area, frozen after the trial route (doc/plan.rst, Release
-# 3.0): a core of 154.926 x 154.980 um and a die of 159.246 x 159.300 um.
+# The derivative's slice at 52% utilization of its own cell area (doc/plan.rst, Release 3.0), with 2.0's core width:
+# a core of 157.464 x 157.140 um and a die of 161.784 x 161.460 um.
 [[goal]]
 figure = "die_area_um2"
-max = 25368
+max = 26122
 
 # MACROS
 [[macro]]

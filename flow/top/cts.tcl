@@ -102,6 +102,14 @@ foreach slice $slices index {0 1 2 3} {
   }
 }
 
+# ACK_READY CLOCK GATE
+# The output clock gate is a sink high in the spine's tree, well before the registers whose mean arrival ack_ready's
+# budget counts from, so its enable from ack_ready misses setup. Pads in front of its clock pin alone move it later.
+set gate [$block findInst u_spine.u_ack.u_out_gate.u_icg]
+for {set pad 0} {$pad < $ACK_GATE_CLOCK_PADS} {incr pad} {
+  insert_clock_buffer [list [$gate findITerm CLK]] $CTS_PAD_BUFFER clkpad_ack_gate_$pad
+}
+
 # The root beside the clock pin delays every branch alike, so the balance holds.
 insert_root_buffer clk $CTS_ROOT_BUFFER clkbuf_pin
 detailed_placement

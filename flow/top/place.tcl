@@ -192,6 +192,20 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $PORT_BUFFER
 insert_buffer -buffer_cell $PORT_BUFFER -net scan_en -buffer_name scan_en_port -net_name scan_en_port
 
+# Timing-driven placement may already have split an input's net over rebuffers, and buffer_ports then leaves that
+# port without a buffer of its own. It gets one in front of them.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk scan_en}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] > 1} {
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $PORT_BUFFER -net [$net getName] -buffer_name ${name}_port -net_name ${name}_port
+  }
+}
+
 # Every data pin's buffer stands in the slot kept beside it, and repair leaves the pin's net alone.
 lassign [place_port_buffers] placed farthest
 puts [format "port buffers beside their pins: %d, at most %.2f um away" $placed $farthest]

@@ -1,7 +1,7 @@
 # FLOORPLAN
 # The wide-tag derivative: one tag and four bitmap SRAMs in one row under the north edge.
 set CORE_UTILIZATION 52
-set CORE_SIZE {154.926 154.98}
+set CORE_SIZE {157.464 157.14}
 set CORE_ASPECT_LIMITS {0.9 1.1}
 set CORE_MARGIN 2.16
 set MACRO_PLACE_HALO {1.0 2.0}
@@ -26,11 +26,11 @@ set SPINE_SIDE_OUTPUTS {^(res_|ack_valid|ack_data|req_credit|thru_spine_(res_|ac
 set SPINE_SIDE_STATIONS {^(thru_spine_req_|thru_spine_ack_credit)}
 
 # SPARE CELLS
-# A cluster of 16 cells at each point of a 22 x 31 um grid outside the SRAM row, its halos and channels: 16 clusters,
+# A cluster of 16 cells at each point of a 22 x 32 um grid outside the SRAM row, its halos and channels: 16 clusters,
 # about 1% of the placed cells, as in 2.0. Each TIELO cell ties at most 12 of their inputs.
 set SPARE_MIX {NAND2x1_ASAP7_75t_L 4 NOR2x1_ASAP7_75t_L 4 INVx2_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2
   SDFHx1_ASAP7_75t_L 1}
-set SPARE_PITCH {22.0 31.0}
+set SPARE_PITCH {22.0 32.0}
 set SPARE_CLUSTERS 16
 set SPARE_CHANNEL_MAX 20.0
 set SPARE_TIE_CELL TIELOx1_ASAP7_75t_L
