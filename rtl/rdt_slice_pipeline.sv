@@ -136,11 +136,9 @@ module rdt_slice_pipeline
   logic                     u_forward;
   logic [WAYS-1:0][TAG_W-1:0] u_row;
   logic                     u_jump;
-  logic [WINDOW-1:0]        u_clear;       // positions a jump passed
   logic [PAGE_W-1:0]        u_start_page;  // the slide starts at the psn, or at the oldest PSN after a jump
   logic [PAGE_W-1:0]        u_start_next_page;
   logic [$clog2(WINDOW)-1:0] u_start_offset;
-  logic [WINDOW-1:0]        u_window_bitmap;
   logic [HANDLE_W-1:0]      u_handle;
   logic [SET_W-1:0]         u_set;
   logic [WINDOW-1:0]        u_psn_bit;
@@ -522,13 +520,10 @@ module rdt_slice_pipeline
       u_bitmap <= next_bitmap;
     end else begin
       u_base <= other_base;
-      u_bitmap <= other_bitmap;
+      u_bitmap <= other_jump ? (other_bitmap & ~other_passed) : other_bitmap;
     end
     u_jump <= start_jump;
-    u_clear <= start_jump ? other_passed : '0;
   end
-
-  assign u_window_bitmap = u_bitmap & ~u_clear;
 
   // WINDOW UPDATE
   rdt_slice_window u_window (
@@ -541,7 +536,7 @@ module rdt_slice_pipeline
     .start_offset   (u_start_offset),
     .upper_mask     ({1'b1, u_upper_mask}),
     .base           (u_base),
-    .bitmap         (u_window_bitmap),
+    .bitmap         (u_bitmap),
     .next_base    (next_base),
     .next_bitmap  (next_bitmap),
     .reason       (reason),
@@ -552,7 +547,7 @@ module rdt_slice_pipeline
   // every context. After a jump the slide is forced.
   always_ff @(posedge clk) begin
     if (!reset & u_valid & !u_config & !u_jump) begin
-      assert (!u_window_bitmap[u_base[$clog2(WINDOW)-1:0]]);
+      assert (!u_bitmap[u_base[$clog2(WINDOW)-1:0]]);
     end
   end
 
