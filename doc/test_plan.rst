@@ -39,34 +39,34 @@ same for both products.
        full sets.
        Latency bound of 15 cycles and the figure of each slice.
    * - ``+test=resets +seed=2``
-     - 12,241
+     - 12,229
      - Resets of the minimum 16 cycles in mid-traffic at 16 offsets from a
        marked header, with ``ack_ready`` high, low and random, and two resets
        in a row. First header after each reset within the bound,
        configuration back at its reset values.
    * - ``+test=backpressure +seed=3``
-     - 26,767
+     - 26,768
      - ``ack_ready`` low until the tables fill and intake stops. Count and
        timeout release on every coalescing entry, full request queues with
        their pointers at every place.
    * - ``+test=window +seed=4``
-     - 3,711
+     - 14,251
      - Eviction with a pending acknowledgment, packets 127, 128 and
        2\ :sup:`23` above the base, whole-window slides, a run that wraps the
        bitmap, base jumps at the limits of the rule, PSN wraparound at
-       2\ :sup:`24`.
+       2\ :sup:`24`, then the passed positions of the base jump (below).
    * - ``+test=hazards +seed=5``
      - 20,921
      - One source at distances 1 to 3 around other headers, two new sources
        of one set, gaps of 1 to 5 cycles, merged runs of 1 to 8, a random mix
        over a few sets, then the set rate (below).
    * - ``+test=config +seed=6``
-     - 7,031
+     - 7,023
      - Configuration writes between packets, writes to addresses without a
        register, a packet whose key equals the data of the write ahead of it,
        a count of 1, timeouts of 7 to 150 cycles, hot source at a count of 1.
    * - ``+test=review +seed=7``
-     - 6,952
+     - 6,951
      - Design-review cases: restart after an eviction and a lost PSN, stale
        resend after a lost acknowledgment, a full table, early release order
        under pressure, single-packet sources at line rate, then the pressure
@@ -82,11 +82,11 @@ same for both products.
      - Random gaps, ``ack_ready``, kinds and configuration over a small key
        pool, for the hold rules and wide coverage.
    * - ``+test=directed +seed=10``
-     - 13,559
+     - 13,512
      - Interlock rate and release order (below), then the hazard mix of
        ``hazards`` with this seed.
    * - ``+test=mixed +seed=11``
-     - 4,359
+     - 4,358
      - As ``mixed``, another seed.
 
 The directed run starts with two cases written for mutants that the other
@@ -189,6 +189,117 @@ The model's rules for early release were left as they were. It allows one
 once 14 sources of the slice have packets not yet acknowledged, which the
 held count of the cycle before can reach only later, so the count of
 releases is the pressure case's own check.
+
+Passed positions of the base jump
+---------------------------------
+
+A jump clears the bits of the positions from the old base up to the oldest
+PSN t, wrapping past 127, or every bit for a jump of 128 or more. The slice
+expands the base's row and column codes to those 128 positions once, for the
+source that is selected: the way that hit in the SRAM read, or the copy in
+flight for a merge at distance 2 or 3. A fault there keeps a bit that should
+be cleared, or clears one that should be kept. The window run ends with a
+case that makes every such bit visible at the ports. It runs on every slice
+at an ``ACK_COUNT`` of 1, so that the model checks the ``cum_psn`` and
+selective map of every packet exactly.
+
+- Four new sources of one set are held in its four ways. Each source has
+  lost exactly the PSNs that it will later jump to, and sends every other PSN
+  of its window, so every position that a jump passes or keeps holds a
+  received bit.
+- After each jump the source refills its window, from the old base + 128 up
+  to the next base + 127. The lowest of those PSNs is the jump packet itself,
+  with ``dist`` back to t, and the rest follow it merged one a cycle. A bit
+  kept in error makes one of them a duplicate. A bit cleared in error stops
+  a slide or is missing from a selective map, either at once or when the base
+  reaches it.
+- The bases follow six sweeps. A sweep starts at column 0 of its first row
+  and then visits nine rows in turn, the column of row i being 1 + (c +
+  s * i) mod 15. Alternate jumps land on the next base or one short of it, so
+  that half of them slide.
+- The jump packet reaches the slice 3 cycles after the packet ahead of it to
+  read the SRAM, or 1 or 2 cycles after it to merge at distance 2 or 3.
+  The merge at distance 1 never jumps.
+- Two sources start with a jump of 32 from position 96 and of 113 from
+  position 112. Both wrap past 127, and together they pass every position.
+- After its sweeps each source sends its base, over which the base slides a
+  whole window, and then takes jumps of 2\ :sup:`n` + 2 for n = 7 to 22,
+  each with four packets above the base, once on each of its paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Source
+     - Sweeps (first row, c, s)
+     - Paths
+     - First jump
+   * - 1
+     - (3, 12, 4), then (5, 3, 13)
+     - SRAM read, then distance 2
+     - none
+   * - 2
+     - (0, 3, 14), then (4, 14, 7)
+     - SRAM read, then distance 3
+     - none
+   * - 3
+     - (2, 8, 7)
+     - SRAM read
+     - 32 from position 96
+   * - 4
+     - (1, 13, 8)
+     - SRAM read
+     - 113 from position 112
+
+The case adds 10,552 cycles to the window run, about 2,600 per slice.
+In a trial run, a monitor that read the pipeline (not part of the bench)
+showed every jump on the path intended, and the four sources in four
+different ways on every slice.
+
+Some faults of this logic show nowhere. The bit at the base is never set, so
+a fault that changes only the base's own position cannot be seen. An example
+is bit 0 of the column code stuck at 0, which matters only when the base is
+at column 0. Nor can a code bit be seen stuck at the only value it ever
+takes: bit 15 of the column code is always set, and bit 0 of the row above
+is always clear.
+
+Sign-off's mutant check of both slice levels (``--only mutants``) gave the
+figures below. Before the case the five survivors of the draw over all
+modules were faults of the passed positions, and each is now caught by
+``test=window,seed=4``. The wide-tag derivative draws the same faults, with
+the column code fault as mutant 9 and not 10. Each of the five also fails the
+window run alone in the simulator, on sign-off's mutated netlist of either
+level, while the bench before the case passes there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, ``rdt_slice_1g2`` and ``rdt_slice_wide``
+     - Before the case
+     - With the case
+   * - Draw over all modules (bar 85%)
+     - 25 of 30, 83.3%
+     - 30 of 30, 100%
+   * - Control draw (bar 70%)
+     - 19 of 20, 95%
+     - 19 of 20, 95%
+
+The survivors that the case catches are, with the lines of release 2.0's
+files:
+
+- ``u_w_jump.column_from[4]`` stuck at 1 (rtl/rdt_slice_jump.sv:31), the
+  column code of the copy merged at distance 2;
+- ``other_column_from[0]`` stuck at 1 in ``other_upper``
+  (rtl/rdt_slice_pipeline.sv:504);
+- bit 78 of the wrapping arm of ``other_passed`` stuck at 0
+  (rtl/rdt_slice_pipeline.sv:511);
+- ``other_row_above[6]`` stuck at 0 (rtl/rdt_slice_pipeline.sv:481);
+- ``hit[index] & way_wraps[index]`` stuck at 0 (rtl/rdt_slice_lookup.sv:103).
+
+The control survivor is mutant 95, bit 6 of the saturated arm of
+``count_next`` in entry 11, which is the equivalent mutant 93 of release 1.1
+(section "Mutant survivors").
 
 Mutant survivors
 ----------------
