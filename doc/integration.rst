@@ -25,8 +25,8 @@ Outline and placement
      - ``plaster_rdt``
      - ``rdt_slice`` (inside it)
    * - Size (um)
-     - 712.368 x 180.650
-     - 158.274 x 160.650
+     - 726.192 x 182.810
+     - 161.784 x 162.810
    * - Origin
      - lower left corner, ``FOREIGN plaster_rdt 0 0``
      - lower left corner
@@ -64,8 +64,8 @@ Reserved M6 band
 ----------------
 
 The NIC routes its own port traffic over the macro on M6, in the north third
-of the slice row. The band runs across the whole width, from y = 117.132 to
-170.682 um, which is the north third of the slices (107.100 to 160.650 um in
+of the slice row. The band runs across the whole width, from y = 118.572 to
+172.842 um, which is the north third of the slices (108.540 to 162.810 um in
 slice coordinates). No shape of ``plaster_rdt`` or ``rdt_slice`` is drawn on
 M6 there.
 
@@ -739,8 +739,8 @@ What differs:
   ``fakeram_256x128``, 20 SRAMs in the block, against the specification's
   32. The derivative's GDS leaves them as references to empty cells, as
   2.0's does its eight a slice.
-- Outline. The slice is 159.246 x 159.300 um and the top 716.256 x
-  179.300 um; pin coordinates must be taken from the derivative's LEF
+- Outline. The slice is 161.784 x 161.460 um and the top 726.192 x
+  181.460 um; pin coordinates must be taken from the derivative's LEF
   abstract. The slice's own-interface pins hang under its SRAM row instead of
   at the top of its east and west edges, so the top's wires between the
   spine and the slices run lower.

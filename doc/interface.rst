@@ -521,8 +521,8 @@ What differs
   ``fakeram_256x128``, 20 SRAMs in the block against the specification's 32.
   The tag macro takes 5.76 mW of the slice's 15.36 mW SRAM allowance, a figure
   derived from the four 256x64 macros that it replaces (doc/plan.rst,
-  Release 3.0). The outlines: the derivative's slice is 159.246 x 159.300 um and
-  its top 716.256 x 179.300 um (2.0: 158.436 x 160.650 and 712.8 x 180.65 um).
+  Release 3.0). The outlines: the derivative's slice is 161.784 x 161.460 um and
+  its top 726.192 x 181.460 um (2.0: 161.784 x 162.810 and 726.192 x 182.810 um).
   Its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) stand in their own
   folder, with their own manifest; the slice's internal port budgets differ
   (doc/integration.rst, Release 3.0), the top's do not.

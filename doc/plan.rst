@@ -675,15 +675,21 @@ against its share of each budget through the slice's budget views, as the
 derivative's is (section "Budgets and the derivative's top"), because the
 slice's own views show its real margin, which the top's repair can then spend.
 
-The outline was set at the RTL freeze. The floorplan's own measure counts the
+The outline follows the slice RTL. The floorplan's own measure counts the
 synthesized cells at the size of their scan twins, a port buffer for each
-port, taps, and 8,427 um2 of SRAMs, and gives a core of 154.123 x 156.240 um
-at 52% utilization. On the site and row grid that is 154.116 x 156.330 um, and
-with the 2.16 um ring a slice die of 158.436 x 160.650 um (25,452.7 um2). The
-top's die is 4 x 158.436 + 40 + 4 x 6.5 + 2 x 6.5 = 712.744 um wide, rounded
-up to 712.800 um on the 0.432 um step, and 160.650 + 2 x 10 = 180.650 um high
-(128,767.3 um2). The channels stay at 6.5 um. Each 2.0 configuration has a
-goal on ``die_area_um2`` at its outline (25,453 and 128,768 um2).
+port, taps, and 8,427 um2 of SRAMs. For the RTL of release 3.1, whose base
+jump and row forwarding added 3% of cell area, it gives a core of 157.464 um
+square at 52% utilization. At that size the routed slice stood at 54.18% of
+its core, over the floorplan check's 52% +-2, so the core takes four more
+rows: 157.464 x 158.490 um on the site and row grid, and with the 2.16 um
+ring a slice die of 161.784 x 162.810 um (26,340.1 um2). The slice places at
+52.93% and routes at 53.94% of its core. The top's die is 4 x 161.784 + 40 +
+4 x 6.5 + 2 x 6.5 = 726.136 um wide, rounded up to 726.192 um on the
+0.432 um step, and 162.810 + 2 x 10 = 182.810 um high (132,755.2 um2). The
+channels stay at 6.5 um. Each configuration has a goal on ``die_area_um2``
+at its outline (26,341 and 132,756 um2). Release 3.0's outline (slice
+158.436 x 160.650 um) held the RTL without those changes at 52%, and the new
+RTL placed at 54.6% in it.
 
 Release 3.0: the wide-tag derivative
 ------------------------------------
@@ -759,10 +765,13 @@ row in the band, the lookup beside the tag macro and then the SRAM clock buffers
 in the channel beside it still failed it (2.31%, 2.13%), until no cells were
 left in the band.
 
-The outline is frozen at 52% of the derivative's own cell area: a core of
-154.926 x 154.980 um and a die of 159.246 x 159.300 um (goal
-``die_area_um2`` at most 25,368); the top is 716.256 x 179.300 um (at most
-128,425). The tag macro's 523 signal pins, 0.144 um apart on M4, all have router
+The derivative's outline is at 52% of its own cell area. For the RTL of
+release 3.1 the floorplan's measure gives a core of 157.138 um square; it
+takes 2.0's core width, 157.464 um, by 157.140 um, since a core of 157.14 um
+put the inner slice's east edge on the spine's M6 straps (20 spacing
+violations after the top's ECO). The die is 161.784 x 161.460 um (goal
+``die_area_um2`` at most 26,122) and the top 726.192 x 181.460 um (at most
+131,775). The tag macro's 523 signal pins, 0.144 um apart on M4, all have router
 access points on the routed slice with its hold repair, a wire ends on each of
 the 503 that share a net, and the router leaves no violation within 5 um of the
 pin edge (``make wide-pin-access``).

@@ -26,9 +26,10 @@ if {$::env(CLOCK_TREE_BUILT)} {
 }
 
 # TOP REFERENCE
-# With FLAT_TOP_REFERENCE = top, the top SDC's mean clock arrival counts only the top's own registers, as sign-off
-# counts it at the top, where each slice is a block. By default every register of the flat design counts.
-set top_reference [expr {[info exists ::env(FLAT_TOP_REFERENCE)] ? $::env(FLAT_TOP_REFERENCE) : "all"}]
+# The top SDC's mean clock arrival counts only the top's own registers, as sign-off counts it at the top, where each
+# slice is a block. With FLAT_TOP_REFERENCE = all every register of the flat design counts, which puts the reference
+# inside a slice.
+set top_reference [expr {[info exists ::env(FLAT_TOP_REFERENCE)] ? $::env(FLAT_TOP_REFERENCE) : "top"}]
 if {$top_reference ni {all top}} {
   error "FLAT_TOP_REFERENCE must be all or top, not $top_reference"
 }

@@ -8,10 +8,10 @@ gds = "build/plaster_rdt/final/plaster_rdt.gds"
 
 # OUTLINE
 # Four slices of 161.784 um, the 40 um spine, channels of 6.5 um and edge strips (doc/plan.rst, Sizes): a die of
-# 726.192 x 181.73 um.
+# 726.192 x 182.81 um.
 [[goal]]
 figure = "die_area_um2"
-max = 131971
+max = 132756
 
 # MACROS
 [[macro]]
@@ -64,141 +64,141 @@ reason = "bits 95:81 of the header descriptor are reserved and ignored by the in
 sources.VDD = [
     ["M9", 724.116, 112.090], ["M9", 724.116, 78.886], ["M9", 724.116, 101.290], ["M9", 724.116, 89.686],
     ["M9", 724.116, 46.486], ["M9", 724.116, 68.890], ["M9", 724.116, 57.286], ["M9", 724.116, 13.282],
-    ["M9", 724.116, 36.490], ["M9", 724.116, 24.886], ["M9", 714.800, 15.865], ["M9", 714.800, 65.865],
-    ["M9", 714.800, 115.865], ["M9", 714.800, 165.865], ["M9", 704.000, 15.865], ["M9", 704.000, 65.865],
-    ["M9", 704.000, 115.865], ["M9", 704.000, 165.865], ["M9", 693.200, 15.865], ["M9", 693.200, 65.865],
-    ["M9", 693.200, 115.865], ["M9", 693.200, 165.865], ["M9", 682.400, 15.865], ["M9", 682.400, 65.865],
-    ["M9", 682.400, 115.865], ["M9", 682.400, 165.865], ["M9", 671.600, 15.865], ["M9", 671.600, 65.865],
-    ["M9", 671.600, 115.865], ["M9", 671.600, 165.865], ["M9", 660.800, 15.865], ["M9", 660.800, 65.865],
-    ["M9", 660.800, 115.865], ["M9", 660.800, 165.865], ["M9", 650.000, 15.865], ["M9", 650.000, 65.865],
-    ["M9", 650.000, 115.865], ["M9", 650.000, 165.865], ["M9", 639.200, 15.865], ["M9", 639.200, 65.865],
-    ["M9", 639.200, 115.865], ["M9", 639.200, 165.865], ["M9", 628.400, 15.865], ["M9", 628.400, 65.865],
-    ["M9", 628.400, 115.865], ["M9", 628.400, 165.865], ["M9", 617.600, 15.865], ["M9", 617.600, 65.865],
-    ["M9", 617.600, 115.865], ["M9", 617.600, 165.865], ["M9", 606.800, 15.865], ["M9", 606.800, 65.865],
-    ["M9", 606.800, 115.865], ["M9", 606.800, 165.865], ["M9", 596.000, 15.865], ["M9", 596.000, 65.865],
-    ["M9", 596.000, 115.865], ["M9", 596.000, 165.865], ["M9", 585.200, 15.865], ["M9", 585.200, 65.865],
-    ["M9", 585.200, 115.865], ["M9", 585.200, 165.865], ["M9", 574.400, 15.865], ["M9", 574.400, 65.865],
-    ["M9", 574.400, 115.865], ["M9", 574.400, 165.865], ["M9", 563.600, 15.865], ["M9", 563.600, 65.865],
-    ["M9", 563.600, 115.865], ["M9", 563.600, 165.865], ["M9", 552.800, 15.865], ["M9", 552.800, 65.865],
-    ["M9", 552.800, 115.865], ["M9", 552.800, 165.865], ["M9", 542.000, 15.865], ["M9", 542.000, 65.865],
-    ["M9", 542.000, 115.865], ["M9", 542.000, 165.865], ["M9", 531.200, 15.865], ["M9", 531.200, 65.865],
-    ["M9", 531.200, 115.865], ["M9", 531.200, 165.865], ["M9", 520.400, 15.865], ["M9", 520.400, 65.865],
-    ["M9", 520.400, 115.865], ["M9", 520.400, 165.865], ["M9", 509.600, 15.865], ["M9", 509.600, 65.865],
-    ["M9", 509.600, 115.865], ["M9", 509.600, 165.865], ["M9", 498.800, 15.865], ["M9", 498.800, 65.865],
-    ["M9", 498.800, 115.865], ["M9", 498.800, 165.865], ["M9", 488.000, 15.865], ["M9", 488.000, 65.865],
-    ["M9", 488.000, 115.865], ["M9", 488.000, 165.865], ["M9", 477.200, 15.865], ["M9", 477.200, 65.865],
-    ["M9", 477.200, 115.865], ["M9", 477.200, 165.865], ["M9", 466.400, 15.865], ["M9", 466.400, 65.865],
-    ["M9", 466.400, 115.865], ["M9", 466.400, 165.865], ["M9", 455.600, 15.865], ["M9", 455.600, 65.865],
-    ["M9", 455.600, 115.865], ["M9", 455.600, 165.865], ["M9", 444.800, 15.865], ["M9", 444.800, 65.865],
-    ["M9", 444.800, 115.865], ["M9", 444.800, 165.865], ["M9", 434.000, 15.865], ["M9", 434.000, 65.865],
-    ["M9", 434.000, 115.865], ["M9", 434.000, 165.865], ["M9", 423.200, 15.865], ["M9", 423.200, 65.865],
-    ["M9", 423.200, 115.865], ["M9", 423.200, 165.865], ["M9", 412.400, 15.865], ["M9", 412.400, 65.865],
-    ["M9", 412.400, 115.865], ["M9", 412.400, 165.865], ["M9", 401.600, 15.865], ["M9", 401.600, 65.865],
-    ["M9", 401.600, 115.865], ["M9", 401.600, 165.865], ["M9", 390.800, 15.865], ["M9", 390.800, 65.865],
-    ["M9", 390.800, 115.865], ["M9", 390.800, 165.865], ["M9", 380.000, 15.865], ["M9", 380.000, 65.865],
-    ["M9", 380.000, 115.865], ["M9", 380.000, 165.865], ["M9", 369.200, 15.865], ["M9", 369.200, 65.865],
-    ["M9", 369.200, 115.865], ["M9", 369.200, 165.865], ["M9", 358.400, 15.865], ["M9", 358.400, 65.865],
-    ["M9", 358.400, 115.865], ["M9", 358.400, 165.865], ["M9", 347.600, 15.865], ["M9", 347.600, 65.865],
-    ["M9", 347.600, 115.865], ["M9", 347.600, 165.865], ["M9", 336.800, 15.865], ["M9", 336.800, 65.865],
-    ["M9", 336.800, 115.865], ["M9", 336.800, 165.865], ["M9", 326.000, 15.865], ["M9", 326.000, 65.865],
-    ["M9", 326.000, 115.865], ["M9", 326.000, 165.865], ["M9", 315.200, 15.865], ["M9", 315.200, 65.865],
-    ["M9", 315.200, 115.865], ["M9", 315.200, 165.865], ["M9", 304.400, 15.865], ["M9", 304.400, 65.865],
-    ["M9", 304.400, 115.865], ["M9", 304.400, 165.865], ["M9", 293.600, 15.865], ["M9", 293.600, 65.865],
-    ["M9", 293.600, 115.865], ["M9", 293.600, 165.865], ["M9", 282.800, 15.865], ["M9", 282.800, 65.865],
-    ["M9", 282.800, 115.865], ["M9", 282.800, 165.865], ["M9", 272.000, 15.865], ["M9", 272.000, 65.865],
-    ["M9", 272.000, 115.865], ["M9", 272.000, 165.865], ["M9", 261.200, 15.865], ["M9", 261.200, 65.865],
-    ["M9", 261.200, 115.865], ["M9", 261.200, 165.865], ["M9", 250.400, 15.865], ["M9", 250.400, 65.865],
-    ["M9", 250.400, 115.865], ["M9", 250.400, 165.865], ["M9", 239.600, 15.865], ["M9", 239.600, 65.865],
-    ["M9", 239.600, 115.865], ["M9", 239.600, 165.865], ["M9", 228.800, 15.865], ["M9", 228.800, 65.865],
-    ["M9", 228.800, 115.865], ["M9", 228.800, 165.865], ["M9", 218.000, 15.865], ["M9", 218.000, 65.865],
-    ["M9", 218.000, 115.865], ["M9", 218.000, 165.865], ["M9", 207.200, 15.865], ["M9", 207.200, 65.865],
-    ["M9", 207.200, 115.865], ["M9", 207.200, 165.865], ["M9", 196.400, 15.865], ["M9", 196.400, 65.865],
-    ["M9", 196.400, 115.865], ["M9", 196.400, 165.865], ["M9", 185.600, 15.865], ["M9", 185.600, 65.865],
-    ["M9", 185.600, 115.865], ["M9", 185.600, 165.865], ["M9", 174.800, 15.865], ["M9", 174.800, 65.865],
-    ["M9", 174.800, 115.865], ["M9", 174.800, 165.865], ["M9", 164.000, 15.865], ["M9", 164.000, 65.865],
-    ["M9", 164.000, 115.865], ["M9", 164.000, 165.865], ["M9", 153.200, 15.865], ["M9", 153.200, 65.865],
-    ["M9", 153.200, 115.865], ["M9", 153.200, 165.865], ["M9", 142.400, 15.865], ["M9", 142.400, 65.865],
-    ["M9", 142.400, 115.865], ["M9", 142.400, 165.865], ["M9", 131.600, 15.865], ["M9", 131.600, 65.865],
-    ["M9", 131.600, 115.865], ["M9", 131.600, 165.865], ["M9", 120.800, 15.865], ["M9", 120.800, 65.865],
-    ["M9", 120.800, 115.865], ["M9", 120.800, 165.865], ["M9", 110.000, 15.865], ["M9", 110.000, 65.865],
-    ["M9", 110.000, 115.865], ["M9", 110.000, 165.865], ["M9", 99.200, 15.865], ["M9", 99.200, 65.865],
-    ["M9", 99.200, 115.865], ["M9", 99.200, 165.865], ["M9", 88.400, 15.865], ["M9", 88.400, 65.865],
-    ["M9", 88.400, 115.865], ["M9", 88.400, 165.865], ["M9", 77.600, 15.865], ["M9", 77.600, 65.865],
-    ["M9", 77.600, 115.865], ["M9", 77.600, 165.865], ["M9", 66.800, 15.865], ["M9", 66.800, 65.865],
-    ["M9", 66.800, 115.865], ["M9", 66.800, 165.865], ["M9", 56.000, 15.865], ["M9", 56.000, 65.865],
-    ["M9", 56.000, 115.865], ["M9", 56.000, 165.865], ["M9", 45.200, 15.865], ["M9", 45.200, 65.865],
-    ["M9", 45.200, 115.865], ["M9", 45.200, 165.865], ["M9", 34.400, 15.865], ["M9", 34.400, 65.865],
-    ["M9", 34.400, 115.865], ["M9", 34.400, 165.865], ["M9", 23.600, 15.865], ["M9", 23.600, 65.865],
-    ["M9", 23.600, 115.865], ["M9", 23.600, 165.865], ["M9", 12.800, 15.865], ["M9", 12.800, 65.865],
-    ["M9", 12.800, 115.865], ["M9", 12.800, 165.865], ["M9", 2.000, 15.865], ["M9", 2.000, 65.865],
-    ["M9", 2.000, 115.865], ["M9", 2.000, 165.865]
+    ["M9", 724.116, 36.490], ["M9", 724.116, 24.886], ["M9", 714.800, 16.405], ["M9", 714.800, 66.405],
+    ["M9", 714.800, 116.405], ["M9", 714.800, 166.405], ["M9", 704.000, 16.405], ["M9", 704.000, 66.405],
+    ["M9", 704.000, 116.405], ["M9", 704.000, 166.405], ["M9", 693.200, 16.405], ["M9", 693.200, 66.405],
+    ["M9", 693.200, 116.405], ["M9", 693.200, 166.405], ["M9", 682.400, 16.405], ["M9", 682.400, 66.405],
+    ["M9", 682.400, 116.405], ["M9", 682.400, 166.405], ["M9", 671.600, 16.405], ["M9", 671.600, 66.405],
+    ["M9", 671.600, 116.405], ["M9", 671.600, 166.405], ["M9", 660.800, 16.405], ["M9", 660.800, 66.405],
+    ["M9", 660.800, 116.405], ["M9", 660.800, 166.405], ["M9", 650.000, 16.405], ["M9", 650.000, 66.405],
+    ["M9", 650.000, 116.405], ["M9", 650.000, 166.405], ["M9", 639.200, 16.405], ["M9", 639.200, 66.405],
+    ["M9", 639.200, 116.405], ["M9", 639.200, 166.405], ["M9", 628.400, 16.405], ["M9", 628.400, 66.405],
+    ["M9", 628.400, 116.405], ["M9", 628.400, 166.405], ["M9", 617.600, 16.405], ["M9", 617.600, 66.405],
+    ["M9", 617.600, 116.405], ["M9", 617.600, 166.405], ["M9", 606.800, 16.405], ["M9", 606.800, 66.405],
+    ["M9", 606.800, 116.405], ["M9", 606.800, 166.405], ["M9", 596.000, 16.405], ["M9", 596.000, 66.405],
+    ["M9", 596.000, 116.405], ["M9", 596.000, 166.405], ["M9", 585.200, 16.405], ["M9", 585.200, 66.405],
+    ["M9", 585.200, 116.405], ["M9", 585.200, 166.405], ["M9", 574.400, 16.405], ["M9", 574.400, 66.405],
+    ["M9", 574.400, 116.405], ["M9", 574.400, 166.405], ["M9", 563.600, 16.405], ["M9", 563.600, 66.405],
+    ["M9", 563.600, 116.405], ["M9", 563.600, 166.405], ["M9", 552.800, 16.405], ["M9", 552.800, 66.405],
+    ["M9", 552.800, 116.405], ["M9", 552.800, 166.405], ["M9", 542.000, 16.405], ["M9", 542.000, 66.405],
+    ["M9", 542.000, 116.405], ["M9", 542.000, 166.405], ["M9", 531.200, 16.405], ["M9", 531.200, 66.405],
+    ["M9", 531.200, 116.405], ["M9", 531.200, 166.405], ["M9", 520.400, 16.405], ["M9", 520.400, 66.405],
+    ["M9", 520.400, 116.405], ["M9", 520.400, 166.405], ["M9", 509.600, 16.405], ["M9", 509.600, 66.405],
+    ["M9", 509.600, 116.405], ["M9", 509.600, 166.405], ["M9", 498.800, 16.405], ["M9", 498.800, 66.405],
+    ["M9", 498.800, 116.405], ["M9", 498.800, 166.405], ["M9", 488.000, 16.405], ["M9", 488.000, 66.405],
+    ["M9", 488.000, 116.405], ["M9", 488.000, 166.405], ["M9", 477.200, 16.405], ["M9", 477.200, 66.405],
+    ["M9", 477.200, 116.405], ["M9", 477.200, 166.405], ["M9", 466.400, 16.405], ["M9", 466.400, 66.405],
+    ["M9", 466.400, 116.405], ["M9", 466.400, 166.405], ["M9", 455.600, 16.405], ["M9", 455.600, 66.405],
+    ["M9", 455.600, 116.405], ["M9", 455.600, 166.405], ["M9", 444.800, 16.405], ["M9", 444.800, 66.405],
+    ["M9", 444.800, 116.405], ["M9", 444.800, 166.405], ["M9", 434.000, 16.405], ["M9", 434.000, 66.405],
+    ["M9", 434.000, 116.405], ["M9", 434.000, 166.405], ["M9", 423.200, 16.405], ["M9", 423.200, 66.405],
+    ["M9", 423.200, 116.405], ["M9", 423.200, 166.405], ["M9", 412.400, 16.405], ["M9", 412.400, 66.405],
+    ["M9", 412.400, 116.405], ["M9", 412.400, 166.405], ["M9", 401.600, 16.405], ["M9", 401.600, 66.405],
+    ["M9", 401.600, 116.405], ["M9", 401.600, 166.405], ["M9", 390.800, 16.405], ["M9", 390.800, 66.405],
+    ["M9", 390.800, 116.405], ["M9", 390.800, 166.405], ["M9", 380.000, 16.405], ["M9", 380.000, 66.405],
+    ["M9", 380.000, 116.405], ["M9", 380.000, 166.405], ["M9", 369.200, 16.405], ["M9", 369.200, 66.405],
+    ["M9", 369.200, 116.405], ["M9", 369.200, 166.405], ["M9", 358.400, 16.405], ["M9", 358.400, 66.405],
+    ["M9", 358.400, 116.405], ["M9", 358.400, 166.405], ["M9", 347.600, 16.405], ["M9", 347.600, 66.405],
+    ["M9", 347.600, 116.405], ["M9", 347.600, 166.405], ["M9", 336.800, 16.405], ["M9", 336.800, 66.405],
+    ["M9", 336.800, 116.405], ["M9", 336.800, 166.405], ["M9", 326.000, 16.405], ["M9", 326.000, 66.405],
+    ["M9", 326.000, 116.405], ["M9", 326.000, 166.405], ["M9", 315.200, 16.405], ["M9", 315.200, 66.405],
+    ["M9", 315.200, 116.405], ["M9", 315.200, 166.405], ["M9", 304.400, 16.405], ["M9", 304.400, 66.405],
+    ["M9", 304.400, 116.405], ["M9", 304.400, 166.405], ["M9", 293.600, 16.405], ["M9", 293.600, 66.405],
+    ["M9", 293.600, 116.405], ["M9", 293.600, 166.405], ["M9", 282.800, 16.405], ["M9", 282.800, 66.405],
+    ["M9", 282.800, 116.405], ["M9", 282.800, 166.405], ["M9", 272.000, 16.405], ["M9", 272.000, 66.405],
+    ["M9", 272.000, 116.405], ["M9", 272.000, 166.405], ["M9", 261.200, 16.405], ["M9", 261.200, 66.405],
+    ["M9", 261.200, 116.405], ["M9", 261.200, 166.405], ["M9", 250.400, 16.405], ["M9", 250.400, 66.405],
+    ["M9", 250.400, 116.405], ["M9", 250.400, 166.405], ["M9", 239.600, 16.405], ["M9", 239.600, 66.405],
+    ["M9", 239.600, 116.405], ["M9", 239.600, 166.405], ["M9", 228.800, 16.405], ["M9", 228.800, 66.405],
+    ["M9", 228.800, 116.405], ["M9", 228.800, 166.405], ["M9", 218.000, 16.405], ["M9", 218.000, 66.405],
+    ["M9", 218.000, 116.405], ["M9", 218.000, 166.405], ["M9", 207.200, 16.405], ["M9", 207.200, 66.405],
+    ["M9", 207.200, 116.405], ["M9", 207.200, 166.405], ["M9", 196.400, 16.405], ["M9", 196.400, 66.405],
+    ["M9", 196.400, 116.405], ["M9", 196.400, 166.405], ["M9", 185.600, 16.405], ["M9", 185.600, 66.405],
+    ["M9", 185.600, 116.405], ["M9", 185.600, 166.405], ["M9", 174.800, 16.405], ["M9", 174.800, 66.405],
+    ["M9", 174.800, 116.405], ["M9", 174.800, 166.405], ["M9", 164.000, 16.405], ["M9", 164.000, 66.405],
+    ["M9", 164.000, 116.405], ["M9", 164.000, 166.405], ["M9", 153.200, 16.405], ["M9", 153.200, 66.405],
+    ["M9", 153.200, 116.405], ["M9", 153.200, 166.405], ["M9", 142.400, 16.405], ["M9", 142.400, 66.405],
+    ["M9", 142.400, 116.405], ["M9", 142.400, 166.405], ["M9", 131.600, 16.405], ["M9", 131.600, 66.405],
+    ["M9", 131.600, 116.405], ["M9", 131.600, 166.405], ["M9", 120.800, 16.405], ["M9", 120.800, 66.405],
+    ["M9", 120.800, 116.405], ["M9", 120.800, 166.405], ["M9", 110.000, 16.405], ["M9", 110.000, 66.405],
+    ["M9", 110.000, 116.405], ["M9", 110.000, 166.405], ["M9", 99.200, 16.405], ["M9", 99.200, 66.405],
+    ["M9", 99.200, 116.405], ["M9", 99.200, 166.405], ["M9", 88.400, 16.405], ["M9", 88.400, 66.405],
+    ["M9", 88.400, 116.405], ["M9", 88.400, 166.405], ["M9", 77.600, 16.405], ["M9", 77.600, 66.405],
+    ["M9", 77.600, 116.405], ["M9", 77.600, 166.405], ["M9", 66.800, 16.405], ["M9", 66.800, 66.405],
+    ["M9", 66.800, 116.405], ["M9", 66.800, 166.405], ["M9", 56.000, 16.405], ["M9", 56.000, 66.405],
+    ["M9", 56.000, 116.405], ["M9", 56.000, 166.405], ["M9", 45.200, 16.405], ["M9", 45.200, 66.405],
+    ["M9", 45.200, 116.405], ["M9", 45.200, 166.405], ["M9", 34.400, 16.405], ["M9", 34.400, 66.405],
+    ["M9", 34.400, 116.405], ["M9", 34.400, 166.405], ["M9", 23.600, 16.405], ["M9", 23.600, 66.405],
+    ["M9", 23.600, 116.405], ["M9", 23.600, 166.405], ["M9", 12.800, 16.405], ["M9", 12.800, 66.405],
+    ["M9", 12.800, 116.405], ["M9", 12.800, 166.405], ["M9", 2.000, 16.405], ["M9", 2.000, 66.405],
+    ["M9", 2.000, 116.405], ["M9", 2.000, 166.405]
 ]
 sources.VSS = [
-    ["M9", 720.200, 15.865], ["M9", 720.200, 65.865], ["M9", 720.200, 115.865], ["M9", 720.200, 165.865],
-    ["M9", 709.400, 15.865], ["M9", 709.400, 65.865], ["M9", 709.400, 115.865], ["M9", 709.400, 165.865],
-    ["M9", 698.600, 15.865], ["M9", 698.600, 65.865], ["M9", 698.600, 115.865], ["M9", 698.600, 165.865],
-    ["M9", 687.800, 15.865], ["M9", 687.800, 65.865], ["M9", 687.800, 115.865], ["M9", 687.800, 165.865],
-    ["M9", 677.000, 15.865], ["M9", 677.000, 65.865], ["M9", 677.000, 115.865], ["M9", 677.000, 165.865],
-    ["M9", 666.200, 15.865], ["M9", 666.200, 65.865], ["M9", 666.200, 115.865], ["M9", 666.200, 165.865],
-    ["M9", 655.400, 15.865], ["M9", 655.400, 65.865], ["M9", 655.400, 115.865], ["M9", 655.400, 165.865],
-    ["M9", 644.600, 15.865], ["M9", 644.600, 65.865], ["M9", 644.600, 115.865], ["M9", 644.600, 165.865],
-    ["M9", 633.800, 15.865], ["M9", 633.800, 65.865], ["M9", 633.800, 115.865], ["M9", 633.800, 165.865],
-    ["M9", 623.000, 15.865], ["M9", 623.000, 65.865], ["M9", 623.000, 115.865], ["M9", 623.000, 165.865],
-    ["M9", 612.200, 15.865], ["M9", 612.200, 65.865], ["M9", 612.200, 115.865], ["M9", 612.200, 165.865],
-    ["M9", 601.400, 15.865], ["M9", 601.400, 65.865], ["M9", 601.400, 115.865], ["M9", 601.400, 165.865],
-    ["M9", 590.600, 15.865], ["M9", 590.600, 65.865], ["M9", 590.600, 115.865], ["M9", 590.600, 165.865],
-    ["M9", 579.800, 15.865], ["M9", 579.800, 65.865], ["M9", 579.800, 115.865], ["M9", 579.800, 165.865],
-    ["M9", 569.000, 15.865], ["M9", 569.000, 65.865], ["M9", 569.000, 115.865], ["M9", 569.000, 165.865],
-    ["M9", 558.200, 15.865], ["M9", 558.200, 65.865], ["M9", 558.200, 115.865], ["M9", 558.200, 165.865],
-    ["M9", 547.400, 15.865], ["M9", 547.400, 65.865], ["M9", 547.400, 115.865], ["M9", 547.400, 165.865],
-    ["M9", 536.600, 15.865], ["M9", 536.600, 65.865], ["M9", 536.600, 115.865], ["M9", 536.600, 165.865],
-    ["M9", 525.800, 15.865], ["M9", 525.800, 65.865], ["M9", 525.800, 115.865], ["M9", 525.800, 165.865],
-    ["M9", 515.000, 15.865], ["M9", 515.000, 65.865], ["M9", 515.000, 115.865], ["M9", 515.000, 165.865],
-    ["M9", 504.200, 15.865], ["M9", 504.200, 65.865], ["M9", 504.200, 115.865], ["M9", 504.200, 165.865],
-    ["M9", 493.400, 15.865], ["M9", 493.400, 65.865], ["M9", 493.400, 115.865], ["M9", 493.400, 165.865],
-    ["M9", 482.600, 15.865], ["M9", 482.600, 65.865], ["M9", 482.600, 115.865], ["M9", 482.600, 165.865],
-    ["M9", 471.800, 15.865], ["M9", 471.800, 65.865], ["M9", 471.800, 115.865], ["M9", 471.800, 165.865],
-    ["M9", 461.000, 15.865], ["M9", 461.000, 65.865], ["M9", 461.000, 115.865], ["M9", 461.000, 165.865],
-    ["M9", 450.200, 15.865], ["M9", 450.200, 65.865], ["M9", 450.200, 115.865], ["M9", 450.200, 165.865],
-    ["M9", 439.400, 15.865], ["M9", 439.400, 65.865], ["M9", 439.400, 115.865], ["M9", 439.400, 165.865],
-    ["M9", 428.600, 15.865], ["M9", 428.600, 65.865], ["M9", 428.600, 115.865], ["M9", 428.600, 165.865],
-    ["M9", 417.800, 15.865], ["M9", 417.800, 65.865], ["M9", 417.800, 115.865], ["M9", 417.800, 165.865],
-    ["M9", 407.000, 15.865], ["M9", 407.000, 65.865], ["M9", 407.000, 115.865], ["M9", 407.000, 165.865],
-    ["M9", 396.200, 15.865], ["M9", 396.200, 65.865], ["M9", 396.200, 115.865], ["M9", 396.200, 165.865],
-    ["M9", 385.400, 15.865], ["M9", 385.400, 65.865], ["M9", 385.400, 115.865], ["M9", 385.400, 165.865],
-    ["M9", 374.600, 15.865], ["M9", 374.600, 65.865], ["M9", 374.600, 115.865], ["M9", 374.600, 165.865],
-    ["M9", 363.800, 15.865], ["M9", 363.800, 65.865], ["M9", 363.800, 115.865], ["M9", 363.800, 165.865],
-    ["M9", 353.000, 15.865], ["M9", 353.000, 65.865], ["M9", 353.000, 115.865], ["M9", 353.000, 165.865],
-    ["M9", 342.200, 15.865], ["M9", 342.200, 65.865], ["M9", 342.200, 115.865], ["M9", 342.200, 165.865],
-    ["M9", 331.400, 15.865], ["M9", 331.400, 65.865], ["M9", 331.400, 115.865], ["M9", 331.400, 165.865],
-    ["M9", 320.600, 15.865], ["M9", 320.600, 65.865], ["M9", 320.600, 115.865], ["M9", 320.600, 165.865],
-    ["M9", 309.800, 15.865], ["M9", 309.800, 65.865], ["M9", 309.800, 115.865], ["M9", 309.800, 165.865],
-    ["M9", 299.000, 15.865], ["M9", 299.000, 65.865], ["M9", 299.000, 115.865], ["M9", 299.000, 165.865],
-    ["M9", 288.200, 15.865], ["M9", 288.200, 65.865], ["M9", 288.200, 115.865], ["M9", 288.200, 165.865],
-    ["M9", 277.400, 15.865], ["M9", 277.400, 65.865], ["M9", 277.400, 115.865], ["M9", 277.400, 165.865],
-    ["M9", 266.600, 15.865], ["M9", 266.600, 65.865], ["M9", 266.600, 115.865], ["M9", 266.600, 165.865],
-    ["M9", 255.800, 15.865], ["M9", 255.800, 65.865], ["M9", 255.800, 115.865], ["M9", 255.800, 165.865],
-    ["M9", 245.000, 15.865], ["M9", 245.000, 65.865], ["M9", 245.000, 115.865], ["M9", 245.000, 165.865],
-    ["M9", 234.200, 15.865], ["M9", 234.200, 65.865], ["M9", 234.200, 115.865], ["M9", 234.200, 165.865],
-    ["M9", 223.400, 15.865], ["M9", 223.400, 65.865], ["M9", 223.400, 115.865], ["M9", 223.400, 165.865],
-    ["M9", 212.600, 15.865], ["M9", 212.600, 65.865], ["M9", 212.600, 115.865], ["M9", 212.600, 165.865],
-    ["M9", 201.800, 15.865], ["M9", 201.800, 65.865], ["M9", 201.800, 115.865], ["M9", 201.800, 165.865],
-    ["M9", 191.000, 15.865], ["M9", 191.000, 65.865], ["M9", 191.000, 115.865], ["M9", 191.000, 165.865],
-    ["M9", 180.200, 15.865], ["M9", 180.200, 65.865], ["M9", 180.200, 115.865], ["M9", 180.200, 165.865],
-    ["M9", 169.400, 15.865], ["M9", 169.400, 65.865], ["M9", 169.400, 115.865], ["M9", 169.400, 165.865],
-    ["M9", 158.600, 15.865], ["M9", 158.600, 65.865], ["M9", 158.600, 115.865], ["M9", 158.600, 165.865],
-    ["M9", 147.800, 15.865], ["M9", 147.800, 65.865], ["M9", 147.800, 115.865], ["M9", 147.800, 165.865],
-    ["M9", 137.000, 15.865], ["M9", 137.000, 65.865], ["M9", 137.000, 115.865], ["M9", 137.000, 165.865],
-    ["M9", 126.200, 15.865], ["M9", 126.200, 65.865], ["M9", 126.200, 115.865], ["M9", 126.200, 165.865],
-    ["M9", 115.400, 15.865], ["M9", 115.400, 65.865], ["M9", 115.400, 115.865], ["M9", 115.400, 165.865],
-    ["M9", 104.600, 15.865], ["M9", 104.600, 65.865], ["M9", 104.600, 115.865], ["M9", 104.600, 165.865],
-    ["M9", 93.800, 15.865], ["M9", 93.800, 65.865], ["M9", 93.800, 115.865], ["M9", 93.800, 165.865],
-    ["M9", 83.000, 15.865], ["M9", 83.000, 65.865], ["M9", 83.000, 115.865], ["M9", 83.000, 165.865],
-    ["M9", 72.200, 15.865], ["M9", 72.200, 65.865], ["M9", 72.200, 115.865], ["M9", 72.200, 165.865],
-    ["M9", 61.400, 15.865], ["M9", 61.400, 65.865], ["M9", 61.400, 115.865], ["M9", 61.400, 165.865],
-    ["M9", 50.600, 15.865], ["M9", 50.600, 65.865], ["M9", 50.600, 115.865], ["M9", 50.600, 165.865],
-    ["M9", 39.800, 15.865], ["M9", 39.800, 65.865], ["M9", 39.800, 115.865], ["M9", 39.800, 165.865],
-    ["M9", 29.000, 15.865], ["M9", 29.000, 65.865], ["M9", 29.000, 115.865], ["M9", 29.000, 165.865],
-    ["M9", 18.200, 15.865], ["M9", 18.200, 65.865], ["M9", 18.200, 115.865], ["M9", 18.200, 165.865],
-    ["M9", 7.400, 15.865], ["M9", 7.400, 65.865], ["M9", 7.400, 115.865], ["M9", 7.400, 165.865]
+    ["M9", 720.200, 16.405], ["M9", 720.200, 66.405], ["M9", 720.200, 116.405], ["M9", 720.200, 166.405],
+    ["M9", 709.400, 16.405], ["M9", 709.400, 66.405], ["M9", 709.400, 116.405], ["M9", 709.400, 166.405],
+    ["M9", 698.600, 16.405], ["M9", 698.600, 66.405], ["M9", 698.600, 116.405], ["M9", 698.600, 166.405],
+    ["M9", 687.800, 16.405], ["M9", 687.800, 66.405], ["M9", 687.800, 116.405], ["M9", 687.800, 166.405],
+    ["M9", 677.000, 16.405], ["M9", 677.000, 66.405], ["M9", 677.000, 116.405], ["M9", 677.000, 166.405],
+    ["M9", 666.200, 16.405], ["M9", 666.200, 66.405], ["M9", 666.200, 116.405], ["M9", 666.200, 166.405],
+    ["M9", 655.400, 16.405], ["M9", 655.400, 66.405], ["M9", 655.400, 116.405], ["M9", 655.400, 166.405],
+    ["M9", 644.600, 16.405], ["M9", 644.600, 66.405], ["M9", 644.600, 116.405], ["M9", 644.600, 166.405],
+    ["M9", 633.800, 16.405], ["M9", 633.800, 66.405], ["M9", 633.800, 116.405], ["M9", 633.800, 166.405],
+    ["M9", 623.000, 16.405], ["M9", 623.000, 66.405], ["M9", 623.000, 116.405], ["M9", 623.000, 166.405],
+    ["M9", 612.200, 16.405], ["M9", 612.200, 66.405], ["M9", 612.200, 116.405], ["M9", 612.200, 166.405],
+    ["M9", 601.400, 16.405], ["M9", 601.400, 66.405], ["M9", 601.400, 116.405], ["M9", 601.400, 166.405],
+    ["M9", 590.600, 16.405], ["M9", 590.600, 66.405], ["M9", 590.600, 116.405], ["M9", 590.600, 166.405],
+    ["M9", 579.800, 16.405], ["M9", 579.800, 66.405], ["M9", 579.800, 116.405], ["M9", 579.800, 166.405],
+    ["M9", 569.000, 16.405], ["M9", 569.000, 66.405], ["M9", 569.000, 116.405], ["M9", 569.000, 166.405],
+    ["M9", 558.200, 16.405], ["M9", 558.200, 66.405], ["M9", 558.200, 116.405], ["M9", 558.200, 166.405],
+    ["M9", 547.400, 16.405], ["M9", 547.400, 66.405], ["M9", 547.400, 116.405], ["M9", 547.400, 166.405],
+    ["M9", 536.600, 16.405], ["M9", 536.600, 66.405], ["M9", 536.600, 116.405], ["M9", 536.600, 166.405],
+    ["M9", 525.800, 16.405], ["M9", 525.800, 66.405], ["M9", 525.800, 116.405], ["M9", 525.800, 166.405],
+    ["M9", 515.000, 16.405], ["M9", 515.000, 66.405], ["M9", 515.000, 116.405], ["M9", 515.000, 166.405],
+    ["M9", 504.200, 16.405], ["M9", 504.200, 66.405], ["M9", 504.200, 116.405], ["M9", 504.200, 166.405],
+    ["M9", 493.400, 16.405], ["M9", 493.400, 66.405], ["M9", 493.400, 116.405], ["M9", 493.400, 166.405],
+    ["M9", 482.600, 16.405], ["M9", 482.600, 66.405], ["M9", 482.600, 116.405], ["M9", 482.600, 166.405],
+    ["M9", 471.800, 16.405], ["M9", 471.800, 66.405], ["M9", 471.800, 116.405], ["M9", 471.800, 166.405],
+    ["M9", 461.000, 16.405], ["M9", 461.000, 66.405], ["M9", 461.000, 116.405], ["M9", 461.000, 166.405],
+    ["M9", 450.200, 16.405], ["M9", 450.200, 66.405], ["M9", 450.200, 116.405], ["M9", 450.200, 166.405],
+    ["M9", 439.400, 16.405], ["M9", 439.400, 66.405], ["M9", 439.400, 116.405], ["M9", 439.400, 166.405],
+    ["M9", 428.600, 16.405], ["M9", 428.600, 66.405], ["M9", 428.600, 116.405], ["M9", 428.600, 166.405],
+    ["M9", 417.800, 16.405], ["M9", 417.800, 66.405], ["M9", 417.800, 116.405], ["M9", 417.800, 166.405],
+    ["M9", 407.000, 16.405], ["M9", 407.000, 66.405], ["M9", 407.000, 116.405], ["M9", 407.000, 166.405],
+    ["M9", 396.200, 16.405], ["M9", 396.200, 66.405], ["M9", 396.200, 116.405], ["M9", 396.200, 166.405],
+    ["M9", 385.400, 16.405], ["M9", 385.400, 66.405], ["M9", 385.400, 116.405], ["M9", 385.400, 166.405],
+    ["M9", 374.600, 16.405], ["M9", 374.600, 66.405], ["M9", 374.600, 116.405], ["M9", 374.600, 166.405],
+    ["M9", 363.800, 16.405], ["M9", 363.800, 66.405], ["M9", 363.800, 116.405], ["M9", 363.800, 166.405],
+    ["M9", 353.000, 16.405], ["M9", 353.000, 66.405], ["M9", 353.000, 116.405], ["M9", 353.000, 166.405],
+    ["M9", 342.200, 16.405], ["M9", 342.200, 66.405], ["M9", 342.200, 116.405], ["M9", 342.200, 166.405],
+    ["M9", 331.400, 16.405], ["M9", 331.400, 66.405], ["M9", 331.400, 116.405], ["M9", 331.400, 166.405],
+    ["M9", 320.600, 16.405], ["M9", 320.600, 66.405], ["M9", 320.600, 116.405], ["M9", 320.600, 166.405],
+    ["M9", 309.800, 16.405], ["M9", 309.800, 66.405], ["M9", 309.800, 116.405], ["M9", 309.800, 166.405],
+    ["M9", 299.000, 16.405], ["M9", 299.000, 66.405], ["M9", 299.000, 116.405], ["M9", 299.000, 166.405],
+    ["M9", 288.200, 16.405], ["M9", 288.200, 66.405], ["M9", 288.200, 116.405], ["M9", 288.200, 166.405],
+    ["M9", 277.400, 16.405], ["M9", 277.400, 66.405], ["M9", 277.400, 116.405], ["M9", 277.400, 166.405],
+    ["M9", 266.600, 16.405], ["M9", 266.600, 66.405], ["M9", 266.600, 116.405], ["M9", 266.600, 166.405],
+    ["M9", 255.800, 16.405], ["M9", 255.800, 66.405], ["M9", 255.800, 116.405], ["M9", 255.800, 166.405],
+    ["M9", 245.000, 16.405], ["M9", 245.000, 66.405], ["M9", 245.000, 116.405], ["M9", 245.000, 166.405],
+    ["M9", 234.200, 16.405], ["M9", 234.200, 66.405], ["M9", 234.200, 116.405], ["M9", 234.200, 166.405],
+    ["M9", 223.400, 16.405], ["M9", 223.400, 66.405], ["M9", 223.400, 116.405], ["M9", 223.400, 166.405],
+    ["M9", 212.600, 16.405], ["M9", 212.600, 66.405], ["M9", 212.600, 116.405], ["M9", 212.600, 166.405],
+    ["M9", 201.800, 16.405], ["M9", 201.800, 66.405], ["M9", 201.800, 116.405], ["M9", 201.800, 166.405],
+    ["M9", 191.000, 16.405], ["M9", 191.000, 66.405], ["M9", 191.000, 116.405], ["M9", 191.000, 166.405],
+    ["M9", 180.200, 16.405], ["M9", 180.200, 66.405], ["M9", 180.200, 116.405], ["M9", 180.200, 166.405],
+    ["M9", 169.400, 16.405], ["M9", 169.400, 66.405], ["M9", 169.400, 116.405], ["M9", 169.400, 166.405],
+    ["M9", 158.600, 16.405], ["M9", 158.600, 66.405], ["M9", 158.600, 116.405], ["M9", 158.600, 166.405],
+    ["M9", 147.800, 16.405], ["M9", 147.800, 66.405], ["M9", 147.800, 116.405], ["M9", 147.800, 166.405],
+    ["M9", 137.000, 16.405], ["M9", 137.000, 66.405], ["M9", 137.000, 116.405], ["M9", 137.000, 166.405],
+    ["M9", 126.200, 16.405], ["M9", 126.200, 66.405], ["M9", 126.200, 116.405], ["M9", 126.200, 166.405],
+    ["M9", 115.400, 16.405], ["M9", 115.400, 66.405], ["M9", 115.400, 116.405], ["M9", 115.400, 166.405],
+    ["M9", 104.600, 16.405], ["M9", 104.600, 66.405], ["M9", 104.600, 116.405], ["M9", 104.600, 166.405],
+    ["M9", 93.800, 16.405], ["M9", 93.800, 66.405], ["M9", 93.800, 116.405], ["M9", 93.800, 166.405],
+    ["M9", 83.000, 16.405], ["M9", 83.000, 66.405], ["M9", 83.000, 116.405], ["M9", 83.000, 166.405],
+    ["M9", 72.200, 16.405], ["M9", 72.200, 66.405], ["M9", 72.200, 116.405], ["M9", 72.200, 166.405],
+    ["M9", 61.400, 16.405], ["M9", 61.400, 66.405], ["M9", 61.400, 116.405], ["M9", 61.400, 166.405],
+    ["M9", 50.600, 16.405], ["M9", 50.600, 66.405], ["M9", 50.600, 116.405], ["M9", 50.600, 166.405],
+    ["M9", 39.800, 16.405], ["M9", 39.800, 66.405], ["M9", 39.800, 116.405], ["M9", 39.800, 166.405],
+    ["M9", 29.000, 16.405], ["M9", 29.000, 66.405], ["M9", 29.000, 116.405], ["M9", 29.000, 166.405],
+    ["M9", 18.200, 16.405], ["M9", 18.200, 66.405], ["M9", 18.200, 116.405], ["M9", 18.200, 166.405],
+    ["M9", 7.400, 16.405], ["M9", 7.400, 66.405], ["M9", 7.400, 116.405], ["M9", 7.400, 166.405]
 ]

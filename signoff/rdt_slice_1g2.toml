@@ -7,10 +7,10 @@ def = "build/rdt_slice/final/rdt_slice.def"
 gds = "build/rdt_slice/final/rdt_slice.gds"
 
 # OUTLINE
-# The slice at 52% utilization of its cell area (doc/plan.rst, Sizes): a die of 161.784 x 161.730 um.
+# The slice at 52% utilization of its cell area (doc/plan.rst, Sizes): a die of 161.784 x 162.810 um.
 [[goal]]
 figure = "die_area_um2"
-max = 26166
+max = 26341
 
 # MACROS
 [[macro]]

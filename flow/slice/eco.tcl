@@ -22,15 +22,36 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup_sl
 # REPAIR
 # Cells are sized and buffered on the extracted wires, and only the nets that this touched are routed again. A slew
 # miss starts it too, since sign-off fails on one.
-if {$setup_slack < 0 || $hold_slack < $ECO_HOLD_MARGIN || $slew_violations > 0} {
+if {$setup_slack < $ECO_SETUP_MARGIN || $hold_slack < $ECO_HOLD_MARGIN || $slew_violations > 0} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup
+
+  # Sign-off's extraction read a BUFx2 that drives 18 scan enables over 122 um at 361 ps of slew, 196 ps in the
+  # flow's, against a limit of 320. Every buffer that drives scan enables is made at least SCAN_ENABLE_DRIVER.
+  set enable_drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set enable [$inst findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$enable getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$driver isDoNotTouch] && [regexp {^BUFx[234]_} [[$driver getMaster] getName]]} {
+        dict set enable_drivers [$driver getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $enable_drivers] {
+    replace_cell [get_cells $name] $SCAN_ENABLE_DRIVER
+  }
+  puts "scan enable drivers sized up: [dict size $enable_drivers]"
+
+  repair_design -slew_margin $ECO_SLEW_MARGIN -case_ports
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
 
   # The hold cells come in after the slew repair, and a weak one on a long net can miss the slew limit. Slew is
   # repaired once more, and hold after it for the driver that this sized up.
-  repair_design
+  repair_design -slew_margin $ECO_SLEW_MARGIN -case_ports
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -hold_missed_only
   detailed_placement
   check_placement -verbose

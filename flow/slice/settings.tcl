@@ -1,6 +1,6 @@
 # FLOORPLAN
 set CORE_UTILIZATION 52
-set CORE_SIZE {157.464 157.41}
+set CORE_SIZE {157.464 158.49}
 set CORE_ASPECT_LIMITS {0.9 1.1}
 set CORE_MARGIN 2.16
 set MACRO_PLACE_HALO {1.0 2.0}
@@ -53,6 +53,13 @@ set MIN_CLK_ROUTING_LAYER M4
 # Hold inside a block reads 4 to 6 ps worse in flat timing with its top than alone, so the routed slice
 # keeps 8 ps of hold slack of its own.
 set ECO_HOLD_MARGIN 8
+# Setup inside the slice read up to 11 ps worse in flat timing than alone (u_slice0, -3.7 ps flat against +7.2 ps
+# at the slice's sign-off), and the slice's acknowledgment outputs 14 ps worse, so the ECO keeps this much in hand.
+set ECO_SETUP_MARGIN 15
+# Slew is repaired with this percentage of each limit in hand, on the scan enable's tree too, whose weak drivers are
+# sized up first (sign-off read seven enable pins 13% over 320 ps where the flow read them at 196 ps).
+set ECO_SLEW_MARGIN 15
+set SCAN_ENABLE_DRIVER BUFx6f_ASAP7_75t_L
 
 # FILL
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -60,7 +60,6 @@ set SLEW_MARGIN 10
 # Flat timing reads the top's hold a few ps apart from the top alone, so the routed top keeps 8 ps of its own.
 set ECO_HOLD_MARGIN 8
 
-# Flat timing takes the port budgets from the mean clock arrival of every register, the slices' too, which at FF
-# lies up to 12 ps after the spine's alone. An output with 8 ps of hold in the top read -4.1 ps flat, so the
-# outputs' hold is repaired with their minimum delay lowered by this much.
-set OUTPUT_HOLD_SHIFT 30
+# The top's port budgets count from the mean clock arrival of the top's own registers, in flat timing as at sign-off,
+# so the outputs' hold is repaired against the SDC as it stands.
+set OUTPUT_HOLD_SHIFT 0
