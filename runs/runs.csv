@@ -127,3 +127,6 @@ slice_repairs_overlay,45795a2,plaster_rdt_wide,signoff --only slack electrical,5
 slice_outline_52,5b66e8b+,rdt_slice_1g2,place,,,,,,,54.57,CI floorplan check failed at the 3.0 outline (target 52 +-2): the slice outgrew it by 3% of cell area
 slice_outline_52,5b66e8b+,rdt_slice_1g2,eco,1.9,0.0,26.0,23083,0,,53.32,core 157.464 x 157.410 um at 52% of the new cell area; worst setup on scan_in[2]
 slice_outline_52,5b66e8b+,plaster_rdt_wide,eco,,,,,20,,,wide slice core 157.14 square put u_slice1's edge at x 335.92: 20 M6 spacing violations after the top ECO; core width set to 2.0's 157.464
+slice_outline_52,8a39f9d,rdt_slice_1g2,check-floorplan-routed,,,,,,,54.18,routed over 52% +-2 at core 157.464 x 157.410 um; four more rows added
+clear_before_u,8a39f9d+,rdt_slice_1g2,flat timing,-3.72,,,,,,,u_slice0 u_upper_mask to w_base with the clear inside the loop; fixed in 76eac75
+eco_margins,b2b345f,rdt_slice_1g2,signoff --only slack electrical,2.7,0.0,4.3,,,,53.94,PASS; before the enable drivers were sized electrical failed on 7 scan enables (361 ps against 320)

@@ -25,13 +25,24 @@ Where the jump is made
 
 The one-cycle merge loop of U had +29 ps after the clock tree and no room
 for a 24-bit compare, so no request in the loop may jump. A request merges at
-distance 1 only when its ``psn`` and ``dist`` equal those of the request in
-R, or its ``psn`` is one above and its ``dist`` is one above too or both are
-0. Each case leaves the base after the request in R at or above the head's
-oldest PSN, so no jump can follow. Other heads wait a cycle and merge at
-distance 2. A first version also held the merges at distance 2 and 3 to this
-check: the bench's workload fell to 988 headers per 1,000 cycles and the hot
-source to 980, against the goal of 995, so those merges jump in C instead.
+distance 1 only when its oldest PSN (``psn - dist``) equals that of the
+request in R, or is one above it behind a packet with ``dist`` 0; either
+leaves the base at or above the head's oldest PSN, so no jump can follow.
+Other heads wait a cycle and merge at distance 2, where the jump is made in
+C as for a read.
+
+- A first version also held the merges at distance 2 and 3 to this check:
+  the bench's workload fell to 988 headers per 1,000 cycles and the hot
+  source to 980, against the goal of 995.
+- A second compared ``psn`` and ``dist`` pairs for equality instead of the
+  oldest PSN, so a resent PSN inside a train of constant oldest PSN waited
+  twice: the coalescing reserve run's train of 64 took 84 cycles. The head's
+  oldest PSN is now compared exactly, as ``head_dist + oldest == head_psn``
+  checked by the carries the sum would need, which has constant depth.
+- The clear of the passed positions was first applied at the window's input,
+  one gate inside the loop. Flat timing of the 2.0 slice read the loop 11 ps
+  worse than the slice alone (-3.7 ps); the bitmap of a request that jumps is
+  now cleared before it is registered in U.
 
 Routing of the 2.0 slice
 ------------------------
@@ -96,8 +107,34 @@ slack,electrical``, separate folders) gave, against release 2.0 and 3.0:
      - +4.3 / +7.2
      - +5.7 / +6.9
 
-These came before the 2.0 budget pairs were renewed; the closing figures are
-in the README.
+These came before the 2.0 budget pairs were renewed and before the outline
+moved; the closing figures are in the README.
+
+Outline and the 2.0 slice's ECO
+-------------------------------
+
+The new RTL added 3% of cell area, and CI's floorplan check failed on the
+placed 2.0 slice at 54.57% of the release 3.0 core (target 52% +-2). Both
+slices were set again at the floorplan's own 52% measure. The derivative's
+core of 157.14 um square put the inner slice's east edge at x = 335.92 um on
+the spine's M6 straps, and the top's ECO left 20 M6 spacing violations there;
+it takes 2.0's core width instead. The routed 2.0 slice then stood at 54.18%,
+and four more rows brought it to 53.94% (doc/plan.rst, RTL freeze).
+
+With the wider tops ack_ready missed the output clock gate by 27 ps in the
+derivative: the gate is a sink high in the spine's tree, about 145 ps before
+the registers whose mean arrival its budget counts from. Two pads in front of
+its clock pin gave sign-off +19.8 ps there. With them the 2.0 top's outputs
+of the same gate read -3.7 ps in flat timing, which took its reference from
+every register; flat timing now takes it from the top's own registers, as
+sign-off and the derivative do, and the 2.0 top's 30 ps hold padding of its
+outputs is gone with that.
+
+The 2.0 slice's ECO now repairs whenever setup is under 15 ps, and slew with
+15% of each limit in hand, including the scan enable's tree. Sign-off read
+seven scan enables at up to 361 ps against 320, fed by a BUFx2 over 122 um,
+where the flow read 196 ps; the ECO first sizes every weak buffer that drives
+scan enables to BUFx6f (6 of them), and sign-off's electrical check passes.
 
 Tests
 -----
