@@ -105,9 +105,12 @@ foreach slice $slices index {0 1 2 3} {
 # ACK_READY CLOCK GATE
 # The output clock gate is a sink high in the spine's tree, well before the registers whose mean arrival ack_ready's
 # budget counts from, so its enable from ack_ready misses setup. Pads in front of its clock pin alone move it later.
+# The registers behind the gate are port registers, and sign-off holds their clock within 5% of the period of the
+# others', so the pads add up to no more than about 35 ps.
 set gate [$block findInst u_spine.u_ack.u_out_gate.u_icg]
-for {set pad 0} {$pad < $ACK_GATE_CLOCK_PADS} {incr pad} {
-  insert_clock_buffer [list [$gate findITerm CLK]] $CTS_PAD_BUFFER clkpad_ack_gate_$pad
+set pad 0
+foreach master $ACK_GATE_PADS {
+  insert_clock_buffer [list [$gate findITerm CLK]] $master clkpad_ack_gate_[incr pad]
 }
 
 # The root beside the clock pin delays every branch alike, so the balance holds.

@@ -40,8 +40,8 @@ set SPARE_TIE_FANOUT 12
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_PAD_BUFFER BUFx4_ASAP7_75t_L
-# Two pads of about 24 ps each in front of the ack_ready clock gate (ack_ready missed it by 27 ps without).
-set ACK_GATE_CLOCK_PADS 2
+# One pad of about 24 ps in front of the ack_ready clock gate (ack_ready met it by 2.9 ps without).
+set ACK_GATE_PADS {BUFx4_ASAP7_75t_L}
 set CTS_BRANCH_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_BRANCH_SPACING 60
 set CTS_CLUSTER_SIZE 24
