@@ -19,26 +19,26 @@ plaster_rdt,setup_slack_ns,0.126969
 plaster_rdt,synth_cells,10942
 plaster_rdt,timed_endpoints,27918
 plaster_rdt,wire_length_um,173808
-plaster_rdt_1g2,bench_headers_per_kcycle,998
-plaster_rdt_1g2,bench_hot_source_count1_headers_per_kcycle,1000
+plaster_rdt_1g2,bench_headers_per_kcycle,999
+plaster_rdt_1g2,bench_hot_source_count1_headers_per_kcycle,996
 plaster_rdt_1g2,bench_single_packet_headers_per_kcycle,1000
 plaster_rdt_1g2,bench_verdict_latency_max,12
 plaster_rdt_1g2,bench_verdict_latency_slice0,12
 plaster_rdt_1g2,bench_verdict_latency_slice1,10
 plaster_rdt_1g2,bench_verdict_latency_slice2,10
 plaster_rdt_1g2,bench_verdict_latency_slice3,12
-plaster_rdt_1g2,cell_area_um2,3204.74
-plaster_rdt_1g2,core_area_um2,128368
-plaster_rdt_1g2,die_area_um2,128767
+plaster_rdt_1g2,cell_area_um2,3221.44
+plaster_rdt_1g2,core_area_um2,132348
+plaster_rdt_1g2,die_area_um2,132755
 plaster_rdt_1g2,excepted_endpoints,0
 plaster_rdt_1g2,exceptions,2
-plaster_rdt_1g2,hold_slack_ns,0.007465
+plaster_rdt_1g2,hold_slack_ns,0.006664
 plaster_rdt_1g2,period_ns,0.832
-plaster_rdt_1g2,power_mw,105.481
-plaster_rdt_1g2,setup_slack_ns,0.02304
-plaster_rdt_1g2,synth_cells,10938
+plaster_rdt_1g2,power_mw,107.944
+plaster_rdt_1g2,setup_slack_ns,0.021381
+plaster_rdt_1g2,synth_cells,10940
 plaster_rdt_1g2,timed_endpoints,27918
-plaster_rdt_1g2,wire_length_um,158634
+plaster_rdt_1g2,wire_length_um,163844
 plaster_rdt_eco,bench_headers_per_kcycle,998
 plaster_rdt_eco,bench_hot_source_count1_headers_per_kcycle,1000
 plaster_rdt_eco,bench_single_packet_headers_per_kcycle,1000
@@ -59,26 +59,26 @@ plaster_rdt_eco,setup_slack_ns,0.127038
 plaster_rdt_eco,synth_cells,10942
 plaster_rdt_eco,timed_endpoints,27918
 plaster_rdt_eco,wire_length_um,173808
-plaster_rdt_wide,bench_headers_per_kcycle,998
-plaster_rdt_wide,bench_hot_source_count1_headers_per_kcycle,1000
+plaster_rdt_wide,bench_headers_per_kcycle,999
+plaster_rdt_wide,bench_hot_source_count1_headers_per_kcycle,996
 plaster_rdt_wide,bench_single_packet_headers_per_kcycle,1000
 plaster_rdt_wide,bench_verdict_latency_max,12
 plaster_rdt_wide,bench_verdict_latency_slice0,12
 plaster_rdt_wide,bench_verdict_latency_slice1,10
 plaster_rdt_wide,bench_verdict_latency_slice2,10
 plaster_rdt_wide,bench_verdict_latency_slice3,12
-plaster_rdt_wide,cell_area_um2,3190.25
-plaster_rdt_wide,core_area_um2,128024
-plaster_rdt_wide,die_area_um2,128425
+plaster_rdt_wide,cell_area_um2,3197.42
+plaster_rdt_wide,core_area_um2,131368
+plaster_rdt_wide,die_area_um2,131775
 plaster_rdt_wide,excepted_endpoints,0
 plaster_rdt_wide,exceptions,2
-plaster_rdt_wide,hold_slack_ns,0.007187
+plaster_rdt_wide,hold_slack_ns,0.00697
 plaster_rdt_wide,period_ns,0.832
-plaster_rdt_wide,power_mw,97.138
-plaster_rdt_wide,setup_slack_ns,0.004258
-plaster_rdt_wide,synth_cells,10934
+plaster_rdt_wide,power_mw,99.1812
+plaster_rdt_wide,setup_slack_ns,0.032423
+plaster_rdt_wide,synth_cells,10912
 plaster_rdt_wide,timed_endpoints,27918
-plaster_rdt_wide,wire_length_um,155507
+plaster_rdt_wide,wire_length_um,158519
 rdt_slice,bench_headers_per_kcycle,998
 rdt_slice,bench_hot_source_count1_headers_per_kcycle,1000
 rdt_slice,bench_single_packet_headers_per_kcycle,1000
@@ -99,26 +99,26 @@ rdt_slice,setup_slack_ns,0.056613
 rdt_slice,synth_cells,20240
 rdt_slice,timed_endpoints,29120
 rdt_slice,wire_length_um,321978
-rdt_slice_1g2,bench_headers_per_kcycle,998
-rdt_slice_1g2,bench_hot_source_count1_headers_per_kcycle,1000
+rdt_slice_1g2,bench_headers_per_kcycle,999
+rdt_slice_1g2,bench_hot_source_count1_headers_per_kcycle,996
 rdt_slice_1g2,bench_single_packet_headers_per_kcycle,1000
 rdt_slice_1g2,bench_verdict_latency_max,12
 rdt_slice_1g2,bench_verdict_latency_slice0,12
 rdt_slice_1g2,bench_verdict_latency_slice1,10
 rdt_slice_1g2,bench_verdict_latency_slice2,10
 rdt_slice_1g2,bench_verdict_latency_slice3,12
-rdt_slice_1g2,cell_area_um2,4390.29
-rdt_slice_1g2,core_area_um2,24093
-rdt_slice_1g2,die_area_um2,25452.7
+rdt_slice_1g2,cell_area_um2,4806.69
+rdt_slice_1g2,core_area_um2,24956.5
+rdt_slice_1g2,die_area_um2,26340.1
 rdt_slice_1g2,excepted_endpoints,0
 rdt_slice_1g2,exceptions,2
-rdt_slice_1g2,hold_slack_ns,0.007896
+rdt_slice_1g2,hold_slack_ns,0.00433
 rdt_slice_1g2,period_ns,0.832
-rdt_slice_1g2,power_mw,25.6374
-rdt_slice_1g2,setup_slack_ns,0.004022
-rdt_slice_1g2,synth_cells,20733
-rdt_slice_1g2,timed_endpoints,29124
-rdt_slice_1g2,wire_length_um,336162
+rdt_slice_1g2,power_mw,26.2167
+rdt_slice_1g2,setup_slack_ns,0.002712
+rdt_slice_1g2,synth_cells,24502
+rdt_slice_1g2,timed_endpoints,29496
+rdt_slice_1g2,wire_length_um,383720
 rdt_slice_eco,bench_headers_per_kcycle,998
 rdt_slice_eco,bench_hot_source_count1_headers_per_kcycle,1000
 rdt_slice_eco,bench_single_packet_headers_per_kcycle,1000
@@ -139,23 +139,23 @@ rdt_slice_eco,setup_slack_ns,0.056109
 rdt_slice_eco,synth_cells,20643
 rdt_slice_eco,timed_endpoints,29124
 rdt_slice_eco,wire_length_um,324654
-rdt_slice_wide,bench_headers_per_kcycle,998
-rdt_slice_wide,bench_hot_source_count1_headers_per_kcycle,1000
+rdt_slice_wide,bench_headers_per_kcycle,999
+rdt_slice_wide,bench_hot_source_count1_headers_per_kcycle,996
 rdt_slice_wide,bench_single_packet_headers_per_kcycle,1000
 rdt_slice_wide,bench_verdict_latency_max,12
 rdt_slice_wide,bench_verdict_latency_slice0,12
 rdt_slice_wide,bench_verdict_latency_slice1,10
 rdt_slice_wide,bench_verdict_latency_slice2,10
 rdt_slice_wide,bench_verdict_latency_slice3,12
-rdt_slice_wide,cell_area_um2,4398.41
-rdt_slice_wide,core_area_um2,24010.4
-rdt_slice_wide,die_area_um2,25367.9
+rdt_slice_wide,cell_area_um2,4674.71
+rdt_slice_wide,core_area_um2,24743.9
+rdt_slice_wide,die_area_um2,26121.6
 rdt_slice_wide,excepted_endpoints,0
 rdt_slice_wide,exceptions,2
-rdt_slice_wide,hold_slack_ns,0.006944
+rdt_slice_wide,hold_slack_ns,0.007611
 rdt_slice_wide,period_ns,0.832
-rdt_slice_wide,power_mw,23.5465
-rdt_slice_wide,setup_slack_ns,0.042127
-rdt_slice_wide,synth_cells,21833
-rdt_slice_wide,timed_endpoints,29058
-rdt_slice_wide,wire_length_um,294998
+rdt_slice_wide,power_mw,24.0308
+rdt_slice_wide,setup_slack_ns,0.018118
+rdt_slice_wide,synth_cells,23475
+rdt_slice_wide,timed_endpoints,29430
+rdt_slice_wide,wire_length_um,313288

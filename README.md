@@ -7,154 +7,122 @@ acknowledgments to the transmit scheduler. It is built in ASAP7 at 832 ps (1.202
 minimum frames at line rate, as a top level, `plaster_rdt`, holding a spine and four mirrored copies of one hardened
 partition, `rdt_slice`.
 
-Release 3.0 holds two products, built from one source tree and signed off from one commit:
+Release 3.1 holds two products, built from one source tree and one slice RTL, and signed off from one commit:
 
-- **Release 2.0**, with the specification's 32 SRAMs (four 256x64 tag and four 256x128 bitmap macros a slice):
-  `plaster_rdt` 712.800 x 180.650 um, `rdt_slice` 158.436 x 160.650 um; sign-off levels `rdt_slice_1g2` and
-  `plaster_rdt_1g2`. Every file that it builds from is as at its release, 55f1195.
+- **The 32-SRAM product** (release 2.0's memories: four 256x64 tag and four 256x128 bitmap macros a slice):
+  `plaster_rdt` 726.192 x 182.810 um, `rdt_slice` 161.784 x 162.810 um; sign-off levels `rdt_slice_1g2` and
+  `plaster_rdt_1g2`.
 - **The wide-tag derivative**, whose slices keep the four tag words of a set in one 256x256 SRAM, 20 SRAMs in the
-  block: `plaster_rdt` 716.256 x 179.300 um, `rdt_slice` 159.246 x 159.300 um; levels `rdt_slice_wide` and
+  block: `plaster_rdt` 726.192 x 181.460 um, `rdt_slice` 161.784 x 161.460 um; levels `rdt_slice_wide` and
   `plaster_rdt_wide`. It departs from the specification's memory list by design; its tag macro's IR allowance,
   5.76 mW, is derived from the four macros it replaces (doc/plan.rst, Release 3.0). Ports, function, timing and
-  every other target are 2.0's.
+  every other target are the 32-SRAM product's.
 
-![The merged top GDS of release 2.0: four slices in one row around the spine, each with its eight SRAMs in four columns, pin edges in red; u_slice2 and u_slice3, marked MY with a mirrored F, are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
+![The merged top GDS of the 32-SRAM product: four slices in one row around the spine, each with its eight SRAMs in four columns, pin edges in red; u_slice2 and u_slice3, marked MY with a mirrored F, are the mirror images of u_slice0 and u_slice1](doc/images/plaster_rdt_gds.png)
 
 ![The merged top GDS of the wide-tag derivative: each slice holds its four bitmap macros and its tag macro in one row under the north edge, pins facing east, mirrored in u_slice2 and u_slice3](doc/images/wide/plaster_rdt_gds.png)
 
 ## Status
 
-Release 3.0 is commit e78cad1. It signs off both products from one commit (runs/closing_release_3_0.rst):
+Release 3.1 is commit @@RELC@@. Its layouts and record come from one fresh clone with build/ empty
+(runs/closing_release_3_1.rst):
 
-- The derivative is **signed off**: whole `--record` runs gave SIGNOFF PASS at `rdt_slice_wide` (28 checks, layouts
-  of e4f0cc6) and `plaster_rdt_wide` (29 checks, layouts of 6951007), doc/signoff/rdt_slice_wide.txt and
-  doc/signoff/plaster_rdt_wide.txt.
-- Release 2.0 is unchanged and stays signed off, as at its own release (commit 55f1195, runs/closing_release_2_0.rst):
-  `git diff 55f1195` over every RTL, constraint and flow-setting file that it builds from
-  is empty, and its final DEF and GDS of both levels, built from a clean clone of e4f0cc6, have the MD5 sums of
-  55f1195's (96ccc29e..., ead5d929..., 1f347611..., 2c330147...).
+- At b2b345f, `make -j2 signoff SIGNOFF_ARGS=--record` built both products and gave **SIGNOFF PASS** at
+  `rdt_slice_1g2` and `rdt_slice_wide` (28 checks each). Both tops failed the clocks check there: the two pads
+  then in front of the ack_ready clock gate put its 128 port registers over the port skew limit.
+- After 6be82b5 (one smaller pad), the same clone rebuilt the tops alone, since no slice input had changed, and
+  `make -j2 signoff SIGNOFF_ARGS=--record` with the two slice runs kept (`-o`) gave **SIGNOFF PASS** at
+  `plaster_rdt_1g2` and `plaster_rdt_wide` (29 checks each) and ran both products' own checks, which passed:
+  reset runs, scan shift, routed latency, flat timing, timing views, timer saturation, the tops' IR with each
+  slice's power map, and the derivative's function checks.
+- The record is committed as runs/signoff.csv. The working tree built the same final DEF and GDS bytes.
+- Not run for 3.1: a second `make signoff` without `--record`, which would judge the committed record, and the
+  `--release` runs.
+- Sign-off excerpts: doc/signoff/rdt_slice_1g2.txt, doc/signoff/plaster_rdt_1g2.txt and their `_wide` twins.
+- CI from a clean clone of 8853196 (the 2.0 slice's final settings) with an empty HOME printed "21 passed, 0
+  failed" in 15 min 6 s, beside the record run; CI builds no top past synthesis and placement.
+- The patches of tests/cases/mutants/ (survivor copies of releases 1.1 to 2.0) apply to the RTL at e78cad1, not
+  to 3.1's, and no build or CI step uses them.
 
-From a fresh clone of e78cad1, alone in a new folder, with build/ empty (runs/closing_release_3_0.rst):
+What release 3.1 changed against release 3.0 (e78cad1), in both products:
 
-- `make -j2 signoff` without `SIGNOFF_ARGS` built both products and gave **SIGNOFF PASS** at `rdt_slice_1g2` and
-  `rdt_slice_wide` (28 checks each) and at `plaster_rdt_1g2` and `plaster_rdt_wide` (29 checks each), the record
-  check passing at all four, in 96 minutes.
-- `signoff run --release` gave **SIGNOFF PASS** at `rdt_slice_wide` and `plaster_rdt_wide` on the same layouts.
-- `make handoff` wrote both products' views, each folder with its manifest (build/handoff/release_2_0 and
-  build/wide/out/handoff/wide_3_0, tree clean), and `make checks` passed for both.
-- 2.0's final DEF and GDS of both levels there have 55f1195's MD5 sums, and the derivative's equal the record
-  layouts byte for byte.
-- CI from a clean clone of e78cad1 with an empty HOME printed "21 passed, 0 failed" in 19 min 9 s.
+- A hit whose `psn - dist` lies above the base moves the base up to it and clears the positions it passes, so a
+  context rebuilt by a late copy follows the sender again (doc/interface.rst, Source contexts). The jump is made in
+  stage C; a request merges at distance 1 only when its oldest PSN equals that of the request ahead, or is one
+  above it behind `dist` 0, so the one-cycle loop never jumps. No packet is beyond its window any more, so the slices
+  give no reason 3.
+- Pressure release counts the entries held at the end of the cycle, so it releases one entry for each take that
+  crosses the threshold, in the next cycle.
+- The newest request of a set decides issue: another key reads when that request is in C and takes its ranks and
+  way word from W, so sources of one set alternate every second cycle (doc/plan.rst, Slice pipeline).
+- The slice grew 3% in cell area, so both outlines were set again at 52% of it (doc/plan.rst).
+- The 32-SRAM product's slice budgets close every hop between slices as pairs, and its top is repaired against a
+  budget view of the slice and judged in flat timing from the top's own registers, as the derivative's
+  (runs/hop_budgets_2_0.rst). Its slice's ECO keeps 15 ps of setup and 15% of each slew limit in hand.
+- Each top's IR runs at the feed points of its own grid (runs/wide_top_ir_feeds.rst, `scripts/feed_points.py`).
+- `make signoff` runs each product's own checks after its top's sign-off run and fails when one fails.
 
-Later commits change documents, and move the derivative's three script lines of flow/wide/files.txt into
-tools/wide/files.txt, which it includes; the tree maps the same 20 files, and a build there is unchanged (no stage
-reruns, same GDS).
+The RTL change, its three layouts and the outline are in runs/slice_repairs.rst. Each functional miss has a bench
+case that fails on release 3.0's RTL and passes now, and the base jump's passed positions have a case of their own
+(doc/test_plan.rst).
 
-What the derivative changed, and why (runs/wide_tag.rst, doc/plan.rst Release 3.0):
+### Open items and weak points
 
-- The tag store is its own module in the derivative's file set; its pipeline is generated from 2.0's, whose tag
-  SRAMs stand in the way loop (WT-3).
-- The five 84 um SRAMs stand in one row under the north edge, in the reserved band, with no cell in the band; the
-  tag macro's pin edge faces the lookup. SRAM read to compare rose from +19.9 to +66.8 ps at placement.
-- Every one of the tag macro's 523 pins has router access, and no router violation lies within 5 um of its edge
-  (WT-2, `make wide-pin-access`).
-- The slice's port budgets were derived once and have not moved since; the top is repaired against a budget view
-  of the slice, so it stays inside its share of each budget.
-- The top's outputs carry no hold padding beyond the SDC: the top SDC's reference in flat timing is now taken as
-  sign-off takes it, from the top's own registers.
+- The 32-SRAM slice's margins are thin: setup +2.7 ps at SS on a `scan_in` port, whose window the hold cells fill,
+  and hold +4.3 ps at FF. Flat timing reads paths inside a slice up to 11 ps worse than the slice alone; its ECO keeps
+  15 ps of setup in hand where repair can reach.
+- The slices' outlines are larger than release 3.0's (26,340 and 26,122 um2 against 25,453 and 25,368), because the
+  RTL grew 3% and the specification asks 52% utilization; so are the tops (132,755 and 131,774 um2).
+- The ack_ready clock gate is timed by one pad on its clock pin (useful skew), sized between ack_ready's setup and
+  the port skew of the 128 registers behind the gate; the derivative's margin on the skew is the smaller.
+- A head whose oldest PSN moved since the request right ahead of it waits one cycle instead of merging at
+  distance 1. Reason 3 (beyond the window) can no longer occur, so its verdict path is dead logic.
+- The pipeline model fixes `dist` at 1, so only the equal-oldest-PSN case of the distance-1 condition is model
+  checked; a run with `dist` 0 or 1 passed, outside the 300 s limit (doc/models.rst).
+- The jump cases were laid out with an uncommitted model of the faults, and their sources' origins must stay
+  multiples of 128 for the sweep to reach every row (doc/test_plan.rst).
+- The derivative departs from the specification's memory list (20 SRAMs against 32) and its tag macro's IR
+  allowance is derived (WT-1). Every SRAM's timing and power rest on typical-only views; DRC is sampled by 10 um
+  windows.
+- Survivors: slice 95 of the control draw (the saturated count bit, argued equivalent as 93 was before it); top 15 (the verdict arbiter's mask, as 14 before) and, in the 32-SRAM top's control draw, 111 (a tag SRAM's chip enable stuck high, which changes only power). The derivative's SRAM wrapper and bench model are hand copies of 2.0's with new widths.
+- The own equivalence proof of 1.2's ECO netlist stayed undecided (release 1.2 below).
 
-### Open items and weak points of the derivative
+## Targets and results
 
-- The derivative departs from the specification's memory list (20 SRAMs against 32), and its tag macro's IR
-  allowance of 5.76 mW is derived, not the specification's (WT-1). Release 2.0 is the product with the
-  specification's memories.
-- The tag macro's timing and power rest on its typical-only view, as the other SRAMs'.
-- The top meets its shares of the budgets by +2.2 ps (SS setup) and +8.1 ps (FF hold) in the flow, and sign-off
-  gives the top +4.3 ps setup on the `ack_ready` gate enable, a path of the spine alone, as in 2.0. Flat timing's
-  worst hop is `ack_ready` at +4.8 ps.
-- The slice's hold margin is +6.9 ps at sign-off (2.0: +7.9).
-- The budget views keep the pass-through pins' own arcs: a hop between two slices is repaired against the budget
-  at the other slice's own pin alone. The hold of the budgets is judged at FF only, as in 2.0.
-- Mutant 103 of the slice's control draw survives sign-off and is argued equivalent (`make wide-mutant-103`); 93
-  survives as in 2.0. The tag store module has no lines or branches of its own for sign-off's coverage; its own
-  test is `make wide-tags`.
-- The derivative's SRAM wrapper and bench model are hand copies of 2.0's with new widths; only the pipeline is
-  checked to follow 2.0's source.
-- 2.0's open items below that concern sign-off's tools (typical-only SRAM views, DRC by sampled windows) hold for
-  the derivative too.
+Sign-off figures come from the record runs of 3.1 (slices at b2b345f, tops at 6be82b5, one clone); the own checks
+ran in the same `make signoff`, and the other rows on the same layouts in the working tree.
 
-## Targets and results of the derivative
+| Target (specification) | 32-SRAM product | Derivative | Run |
+|---|---|---|---|
+| 832 ps at SS, slice | setup +2.7 ps (SS), hold +4.3 ps (FF) | setup +18.1 ps, hold +7.6 ps | slice record runs |
+| 832 ps at SS, top | setup +21.4 ps (SS), hold +6.7 ps (FF), on the slice's views; levels check passes | setup +32.4 ps, hold +7.0 ps; levels check passes | top record runs, levels check |
+| Flat timing, both levels | setup +21.3 ps (SS), hold +5.1 ps (FF), every hop positive | setup +32.0 ps, hold +7.0 ps, every hop positive | `make flat-timing`, `make wide-flat-timing` (in `make signoff`) |
+| Slice budgets by group and hop pairs in every copy | met on both sides in all four copies, every hop pair closes | same | `make port-budgets`, `make wide-port-budgets` |
+| Timing views against the layout | largest bound 4.6/2.3 ps (slice) and 7.3/3.6 ps (top) at SS/FF, against 8/4 and 10/5 | 4.6/2.3 ps and 6.8/3.4 ps | model-check (in `make signoff`) |
+| Scan shift | 4 slice chains of 1,680 and 1,681 flops (6,721), 20 top chains (33,295 flops), every flop shifts | same chains and counts | scan-shift (in `make signoff`) |
+| One header per cycle | 999 headers per 1,000 cycles (goal 995); hot source 996 | same | bench `workload`, `config` |
+| Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | same | bench `latency`, latency-routed |
+| New contexts every second cycle | 500 headers per 1,000 cycles for 2, 3, 4 and 8 sources of one set | same | bench `hazards` |
+| Slice near-square at 52% | core 157.464 x 158.490 um, 52.93% placed, 53.59% routed | core 157.464 x 157.140 um, 53.42% routed | doc/plan.rst, check-floorplan(-routed) |
+| Die area goals | slice 26,340.1 um2 (goal 26,341), top 132,755.2 um2 (goal 132,756) | slice 26,121.6 (goal 26,122), top 131,774.8 um2 (goal 131,775) | record runs, goals |
+| SLVT at most 35% of cells | slice 12.7%, top 0.9% | slice 2.8%, top 3.8% | check-floorplan-routed |
+| Top channels at most 10 um | 6.48 to 6.52 um | same | check-floorplan-routed |
+| Static IR within 1.5% a level | slice 0.92%, top 1.12%; 1.05% with each slice's current placed by its power map | slice 0.38%, top 1.02%; 0.92% with the power map | record runs; ir-top (in `make signoff`) |
+| Power on the workload (sign-off, SRAM allowance included) | slice 26.22 mW, top 107.9 mW | slice 24.03 mW, top 99.2 mW | record runs |
+| Spare cells | 256 a slice and 160 in the spine, all left and tied | same | `make spares-table` |
+| Coverage 90% lines and branches | slice 100% / 97.5%, top 100% / 98.3% | slice 100% / 97.5%, top 100% / 98.3% | record runs |
+| Mutants | slice 100% (control 95%), top 96.7% (control 95%) | slice 100% (control 95%), top 96.7% (control 100%) | record runs, doc/test_plan.rst |
+| Coalescing reserve | no stall with 14 held sources and a 64-packet train on any slice | | `make sim-pressure` |
+| Reset, four-state | every run passes | same | sim-reset (in `make signoff`) |
+| DRC and LVS | clean at both levels (the deck samples 10 um windows) | same | record runs |
 
-Sign-off figures come from the derivative's record runs (slice on the layouts of e4f0cc6, top of 6951007); the
-own checks ran on the same layouts.
-
-| Target (specification) | Measured | Run |
-|---|---|---|
-| 832 ps at SS, slice | setup +42.1 ps (SS), hold +6.9 ps (FF) | slice record run |
-| 832 ps at SS, top | setup +4.3 ps (SS, `ack_ready`), hold +7.2 ps, on the slice's views; levels check passes | top record run |
-| Flat timing, both levels | setup +4.8 ps (SS, `ack_ready`), hold +7.0 ps (FF), every hop positive | `make wide-flat-timing` |
-| Slice budgets by group in every copy | every group met on both sides in all four copies, budgets unchanged since they were derived | `make wide-port-budgets` |
-| Timing views against the layout | largest bound 4.7/2.3 ps (slice) and 7.0/3.5 ps (top) at SS/FF, against 8/4 and 10/5; 0 failed | `make checks-wide` (model-check) |
-| Scan shift | 4 slice chains of 1,657 flops, 20 top chains, every flop shifts | `make checks-wide` (scan-shift) |
-| One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
-| Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make checks-wide` (latency-routed) |
-| Slice near-square at 52% | core 154.926 x 154.980 um at 52% of the derivative's cell area, 53.90% routed | doc/plan.rst, `make wide-check-floorplan-routed` |
-| Die area goals | slice 25,367.9 um2 (goal 25,368), top 128,424.7 um2 (goal 128,425) | record runs, goals |
-| SLVT at most 35% of cells | slice 2.8%, top 2.1% | `make wide-check-floorplan-routed` |
-| Top channels at most 10 um | 6.50 to 6.55 um | `make wide-check-floorplan-routed` |
-| Static IR within 1.5% a level | slice 0.35%, top 1.07%; 0.89% with each slice's current placed by its power map | record runs; `make wide-ir-top` |
-| Workload power at TT within 75 mW | 35.7 mW for the block, 8.2 mW a slice, without the SRAM allowance of 15.36 mW a slice (97.1 mW with it) | record runs, doc/power_wide.rst |
-| Spare cells | 256 a slice and 160 in the spine, all left and tied | `make wide-spares-table` |
-| Coverage 90% lines and branches | slice 100% / 97.1%, top 100% / 98.1% | record runs |
-| Mutants | slice 100% (control 90%), top 96.7% (control 100%); survivors 93 and 103 (slice), 14 (top) | record runs, doc/test_plan.rst |
-| Coalescing reserve | no stall with 14 held sources and a 64-packet train on any slice | `make wide-sim-pressure` |
-| Reset, four-state | every run passes | `make checks-wide` (sim-reset) |
-| Tag macro pin access (WT-2) | 523 of 523 pins with access points, 503 of 503 connected pins reached, 0 violations within 5 um | `make wide-pin-access` |
-| DRC and LVS | clean at both levels (the deck samples 10 um windows) | record runs |
-
-### Open items and weak points of release 2.0
-
-- The slice's margins are small: +4.0 ps setup at SS and +7.9 ps hold at FF at sign-off. Flat timing passes with
-  +11.8 ps setup and +10.6 ps hold, and the top keeps +23.0 and +7.5 ps.
-- The slice budgets rest on the top's use in this build. The top's use moved by up to 110 ps between builds
-  during the work, so a later rebuild must run `make port-budgets` again (doc/port_budgets.rst).
-- The top's outputs are repaired for hold 30 ps beyond the SDC, because flat timing takes its budget reference
-  among every register and loses the common-path credit that the top alone gives (runs/speed_grade_1g2.rst).
-- Mutant survivors, coverage exclusions and the MY orientation argument are those of release 1.2
-  (doc/test_plan.rst, doc/integration.rst).
-- The SRAM power rests on typical-only views, and the clock duty on the bench's workload alone. DRC is sampled by
-  10 um windows.
-- The own equivalence proof of 1.2's ECO netlist (`make equiv-eco-slice` at 4ec0be2) ended undecided; 2.0 has no
-  ECO netlist, and sign-off's equiv and rtl checks pass on its netlists.
-
-## Targets and results of release 2.0
-
-Sign-off figures come from the release runs of 55f1195 in a fresh clone, which equal the record's (layouts of
-97b8f1f, byte for byte); the own checks ran on the same layouts.
-
-| Target (specification) | Measured | Run |
-|---|---|---|
-| 832 ps at SS, slice | setup +4.0 ps (SS), hold +7.9 ps (FF) | slice record run |
-| 832 ps at SS, top | setup +23.0 ps (SS), hold +7.5 ps (FF), on the slice's views; levels check passes | top record run |
-| Flat timing, both levels | setup +11.8 ps (SS, `ack_ready`), hold +10.6 ps (FF, verdict), every bus and scan hop positive | `make flat-timing` (doc/bus_plan.rst) |
-| Slice budgets by group in every copy | every group met on both sides in all four copies | `make port-budgets` (doc/port_budgets.rst) |
-| Timing views against the layout | largest bound 4.6/2.3 ps (slice) and 7.2/3.6 ps (top) at SS/FF, against 8/4 and 10/5; 0 failed | `make model-check` |
-| Scan shift at 100 MHz | setup +5.60 ns (slice), +5.64 ns (top); 4 slice chains of 1,657 flops, 20 top chains, 32,923 flops, every flop shifts | sign-off shift mode, `make scan-shift-slice scan-shift-top` |
-| One header per cycle | 998 headers per 1,000 cycles (goal 995) | bench `workload` |
-| Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists) | bench `latency`, `make latency-routed` |
-| Slice near-square at 52% | core 154.116 x 156.330 um at 52% of the 2.0 cell area, 53.78% routed | doc/plan.rst, `make check-floorplan-routed` |
-| Die area goals | slice 25,452.7 um2 (goal 25,453), top 128,767.3 um2 (goal 128,768) | record runs, goals |
-| SLVT at most 35% of cells | slice 6.5%, top 0.8% | `make check-floorplan-routed` |
-| Top channels at most 10 um | 6.48 to 6.52 um | `make check-floorplan-routed` |
-| Static IR within 1.5% a level | slice 0.76%, top 1.09%; 0.95% with each slice's current placed by its power map | record runs; `make ir-top` |
-| Workload power at TT within 75 mW | 44.0 mW for the block, 10.3 mW a slice, without the SRAM allowance of 15.36 mW a slice that sign-off's IR figure adds (105.5 mW) | record runs, doc/power.rst |
-| Spare cells | 256 a slice and 160 in the spine, all left and tied | `make spares-table` (doc/spares.rst) |
-| Coverage 90% lines and branches | slice 100% / 97.1%, top 100% / 98.1% | record runs |
-| Mutants | slice 100% (control 95%), top 96.7% (control 95%); survivors as in 1.2 | record runs |
-| Coalescing reserve (GR-3) | no stall with 14 held sources and a 64-packet train on any slice; a reserve one short stalls | `make sim-pressure sim-pressure-selftest` |
-| DRC and LVS | clean at both levels (the deck samples 10 um windows) | record runs |
 
 ## Earlier releases
+
+Release 3.0 is commit e78cad1, and it is signed off: `make -j2 signoff` from a fresh clone gave SIGNOFF PASS at
+`rdt_slice_1g2`, `plaster_rdt_1g2`, `rdt_slice_wide` and `plaster_rdt_wide`, the record check included
+(runs/closing_release_3_0.rst). It holds release 2.0 unchanged (55f1195) and the first layout of the derivative.
+Its RTL has the three functional misses mended in 3.1 (runs/slice_repairs.rst).
 
 Release 1.2 is commit 4ec0be2, and it is signed off. It adds the configuration register `ACK_CONTROL` (address
 0x000002, bit 0 `DUP_RELEASE`): with the bit set, a duplicate or stale packet releases its coalescing entry at once,
@@ -307,6 +275,8 @@ bench, constraints, configurations and record are those it was signed off with.
 
 | Release | Commit | Command | Signs off |
 |---|---|---|---|
+| 3.0 | e78cad1 | `make -j2 signoff` | `rdt_slice_1g2`, `plaster_rdt_1g2` (2.0) and `rdt_slice_wide`, `plaster_rdt_wide` |
+| 2.0 | 55f1195 | `make signoff` | `rdt_slice_1g2` and `plaster_rdt_1g2` |
 | 1.2 | 4ec0be2 | `make -j2 signoff` | `rdt_slice` and `plaster_rdt` (1.1), `rdt_slice_eco` and `plaster_rdt_eco` (1.2) |
 | 1.1 | 33e7322 | `make signoff` | `rdt_slice` and `plaster_rdt` |
 | 1.0 | 1fc74e8 | `make signoff` | `rdt_slice` and `plaster_rdt` |
@@ -344,7 +314,7 @@ side by side, beside 2.0's slice flow through placement with the equivalence pro
 --early` at all four levels (the derivative's slice placed in its tree), the floorplan check on the placed slice with
 its self-test, the four-state reset run with its self-test, the workload with `DUP_RELEASE` set with the self-test
 of its judge, the coalescing reserve run with its self-test, and the derivative's own function checks with their
-self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. Release 3.0's CI, from a clean clone of e78cad1 with an empty HOME and only PATH set, printed "21 passed, 0 failed" in 19 min 9 s, beside release runs on the same machine. Other targets:
+self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. Release 3.1's CI, from a clean clone with an empty HOME and only PATH set, printed "21 passed, 0 failed" (see Status). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -352,7 +322,7 @@ self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. R
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
 | `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
-| `make -j2 signoff` | both products built, then `signoff run` of `rdt_slice_1g2` and `plaster_rdt_1g2`, and beside them of `rdt_slice_wide` and `plaster_rdt_wide`, each top after its slice, with no stage rebuilt between |
+| `make -j2 signoff` | both products built, then `signoff run` of `rdt_slice_1g2` and `plaster_rdt_1g2`, and beside them of `rdt_slice_wide` and `plaster_rdt_wide`, each top after its slice, with no stage rebuilt between; then each product's own checks (`make checks`), one at a time, and it fails when one fails |
 | `make handoff` | the hand-off views of both levels into build/handoff/release_2_0/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
 | `make checks` | own checks of both products: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map; for the derivative also its function checks |
