@@ -24,7 +24,7 @@ Release 3.1 holds two products, built from one source tree and one slice RTL, an
 
 ## Status
 
-Release 3.1 is commit @@RELC@@. Its layouts and record come from one fresh clone with build/ empty
+Release 3.1 is commit 6fcaade. Its layouts and record come from one fresh clone with build/ empty
 (runs/closing_release_3_1.rst):
 
 - At b2b345f, `make -j2 signoff SIGNOFF_ARGS=--record` built both products and gave **SIGNOFF PASS** at
@@ -36,8 +36,8 @@ Release 3.1 is commit @@RELC@@. Its layouts and record come from one fresh clone
   reset runs, scan shift, routed latency, flat timing, timing views, timer saturation, the tops' IR with each
   slice's power map, and the derivative's function checks.
 - The record is committed as runs/signoff.csv. The working tree built the same final DEF and GDS bytes.
-- Not run for 3.1: a second `make signoff` without `--record`, which would judge the committed record, and the
-  `--release` runs.
+- Not run for 3.1: a second `make signoff` without `--record`, which would judge the committed record, the
+  `--release` runs and `make handoff`.
 - Sign-off excerpts: doc/signoff/rdt_slice_1g2.txt, doc/signoff/plaster_rdt_1g2.txt and their `_wide` twins.
 - CI from a clean clone of 8853196 (the 2.0 slice's final settings) with an empty HOME printed "21 passed, 0
   failed" in 15 min 6 s, beside the record run; CI builds no top past synthesis and placement.
