@@ -748,18 +748,22 @@ What differs:
   inside the reserved band, which holds no standard cells; the logic lies in
   the south two thirds, under the M6 straps. The tag macro draws 5.76 mW, a
   derived allowance (plan), and the slice's SRAMs 15.36 mW as in 2.0. The
-  static drop is 0.35% in the slice, and 0.89% at the top with each slice's
-  current placed by its power map (``make wide-ir-top``). Workload
-  power at TT is 35.7 mW for the block without the SRAM allowance (2.0:
-  44.0 mW), doc/power_wide.rst.
+  static drop is 0.38% in the slice, and 0.92% at the top with each slice's
+  current placed by its power map (``make wide-ir-top``), in the release
+  3.1 record. Sign-off's power on the workload is 24.03 mW a slice and
+  99.2 mW for the block, SRAM allowance included; doc/power_wide.rst gives
+  the groups of release 3.0's layout.
 - Power pins and feed points. The M9 straps are those of section Power on the
-  wider die: VDD at x = 2.000 + 10.8k um for k = 0 to 66 and VSS at
-  x = 7.400 + 10.8k um for k = 0 to 65. Sign-off feeds each strap at
-  y = 14.650, 64.650, 114.650 and 164.650 um, 268 VDD and 264 VSS points,
-  which the derivative's own grid stage writes to
-  build/wide/out/plaster_rdt/grid/power_sources.toml and
-  signoff/plaster_rdt_wide.toml copies. At these points the top's drop is
-  1.01% (VDD) and 1.07% (VSS) with each slice at its own run's 23.55 mW.
+  726.192 um die: VDD at x = 2.000 + 10.8k um for k = 0 to 66 and VSS at
+  x = 7.400 + 10.8k um for k = 0 to 66, with a short VDD strap at
+  x = 724.116 um at the east edge. Sign-off feeds each full strap at
+  y = 15.730, 65.730, 115.730 and 165.730 um and the edge strap at its own ten
+  points, 278 VDD and 268 VSS points in all, which the derivative's own grid
+  stage writes to build/wide/out/plaster_rdt/grid/power_sources.toml and
+  ``scripts/feed_points.py`` copies into signoff/plaster_rdt_wide.toml. At
+  these points the top's drop is 1.02% with each slice at its own run's
+  24.03 mW, and 0.92% with each slice's current placed by its power map
+  (release 3.1 record).
 - Partition budgets. The slice's port budgets were derived for the
   derivative (constraints/wide/rdt_slice.func.sdc); the chip sees them only
   through the top's timing.
