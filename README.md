@@ -86,6 +86,10 @@ case that fails on release 3.0's RTL and passes now, and the base jump's passed 
   windows.
 - Survivors: slice 95 of the control draw (the saturated count bit, argued equivalent as 93 was before it); top 15 (the verdict arbiter's mask, as 14 before) and, in the 32-SRAM top's control draw, 111 (a tag SRAM's chip enable stuck high, which changes only power). The derivative's SRAM wrapper and bench model are hand copies of 2.0's with new widths.
 - The own equivalence proof of 1.2's ECO netlist stayed undecided (release 1.2 below).
+- Not regenerated on the 3.1 layouts: the power groups (doc/power.rst, doc/power_wide.rst), the bus plan
+  (doc/bus_plan.rst), the pin and feed point tables (doc/integration_pins.rst) and the 32-SRAM top's current
+  table in doc/integration.rst, which describe release 3.0's layouts; the outlines, band and derivative's feed
+  points in doc/integration.rst are 3.1's.
 
 ## Targets and results
 
