@@ -39,8 +39,8 @@ Release 3.1 is commit 6fcaade. Its layouts and record come from one fresh clone 
 - Not run for 3.1: a second `make signoff` without `--record`, which would judge the committed record, the
   `--release` runs and `make handoff`.
 - Sign-off excerpts: doc/signoff/rdt_slice_1g2.txt, doc/signoff/plaster_rdt_1g2.txt and their `_wide` twins.
-- CI from a clean clone of 8853196 (the 2.0 slice's final settings) with an empty HOME printed "21 passed, 0
-  failed" in 15 min 6 s, beside the record run; CI builds no top past synthesis and placement.
+- CI from a clean clone of 19c6c7b (the release with its README) with an empty HOME printed "21 passed, 0 failed"
+  in 12 min 42 s; at 8853196, beside the record run, also 21 passed, 0 failed.
 - The patches of tests/cases/mutants/ (survivor copies of releases 1.1 to 2.0) apply to the RTL at e78cad1, not
   to 3.1's, and no build or CI step uses them.
 
