@@ -15,7 +15,8 @@ module rdt_slice_window
   output logic [PSN_W-1:0]  next_base,
   output logic [WINDOW-1:0] next_bitmap,
   output logic [1:0]        reason,       // reasons 0 to 3 only
-  output logic              deliver
+  output logic              deliver,
+  output logic              at_base       // psn equals base
 );
 
   localparam int OFFSET_W = $clog2(WINDOW);
@@ -65,7 +66,8 @@ module rdt_slice_window
   // Without a jump the bit at the base is never set. A packet at the base is therefore always fresh,
   // and the slide needs only the equality, not the subtraction. A jump leaves the base on the oldest
   // PSN, which may have been received, so it always slides.
-  assign slide = jump | (same_page & (psn[OFFSET_W-1:0] == base[OFFSET_W-1:0]));
+  assign at_base = same_page & (psn[OFFSET_W-1:0] == base[OFFSET_W-1:0]);
+  assign slide = jump | at_base;
 
   // VERDICT
   always_comb begin
