@@ -83,7 +83,7 @@ set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 560 $spine_valid_outputs
 set_output_delay {*}$outside -min -25 $spine_valid_outputs
 set_output_delay {*}$outside -max 225 $spine_data_outputs
-set_output_delay {*}$outside -min -40 $spine_data_outputs
+set_output_delay {*}$outside -min -35 $spine_data_outputs
 
 # RESET AND SCAN ENABLE
 set control_inputs [get_ports {rst_n scan_en}]
@@ -92,7 +92,7 @@ set_input_delay {*}$outside -min -20 $control_inputs
 
 # SCAN CHAINS
 # In func the chains run between the top's scan ports and the slice's end flops, which sit beside their pins.
-set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 540 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 620 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]

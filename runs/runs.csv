@@ -130,3 +130,19 @@ slice_outline_52,5b66e8b+,plaster_rdt_wide,eco,,,,,20,,,wide slice core 157.14 s
 slice_outline_52,8a39f9d,rdt_slice_1g2,check-floorplan-routed,,,,,,,54.18,routed over 52% +-2 at core 157.464 x 157.410 um; four more rows added
 clear_before_u,8a39f9d+,rdt_slice_1g2,flat timing,-3.72,,,,,,,u_slice0 u_upper_mask to w_base with the clear inside the loop; fixed in 76eac75
 eco_margins,b2b345f,rdt_slice_1g2,signoff --only slack electrical,2.7,0.0,4.3,,,,53.94,PASS; before the enable drivers were sized electrical failed on 7 scan enables (361 ps against 320)
+loop_safe,b1ba15c,rdt_slice_1g2,final,0.7,0.0,8.2,,,,,covered-run merge rule; worst scan_in[2] behind three hold cells
+loop_safe,b1ba15c,rdt_slice_wide,final,13.4,0.0,8.8,,,,,
+loop_safe,b1ba15c,plaster_rdt_1g2,eco,0.6,0.0,8.0,,,,,budget views
+loop_safe,b1ba15c,plaster_rdt_wide,eco,-9.6,-125.9,8.1,,,,,budget views; slice scan_out budget to the top port
+loop_safe,b1ba15c,rdt_slice_1g2,signoff --only slack electrical,0.5,0.0,5.5,,,,,PASS
+loop_safe,b1ba15c,rdt_slice_wide,signoff --only slack electrical,16.3,0.0,5.7,,,,,PASS
+loop_safe,b1ba15c,plaster_rdt_1g2,signoff --only slack electrical,23.7,0.0,6.4,,,,,PASS
+loop_safe,b1ba15c,plaster_rdt_wide,signoff --only slack electrical,26.7,0.0,6.8,,,,,PASS
+loop_safe,b1ba15c,both 2.0 levels,port-budgets,-0.8,,,,,,,scan out at the top in u_slice3 (600.8 of 600)
+loop_safe,b1ba15c+,rdt_slice_1g2,final,-2.6,-2.6,8.2,,,,,scan out 620: scan_in[0] first flop behind five hold cells; +20 ps hold at FF
+loop_safe,b1ba15c+,both 2.0 levels,port-budgets,,,-0.6,,,,,scan out 620 and scan in 540: pass-through to spine data out hold in u_slice1/2 (-0.2 and -0.6)
+loop_safe,b1ba15c+,rdt_slice_1g2,final,4.6,0.0,8.1,,,,,scan out 620 scan in 540 spine data hold -35; worst ack_data[41]
+loop_safe,b1ba15c+,plaster_rdt_1g2,eco,15.2,0.0,5.8,,,,,budget views
+loop_safe,b1ba15c+,both 2.0 levels,port-budgets,,,,,,,,0 failed
+loop_safe,b1ba15c+,rdt_slice_1g2,signoff --only slack electrical,2.6,0.0,7.4,,,,,PASS
+loop_safe,b1ba15c+,plaster_rdt_1g2,signoff --only slack electrical,24.7,0.0,6.5,,,,,PASS
