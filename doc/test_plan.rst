@@ -72,10 +72,11 @@ same for both products.
        under pressure, single-packet sources at line rate, then the pressure
        count (below).
    * - ``+test=cases +seed=8``
-     - 8,395
+     - 26,768
      - Counterexamples and collisions of the protocol models on every slice,
        reservations with a full table and ``ack_ready`` low, an entry released
-       in the cycle the next packet of its source arrives, then the late copy
+       in the cycle the next packet of its source arrives, then the late copy,
+       the hot source with a moving ``dist`` and the jump behind a run
        (below).
    * - ``+test=mixed +seed=9``
      - 4,285
@@ -189,6 +190,68 @@ The model's rules for early release were left as they were. It allows one
 once 14 sources of the slice have packets not yet acknowledged, which the
 held count of the cycle before can reach only later, so the count of
 releases is the pressure case's own check.
+
+Hot source with a moving dist
+-----------------------------
+
+The specification has a slice take the same context every cycle. A sender's
+``dist`` follows its acknowledgments, so the oldest PSN ``t`` moves between
+its packets, and the merge at distance 1 must not depend on an unchanged
+``t`` (doc/plan.rst, Slice pipeline). Two cases in ``cases`` check the rate
+and the jumps that the one-cycle loop must still leave to C. Each also runs
+alone with ``+case=NAME``.
+
+- Hot source with a moving dist (``hot_dist``). At an ``ACK_COUNT`` of 8, a
+  new source on each slice sends PSN 500 with ``dist`` 0 and 501 to 507 with
+  ``dist`` 1 back to back, and all eight verdicts must have the latency of
+  the first. Then each slice gets 600 packets of one source back to back,
+  PSN p with ``dist`` 0 and p + 1 on with ``dist`` 1, and a sender in the loop
+  at an ``ACK_COUNT`` of 1 and of 8. That sender sends a new PSN in every
+  cycle within its window of 128, with ``dist`` counted from its oldest
+  unacknowledged PSN, which it moves to each ``cum_psn`` of its own 20 cycles
+  after that acknowledgment leaves the block; 1,000 packets, measured from
+  the 100th. Each stream must reach 995 headers per 1,000 cycles.
+- Jump behind a run (``loop_jump``). At an ``ACK_COUNT`` of 1, a context at
+  base 100 gets a run back to back of 102 (``dist`` 2), then 103 (``dist`` 3)
+  and 104 (``dist`` 4) for runs of two and three, and last the next PSN with
+  ``dist`` 1, whose ``t`` lies above the base. The requests ahead of it lie
+  above the base, so none is covered, and the last packet must wait, merge at
+  distance 2 and jump: its acknowledgment must carry ``cum_psn`` 104, 105 and
+  106 for runs of one, two and three.
+
+The hot-source figures are the same on all four slices, except the latency,
+which is 12 cycles on the outer slices and 10 on the inner ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, on each slice
+     - RTL of c7061d5 (release 3.1)
+     - Present RTL
+   * - Eight packets of a new source, verdict latencies
+     - 12, 12, 13, 14, 15, 16, 17, 18 (outer), 10, 10, 11 to 16 (inner)
+     - 12 for all eight (outer), 10 for all eight (inner)
+   * - Headers per 1,000 cycles, ``dist`` 1
+     - 500
+     - 1,000
+   * - Headers per 1,000 cycles, sender in the loop, ``ACK_COUNT`` 1 and 8
+     - 499 and 889
+     - 1,000 and 1,000
+   * - Jump behind a run, ``cum_psn``
+     - 104, 105, 106 (that RTL never merged there)
+     - 104, 105, 106
+
+The release 3.1 figures come from the case run alone on that RTL with
+``+error_limit=100000``. The jump case is aimed at faults of the new rule, not
+at release 3.1: copies of the present RTL with the covered flag of the request
+in R, C or U forced high, or with the ``dist`` 0 flag of C or U forced high,
+each failed the ``cases`` run, and so did one where U's base check was left
+out of that flag (the rate case). A copy with ``loop_safe`` forced high failed
+``window`` and ``cases``. The bound on how far ``t`` may move (less than
+2\ :sup:`22`) guards against a wrap of half the PSN space within one run,
+which no case reaches. The pipeline model checks it at a reduced PSN width
+(doc/models.rst).
 
 Passed positions of the base jump
 ---------------------------------
