@@ -295,7 +295,7 @@ power-groups-wide:
 # HAND-OFF OF THE DERIVATIVE
 # Its views stand in a folder of their own, with their own manifest. The manifest's git commands run in the
 # derivative's tree, which is no checkout, so they are pointed at this one.
-WIDE_HANDOFF := build/handoff/wide_3_0
+WIDE_HANDOFF := build/handoff/wide_3_2
 .PHONY: handoff-wide
 
 handoff-wide: wide-tree

@@ -318,9 +318,8 @@ left them, and never rebuilds a layout. It fails when a view is older than
 the layout that it is made from, or when a layout changes while it is
 copied. The folder's MANIFEST.txt lists every file with its sha256 and
 source, the commit at hand-off and whether the work tree was clean. The
-hand-off of these notes was built into build/handoff/ on the layouts of
-commit 33e7322 (release 1.1). Release 2.0's goes to
-build/handoff/release_2_0, with the same views.
+hand-off of release 3.2 goes to build/handoff/release_3_2, with the same
+views.
 
 .. list-table::
    :header-rows: 1
@@ -715,8 +714,8 @@ flat-timing``) has every bus hop positive:
 ``make port-budgets`` on the same build reports 0 failed, with every group of
 the slice's budgets met in all four copies (doc/port_budgets.rst).
 
-``make handoff`` writes release 2.0's views of both levels into
-build/handoff/release_2_0, as section "Hand-off views" describes.
+``make handoff`` writes the 32-SRAM product's views of both levels into
+build/handoff/release_3_2, as section "Hand-off views" describes.
 
 Release 3.0: the wide-tag derivative
 ------------------------------------
@@ -769,8 +768,8 @@ What differs:
   through the top's timing.
 - Views. ``make handoff-wide`` (also run by ``make handoff``) writes the
   derivative's GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into
-  build/wide/out/handoff/wide_3_0 with its own manifest. 2.0's stay in
-  build/handoff/release_2_0.
+  build/wide/out/handoff/wide_3_2 with its own manifest. The 32-SRAM
+  product's go to build/handoff/release_3_2.
 
 Flat timing of the derivative's levels (``make wide-flat-timing``, with the
 top SDC's reference taken from the top's own registers, as sign-off takes it)

@@ -327,7 +327,7 @@ self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. R
 | `make slice-final slice-views` | the slice from synthesis to GDS, LEF and Liberty views |
 | `make top-final` | the top from synthesis to the merged GDS, with its ECO stage on the routed database |
 | `make -j2 signoff` | both products built, then `signoff run` of `rdt_slice_1g2` and `plaster_rdt_1g2`, and beside them of `rdt_slice_wide` and `plaster_rdt_wide`, each top after its slice, with no stage rebuilt between; then each product's own checks (`make checks`), one at a time, and it fails when one fails |
-| `make handoff` | the hand-off views of both levels into build/handoff/release_2_0/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
+| `make handoff` | the hand-off views of both levels into build/handoff/release_3_2/ with a manifest; the SDCs load without the sign-off installation and are checked to time each layout as their sources do (doc/integration.rst) |
 | `make equiv-slice-final equiv-top-final` | the final netlists proved against the RTL |
 | `make checks` | own checks of both products: reset runs, scan shift, routed latency, flat timing, timing views against flat timing, timer saturation, the top's IR with each slice's current placed by its power map; for the derivative also its function checks |
 | `make checks-selftest check-floorplan-selftest` | each own check on inputs that must fail, among them the RTL copies that read the tables a cycle early or keep an idle SRAM's gate open (`make sim-read-late-selftest sim-idle-edge-selftest`) |
@@ -343,7 +343,7 @@ self-tests. FLOW_HOME names the flow's install, and defaults to the machine's. R
 | `make wide-checks wide-checks-selftest` | the derivative's own function checks (tag store and wrapper on the macro model, the generated pipeline, mutant 103) and their bad copies; `make check-floorplan-wide-selftest` |
 | `make wide-port-budgets wide-flat-timing` | the slice budgets and flat timing of the derivative, with the top SDC's reference taken from the top's own registers |
 | `make wide-path-classes-slice wide-path-classes-top` | the derivative's path classes, its tag macro counted with the other SRAMs |
-| `make handoff-wide power-groups-wide` | the derivative's hand-off views into build/wide/out/handoff/wide_3_0/ with a manifest (also run by `make handoff`), and doc/power_wide.rst |
+| `make handoff-wide power-groups-wide` | the derivative's hand-off views into build/wide/out/handoff/wide_3_2/ with a manifest (also run by `make handoff`), and doc/power_wide.rst |
 
 Releasing a commit takes these steps, in this order:
 
