@@ -30,9 +30,9 @@ Results
      - 66 s
      - no error
    * - ``rdt_pipeline``
-     - 2,253,727
-     - 27,200,399
-     - 72 s
+     - 3,411,568
+     - 50,398,418
+     - 157 s
      - no error
 
 The times are for four threads on the shared build machine and move with its
@@ -104,13 +104,13 @@ Pipeline model
 --------------
 
 The model advances the slice one clock per rule. The inputs of each cycle are
-chosen freely: a request or none, the PSN of key 0, whether the entry held
-longest times out, and whether the spine takes the acknowledgment in its
-FIFO. The stages follow the plan.
+chosen freely: a request or none, the PSN and ``dist`` of key 0, whether the
+entry held longest times out, and whether the spine takes the acknowledgment
+in its FIFO. The stages follow the plan.
 
 - Q holds the head of a one-entry queue. The newest request of its set in R,
   C or U decides, as in the plan: the same key merges (at distance 1 only
-  when no jump can be needed), another key in C gives a row-forward read
+  under the rule below), another key in C gives a row-forward read
   when no request of the head's key is in U, and another key in R or U makes
   the head wait. A reading request waits for a free read slot, and every
   request waits while no coalescing entry can be reserved.
@@ -131,6 +131,15 @@ slots, one per stage from R to W. An issued request claims the slot four
 cycles ahead, and a merged request clears the slot of the request it merges
 with.
 
+The one-cycle loop applies no jump, so the head merges at distance 1 only
+when it is loop-safe, with the covered and follows flags of the plan
+(Pipeline) scaled to the model's modulus: a covered request leaves the base
+1 to 8 above its ``psn``, and a head follows when its ``t`` lies 0 to 3
+above. Each request carries its ``dist`` and its follows flag from issue. W
+carries the covered flag that U found, and C holds it one cycle longer for a
+merge at distance 3. Issue combines the flags of R, C and U in every cycle.
+A head that is not loop-safe waits a cycle and merges at distance 2.
+
 The coalescing table has two entries of key, way, count and age order, and
 the acknowledgment FIFO in the spine has one entry and one credit, returned
 one cycle after the spine takes the acknowledgment.
@@ -148,9 +157,12 @@ one cycle after the spine takes the acknowledgment.
      - keys 0 to 2 in set 0, key 3 in set 1
      - 2\ :sup:`32`
    * - PSNs
-     - modulus 8, window 2, ``dist`` 1 on every request, PSN 0 to 3 for key
-       0 and PSN 0 for keys 1 to 3
-     - modulus 2\ :sup:`24`, window 128
+     - modulus 16, window 2, PSN 0, 1 or 8 with ``dist`` 0 or 1 for key 0,
+       PSN 0 with ``dist`` 0 for keys 1 to 3
+     - modulus 2\ :sup:`24`, window 128, ``dist`` 0 to 127
+   * - Jump and follow bounds
+     - 8 and 4
+     - 2\ :sup:`23` and 2\ :sup:`22`
    * - Request queue
      - 1 entry
      - 8 entries
@@ -163,13 +175,33 @@ one cycle after the spine takes the acknowledgment.
 
 Two sets of two ways are enough for requests to collide. Three keys in one
 set make it overflow and evict, and the key of the other set takes SRAM slots
-without the interlock. Only key 0 moves its window, because the merge and
-interlock rules do not depend on which key carries the data. After a request
-the base lies at most ``dist`` plus the window, 3, above its ``t``, so with a
-modulus of 8 the jump's compare (``t`` above the base by less than half the
-modulus) still tells a later ``t`` from an earlier one. With ``dist`` 1 on every
-request a packet more than one above the base jumps it, so the verdicts are
-deliver, duplicate and stale.
+without the interlock. Only key 0 moves its window and chooses its ``dist``,
+because the merge and interlock rules do not depend on which key carries the
+data.
+
+The window of 2 allows ``dist`` 0 or 1, so from a request to the head that
+follows it ``t`` rises by -1 to 2. The modulus is 16, with 8 for the jump and
+4 for the follow bound. The plan's argument for the loop-safe rule carries
+over. Behind a covered request, the base that it leaves lies 0 to 9 above
+the head's ``t`` by the PSNs, and -4 to 8 above it by the oldest PSNs. Since
+9 is below 16 - 4, the two meet only in 0 to 8, and the head does not jump.
+With a modulus of 8 the argument would still hold (5 is below 8 - 2), but a
+follow bound of 2 would reject a ``t`` two above, which the slice's bound
+admits. At 16 the bound rejects only a ``t`` below that of the request
+ahead, as the slice's does for any ``dist``.
+
+Key 0 sends PSN 0, 1 and 8. PSN 8 lies half the modulus from 0, so a base
+can stand exactly half the modulus above a packet, which is then stale, and
+a jump can span half the modulus less one. The follow bound matters only
+with such a PSN: with PSN 0 to 2 instead, the copy of the model without the
+bound passes (3,133,160 states). The verdicts are deliver, duplicate and
+stale.
+
+Two reductions keep the run inside five minutes on four threads. Keys 1 to
+3 carry ``dist`` 0, because with ``dist`` on every key and PSN 0 to 2 the run
+had 6.1 million states explored and 1.8 million queued when it was stopped.
+Key 0 has three PSNs, because PSN 0, 1, 2 and 8 did not finish in 300 s
+(5.7 million states).
 
 A sequential reference in the same model holds its own copy of the tables
 and takes each request, one at a time and in order, when the request reaches
@@ -188,6 +220,9 @@ U. The model checks that:
 - a queue head loses at most one cycle to its set while it could read and
   reserve an entry, so two sources of one set alternate at one header every
   second cycle (the rate of new contexts);
+- a head that follows the request of its key in R while that request is
+  covered merges at distance 1 and does not wait (the rate of a hot source
+  whose ``dist`` stays constant or follows its acknowledgments);
 - nothing deadlocks. From any state the model may start a drain with no new
   requests, an always-ready transmit scheduler and timeouts in every cycle.
   The drain inputs are fixed, so a drain that does not empty the pipeline
@@ -280,7 +315,10 @@ The three testbench cases run in the bench's ``cases`` run.
 
 No counterexample was found against the pipeline rules in the plan. Each
 check was seen to fail on a copy of its model with one rule taken out or
-changed. The state counts are from runs on one thread.
+changed. The state counts are from runs on one thread. The four rows of the
+distance-1 rule are from the current model. The other pipeline rows were
+measured on the model before it (modulus 8, ``dist`` 1 on every request)
+and were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +341,25 @@ changed. The state counts are from runs on one thread.
    * - row forwarding at distance 1, behind another key in R
      - context differs from the reference, for keys 0 and 1 back to back
      - 3,291
-   * - the ``t`` condition of the merge at distance 1
+   * - the condition of the merge at distance 1, so the head always merges
+       behind its key in R
      - verdict differs from the reference, for key 0 with PSN 0 and then
-       PSN 1 back to back
-     - 3,009
+       PSN 8 back to back, both with ``dist`` 0
+     - 6,285
+   * - the follow bound on ``t``
+     - verdict differs from the reference. Key 0 is at base 0, PSN 8 with
+       ``dist`` 0 is stale, and PSN 8 with ``dist`` 1 right behind takes the
+       loop, where the reference jumps to 7
+     - 339,420
+   * - every request taken as covered
+     - context differs from the reference, for key 0 with PSN 0 and
+       ``dist`` 1 (base 15) and then PSN 0 with ``dist`` 0
+     - 5,637
+   * - the distance-1 rule before covered runs (equal ``t``, or ``dist`` 0
+       in R and a ``t`` one above its ``psn``)
+     - the hot-source rate check, for key 0 with PSN 0 ``dist`` 0, PSN 1
+       ``dist`` 1 and PSN 1 ``dist`` 0 back to back
+     - 677
    * - the ranks of a row-forward read
      - context differs from the reference
      - 148,261
@@ -346,10 +399,11 @@ Open points
   entry is held. Every request reserves an entry, so the third key of a set
   can only issue once pressure, a count or a timeout has released the entry
   held longest, and that is always the victim's. Taking the detach out
-  changes nothing at this size, so ``make model`` does not cover the detach
+  changes nothing at this size (the same 3,411,568 states), so ``make model`` does not cover the detach
   of DR-3.
-- With three entries the eviction is reached. We ran the pipeline model once
-  with three entries and the inputs held to keys 0, 1 and 2 arriving in turn,
+- With three entries the eviction is reached. We ran the pipeline model once,
+  at modulus 8 with ``dist`` 1 on every request, with three entries and the
+  inputs held to keys 0, 1 and 2 arriving in turn,
   no timeout and the scheduler never ready. It passes, and the copy without
   the detach fails with an entry that holds another source's
   acknowledgment. The full three-entry run did not finish in five minutes
@@ -359,14 +413,13 @@ Open points
   made.
 - Without pressure release no deadlock appears, because a timeout ends every
   hold. Pressure release only shortens the wait of a full table.
-- Every request carries ``dist`` 1, so the model's condition for a merge at
-  distance 1 comes down to equal PSNs, the first of the plan's three cases.
-  We ran the pipeline model once with ``dist`` 0 or 1 on key 0's requests
-  and a wider condition that contains all three: the same oldest PSN
-  ``t = psn - dist``, or ``dist`` 0 on the request in R and a ``t`` one
-  above its own. It found no error in 6,752,708 states but took 332 s on
-  four threads, past the limit.
+- ``dist`` reaches only 1, so the follow bound only ever rejects a ``t`` one
+  lower (as in the table above). A larger ``dist`` needs a wider window, and
+  a modulus of 32 so that the bound still admits every ``t`` above, which we
+  did not run.
+- A request of keys 1 to 3 never starts with a jump, since it carries
+  ``dist`` 0. The interlock and the row forwarding do not look at ``t``.
 - A row-forward read also waits while a request of the head's key is in U.
   In the model that request always holds the read slot, so taking the
-  condition out changes nothing (the same 2,253,727 states), and the model
+  condition out changes nothing (the same 3,411,568 states), and the model
   does not cover it on its own.

@@ -1,14 +1,15 @@
 -- SIZES
 const
   KEYS : 4;                    -- keys 0 to 2 share set 0, key 3 has set 1
-  WINDOW_KEYS : 1;             -- key 0 carries PSN 0 to 3, the others PSN 0
+  WINDOW_KEYS : 1;             -- key 0 moves its window, the others carry PSN 0 and dist 0
   SETS : 2;
   WAYS : 2;
-  PSN_MOD : 8;
-  HALF_MOD : 4;
-  ARRIVAL_PSNS : 4;
+  PSN_MOD : 16;
+  HALF_MOD : 8;
+  QUARTER_MOD : 4;
+  ARRIVAL_PSNS : 3;            -- PSN 0, 1 and HALF_MOD
   WINDOW : 2;
-  DIST : 1;                    -- every request carries the same distance
+  DIST_MAX : 1;                -- WINDOW - 1, so a jump lands the packet in the window
   ENTRIES : 2;
   ACK_COUNT : 2;
   COUNT_MAX : 2;               -- saturates at the release count
@@ -20,6 +21,7 @@ type
   Way : 0..WAYS - 1;
   Psn : 0..PSN_MOD - 1;
   PsnInput : 0..ARRIVAL_PSNS - 1;
+  Dist : 0..DIST_MAX;
   BitIndex : 0..WINDOW - 1;
   EntryIndex : 0..ENTRIES - 1;
   EntryInput : 0..ENTRIES;     -- ENTRIES is no entry
@@ -41,7 +43,11 @@ type
   Request : record
     key : Key;
     psn : Psn;
-    reads : boolean;
+    dist : Dist;
+    merge : 0..3;              -- distance to the request taken, 0 for a read
+    link : boolean;            -- follows the request it merged onto, for dist above 0
+    held_covered : boolean;    -- covered flag of a distance-3 predecessor, held after W
+    covered : boolean;         -- in W, while a request behind needs it
     forwards : boolean;        -- takes W's way word and ranks in C
     reserved : boolean;
     row : Row;
@@ -94,6 +100,16 @@ begin
   end;
 end;
 
+-- The third PSN lies half the modulus from the others, so a base can stand
+-- exactly half the modulus above a packet (stale) or jump by one less.
+function arrival_psn(input : PsnInput) : Psn;
+begin
+  if input = ARRIVAL_PSNS - 1 then
+    return HALF_MOD;
+  end;
+  return input;
+end;
+
 function psn_distance(low : Psn; high : Psn) : Psn;
 begin
   return (high + PSN_MOD - low) % PSN_MOD;
@@ -114,16 +130,31 @@ begin
   return busy(stage) & set_of(stage.key) = set_of(key);
 end;
 
--- The one-cycle loop has no base jump. It is safe behind a request with the
--- same oldest PSN, or behind one with dist 0 and an oldest PSN one lower.
-function loop_safe(ahead : Request; head : Request) : boolean;
-var
-  ahead_oldest : Psn;
-  head_oldest : Psn;
+function oldest(request : Request) : Psn;
 begin
-  ahead_oldest := (ahead.psn + PSN_MOD - DIST) % PSN_MOD;
-  head_oldest := (head.psn + PSN_MOD - DIST) % PSN_MOD;
-  return head_oldest = ahead_oldest | (DIST = 0 & head_oldest = (ahead_oldest + 1) % PSN_MOD);
+  return (request.psn + PSN_MOD - request.dist) % PSN_MOD;
+end;
+
+function follows(head : Request; ahead : Request) : boolean;
+begin
+  return (head.psn = ahead.psn | head.psn = (ahead.psn + 1) % PSN_MOD)
+         & psn_distance(oldest(ahead), oldest(head)) < QUARTER_MOD;
+end;
+
+-- The one-cycle loop has no base jump. A covered request leaves the base
+-- above its psn by at most half the modulus, so a head that follows it finds
+-- its oldest PSN at or below the base and within half the modulus.
+function loop_safe(head : Request; ahead : Request; ahead_covered : boolean) : boolean;
+begin
+  return oldest(head) = oldest(ahead)
+         | (ahead_covered & (follows(head, ahead) | oldest(head) = (ahead.psn + 1) % PSN_MOD));
+end;
+
+-- The request in the stage takes its covered flag from a predecessor of the
+-- key at that distance.
+function needs_covered(stage : Request; key : Key; distance : 0..3) : boolean;
+begin
+  return busy(stage) & stage.key = key & stage.merge = distance & stage.dist != 0 & stage.link;
 end;
 
 function busy_ack() : boolean;
@@ -212,12 +243,12 @@ begin
   row[way].age := 0;
 end;
 
-procedure judge(var line : Line; hit : boolean; key : Key; psn : Psn; may_jump : boolean; var verdict : Verdict);
+procedure judge(var line : Line; hit : boolean; key : Key; psn : Psn; dist : Dist; may_jump : boolean; var verdict : Verdict; var at_base : boolean);
 var
   start : Psn;
   offset : Psn;
 begin
-  start := (psn + PSN_MOD - DIST) % PSN_MOD;
+  start := (psn + PSN_MOD - dist) % PSN_MOD;
 
   -- Miss or jump
   if !hit then
@@ -235,6 +266,7 @@ begin
   end;
 
   -- Judge
+  at_base := line.base = psn;
   offset := psn_distance(line.base, psn);
   if offset < WINDOW then
     if line.received[psn % WINDOW] then
@@ -258,7 +290,7 @@ end;
 
 -- One request against a row, shared by the pipeline's U stage and the
 -- sequential reference. The one-cycle merge loop runs without the jump.
-procedure process(var row : Row; key : Key; psn : Psn; may_jump : boolean; var verdict : Verdict; var way : Way; var evicts : boolean);
+procedure process(var row : Row; key : Key; psn : Psn; dist : Dist; may_jump : boolean; var verdict : Verdict; var way : Way; var evicts : boolean; var at_base : boolean);
 var
   hit : boolean;
   old_age : Way;
@@ -269,7 +301,7 @@ begin
   else
     old_age := WAYS - 1;
   end;
-  judge(row[way], hit, key, psn, may_jump, verdict);
+  judge(row[way], hit, key, psn, dist, may_jump, verdict, at_base);
   touch(row, way, old_age);
 end;
 
@@ -320,14 +352,14 @@ end;
 
 -- CLOCK
 -- Only the entry held longest can time out, because every entry has the same
--- timeout from the cycle it was taken. Keys 1 to 3 only carry PSN 0, since
--- they are there to interlock, evict and take SRAM slots.
+-- timeout from the cycle it was taken. Keys 1 to 3 only carry PSN 0 and
+-- dist 0, since they are there to interlock, evict and take SRAM slots.
 -- A drain fixes the inputs (no request, the scheduler always ready, a timeout
 -- every cycle), so a drain that stops short of empty repeats a state and the
 -- checker reports a deadlock.
-ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolean; drain : boolean do
+ruleset arrival : KeyInput; psn : PsnInput; dist : Dist; expire : boolean; ack_ready : boolean; drain : boolean do
   rule "cycle"
-    (arrival < WINDOW_KEYS | psn = 0)
+    (arrival < WINDOW_KEYS | (psn = 0 & dist = 0))
     & (!expire | free_entries() < ENTRIES)
     & (!ack_ready | busy_ack())
     & (!(draining | drain) | fair_inputs(arrival, expire, ack_ready))
@@ -343,10 +375,17 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     reference_way : Way;
     evicts : boolean;
     reference_evicts : boolean;
+    at_base : boolean;
+    reference_at_base : boolean;
+    covered_r : boolean;
+    covered_c : boolean;
+    covered_u : boolean;
     release : EntryInput;
     issue : boolean;
     ready : boolean;
     merged : boolean;
+    distance : 0..3;
+    link : boolean;
     forward : boolean;
     can_reserve : boolean;
     in_loop : boolean;
@@ -361,7 +400,7 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     reserved_now := reserved;
 
     -- SRAM PORT
-    reads_sram := busy(stage_r) & stage_r.reads;
+    reads_sram := busy(stage_r) & stage_r.merge = 0;
     writes_sram := busy(stage_w) & !same_key(stage_r, stage_w.key) & !same_key(stage_c, stage_w.key) & !same_key(stage_u, stage_w.key);
     assert !(reads_sram & writes_sram) "SRAM read and written in one cycle";
     assert write_slot[0] = writes_sram "scoreboard disagrees with the write-back";
@@ -370,11 +409,13 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     undefine next_c;
     if busy(stage_r) then
       next_c := stage_r;
-      undefine next_c.reads;
       if reads_sram then
         next_c.row := sram[set_of(stage_r.key)];
       elsif same_key(stage_w, stage_r.key) then
         next_c.row := stage_w.row;
+      end;
+      if needs_covered(stage_r, stage_r.key, 3) then
+        next_c.held_covered := stage_w.covered;
       end;
     end;
 
@@ -385,6 +426,9 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     if busy(stage_c) then
       next_u := stage_c;
       undefine next_u.forwards;
+      undefine next_u.merge;
+      undefine next_u.link;
+      undefine next_u.held_covered;
       if same_key(stage_w, stage_c.key) then
         next_u.row := stage_w.row;
       elsif stage_c.forwards & same_set(stage_w, stage_c.key) then
@@ -400,6 +444,7 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
 
     -- U STAGE
     undefine next_w;
+    covered_u := false;
     if busy(stage_u) then
       next_w := stage_u;
       in_loop := same_key(stage_w, stage_u.key);
@@ -408,15 +453,18 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
       else
         source := stage_u.row;
       end;
-      process(source, stage_u.key, stage_u.psn, !in_loop, verdict, way, evicts);
+      process(source, stage_u.key, stage_u.psn, stage_u.dist, !in_loop, verdict, way, evicts, at_base);
+      covered_u := stage_u.dist = 0 | at_base;
 
       -- The reference takes the requests one at a time in the same order.
-      process(reference[set_of(stage_u.key)], stage_u.key, stage_u.psn, true, expected, reference_way, reference_evicts);
+      process(reference[set_of(stage_u.key)], stage_u.key, stage_u.psn, stage_u.dist, true, expected, reference_way, reference_evicts, reference_at_base);
       assert verdict = expected "verdict differs from the sequential reference";
       assert forall w : Way do lines_equal(source[w], reference[set_of(stage_u.key)][w]) end
         "context differs from the sequential reference";
       next_w.row := source;
       undefine next_w.psn;
+      undefine next_w.dist;
+      next_w.covered := covered_u;
       next_w.way := way;
       next_w.evicts := evicts;
 
@@ -433,23 +481,78 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
       end;
     end;
 
+    -- COVERED RUNS
+    -- A request is covered when dist is 0, or it follows a covered request
+    -- of its key, or (in U) its psn is the base it starts from.
+    covered_c := false;
+    if busy(stage_c) then
+      if stage_c.dist = 0 then
+        covered_c := true;
+      elsif stage_c.link then
+        switch stage_c.merge
+        case 1:
+          covered_c := covered_u;
+        case 2:
+          covered_c := stage_w.covered;
+        case 3:
+          covered_c := stage_c.held_covered;
+        end;
+      end;
+    end;
+
+    covered_r := false;
+    if busy(stage_r) then
+      if stage_r.dist = 0 then
+        covered_r := true;
+      elsif stage_r.link then
+        switch stage_r.merge
+        case 1:
+          covered_r := covered_c;
+        case 2:
+          covered_r := covered_u;
+        case 3:
+          covered_r := stage_w.covered;
+        end;
+      end;
+    end;
+
     -- ISSUE
     -- The newest request of the head's set in R, C or U decides.
     issue := false;
     merged := false;
+    distance := 0;
+    link := false;
     forward := false;
     pressure := false;
     if busy(queue) then
       if same_set(stage_r, queue.key) then
-        merged := stage_r.key = queue.key & loop_safe(stage_r, queue);
+        merged := stage_r.key = queue.key & loop_safe(queue, stage_r, covered_r);
         ready := merged;
+        if merged then
+          distance := 1;
+          link := follows(queue, stage_r);
+        end;
+
+        -- Rate of a hot source: a head that follows a covered request in R
+        -- takes the one-cycle loop.
+        if stage_r.key = queue.key & covered_r & follows(queue, stage_r) then
+          assert merged "head waited behind a covered request in R that it follows";
+        end;
       elsif same_set(stage_c, queue.key) then
         merged := stage_c.key = queue.key;
         forward := !merged & !same_key(stage_u, queue.key);
         ready := merged | (forward & !write_slot[1]);
+        if merged then
+          distance := 2;
+          link := follows(queue, stage_c);
+        end;
       elsif same_set(stage_u, queue.key) then
         merged := stage_u.key = queue.key;
         ready := merged;
+        if merged then
+          distance := 3;
+          link := follows(queue, stage_u);
+        end;
       else
         ready := !write_slot[1];
       end;
@@ -550,14 +653,8 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     end;
 
     -- SCOREBOARD
-    if issue & merged then
-      if same_key(stage_r, queue.key) then
-        write_slot[3] := false;
-      elsif same_key(stage_c, queue.key) then
-        write_slot[2] := false;
-      else
-        write_slot[1] := false;
-      end;
+    if issue & distance > 0 then
+      write_slot[4 - distance] := false;
     end;
     for k := 0 to 2 do
       write_slot[k] := write_slot[k + 1];
@@ -568,12 +665,23 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     undefine next_r;
     if issue then
       next_r := queue;
-      next_r.reads := !merged;
+      next_r.merge := distance;
+      next_r.link := link;
+      if queue.dist = 0 then
+        undefine next_r.link;
+      end;
       next_r.forwards := forward;
       next_r.reserved := true;
       reserved := reserved + 1;
       undefine queue;
       undefine head_waited;
+    end;
+
+    -- W keeps its covered flag only for a request behind that reads it
+    if busy(next_w) then
+      if !needs_covered(next_c, next_w.key, 2) & !needs_covered(next_r, next_w.key, 3) then
+        undefine next_w.covered;
+      end;
     end;
 
     stage_w := next_w;
@@ -586,7 +694,8 @@ ruleset arrival : KeyInput; psn : PsnInput; expire : boolean; ack_ready : boolea
     -- back for lack of a credit.
     if arrival < KEYS & !busy(queue) then
       queue.key := arrival;
-      queue.psn := psn;
+      queue.psn := arrival_psn(psn);
+      queue.dist := dist;
       head_waited := false;
     end;
 
