@@ -90,7 +90,7 @@ output_ns = [-0.025, 0.56]
 [[timing.port]]
 name = ["thru_spine_res_data*", "thru_spine_ack_data*"]
 modes = ["func"]
-output_ns = [-0.04, 0.225]
+output_ns = [-0.035, 0.225]
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]
@@ -100,12 +100,12 @@ input_ns = [-0.02, 0.385]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.025, 0.55]
+input_ns = [-0.025, 0.54]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.01, 0.6]
+output_ns = [-0.01, 0.62]
 
 [[timing.port]]
 name = ["*"]
