@@ -95,6 +95,31 @@ puts [format "port buffers beside their pins: %d, at most %.2f um away" $placed 
 set core [$block getCoreArea]
 insert_spare_cells [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $MACRO_PLACE_HALO
 
+# CELLS MOVED BELOW THE BAND
+# The band has no M6 straps, so the current of its cells reaches the top's grid at the band's corners. The
+# coalescing timers count in every cycle, and with 17 entries' timers placed in the east corner one layout drew
+# 0.94 mW into one point there and read 1.73% of drop at the top. The cells that BELOW_BAND_CELLS names are
+# reflected below the band edge, and legalization spreads them.
+if {[info exists BELOW_BAND_CELLS]} {
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      set band_bottom [[$obstruction getBBox] yMin]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[regexp $BELOW_BAND_CELLS [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      set height [[$inst getMaster] getHeight]
+      if {$y + $height > $band_bottom} {
+        $inst setLocation $x [expr {max([$core yMin], 2 * $band_bottom - $y - 2 * $height)}]
+        incr moved
+      }
+    }
+  }
+  puts "cells moved below the band: $moved"
+}
+
 # DESIGN REPAIR
 repair_design -case_ports
 
