@@ -93,7 +93,7 @@ Layer shares
 ~~~~~~~~~~~~
 
 Share of each bus's routed wire length on each layer, from the top's final DEF
-(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-25 01:55 UTC). A
+(``build/plaster_rdt/final/plaster_rdt.def``, written 2026-12-26 04:09 UTC). A
 bus counts every net from its register to the slice pin or port, repeaters and
 hold buffers included. Wires inside the slices are not in the top's layout and
 are left out.
@@ -113,77 +113,77 @@ are left out.
      - M7 %
    * - header in
      - 98
-     - 2607
-     - 27
+     - 2968
+     - 30
      - 7
-     - 37
+     - 30
      - 4
-     - 48
+     - 55
      - 0
-     - 4
+     - 3
    * - verdict out
      - 33
-     - 186
+     - 196
      - 6
-     - 31
-     - 52
-     - 10
-     - 6
+     - 30
+     - 53
+     - 13
+     - 4
      - 
      - 
    * - acknowledgment out
      - 130
-     - 937
+     - 685
+     - 5
+     - 26
+     - 36
+     - 23
      - 7
-     - 25
-     - 46
-     - 20
-     - 7
-     - 1
-     - 1
+     - 0
+     - 8
    * - ``u_slice1`` request
      - 90
-     - 2029
-     - 23
-     - 22
-     - 14
-     - 58
-     - 4
-     - 0
+     - 1743
+     - 19
+     - 25
+     - 11
+     - 54
+     - 7
      - 1
+     - 2
    * - ``u_slice1`` result
      - 20
-     - 2879
-     - 144
+     - 2813
+     - 141
      - 1
-     - 12
-     - 12
-     - 43
+     - 15
+     - 14
+     - 42
      - 6
-     - 25
+     - 22
    * - ``u_slice1`` acknowledgment
      - 130
-     - 7287
+     - 7218
      - 56
-     - 5
-     - 14
-     - 43
-     - 35
-     - 3
+     - 6
+     - 13
+     - 41
+     - 36
+     - 4
      - 1
    * - ``u_slice0`` request, spine hop
      - 90
-     - 1549
-     - 17
-     - 42
-     - 8
-     - 45
-     - 4
-     - 1
+     - 1619
+     - 18
+     - 66
+     - 9
+     - 19
+     - 3
+     - 2
      - 
    * - ``u_slice0`` request, channel hop
      - 90
-     - 592
+     - 590
      - 7
      - 
      - 
@@ -193,14 +193,14 @@ are left out.
      - 
    * - ``u_slice0`` result, spine hop
      - 20
-     - 1172
-     - 59
-     - 4
-     - 12
-     - 36
-     - 29
+     - 1327
+     - 66
+     - 3
      - 11
+     - 40
+     - 31
      - 8
+     - 7
    * - ``u_slice0`` result, channel hop
      - 20
      - 131
@@ -213,17 +213,17 @@ are left out.
      - 
    * - ``u_slice0`` acknowledgment, spine hop
      - 130
-     - 7168
-     - 55
+     - 7766
+     - 60
      - 4
-     - 12
-     - 32
-     - 43
+     - 16
+     - 31
+     - 38
+     - 5
      - 6
-     - 4
    * - ``u_slice0`` acknowledgment, channel hop
      - 130
-     - 854
+     - 852
      - 7
      - 
      - 
@@ -233,47 +233,47 @@ are left out.
      - 
    * - ``u_slice2`` request
      - 90
-     - 1267
-     - 14
-     - 38
+     - 1478
+     - 16
+     - 32
      - 15
-     - 35
+     - 46
      - 6
-     - 1
-     - 6
+     - 0
+     - 0
    * - ``u_slice2`` result
      - 20
-     - 2962
-     - 148
+     - 2910
+     - 146
      - 1
-     - 16
-     - 15
-     - 39
-     - 7
-     - 22
+     - 10
+     - 17
+     - 38
+     - 6
+     - 27
    * - ``u_slice2`` acknowledgment
      - 130
-     - 7217
-     - 56
-     - 3
-     - 15
-     - 45
-     - 33
-     - 5
-     - 0
+     - 7637
+     - 59
+     - 6
+     - 16
+     - 43
+     - 30
+     - 4
+     - 1
    * - ``u_slice3`` request, spine hop
      - 90
-     - 1157
-     - 13
-     - 61
-     - 15
-     - 19
-     - 6
-     - 0
+     - 1423
+     - 16
+     - 60
+     - 9
+     - 14
+     - 7
+     - 9
      - 
    * - ``u_slice3`` request, channel hop
      - 90
-     - 588
+     - 589
      - 7
      - 
      - 
@@ -283,14 +283,14 @@ are left out.
      - 
    * - ``u_slice3`` result, spine hop
      - 20
-     - 1360
-     - 68
-     - 2
-     - 14
-     - 29
-     - 31
-     - 21
+     - 1234
+     - 62
      - 3
+     - 13
+     - 38
+     - 30
+     - 15
+     - 1
    * - ``u_slice3`` result, channel hop
      - 20
      - 131
@@ -303,17 +303,17 @@ are left out.
      - 
    * - ``u_slice3`` acknowledgment, spine hop
      - 130
-     - 8370
-     - 64
-     - 2
-     - 11
-     - 30
-     - 39
-     - 11
-     - 6
+     - 8487
+     - 65
+     - 4
+     - 15
+     - 31
+     - 36
+     - 8
+     - 5
    * - ``u_slice3`` acknowledgment, channel hop
      - 130
-     - 849
+     - 851
      - 7
      - 
      - 
@@ -325,10 +325,10 @@ are left out.
      - 8
      - 82
      - 10
-     - 2
-     - 97
-     - 1
-     - 0
+     - 4
+     - 96
+     - 
+     - 
      - 
      - 
    * - ``u_slice1`` scan
@@ -336,9 +336,9 @@ are left out.
      - 82
      - 10
      - 3
-     - 96
-     - 0
-     - 0
+     - 85
+     - 1
+     - 10
      - 
      - 
    * - ``u_slice2`` scan
@@ -346,47 +346,47 @@ are left out.
      - 82
      - 10
      - 4
-     - 96
-     - 
-     - 
+     - 84
+     - 0
+     - 11
      - 
      - 
    * - ``u_slice3`` scan
      - 8
      - 82
      - 10
-     - 3
-     - 97
-     - 1
-     - 0
+     - 4
+     - 96
+     - 
+     - 
      - 
      - 
    * - scan, every chain
      - 40
-     - 366
-     - 9
-     - 9
-     - 91
-     - 0
-     - 0
+     - 507
+     - 13
+     - 7
+     - 72
+     - 18
+     - 4
      - 
      - 
    * - configuration broadcast (the four request buses, both hops)
      - 360
-     - 7181
-     - 20
-     - 32
-     - 11
-     - 52
-     - 4
-     - 1
+     - 7442
+     - 21
+     - 38
+     - 9
+     - 44
+     - 5
+     - 3
      - 1
 
 Per-hop slack
 ~~~~~~~~~~~~~
 
 Worst slack of each hop in ps, over both modes, from flat timing of both
-levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-25 01:57
+levels (``build/checks/flat/route/flat_timing.csv``, written 2026-12-26 05:26
 UTC). A station is the pass-through register inside an inner slice.
 
 .. list-table::
@@ -404,362 +404,362 @@ UTC). A station is the pass-through register inside an inner slice.
      - ``header``
      - port to spine
      - none
-     - 13.2
-     - 45.8
-     - 159.5
-     - 24.1
+     - 46.2
+     - 43.4
+     - 178.3
+     - 15.9
    * - header in
      - ``header_ready``
      - spine to port
      - none
-     - 80.6
-     - 59.8
-     - 192.3
-     - 16.5
+     - 109.8
+     - 96.2
+     - 203.2
+     - 42.6
    * - verdict out
      - ``verdict``
      - spine to port
      - none
-     - 92.7
-     - 49.0
-     - 199.0
-     - 10.6
+     - 135.1
+     - 68.6
+     - 217.5
+     - 29.2
    * - acknowledgment out
      - ``ack``
      - spine to port
      - none
-     - 29.7
-     - 42.9
-     - 141.9
-     - 10.8
+     - 50.7
+     - 83.4
+     - 140.3
+     - 39.1
    * - acknowledgment out
      - ``ack_ready``
      - port to spine
      - none
-     - 11.8
-     - 44.0
-     - 112.5
-     - 22.5
+     - 6.1
+     - 25.8
+     - 113.8
+     - 7.6
    * - ``u_slice1`` request
      - ``req``
      - spine to u_slice1
      - none
-     - 420.4
-     - 85.0
-     - 605.3
-     - 34.2
+     - 445.8
+     - 73.4
+     - 627.8
+     - 35.4
    * - ``u_slice1`` request
      - ``req_credit``
      - u_slice1 to spine
      - none
-     - 273.8
-     - 147.1
-     - 503.2
-     - 81.5
+     - 245.4
+     - 158.6
+     - 480.4
+     - 93.4
    * - ``u_slice1`` result
      - ``res``
      - u_slice1 to spine
      - none
-     - 195.0
-     - 101.0
-     - 457.3
-     - 69.3
+     - 123.8
+     - 86.9
+     - 417.4
+     - 63.8
    * - ``u_slice1`` acknowledgment
      - ``ack``
      - u_slice1 to spine
      - none
-     - 275.5
-     - 82.7
-     - 508.2
-     - 41.6
+     - 177.9
+     - 99.3
+     - 453.1
+     - 56.5
    * - ``u_slice1`` acknowledgment
      - ``ack_credit``
      - spine to u_slice1
      - none
-     - 464.4
-     - 165.2
-     - 634.9
-     - 63.0
+     - 431.4
+     - 176.2
+     - 621.6
+     - 64.1
    * - ``u_slice0`` request, spine hop
      - ``req``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 422.7
-     - 134.9
-     - 615.4
-     - 57.8
+     - 468.7
+     - 105.0
+     - 631.7
+     - 42.7
    * - ``u_slice0`` request, spine hop
      - ``req_credit``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 311.1
-     - 115.0
-     - 527.8
-     - 62.2
+     - 241.7
+     - 149.9
+     - 500.9
+     - 70.9
    * - ``u_slice0`` request, channel hop
      - ``req``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 205.5
-     - 240.5
-     - 461.9
-     - 112.7
+     - 250.8
+     - 245.8
+     - 484.1
+     - 127.5
    * - ``u_slice0`` request, channel hop
      - ``req_credit``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 444.7
-     - 155.1
-     - 602.4
-     - 87.4
+     - 366.1
+     - 217.2
+     - 546.1
+     - 133.3
    * - ``u_slice0`` result, spine hop
      - ``res``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 236.1
-     - 106.4
-     - 486.2
-     - 60.9
+     - 144.9
+     - 146.5
+     - 450.2
+     - 76.8
    * - ``u_slice0`` result, channel hop
      - ``res``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 358.5
-     - 144.9
-     - 543.0
-     - 80.0
+     - 349.9
+     - 127.2
+     - 531.1
+     - 96.2
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack``
      - u_slice1.station to spine
      - one in ``u_slice1``
-     - 237.3
-     - 93.0
-     - 493.9
-     - 46.2
+     - 142.9
+     - 103.3
+     - 453.9
+     - 58.4
    * - ``u_slice0`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice1.station
      - one in ``u_slice1``
-     - 484.7
-     - 141.9
-     - 646.0
-     - 54.1
+     - 445.6
+     - 150.9
+     - 629.1
+     - 58.2
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack``
      - u_slice0 to u_slice1.station
      - one in ``u_slice1``
-     - 305.8
-     - 152.4
-     - 507.6
-     - 97.5
+     - 282.3
+     - 149.8
+     - 490.2
+     - 83.8
    * - ``u_slice0`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice1.station to u_slice0
      - one in ``u_slice1``
-     - 342.6
-     - 272.7
-     - 555.1
-     - 132.7
+     - 296.8
+     - 297.9
+     - 532.5
+     - 142.0
    * - ``u_slice2`` request
      - ``req``
      - spine to u_slice2
      - none
-     - 451.3
-     - 81.5
-     - 612.9
-     - 31.6
+     - 446.9
+     - 78.9
+     - 616.8
+     - 42.0
    * - ``u_slice2`` request
      - ``req_credit``
      - u_slice2 to spine
      - none
-     - 282.9
-     - 144.0
-     - 509.5
-     - 79.7
+     - 279.7
+     - 126.5
+     - 498.4
+     - 75.5
    * - ``u_slice2`` result
      - ``res``
      - u_slice2 to spine
      - none
-     - 210.9
-     - 102.9
-     - 460.4
-     - 67.5
+     - 193.8
+     - 59.7
+     - 457.9
+     - 46.6
    * - ``u_slice2`` acknowledgment
      - ``ack``
      - u_slice2 to spine
      - none
-     - 218.7
-     - 79.2
-     - 478.3
-     - 42.0
+     - 182.9
+     - 82.6
+     - 454.1
+     - 49.0
    * - ``u_slice2`` acknowledgment
      - ``ack_credit``
      - spine to u_slice2
      - none
-     - 434.8
-     - 192.2
+     - 437.8
+     - 175.6
      - 620.6
-     - 75.8
+     - 68.7
    * - ``u_slice3`` request, spine hop
      - ``req``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 423.2
-     - 130.7
-     - 616.0
-     - 55.7
+     - 441.1
+     - 131.2
+     - 618.1
+     - 59.4
    * - ``u_slice3`` request, spine hop
      - ``req_credit``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 306.6
-     - 117.1
+     - 280.6
+     - 128.9
      - 525.2
-     - 63.4
+     - 56.9
    * - ``u_slice3`` request, channel hop
      - ``req``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 206.2
-     - 239.7
-     - 463.1
-     - 111.5
+     - 276.7
+     - 223.3
+     - 499.3
+     - 114.5
    * - ``u_slice3`` request, channel hop
      - ``req_credit``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 443.8
-     - 155.9
-     - 601.1
-     - 88.6
+     - 343.5
+     - 243.2
+     - 533.1
+     - 148.4
    * - ``u_slice3`` result, spine hop
      - ``res``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 259.5
-     - 108.2
-     - 497.0
-     - 61.8
+     - 119.3
+     - 113.2
+     - 439.3
+     - 52.2
    * - ``u_slice3`` result, channel hop
      - ``res``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 357.6
-     - 145.7
-     - 541.8
-     - 81.2
+     - 327.4
+     - 153.2
+     - 518.1
+     - 111.4
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack``
      - u_slice2.station to spine
      - one in ``u_slice2``
-     - 120.5
-     - 100.3
-     - 431.0
-     - 48.7
+     - 139.9
+     - 82.3
+     - 452.4
+     - 44.8
    * - ``u_slice3`` acknowledgment, spine hop
      - ``ack_credit``
      - spine to u_slice2.station
      - one in ``u_slice2``
-     - 445.4
-     - 177.0
-     - 627.6
-     - 71.0
+     - 391.3
+     - 204.2
+     - 600.8
+     - 87.2
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack``
      - u_slice3 to u_slice2.station
      - one in ``u_slice2``
-     - 305.0
-     - 153.2
-     - 506.3
-     - 98.7
+     - 259.7
+     - 175.8
+     - 477.2
+     - 98.9
    * - ``u_slice3`` acknowledgment, channel hop
      - ``ack_credit``
      - u_slice2.station to u_slice3
      - one in ``u_slice2``
-     - 343.3
-     - 272.0
-     - 556.3
-     - 131.5
+     - 322.8
+     - 275.3
+     - 547.6
+     - 129.0
    * - ``u_slice0`` scan
      - ``scan``
      - port to u_slice0
      - none
-     - 48.4
-     - 86.3
-     - 195.0
-     - 38.2
+     - 46.6
+     - 94.0
+     - 192.6
+     - 42.5
    * - ``u_slice0`` scan
      - ``scan``
      - u_slice0 to port
      - none
-     - 112.8
-     - 84.5
-     - 181.1
-     - 27.7
+     - 63.6
+     - 67.2
+     - 173.9
+     - 33.7
    * - ``u_slice1`` scan
      - ``scan``
      - port to u_slice1
      - none
-     - 50.4
-     - 85.6
-     - 192.4
-     - 42.1
+     - 52.6
+     - 81.0
+     - 193.3
+     - 39.8
    * - ``u_slice1`` scan
      - ``scan``
      - u_slice1 to port
      - none
-     - 79.4
-     - 65.4
-     - 182.3
-     - 27.5
+     - 54.4
+     - 78.7
+     - 172.3
+     - 36.3
    * - ``u_slice2`` scan
      - ``scan``
      - port to u_slice2
      - none
-     - 49.2
-     - 86.8
-     - 191.7
-     - 42.9
+     - 48.5
+     - 93.1
+     - 188.8
+     - 47.8
    * - ``u_slice2`` scan
      - ``scan``
      - u_slice2 to port
      - none
-     - 80.7
-     - 64.2
-     - 183.3
-     - 26.7
+     - 62.5
+     - 69.1
+     - 179.1
+     - 29.9
    * - ``u_slice3`` scan
      - ``scan``
      - port to u_slice3
      - none
-     - 48.0
-     - 86.6
-     - 195.3
-     - 37.7
+     - 43.8
+     - 97.2
+     - 190.4
+     - 45.0
    * - ``u_slice3`` scan
      - ``scan``
      - u_slice3 to port
      - none
-     - 84.5
-     - 55.5
-     - 198.0
-     - 45.6
+     - 66.8
+     - 64.3
+     - 176.4
+     - 31.5
    * - scan, every chain
      - ``scan``
      - port to chains
      - none
-     - 48.0
-     - 53.0
-     - 191.7
-     - 29.4
+     - 43.8
+     - 36.6
+     - 188.8
+     - 16.3
    * - scan, every chain
      - ``scan``
      - chains to port
      - none
-     - 79.4
-     - 55.5
-     - 181.1
-     - 15.6
+     - 54.4
+     - 64.3
+     - 172.3
+     - 29.9
 
 .. End of the written tables.
 

@@ -111,36 +111,38 @@ Power
 
 The macro has one supply, VDD at 0.7 V (0.63 V at SS), and ground VSS, with no
 power domains. Its power pins are the M9 straps, 1.6 um wide across the full
-height: VDD at x = 2.000 + 10.8k um and VSS at x = 7.400 + 10.8k um, for k = 0
-to 65. The chip's grid must land on them from above. The M8 straps below run
+height: VDD at x = 2.000 + 10.8k um for k = 0 to 66 with a short VDD strap at
+x = 724.116 um on the east edge, and VSS at x = 7.400 + 10.8k um for k = 0 to
+66. The chip's grid must land on them from above. The M8 straps below run
 along x, and the M6 straps join them outside the band only.
 
-Sign-off feeds each strap at one point every 50 um, at y = 15.325, 65.325,
-115.325 and 165.325 um, each a 1.6 um square. These are the sources of the IR
+Sign-off feeds each full strap at one point every 50 um, at y = 15.730,
+65.730, 115.730 and 165.730 um, and the edge strap at its own points, each a
+1.6 um square: 278 VDD and 268 VSS points. These are the sources of the IR
 run. The grid stage writes the list to
-build/plaster_rdt/grid/power_sources.toml, and signoff/plaster_rdt.toml holds
-a copy. The specification's limit of 3% per rail is shared as 1.5% in the
-slice and 1.5% at the top, since the drops of the two levels add.
+build/plaster_rdt/grid/power_sources.toml, and ``scripts/feed_points.py``
+copies it into signoff/plaster_rdt_1g2.toml. The specification's limit of 3%
+per rail is shared as 1.5% in the slice and 1.5% at the top, since the drops
+of the two levels add.
 
 The current at each feed point, in the generated tables below, comes from the
-IR run of the top's sign-off (the record run of 44bd968, whose layouts are
-those of release 1.1), which counts each slice copy at its own run's power.
-Both rails carry 126.0 mA over their 264 points: four slices at 21.4 mW each
-and the top's own 2.6 mW, 88.2 mW in all at 0.7 V. Each slice's figure holds
-the specification's SRAM allowance of 12.8 mW (2.0 mW for each 256x128 and
-1.2 mW for each 256x64 macro) on top of its 8.6 mW on the workload, since the
-gated SRAMs draw less than that in their typical-only views. Without the
-allowance the macro draws 37.0 mW on the workload (doc/power.rst).
+IR run of the top's sign-off in the release 3.2 record
+(runs/closing_release_3_2.rst), which counts each slice copy at its own run's
+power. VDD carries 155.0 mA over its 278 points and VSS 155.0 mA over its 268:
+108.5 mW at 0.7 V, four slices at 26.33 mW each and the top's own cells. Each
+slice's figure holds the SRAM allowance of its locked limits (15.36 mW at
+832 ps) on top of what the gated SRAMs draw in their typical-only views
+(doc/power.rst gives the groups).
 
 Sign-off's solver draws each slice's whole current at the middle of the
-slice's M6 pins, on its centre line, so the feed points next to those lines
-carry up to 5.7 mA in that run. It reads 0.91% on both rails, within the top's
-1.5%. In the layout each slice draws its current all along its M6 pins
-through its M5 straps, and ``make ir-top`` models that with each slice's
-current placed by the slice's own power map: 0.71% (VDD) and 0.73% (VSS).
-The chip should take the per-point currents of the tables as an upper bound
-for the points nearest the slice centres and plan its grid for the macro's
-126 mA per rail.
+slice's M6 pins, on its centre line, and reads 1.12% at the top. In the
+layout each slice draws its current along its M6 pins through its M5 straps,
+and the band's current where the M6 straps end. ``make ir-top`` models that
+with each slice's current placed by the slice's own power map: 1.46% (VDD)
+and 1.33% (VSS), worst at the east band corner of ``u_slice2`` and
+``u_slice3``. The chip should take the per-point currents of the tables as
+an upper bound for the points nearest the slice centres and plan its grid for
+the macro's 155 mA per rail.
 
 Clock
 -----
@@ -747,11 +749,11 @@ What differs:
   inside the reserved band, which holds no standard cells; the logic lies in
   the south two thirds, under the M6 straps. The tag macro draws 5.76 mW, a
   derived allowance (plan), and the slice's SRAMs 15.36 mW as in 2.0. The
-  static drop is 0.38% in the slice, and 0.92% at the top with each slice's
+  static drop is 0.37% in the slice, and 0.88% at the top with each slice's
   current placed by its power map (``make wide-ir-top``), in the release
-  3.1 record. Sign-off's power on the workload is 24.03 mW a slice and
-  99.2 mW for the block, SRAM allowance included; doc/power_wide.rst gives
-  the groups of release 3.0's layout.
+  3.2 record. Sign-off's power on the workload is 23.99 mW a slice and
+  98.9 mW for the block, SRAM allowance included; doc/power_wide.rst gives
+  the groups.
 - Power pins and feed points. The M9 straps are those of section Power on the
   726.192 um die: VDD at x = 2.000 + 10.8k um for k = 0 to 66 and VSS at
   x = 7.400 + 10.8k um for k = 0 to 66, with a short VDD strap at
@@ -761,8 +763,8 @@ What differs:
   stage writes to build/wide/out/plaster_rdt/grid/power_sources.toml and
   ``scripts/feed_points.py`` copies into signoff/plaster_rdt_wide.toml. At
   these points the top's drop is 1.02% with each slice at its own run's
-  24.03 mW, and 0.92% with each slice's current placed by its power map
-  (release 3.1 record).
+  23.99 mW, and 0.88% with each slice's current placed by its power map
+  (release 3.2 record).
 - Partition budgets. The slice's port budgets were derived for the
   derivative (constraints/wide/rdt_slice.func.sdc); the chip sees them only
   through the top's timing.
@@ -773,9 +775,9 @@ What differs:
 
 Flat timing of the derivative's levels (``make wide-flat-timing``, with the
 top SDC's reference taken from the top's own registers, as sign-off takes it)
-has every hop positive: worst setup +4.8 ps at SS (``ack_ready``), worst hop
-hold +9.8 ps at FF (header). The timing views agree with flat timing within
-4.7/2.3 ps (slice) and 7.0/3.5 ps (top) at SS/FF.
+reads +27.7 ps of setup at SS and +5.7 ps of hold at FF in the release 3.2
+record, and the timing views agree with flat timing within 4.3/2.1 ps (slice)
+and 6.8/3.4 ps (top) at SS/FF.
 
 Pin and feed point tables
 -------------------------
