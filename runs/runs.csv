@@ -146,3 +146,10 @@ loop_safe,b1ba15c+,plaster_rdt_1g2,eco,15.2,0.0,5.8,,,,,budget views
 loop_safe,b1ba15c+,both 2.0 levels,port-budgets,,,,,,,,0 failed
 loop_safe,b1ba15c+,rdt_slice_1g2,signoff --only slack electrical,2.6,0.0,7.4,,,,,PASS
 loop_safe,b1ba15c+,plaster_rdt_1g2,signoff --only slack electrical,24.7,0.0,6.5,,,,,PASS
+closing_3_2,5cd4ae2,rdt_slice_1g2,signoff --record,,,,,,,,FAIL sdc: declared budgets in signoff/rdt_slice_1g2.toml lagged the SDC (27 of 28 passed)
+closing_3_2,c630819,plaster_rdt_1g2,ir-top,,,,,,,,FAIL 1.734% VDD 1.551% VSS at the east band corner; all four levels SIGNOFF PASS
+closing_3_2,b7a9ea0,rdt_slice_1g2,signoff --record,21.0,0.0,5.6,,0,,53.60,PASS 28; IR 1.14%; 26.33 mW
+closing_3_2,b7a9ea0,plaster_rdt_1g2,signoff --record,6.1,0.0,6.9,,0,,,PASS 29; IR 1.12%; ir-top 1.464%; 108.5 mW
+closing_3_2,b7a9ea0,rdt_slice_wide,signoff --record,16.3,0.0,5.7,,0,,53.76,PASS 28; IR 0.37%; 23.99 mW
+closing_3_2,b7a9ea0,plaster_rdt_wide,signoff --record,39.1,0.0,5.7,,0,,,PASS 29; IR 1.02%; ir-top 0.881%; 98.9 mW
+closing_3_2,b7a9ea0,both 2.0 levels,port-budgets,-14.9,,-2.6,,,,,4 hop pairs short of closing on their budgets; every group met
