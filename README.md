@@ -107,6 +107,7 @@ rows were run on the same layouts in that clone or, where they read only the RTL
 | New contexts every second cycle | 500 headers per 1,000 cycles for 2, 3, 4 and 8 sources of one set | same | bench `hazards` |
 | Slice near-square at 52% | core 157.464 x 158.490 um, 53.60% routed | core 157.464 x 157.140 um, 53.76% routed | record runs |
 | Die area goals | slice 26,340.1 um2 (goal 26,341), top 132,755.2 um2 (goal 132,756) | slice 26,121.6 (goal 26,122), top 131,774.8 um2 (goal 131,775) | record runs, goals |
+| SLVT at most 35% of cells | slice 15.6% of placed standard cells (CI's floorplan check); routed levels not measured for 3.2 | not measured for 3.2 | check-floorplan |
 | Top channels at most 10 um | 6.48 to 6.52 um | same | floorplan unchanged from 3.1 |
 | Static IR within 1.5% a level | slice 1.14%, top 1.12%; 1.46% with each slice's current placed by its power map | slice 0.37%, top 1.02%; 0.88% with the power map | record runs; ir-top (in `make signoff`) |
 | Power on the workload (sign-off, SRAM allowance included) | slice 26.33 mW, top 108.5 mW | slice 23.99 mW, top 98.9 mW | record runs |
