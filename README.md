@@ -105,10 +105,10 @@ rows were run on the same layouts in that clone or, where they read only the RTL
 | One header per cycle | 999 headers per 1,000 cycles (goal 995); hot source at count 1: 1,000; dist 1 and sender in the loop at `ACK_COUNT` 1 and 8: 1,000 on every slice | same | bench `workload`, `config`, `cases` |
 | Verdict within 15 cycles, each slice | 12, 10, 10, 12 cycles (RTL and routed netlists); eight back-to-back packets of a new source each at that latency | same | bench `latency`, `cases`, latency-routed |
 | New contexts every second cycle | 500 headers per 1,000 cycles for 2, 3, 4 and 8 sources of one set | same | bench `hazards` |
-| Slice near-square at 52% | core 157.464 x 158.490 um, 53.60% routed | core 157.464 x 157.140 um, 53.76% routed | record runs |
+| Slice near-square at 52% | core 157.464 x 158.490 um, 53.60% routed | core 157.464 x 157.140 um, 53.76% routed | record runs, check-floorplan-routed |
 | Die area goals | slice 26,340.1 um2 (goal 26,341), top 132,755.2 um2 (goal 132,756) | slice 26,121.6 (goal 26,122), top 131,774.8 um2 (goal 131,775) | record runs, goals |
-| SLVT at most 35% of cells | slice 15.6% of placed standard cells (CI's floorplan check); routed levels not measured for 3.2 | not measured for 3.2 | check-floorplan |
-| Top channels at most 10 um | 6.48 to 6.52 um | same | floorplan unchanged from 3.1 |
+| SLVT at most 35% of cells | slice 14.7%, top 1.1% | slice 3.3%, top 1.6% | check-floorplan-routed, in the record clone |
+| Top channels at most 10 um | 6.48 to 6.52 um | same | check-floorplan-routed, in the record clone |
 | Static IR within 1.5% a level | slice 1.14%, top 1.12%; 1.46% with each slice's current placed by its power map | slice 0.37%, top 1.02%; 0.88% with the power map | record runs; ir-top (in `make signoff`) |
 | Power on the workload (sign-off, SRAM allowance included) | slice 26.33 mW, top 108.5 mW | slice 23.99 mW, top 98.9 mW | record runs |
 | Spare cells | 256 a slice and 160 in the spine, all left and tied | same | `make spares-table` |
