@@ -39,7 +39,7 @@ in one `make -j2 signoff SIGNOFF_ARGS=--record` (runs/closing_release_3_2.rst):
   pin and feed point tables, power groups, spares, pictures, sign-off excerpts in doc/signoff/) were written there
   (dbe26a8).
 - Not run for 3.2: a second `make signoff` without `--record` judging the committed record, and the `--release` runs.
-- CI from a clean clone with an empty HOME: see the last line of this section.
+- CI from a clean clone of 5fac3b0 (the record) with an empty HOME printed "21 passed, 0 failed" in 14 min 1 s.
 - The patches of tests/cases/mutants/ (survivor copies of releases 1.1 to 2.0) apply to the RTL at e78cad1, not
   to 3.2's, and no build or CI step uses them.
 
