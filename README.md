@@ -24,10 +24,10 @@ Release 3.2 holds two products, built from one source tree and one slice RTL, an
 
 ## Status
 
-Release 3.2 is commit c630819. Both products were built and signed off from one fresh clone of it with build/ empty,
+Release 3.2 is commit b7a9ea0. Both products were built and signed off from one fresh clone of it with build/ empty,
 in one `make -j2 signoff SIGNOFF_ARGS=--record` (runs/closing_release_3_2.rst):
 
-- At b7a9ea0, with build/ empty, it built both products, gave **SIGNOFF PASS** at `rdt_slice_1g2` and
+- The run built both products, gave **SIGNOFF PASS** at `rdt_slice_1g2` and
   `rdt_slice_wide` (28 checks each) and at `plaster_rdt_1g2` and `plaster_rdt_wide` (29 checks each), then ran both
   products' own checks, which passed: reset runs, scan shift, routed latency, flat timing, timing views, timer
   saturation, the tops' IR with each slice's power map, and the derivative's function checks. It ended with exit 0
