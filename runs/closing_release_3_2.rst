@@ -107,3 +107,21 @@ views agree with flat timing within 4.9/2.4 ps (slice) and 7.4/3.6 ps (top) in t
 95 before) and 109 in the 32-SRAM slice's control draw (``reset`` stuck at 0 in the field enable of coalescing
 entry 19), 15 in both tops, and 111 in the 32-SRAM top's control draw (a tag SRAM's chip enable stuck at 1).
 Survivor 109 is new with this netlist and is neither argued nor tested yet.
+
+Verification run, at 246a70d
+----------------------------
+
+A second fresh clone, of the commit that holds the record and the documents written from it, ran
+``make -j2 signoff`` without ``SIGNOFF_ARGS``, so that sign-off's record check judged the committed
+runs/signoff.csv. It ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS rdt_slice_wide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rdt_slice_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS plaster_rdt_wide: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS plaster_rdt_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS VDD drop 10.25 mV, 1.464 % of 0.70 V (limit 1.5 %), worst at slice_load_u_slice2_19_0 at (394.9380, 116.6860) um
+
+The final DEF and GDS of both levels in both products equal those of the record clone byte for byte. The
+``--release`` runs were not made.

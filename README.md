@@ -38,7 +38,10 @@ in one `make -j2 signoff SIGNOFF_ARGS=--record` (runs/closing_release_3_2.rst):
 - `make handoff` passed in the same clone on the same layouts, and the generated documents (port budgets, bus plan,
   pin and feed point tables, power groups, spares, pictures, sign-off excerpts in doc/signoff/) were written there
   (dbe26a8).
-- Not run for 3.2: a second `make signoff` without `--record` judging the committed record, and the `--release` runs.
+- A second fresh clone, of 246a70d (the record with its documents), ran `make -j2 signoff` without `--record`:
+  **SIGNOFF PASS** at all four levels with sign-off's record check included (29, 29, 30 and 30 checks), the own
+  checks passed, and it ended with exit 0. Its final GDS of both levels in both products equal the record clone's.
+- Not run for 3.2: the `--release` runs.
 - CI from a clean clone of 5fac3b0 (the record) with an empty HOME printed "21 passed, 0 failed" in 14 min 1 s.
 - The patches of tests/cases/mutants/ (survivor copies of releases 1.1 to 2.0) apply to the RTL at e78cad1, not
   to 3.2's, and no build or CI step uses them.
